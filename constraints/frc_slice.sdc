@@ -1,0 +1,83 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func bist shift}} {
+  error "frc_slice.sdc: unknown mode $mode"
+}
+
+# clock
+set period [dict get {func 943 bist 943 shift 5000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The top's SRAMs have a typical view only, so their own delays get twice the cell derate to cover the slow and fast corners.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# test mode
+# Functional and BIST modes hold the scan inputs low and shift holds them high, so each mode times only its own paths.
+set scan_level [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $scan_level [get_ports test_mode]
+set_case_analysis $scan_level [get_ports test_scan_en]
+
+if {$mode ne "shift"} {
+  # BIST paths are timed in their own mode. Shift leaves test_bist_en free, because the controller's flops shift like any other.
+  set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] [get_ports test_bist_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# header, next to the parser
+set_input_delay {*}$outside -max 380 [get_ports {hdr_valid hdr_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {hdr_valid hdr_data*}]
+set_output_delay {*}$outside -max 420 [get_ports hdr_ready]
+set_output_delay {*}$outside -min 0 [get_ports hdr_ready]
+
+# verdict
+set_output_delay {*}$outside -max 420 [get_ports {vrd_*}]
+set_output_delay {*}$outside -min 0 [get_ports {vrd_*}]
+
+# release, next to the egress
+set_input_delay {*}$outside -max 380 [get_ports rel_ready]
+set_input_delay {*}$outside -min 0 [get_ports rel_ready]
+set_output_delay {*}$outside -max 420 [get_ports {rel_valid rel_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {rel_valid rel_data*}]
+
+# misses to the cores
+set_input_delay {*}$outside -max 510 [get_ports mis_ready]
+set_input_delay {*}$outside -min 0 [get_ports mis_ready]
+set_output_delay {*}$outside -max 510 [get_ports {mis_valid mis_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {mis_valid mis_data*}]
+
+# results from the cores
+set_input_delay {*}$outside -max 510 [get_ports {res_valid res_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -max 510 [get_ports res_ready]
+set_output_delay {*}$outside -min 0 [get_ports res_ready]
+
+# test
+set test_inputs [get_ports {test_mode test_scan_en test_scan_in* test_bist_en}]
+set test_outputs [get_ports {test_scan_out* test_bist_done test_bist_fail}]
+set_input_delay {*}$outside -max 470 $test_inputs
+set_input_delay {*}$outside -min 0 $test_inputs
+set_output_delay {*}$outside -max 470 $test_outputs
+set_output_delay {*}$outside -min 0 $test_outputs
+
+# reset is synchronous and timed like data
+set_input_delay {*}$outside -max 470 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
