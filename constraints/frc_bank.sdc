@@ -39,6 +39,7 @@ set_load 5 [all_outputs]
 
 # port budgets
 # Every port is registered at the pins, and the top takes 60 percent of the period outside the block (566 ps at speed).
+# Shift keeps the fraction (3000 ps). A scan input fed straight from a slice pin arrives at 470 ps and would have under 100 ps to reach the bank.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.6 * $period)}]
