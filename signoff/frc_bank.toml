@@ -1,0 +1,47 @@
+include = "signoff/frc_bank.limits.toml"
+design = "designs/frc_bank.json"
+
+[files]
+synth = "build/frc_bank/synth/frc_bank.v"
+odb = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.odb"
+gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frc_bank.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/frc_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frc_bank.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# bank budgets, 60% of the period outside the block
+[[timing.port]]
+name = ["lkp_*", "rsp_*", "ins_*", "clr_*", "bist_*", "test_*", "rst_n"]
+modes = ["func", "bist", "shift"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "bist", "shift"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[inserted]]
+hold = { test_mode = 0, test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low."

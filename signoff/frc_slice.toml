@@ -1,0 +1,47 @@
+include = "signoff/frc_slice.limits.toml"
+design = "designs/frc_slice.json"
+
+[files]
+synth = "build/frc_slice/synth/frc_slice.v"
+odb = "build/frc_slice/flow/results/asap7/frc_slice/base/6_final.odb"
+gds = "build/frc_slice/flow/results/asap7/frc_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frc_slice.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/frc_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frc_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "frc_bank"
+lef = "build/frc_bank/views/frc_bank.lef"
+gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
+lib = { slow = "build/frc_bank/views/frc_bank_slow.lib", typical = "build/frc_bank/views/frc_bank_typical.lib", fast = "build/frc_bank/views/frc_bank_fast.lib" }
+
+[[inserted]]
+hold = { test_mode = 0, test_scan_en = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low."
