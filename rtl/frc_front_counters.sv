@@ -1,0 +1,84 @@
+module frc_front_counters (
+  input  logic        clk,
+  input  logic        reset_n,
+
+  // events and clears of the acceptance stage, edge 1
+  input  logic        lookup_accepted,
+  input  logic        config_accepted,
+  input  logic        accept_clear,
+
+  // events and clears of the response stage, edge 8
+  input  logic        ecc_corr,
+  input  logic        ecc_uncorr,
+  input  logic        response_clear,
+
+  // events and clears of the verdict stage, edge 11
+  input  logic        verdict_hit,
+  input  logic        verdict_miss,
+  input  logic        verdict_parked,
+  input  logic        verdict_untracked,
+  input  logic        verdict_clear,
+
+  // miss handler events
+  input  logic        ev_result,
+  input  logic        ev_insert,
+  input  logic        ev_reject,
+  input  logic        ev_filter_drop,
+
+  input  logic [3:0]  read_index,
+  output logic [31:0] read_value
+);
+
+  localparam int COUNTERS = 12;
+
+  logic [31:0]         count [COUNTERS];
+  logic [COUNTERS-1:0] increment;
+  logic [COUNTERS-1:0] clear;
+
+  // A clear packet clears each counter at the stage where that counter counts,
+  // so that the events of descriptors accepted before it are exactly the ones
+  // removed.
+  assign increment[0] = lookup_accepted;
+  assign increment[1] = verdict_hit;
+  assign increment[2] = verdict_miss;
+  assign increment[3] = verdict_parked;
+  assign increment[4] = verdict_untracked;
+  assign increment[5] = ev_result;
+  assign increment[6] = ev_insert;
+  assign increment[7] = ev_reject;
+  assign increment[8] = ev_filter_drop;
+  assign increment[9] = ecc_corr;
+  assign increment[10] = ecc_uncorr;
+  assign increment[11] = config_accepted;
+
+  assign clear[0] = accept_clear;
+  assign clear[1] = verdict_clear;
+  assign clear[2] = verdict_clear;
+  assign clear[3] = verdict_clear;
+  assign clear[4] = verdict_clear;
+  assign clear[5] = accept_clear;
+  assign clear[6] = accept_clear;
+  assign clear[7] = accept_clear;
+  assign clear[8] = accept_clear;
+  assign clear[9] = response_clear;
+  assign clear[10] = response_clear;
+  assign clear[11] = accept_clear;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!reset_n || clear[index]) begin
+        count[index] <= 32'd0;
+      end else if (increment[index]) begin
+        count[index] <= count[index] + 32'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    read_value = 32'd0;
+    if (read_index < 4'(COUNTERS)) begin
+      read_value = count[read_index];
+    end
+  end
+
+endmodule

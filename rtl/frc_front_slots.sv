@@ -1,0 +1,174 @@
+module frc_front_slots (
+  input  logic                clk,
+  input  logic                reset_n,
+  input  logic                bist_active,
+  input  logic                ports_open,
+
+  // cycle 0
+  input  logic                desc_valid,
+  input  logic                desc_config,
+  input  logic [103:0]        desc_tuple,
+  input  logic [23:0]         desc_handle,
+  input  logic [1:0]          hash_bank,
+  input  logic [7:0]          hash_index,
+  input  logic                raw_read,
+  input  logic [1:0]          raw_read_bank,
+  input  logic                config_error,
+  input  logic                counter_read,
+  input  logic [3:0]          counter_index,
+  input  logic                counter_clear,
+  input  logic [55:0]         read_data,
+
+  // bank responses, registers of cycle 7
+  input  logic [3:0]          rsp_valid,
+  input  logic [3:0]          rsp_hit,
+  input  logic [3:0][55:0]    rsp_result,
+  input  logic [3:0][7:0]     rsp_class,
+  input  logic [3:0]          rsp_ecc_corr,
+  input  logic [3:0]          rsp_ecc_uncorr,
+
+  // cycle 7, to the miss handler
+  output logic                slot7_valid,
+  output logic                slot7_lookup,
+  output logic                slot7_hit,
+  output logic [7:0]          slot7_index,
+  output logic [103:0]        slot7_tuple,
+  output logic [23:0]         slot7_handle,
+  output logic                ecc_corr,
+  output logic                ecc_uncorr,
+  output logic                response_clear,
+
+  // cycle 10, to the verdict
+  output logic                slot10_valid,
+  output logic                slot10_lookup,
+  output logic                slot10_error,
+  output logic                slot10_counter_read,
+  output logic [3:0]          slot10_counter_index,
+  output logic                slot10_clear,
+  output logic [23:0]         slot10_handle,
+  output logic                slot10_hit,
+  output logic [55:0]         slot10_result,
+  output logic [7:0]          slot10_class
+);
+
+  // slot stages 1 to 10
+  logic         slot_valid [1:10];
+  logic         slot_lookup [1:10];
+  logic         slot_raw [1:7];
+  logic         slot_error [1:10];
+  logic         slot_counter_read [1:10];
+  logic [3:0]   slot_counter_index [1:10];
+  logic         slot_clear [1:10];
+  logic [1:0]   slot_bank [1:7];
+  logic [7:0]   slot_index [1:7];
+  logic [23:0]  slot_handle [1:10];
+  logic [103:0] slot_tuple [1:7];
+
+  // response stages 8 to 10
+  logic         response_hit [8:10];
+  logic [55:0]  response_result [8:10];
+  logic [7:0]   response_class [8:10];
+
+  logic         selected_hit;
+  logic [55:0]  selected_result;
+  logic [7:0]   selected_class;
+  logic         selected_corr;
+  logic         selected_uncorr;
+  logic         bank_slot;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || bist_active) begin
+      for (int stage = 1; stage <= 10; stage++) begin
+        slot_valid[stage] <= 1'b0;
+      end
+    end else begin
+      slot_valid[1] <= desc_valid;
+      for (int stage = 2; stage <= 10; stage++) begin
+        slot_valid[stage] <= slot_valid[stage-1];
+      end
+    end
+  end
+
+  // configuration slots carry their read data in the tuple field up to cycle 7
+  always_ff @(posedge clk) begin
+    slot_lookup[1] <= !desc_config;
+    slot_raw[1] <= desc_config && raw_read;
+    slot_error[1] <= desc_config && config_error;
+    slot_counter_read[1] <= desc_config && counter_read;
+    slot_counter_index[1] <= counter_index;
+    slot_clear[1] <= desc_config && counter_clear;
+    slot_bank[1] <= raw_read ? raw_read_bank : hash_bank;
+    slot_index[1] <= hash_index;
+    slot_handle[1] <= desc_handle;
+    slot_tuple[1] <= desc_config ? {48'd0, read_data} : desc_tuple;
+
+    for (int stage = 2; stage <= 10; stage++) begin
+      slot_lookup[stage] <= slot_lookup[stage-1];
+      slot_error[stage] <= slot_error[stage-1];
+      slot_counter_read[stage] <= slot_counter_read[stage-1];
+      slot_counter_index[stage] <= slot_counter_index[stage-1];
+      slot_clear[stage] <= slot_clear[stage-1];
+      slot_handle[stage] <= slot_handle[stage-1];
+    end
+
+    for (int stage = 2; stage <= 7; stage++) begin
+      slot_raw[stage] <= slot_raw[stage-1];
+      slot_bank[stage] <= slot_bank[stage-1];
+      slot_index[stage] <= slot_index[stage-1];
+      slot_tuple[stage] <= slot_tuple[stage-1];
+    end
+  end
+
+  // bank response multiplexer, cycle 7
+  assign selected_hit = rsp_hit[slot_bank[7]];
+  assign selected_result = rsp_result[slot_bank[7]];
+  assign selected_class = rsp_class[slot_bank[7]];
+  assign selected_corr = rsp_ecc_corr[slot_bank[7]];
+  assign selected_uncorr = rsp_ecc_uncorr[slot_bank[7]];
+  assign bank_slot = slot_valid[7] && (slot_lookup[7] || slot_raw[7]);
+
+  assign slot7_valid = slot_valid[7];
+  assign slot7_lookup = slot_lookup[7];
+  assign slot7_hit = selected_hit;
+  assign slot7_index = slot_index[7];
+  assign slot7_tuple = slot_tuple[7];
+  assign slot7_handle = slot_handle[7];
+
+  assign ecc_corr = slot_valid[7] && slot_lookup[7] && selected_corr;
+  assign ecc_uncorr = slot_valid[7] && slot_lookup[7] && selected_uncorr;
+  assign response_clear = slot_valid[7] && slot_clear[7];
+
+  // response register of cycle 8, carried to cycle 10
+  always_ff @(posedge clk) begin
+    response_hit[8] <= slot_lookup[7] && selected_hit;
+    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_tuple[7][55:0];
+    response_class[8] <= selected_class;
+
+    for (int stage = 9; stage <= 10; stage++) begin
+      response_hit[stage] <= response_hit[stage-1];
+      response_result[stage] <= response_result[stage-1];
+      response_class[stage] <= response_class[stage-1];
+    end
+  end
+
+  assign slot10_valid = slot_valid[10];
+  assign slot10_lookup = slot_lookup[10];
+  assign slot10_error = slot_error[10];
+  assign slot10_counter_read = slot_counter_read[10];
+  assign slot10_counter_index = slot_counter_index[10];
+  assign slot10_clear = slot_clear[10];
+  assign slot10_handle = slot_handle[10];
+  assign slot10_hit = response_hit[10];
+  assign slot10_result = response_result[10];
+  assign slot10_class = response_class[10];
+
+  // Banks still answer for a few cycles after BIST entry or reset, so the check
+  // is made only while the ports are open.
+  always_ff @(posedge clk) begin
+    if (reset_n && ports_open) begin
+      assert (rsp_valid == (bank_slot ? 4'b0001 << slot_bank[7] : 4'b0000))
+        else $error("bank responses %b do not match the slot of cycle 7", rsp_valid);
+    end
+  end
+
+endmodule
