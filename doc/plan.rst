@@ -260,11 +260,11 @@ which are scan flops like any other.
 
 Ten chains of 600 give each level room for 6,000 scan flops, collar flops
 included. The largest flop groups of the top are the descriptor copy that
-follows each slot to cycle 10, the miss FIFO and the pending-table write
-buffer at their least depth of 12 entries, and the 256 valid bits. They come to
-an estimated 4,900 flops before counters, configuration and the closing table,
-so the top is the level nearest this limit. The flop count of each level is
-checked on its first synthesized netlist.
+follows each slot to cycle 10, the miss FIFO, the pending-table write buffer
+and the 256 valid bits. Before counters, configuration and the closing table
+they come to an estimated 4,900 flops with 12 entries in the FIFO and the
+buffer, and 5,900 with 16. The top is therefore the level nearest this limit,
+and the flop count of each level is checked on its first synthesized netlist.
 
 Memories
 --------
