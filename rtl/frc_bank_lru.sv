@@ -1,0 +1,109 @@
+module frc_bank_lru #(
+  parameter int WAYS = frc_pkg::WAYS
+) (
+  input  logic       clk,
+
+  input  logic       touch_valid,
+  input  logic [7:0] touch_set,
+  input  logic [2:0] touch_way,
+
+  input  logic       choose_valid,
+  input  logic [7:0] choose_set,
+  output logic [2:0] victim_way,
+
+  input  logic       clear_valid,
+  input  logic [7:0] clear_set
+);
+
+  localparam int NODES = WAYS - 1;
+
+  // node n has children 2n+1 and 2n+2, and way w is node NODES+w
+  function automatic logic [NODES-1:0] path_of(input int way);
+    logic [NODES-1:0] path;
+    int node;
+    path = '0;
+    node = NODES + way;
+    while (node > 0) begin
+      path[(node - 1) / 2] = 1'b1;
+      node = (node - 1) / 2;
+    end
+    return path;
+  endfunction
+
+  // set where the way lies below the right child
+  function automatic logic [NODES-1:0] side_of(input int way);
+    logic [NODES-1:0] side;
+    int node;
+    side = '0;
+    node = NODES + way;
+    while (node > 0) begin
+      side[(node - 1) / 2] = node[0] == 1'b0;
+      node = (node - 1) / 2;
+    end
+    return side;
+  endfunction
+
+  logic [NODES-1:0] state [256];
+
+  // touch of the hit way
+  logic [NODES-1:0] touch_path;
+  logic [NODES-1:0] touch_bits;
+
+  always_comb begin
+    touch_path = '0;
+    touch_bits = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (touch_way == 3'(w)) begin
+        touch_path = path_of(w);
+        touch_bits = ~side_of(w);
+      end
+    end
+  end
+
+  // victim from the stored state and the touch written in this cycle
+  logic [NODES-1:0] stored_bits;
+  logic [NODES-1:0] current_bits;
+  logic [NODES-1:0] choose_path;
+  logic [NODES-1:0] choose_bits;
+
+  assign stored_bits = state[choose_set];
+
+  always_comb begin
+    for (int n = 0; n < NODES; n++) begin
+      if (touch_valid && touch_set == choose_set && touch_path[n]) begin
+        current_bits[n] = touch_bits[n];
+      end else begin
+        current_bits[n] = stored_bits[n];
+      end
+    end
+  end
+
+  always_comb begin
+    victim_way = '0;
+    choose_path = '0;
+    choose_bits = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if ((current_bits & path_of(w)) == (side_of(w) & path_of(w))) begin
+        victim_way = 3'(w);
+        choose_path = path_of(w);
+        choose_bits = ~side_of(w);
+      end
+    end
+  end
+
+  // state update, only the bits on each path
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 256; s++) begin
+      for (int n = 0; n < NODES; n++) begin
+        if (clear_valid && clear_set == 8'(s)) begin
+          state[s][n] <= 1'b0;
+        end else if (choose_valid && choose_set == 8'(s) && choose_path[n]) begin
+          state[s][n] <= choose_bits[n];
+        end else if (touch_valid && touch_set == 8'(s) && touch_path[n]) begin
+          state[s][n] <= touch_bits[n];
+        end
+      end
+    end
+  end
+
+endmodule
