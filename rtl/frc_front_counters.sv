@@ -25,8 +25,16 @@ module frc_front_counters (
   input  logic        ev_reject,
   input  logic        ev_filter_drop,
 
-  input  logic [3:0]  read_index,
-  output logic [31:0] read_value
+  // reads, each at the stage where its group counts
+  input  logic        accept_read,
+  input  logic [3:0]  accept_index,
+  output logic [31:0] accept_value,
+  input  logic        response_read,
+  input  logic [3:0]  response_index,
+  output logic [31:0] response_value,
+  input  logic        verdict_read,
+  input  logic [3:0]  verdict_index,
+  output logic [31:0] verdict_value
 );
 
   localparam int COUNTERS = 12;
@@ -74,10 +82,36 @@ module frc_front_counters (
     end
   end
 
+  // A read sees exactly the events of the descriptors accepted before it (and
+  // itself, for CNT_CONFIG), so each group is read in the cycle before its own
+  // count edge. Events of results are read with the acceptance group.
   always_comb begin
-    read_value = 32'd0;
-    if (read_index < 4'(COUNTERS)) begin
-      read_value = count[read_index];
+    accept_value = 32'd0;
+    if (accept_read) begin
+      case (accept_index)
+        4'd0, 4'd5, 4'd6, 4'd7, 4'd8, 4'd11: accept_value = count[accept_index];
+        default: ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    response_value = 32'd0;
+    if (response_read) begin
+      case (response_index)
+        4'd9, 4'd10: response_value = count[response_index];
+        default: ;
+      endcase
+    end
+  end
+
+  always_comb begin
+    verdict_value = 32'd0;
+    if (verdict_read) begin
+      case (verdict_index)
+        4'd1, 4'd2, 4'd3, 4'd4: verdict_value = count[verdict_index];
+        default: ;
+      endcase
     end
   end
 

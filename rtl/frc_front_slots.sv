@@ -19,6 +19,14 @@ module frc_front_slots (
   input  logic                counter_clear,
   input  logic [55:0]         read_data,
 
+  // counter reads of cycles 1 and 7
+  output logic                accept_read,
+  output logic [3:0]          accept_index,
+  input  logic [31:0]         accept_value,
+  output logic                response_read,
+  output logic [3:0]          response_index,
+  input  logic [31:0]         response_value,
+
   // bank responses, registers of cycle 7
   input  logic [3:0]          rsp_valid,
   input  logic [3:0]          rsp_hit,
@@ -89,7 +97,8 @@ module frc_front_slots (
     end
   end
 
-  // configuration slots carry their read data in the tuple field up to cycle 7
+  // configuration slots carry their read data in the tuple field up to cycle 7,
+  // and counter values are merged in at their read stage
   always_ff @(posedge clk) begin
     slot_lookup[1] <= !desc_config;
     slot_raw[1] <= desc_config && raw_read;
@@ -111,13 +120,22 @@ module frc_front_slots (
       slot_handle[stage] <= slot_handle[stage-1];
     end
 
+    slot_tuple[2] <= slot_tuple[1] | {72'd0, accept_value};
+    for (int stage = 3; stage <= 7; stage++) begin
+      slot_tuple[stage] <= slot_tuple[stage-1];
+    end
+
     for (int stage = 2; stage <= 7; stage++) begin
       slot_raw[stage] <= slot_raw[stage-1];
       slot_bank[stage] <= slot_bank[stage-1];
       slot_index[stage] <= slot_index[stage-1];
-      slot_tuple[stage] <= slot_tuple[stage-1];
     end
   end
+
+  assign accept_read = slot_valid[1] && slot_counter_read[1];
+  assign accept_index = slot_counter_index[1];
+  assign response_read = slot_valid[7] && slot_counter_read[7];
+  assign response_index = slot_counter_index[7];
 
   // bank response multiplexer, cycle 7
   assign selected_hit = rsp_hit[slot_bank[7]];
@@ -141,7 +159,7 @@ module frc_front_slots (
   // response register of cycle 8, carried to cycle 10
   always_ff @(posedge clk) begin
     response_hit[8] <= slot_lookup[7] && selected_hit;
-    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_tuple[7][55:0];
+    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_tuple[7][55:0] | {24'd0, response_value};
     response_class[8] <= selected_class;
 
     for (int stage = 9; stage <= 10; stage++) begin

@@ -15,6 +15,7 @@ module frc_front_verdict
   input  logic [55:0] slot10_result,
   input  logic [7:0]  slot10_class,
   input  logic [31:0] counter_value,
+  output logic        counter_read,
 
   // registers of cycle 10 in the miss handler
   input  logic        dec_valid,
@@ -52,9 +53,11 @@ module frc_front_verdict
     if (slot10_lookup && slot10_hit) begin
       result = slot10_result;
     end else if (!slot10_lookup && !slot10_error) begin
-      result = slot10_counter_read ? {24'd0, counter_value} : slot10_result;
+      result = slot10_result | {24'd0, counter_value};
     end
   end
+
+  assign counter_read = slot10_valid && slot10_counter_read;
 
   assign class_value = slot10_lookup && slot10_hit ? slot10_class : 8'd0;
 

@@ -159,7 +159,14 @@ module frc_slice
   logic        verdict_parked;
   logic        verdict_untracked;
   logic        verdict_clear;
-  logic [31:0] counter_value;
+  logic        accept_read;
+  logic [3:0]  accept_index;
+  logic [31:0] accept_value;
+  logic        response_read;
+  logic [3:0]  response_index;
+  logic [31:0] response_value;
+  logic        verdict_read;
+  logic [31:0] verdict_value;
 
   frc_front_reset u_reset (
     .clk          (clk),
@@ -270,6 +277,12 @@ module frc_slice
     .counter_index       (counter_index),
     .counter_clear       (counter_clear),
     .read_data           (read_data),
+    .accept_read         (accept_read),
+    .accept_index        (accept_index),
+    .accept_value        (accept_value),
+    .response_read       (response_read),
+    .response_index      (response_index),
+    .response_value      (response_value),
     .rsp_valid           (rsp_valid),
     .rsp_hit             (rsp_hit),
     .rsp_result          (rsp_result),
@@ -310,7 +323,8 @@ module frc_slice
     .slot10_hit         (slot10_hit),
     .slot10_result      (slot10_result),
     .slot10_class       (slot10_class),
-    .counter_value      (counter_value),
+    .counter_value      (verdict_value),
+    .counter_read       (verdict_read),
     .dec_valid          (dec_valid),
     .dec_code           (dec_code),
     .verdict_hit        (verdict_hit),
@@ -340,8 +354,15 @@ module frc_slice
     .ev_insert        (ev_insert),
     .ev_reject        (ev_reject),
     .ev_filter_drop   (ev_filter_drop),
-    .read_index       (slot10_counter_index),
-    .read_value       (counter_value)
+    .accept_read      (accept_read),
+    .accept_index     (accept_index),
+    .accept_value     (accept_value),
+    .response_read    (response_read),
+    .response_index   (response_index),
+    .response_value   (response_value),
+    .verdict_read     (verdict_read),
+    .verdict_index    (slot10_counter_index),
+    .verdict_value    (verdict_value)
   );
 
   frc_front_bist u_bist (

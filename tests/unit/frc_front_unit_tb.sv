@@ -204,7 +204,16 @@ module frc_front_unit_tb;
   logic [15:0] events = '0;
   logic [2:0]  clears = '0;
   logic [3:0]  read_index = '0;
+  logic [31:0] accept_value;
+  logic [31:0] response_value;
+  logic [31:0] verdict_value;
   logic [31:0] read_value;
+  logic        read_groups_disjoint;
+
+  // every counter belongs to exactly one read group
+  assign read_value = accept_value | response_value | verdict_value;
+  assign read_groups_disjoint = (accept_value & response_value) == '0 && (accept_value & verdict_value) == '0 &&
+                                (response_value & verdict_value) == '0;
 
   frc_front_counters u_counters (
     .clk              (clk),
@@ -224,8 +233,15 @@ module frc_front_unit_tb;
     .ev_insert        (events[6]),
     .ev_reject        (events[7]),
     .ev_filter_drop   (events[8]),
-    .read_index       (read_index),
-    .read_value       (read_value)
+    .accept_read      (1'b1),
+    .accept_index     (read_index),
+    .accept_value     (accept_value),
+    .response_read    (1'b1),
+    .response_index   (read_index),
+    .response_value   (response_value),
+    .verdict_read     (1'b1),
+    .verdict_index    (read_index),
+    .verdict_value    (verdict_value)
   );
 
   // hdr_ready rules, checked at every edge
@@ -675,6 +691,7 @@ module frc_front_unit_tb;
       read_index = 4'(index);
       #1;
       check(read_value == (index == 1 ? 32'd4 : 32'd3), $sformatf("counter %0d reads %0d", index, read_value));
+      check(read_groups_disjoint, $sformatf("counter %0d read by more than one group", index));
     end
 
     // each clear takes only the counters of its own stage
