@@ -1,0 +1,120 @@
+GATESYN ?= gatesyn
+LAYPNR ?= $(shell command -v laypnr)
+EQCHECK ?= eqcheck
+THREADS ?= 8
+SDC_READ_DIR ?= /opt/signoff
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# bank synthesis
+$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
+	mkdir -p $(BANK_BUILD)/synth
+	printf '%s\n' $(BANK_RTL) > $(BANK_BUILD)/synth/files.f
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_MACRO_LIBS="$(BANK_MACRO_LIBS)" SDC_READ_DIR=$(SDC_READ_DIR) \
+	  $(GATESYN) tools/synth.tcl frc_bank $(BANK_BUILD)/synth/files.f $(BANK_SDC) $(BANK_BUILD)/synth \
+	  > $(BANK_BUILD)/synth/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(BANK_BUILD)/synth/synth.log
+
+# bank layout, one database per stage
+BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_bank/config.mk \
+  WORK_HOME=$(CURDIR)/$(BANK_BUILD)/flow CONSTRAINTS_SDC=$(CURDIR)/$(BANK_SDC)
+
+$(BANK_RESULTS)/2_floorplan.odb: $(BANK_NETLIST) $(BANK_SDC) flow/frc_bank/config.mk \
+    flow/frc_bank/floorplan.tcl flow/keep_observe.tcl flow/frc_bank/macros.tcl \
+    flow/frc_bank/tapcell.tcl flow/frc_bank/pdn.tcl flow/frc_bank/pins.tcl flow/scan_swap.tcl
+	mkdir -p $(BANK_RESULTS)
+	cp $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
+	cp $(BANK_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
+	$(BANK_ORFS) do-1_synth do-floorplan
+
+$(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(BANK_ORFS) do-place
+
+$(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
+	$(BANK_ORFS) do-3_6_place_repair_timing
+
+# gates on the placed bank
+BANK_SLOW_LIBS = $(SLOW_LIBS) $(BANK_MACRO_LIBS)
+BANK_FAST_LIBS = $(FAST_LIBS) $(BANK_MACRO_LIBS)
+
+$(BANK_BUILD)/check/flow.log: $(BANK_RESULTS)/3_place.odb flow/check_flow.tcl $(BANK_SDC)
+	mkdir -p $(dir $@)
+	CHECK_ODB=$(BANK_RESULTS)/3_place.odb CHECK_SDC=$(BANK_SDC) CHECK_MODES="func bist shift" \
+	CHECK_LIBS="$(BANK_SLOW_LIBS)" $(LAYPNR) -threads $(THREADS) -exit flow/check_flow.tcl > $@.tmp 2>&1 \
+	  || { grep -E '^FAIL|ERROR' $@.tmp; exit 1; }
+	grep -E '^FAIL|unconstrained|check_flow' $@.tmp
+	mv $@.tmp $@
+
+$(BANK_BUILD)/check/layout.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb scripts/check_layout.tcl flow/frc_bank/config.mk
+	mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_CONFIG=flow/frc_bank/config.mk \
+	  $(LAYPNR) -exit scripts/check_layout.tcl > $@.tmp 2>&1 || { grep -E '^FAIL|ERROR|check_layout' $@.tmp; exit 1; }
+	grep -E '^(ok|FAIL)|check_layout' $@.tmp
+	mv $@.tmp $@
+
+# the check must fail on a damaged copy of the placed bank
+$(BANK_BUILD)/check/layout_bad.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb scripts/check_layout.tcl tests/cases/bank_layout_damage.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_DAMAGED=$(BANK_BUILD)/check/damaged.odb \
+	  $(LAYPNR) -exit tests/cases/bank_layout_damage.tcl > $@.tmp 2>&1
+	if LAYOUT_ODB=$(BANK_BUILD)/check/damaged.odb LAYOUT_CONFIG=tests/cases/bank_config_damage.mk \
+	    $(LAYPNR) -exit scripts/check_layout.tcl >> $@.tmp 2>&1; then \
+	  echo "check_layout passed a damaged layout"; exit 1; fi
+	grep -E '^FAIL' $@.tmp
+	for rule in 'MAX_ROUTING_LAYER is M7' 'orientation R180' 'is not flush' 'within 2.0 um' 'on the right edge' 'FAIL chain'; do \
+	  grep -q "$$rule" $@.tmp || { echo "check_layout missed: $$rule"; exit 1; }; done
+	mv $@.tmp $@
+
+# equivalence of the placed netlist with the RTL; eqcheck takes no path
+# through a link and no input in its own folder
+BANK_EQ = $(realpath $(dir $(BANK_BUILD)))/frc_bank/eqcheck
+
+$(BANK_BUILD)/eqcheck/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/write_netlist.tcl
+	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
+	NETLIST_ODB=$(BANK_RESULTS)/3_place.odb NETLIST_VERILOG=$(BANK_EQ)/in/netlist.v NETLIST_REMOVE_CELLS="TAPCELL*" \
+	  $(LAYPNR) -exit flow/write_netlist.tcl > $(BANK_EQ)/netlist.log 2>&1
+	$(GATESYN) ref --top frc_bank $(addprefix --lib ,$(BANK_SLOW_LIBS)) --remove-port test_scan_out \
+	  -o $(BANK_EQ)/in/reference.v --findings $(BANK_EQ)/in/findings.txt $(BANK_RTL) > $(BANK_EQ)/reference.log 2>&1
+	cp -r $(BANK_BUILD)/synth/stages $(BANK_EQ)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'frc_bank'"; \
+	  echo "verilog_design2_top: 'frc_bank'"; \
+	  echo "liberty_files: [$(subst ' ','$(comma) ',$(foreach lib,$(BANK_SLOW_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {test_scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; \
+	  echo "report_json: 'report.json'"; } > $(BANK_EQ)/job.yaml
+	cd $(BANK_EQ) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -o 'Verdict: [A-Z]*' $(BANK_EQ)/run.log
+
+# views of the placed bank for the top: one session a corner, and no driver
+# on clk, whose delay would otherwise count into every arc
+$(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank.lef: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
+	mkdir -p $(BANK_ABSTRACT)
+	ABSTRACT_LIBS="$(BANK_SLOW_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
+	ABSTRACT_NAME=frc_bank_slow ABSTRACT_LIB=$(BANK_ABSTRACT)/frc_bank_slow.lib ABSTRACT_LEF=$(BANK_ABSTRACT)/frc_bank.lef \
+	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/slow.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/slow.log; exit 1; }
+
+$(BANK_ABSTRACT)/frc_bank_fast.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
+	mkdir -p $(BANK_ABSTRACT)
+	ABSTRACT_LIBS="$(BANK_FAST_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
+	ABSTRACT_NAME=frc_bank_fast ABSTRACT_LIB=$@ \
+	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/fast.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/fast.log; exit 1; }
+
+# placed reports and pictures
+$(BANK_BUILD)/report/slack.rpt: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/report_placed.tcl
+	mkdir -p $(dir $@)
+	REPORT_LIBS="$(BANK_SLOW_LIBS)" REPORT_ODB=$< REPORT_SDC=$(BANK_SDC) REPORT_DIR=$(dir $@) REPORT_LAYERS=M2-M6 \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(dir $@)report.log 2>&1 || { tail -5 $(dir $@)report.log; exit 1; }
+	cat $@
+
+%.def: %.odb flow/write_def.tcl
+	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
