@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+comma := ,
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_VT ?= LVT
+SLOW_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_SS_nldm_2*))
+FAST_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_FF_nldm_2*))
+
+# bank
+BANK_BUILD = build/frc_bank
+BANK_RTL ?= rtl/frc_pkg.sv rtl/frc_secded_pkg.sv rtl/frc_clock_gate.sv rtl/frc_sram.sv \
+  rtl/frc_secded_encode.sv rtl/frc_secded_decode.sv $(wildcard rtl/frc_bank*.sv)
+BANK_SDC ?= constraints/frc_bank.sdc
+BANK_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
+BANK_NETLIST = $(BANK_BUILD)/synth/frc_bank.v
+BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
+BANK_ABSTRACT = $(BANK_BUILD)/abstract
+
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank
+
+synth-bank: $(BANK_NETLIST)
+floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
+place-bank: $(BANK_RESULTS)/3_6_place_repair_timing.odb
+check-flow-bank: $(BANK_BUILD)/check/flow.log
+check-layout-bank: $(BANK_BUILD)/check/layout.log $(BANK_BUILD)/check/layout_bad.log
+eqcheck-bank: $(BANK_BUILD)/eqcheck/run.log
+abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
+report-bank: $(BANK_BUILD)/report/slack.rpt
+
+# sign-off
+.PHONY: signoff-design signoff-early-bank
+
+signoff-design:
+	signoff run signoff/frc_bank.toml --only lock,design,bench
+	signoff run signoff/frc_slice.toml --only lock,design,bench
+
+signoff-early-bank: $(BANK_RESULTS)/3_6_place_repair_timing.def
+	signoff run signoff/frc_bank.toml --early $<
+
+# other suites
+.PHONY: model bench ci
+
+model:
+	$(MAKE) -f model/model.mk
+
+bench:
+	bash tests/run_bench.sh
+
+ci: signoff-design check-flow-bank eqcheck-bank signoff-early-bank check-layout-bank
+
+include tools/flow.mk

@@ -1,0 +1,58 @@
+source [file join [file dirname [info script]] .. keep_observe.tcl]
+
+set utilization 0.56
+set sram_height 84.0
+set south_min 23.0
+set tap_pitch 25.0
+
+# the height is a whole number of rows and of M4 tracks, so that SRAMs flush
+# with the north edge have their pins on track
+set height_grid 2.16
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
+foreach lib [$db getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [expr {[$site getWidth] / double($units)}]
+set row_height [expr {[$site getHeight] / double($units)}]
+
+# scan flops count at their scan size
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive suffix]} {
+    set master [$db findMaster SDFHx${drive}_$suffix]
+  }
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $units / $units}]
+  if {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set tap [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [expr {[$tap getWidth] * double([$tap getHeight]) / $units / $units}]
+set height [expr {ceil(($sram_height + $south_min) / $height_grid) * $height_grid}]
+set rows [expr {int($height / $row_height)}]
+
+# taps depend on the width, so iterate once
+set width [expr {($cell_area + $sram_area) / $utilization / $height}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set taps [expr {$rows * (ceil($width / $tap_pitch) + 2)}]
+  set width [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization / $height}]
+}
+set width [expr {round($width / $site_width) * $site_width}]
+
+puts [format "outline: cells %.1f um2, taps %.1f um2, SRAMs %.1f um2" $cell_area [expr {$taps * $tap_area}] $sram_area]
+puts [format "outline: %.3f x %.3f um" $width $height]
+
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
+set ::env(CORE_AREA) $::env(DIE_AREA)

@@ -1,0 +1,37 @@
+export PLATFORM = asap7
+export DESIGN_NAME = frc_bank
+export DESIGN_NICKNAME = frc_bank
+
+BANK_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_SCRIPTS := $(abspath $(BANK_DIR)..)
+
+# libraries: slow corner, LVT cells, and the two SRAMs
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+                                 DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/frc_bank/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/frc_bank/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/frc_bank/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/frc_bank/pdn.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frc_bank/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
