@@ -1,0 +1,177 @@
+module frc_miss_closing_table (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        walk_active,
+  input  logic        test_scan_en,
+
+  input  logic        allocate,
+  input  logic [7:0]  allocate_index,
+  input  logic [55:0] allocate_result,
+  input  logic [7:0]  allocate_class,
+  input  logic [7:0]  allocate_status,
+  input  logic [23:0] allocate_handle,
+  input  logic [7:0]  allocate_head,
+  input  logic [7:0]  allocate_next,
+  input  logic [7:0]  allocate_tail,
+  output logic        full,
+
+  input  logic        park_valid,
+  input  logic [7:0]  park_index,
+  input  logic [7:0]  park_node,
+
+  input  logic [7:0]  search_index,
+  output logic        search_hit,
+  output logic        search_young,
+  input  logic [7:0]  result_index,
+  output logic        result_hit,
+
+  output logic [3:0]  entry_busy,
+  output logic [3:0]  entry_done,
+  output logic [3:0]  entry_first,
+  output logic [23:0] entry_handle [4],
+  output logic [7:0]  entry_head [4],
+  output logic [7:0]  entry_index [4],
+  output logic [7:0]  entry_current [4],
+  output logic [7:0]  entry_tail [4],
+  output logic [55:0] entry_result [4],
+  output logic [7:0]  entry_class [4],
+  output logic [7:0]  entry_status [4],
+  output logic [3:0]  entry_older [4],
+
+  input  logic        first_valid,
+  input  logic [1:0]  first_entry,
+  input  logic        advance_valid,
+  input  logic [1:0]  advance_entry,
+  input  logic [7:0]  advance_node,
+  input  logic        leave_valid,
+  input  logic [1:0]  leave_entry
+);
+
+  logic [3:0] age [4];
+  logic [1:0] free_entry;
+
+  assign full = &entry_busy;
+
+  always_comb begin
+    free_entry = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (!entry_busy[i]) begin
+        free_entry = 2'(i);
+      end
+    end
+  end
+
+  // search by pending-table index
+  always_comb begin
+    search_hit = 1'b0;
+    search_young = 1'b0;
+    result_hit = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (entry_busy[i] && entry_index[i] == search_index) begin
+        search_hit = 1'b1;
+        search_young = age[i] <= 4'd8;
+      end
+      if (entry_busy[i] && entry_index[i] == result_index) begin
+        result_hit = 1'b1;
+      end
+      entry_done[i] = age[i] >= 4'd10;
+    end
+  end
+
+  // entries
+  for (genvar i = 0; i < 4; i++) begin : g_entry
+    logic load;
+    logic data_clk;
+
+    assign load = allocate && free_entry == 2'(i);
+
+    frc_clock_gate u_data_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(test_scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    logic [23:0] stored_handle;
+    logic [7:0]  stored_head;
+    logic [7:0]  stored_index;
+    logic [55:0] stored_result;
+    logic [7:0]  stored_class;
+    logic [7:0]  stored_status;
+
+    always_ff @(posedge data_clk) begin
+      stored_handle <= allocate_handle;
+      stored_head <= allocate_head;
+      stored_index <= allocate_index;
+      stored_result <= allocate_result;
+      stored_class <= allocate_class;
+      stored_status <= allocate_status;
+    end
+
+    assign entry_handle[i] = stored_handle;
+    assign entry_head[i] = stored_head;
+    assign entry_index[i] = stored_index;
+    assign entry_result[i] = stored_result;
+    assign entry_class[i] = stored_class;
+    assign entry_status[i] = stored_status;
+
+    always_ff @(posedge clk) begin
+      if (clear || walk_active) begin
+        entry_busy[i] <= 1'b0;
+      end else if (load) begin
+        entry_busy[i] <= 1'b1;
+      end else if (leave_valid && leave_entry == 2'(i)) begin
+        entry_busy[i] <= 1'b0;
+      end
+
+      if (load) begin
+        entry_first[i] <= 1'b1;
+      end else if (first_valid && first_entry == 2'(i)) begin
+        entry_first[i] <= 1'b0;
+      end
+
+      if (load) begin
+        age[i] <= '0;
+      end else if (age[i] != 4'd15) begin
+        age[i] <= age[i] + 4'd1;
+      end
+
+      // the head node was read by the result path, so the walk starts at its successor
+      if (load) begin
+        entry_current[i] <= allocate_next;
+      end else if (advance_valid && advance_entry == 2'(i)) begin
+        entry_current[i] <= advance_node;
+      end
+
+      // a packet parked in the same cycle extends the queue
+      if (load) begin
+        entry_tail[i] <= (park_valid && park_index == allocate_index) ? park_node : allocate_tail;
+      end else if (entry_busy[i] && park_valid && park_index == entry_index[i]) begin
+        entry_tail[i] <= park_node;
+      end
+
+      for (int j = 0; j < 4; j++) begin
+        if (load) begin
+          entry_older[i][j] <= j != i && entry_busy[j];
+        end else if (allocate && free_entry == 2'(j)) begin
+          entry_older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!clear && !walk_active) begin
+      assert (!(allocate && full));
+      for (int i = 0; i < 4; i++) begin
+        assert (!(allocate && entry_busy[i] && entry_index[i] == allocate_index));
+      end
+      if (leave_valid) begin
+        assert (entry_busy[leave_entry] && entry_done[leave_entry] && !entry_first[leave_entry]);
+        assert (entry_current[leave_entry] == entry_tail[leave_entry]);
+      end
+    end
+  end
+
+endmodule

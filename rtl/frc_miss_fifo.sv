@@ -1,0 +1,117 @@
+module frc_miss_fifo (
+  input  logic         clk,
+  input  logic         clear,
+  input  logic         walk_active,
+  input  logic         test_scan_en,
+
+  input  logic         push_valid,
+  input  logic [127:0] push_data,
+
+  input  logic         reserve_take,
+  input  logic         reserve_return,
+  output logic         credit_ok,
+
+  input  logic         mis_ready,
+  output logic         mis_valid,
+  output logic [127:0] mis_data
+);
+
+  localparam int DEPTH = 16;
+
+  logic [127:0] entry [DEPTH];
+  logic [3:0]   write_pointer;
+  logic [3:0]   read_pointer;
+  logic [4:0]   count;
+  logic [4:0]   slot_credit;
+
+  // the output register takes the oldest entry whenever it is empty or being taken
+  logic output_load;
+  logic output_clk;
+
+  assign output_load = count != 5'd0 && (!mis_valid || mis_ready);
+
+  frc_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (output_load),
+    .test_enable(test_scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    mis_data <= entry[read_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      mis_valid <= 1'b0;
+    end else if (output_load) begin
+      mis_valid <= 1'b1;
+    end else if (mis_ready) begin
+      mis_valid <= 1'b0;
+    end
+  end
+
+  // entries
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clk;
+
+    frc_clock_gate u_entry_gate (
+      .clk        (clk),
+      .enable     (push_valid && write_pointer == 4'(k)),
+      .test_enable(test_scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    logic [127:0] stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= push_data;
+    end
+
+    assign entry[k] = stored;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (push_valid) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (output_load) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count + 5'(push_valid) - 5'(output_load);
+    end
+  end
+
+  // slot reserve
+  logic [4:0] credit_up;
+  logic [4:0] credit_down;
+
+  assign credit_up = 5'(reserve_return) + 5'(output_load);
+  assign credit_down = 5'(reserve_take) + 5'(push_valid);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      slot_credit <= '0;
+    end else if (walk_active) begin
+      slot_credit <= 5'(DEPTH);
+    end else begin
+      slot_credit <= slot_credit + credit_up - credit_down;
+    end
+  end
+
+  assign credit_ok = slot_credit >= 5'd3;
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!clear && !walk_active) begin
+      assert (!(push_valid && count == 5'(DEPTH)));
+      assert (slot_credit + credit_up >= credit_down);
+    end
+  end
+
+endmodule

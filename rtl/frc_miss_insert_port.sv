@@ -1,0 +1,85 @@
+module frc_miss_insert_port
+  import frc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         clear,
+  input  logic         test_scan_en,
+
+  input  logic         insert_load,
+  input  logic [1:0]   insert_bank,
+  input  logic [7:0]   insert_set,
+  input  logic [167:0] insert_data,
+  input  logic         insert_pending,
+  output logic         insert_free,
+
+  input  logic         raw_valid,
+  output logic         raw_ready,
+  input  logic [1:0]   raw_bank,
+  input  logic [1:0]   raw_op,
+  input  logic [7:0]   raw_set,
+  input  logic [2:0]   raw_way,
+  input  logic [127:0] raw_data,
+
+  output logic [3:0]   ins_valid,
+  output logic [1:0]   ins_op,
+  output logic [7:0]   ins_set,
+  output logic [2:0]   ins_way,
+  output logic [167:0] ins_data,
+  input  logic [3:0]   ins_ready
+);
+
+  // the register is free when empty or handing its write to the bank at this edge
+  assign insert_free = ins_valid == 4'b0000 || (ins_valid & ins_ready) != 4'b0000;
+
+  // a result that may insert keeps raw writes out
+  assign raw_ready = insert_free && !insert_pending;
+
+  logic raw_load;
+  logic load;
+  logic data_clk;
+
+  assign raw_load = raw_valid && raw_ready;
+  assign load = insert_load || raw_load;
+
+  frc_clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(test_scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (insert_load) begin
+      ins_op <= INS_INSERT;
+      ins_set <= insert_set;
+      ins_way <= '0;
+      ins_data <= insert_data;
+    end else begin
+      ins_op <= raw_op;
+      ins_set <= raw_set;
+      ins_way <= raw_way;
+      ins_data <= {40'd0, raw_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      ins_valid <= '0;
+    end else if (insert_load) begin
+      ins_valid <= 4'b0001 << insert_bank;
+    end else if (raw_load) begin
+      ins_valid <= 4'b0001 << raw_bank;
+    end else if (insert_free) begin
+      ins_valid <= '0;
+    end
+  end
+
+  // checks
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      assert (!(insert_load && !insert_free));
+      assert ((ins_valid & (ins_valid - 1'b1)) == 4'b0000);
+    end
+  end
+
+endmodule

@@ -1,0 +1,210 @@
+module frc_miss_release (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        test_scan_en,
+
+  input  logic [3:0]  entry_busy,
+  input  logic [3:0]  entry_done,
+  input  logic [3:0]  entry_first,
+  input  logic [23:0] entry_handle [4],
+  input  logic [7:0]  entry_head [4],
+  input  logic [7:0]  entry_index [4],
+  input  logic [7:0]  entry_current [4],
+  input  logic [7:0]  entry_tail [4],
+  input  logic [55:0] entry_result [4],
+  input  logic [7:0]  entry_class [4],
+  input  logic [7:0]  entry_status [4],
+  input  logic [3:0]  entry_older [4],
+  output logic        first_valid,
+  output logic [1:0]  first_entry,
+  output logic        advance_valid,
+  output logic [1:0]  advance_entry,
+  output logic [7:0]  advance_node,
+  output logic        leave_valid,
+  output logic [1:0]  leave_entry,
+
+  output logic        node_request,
+  output logic [7:0]  node_address,
+  input  logic        node_grant,
+  input  logic [31:0] node_word,
+
+  input  logic        untracked_valid,
+  input  logic [95:0] untracked_packet,
+  output logic        untracked_taken,
+
+  output logic        return_valid,
+  output logic [7:0]  return_node,
+  output logic        free_valid,
+  output logic [7:0]  free_index,
+
+  input  logic        rel_ready,
+  output logic        rel_valid,
+  output logic [95:0] rel_data
+);
+
+  logic        read_d1;
+  logic        read_d2;
+  logic [1:0]  read_entry;
+  logic [7:0]  read_node;
+  logic        held_valid;
+  logic [23:0] held_handle;
+  logic [1:0]  held_entry;
+
+  // captured node, cycle after capture
+  logic        capture;
+  logic [7:0]  captured_next;
+  logic [23:0] captured_handle;
+  logic [7:0]  current [4];
+  logic [3:0]  candidate;
+
+  assign capture = read_d2;
+  assign captured_next = node_word[7:0];
+  assign captured_handle = node_word[31:8];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      current[i] = (capture && read_entry == 2'(i)) ? captured_next : entry_current[i];
+      candidate[i] = entry_busy[i] && (entry_first[i] || current[i] != entry_tail[i]);
+    end
+  end
+
+  // output routing: the held packet first, then an untracked result, then the engine
+  logic rel_free;
+  logic held_to_rel;
+  logic untracked_to_rel;
+  logic capture_to_rel;
+  logic capture_to_held;
+  logic held_after;
+  logic first_now;
+  logic [1:0] pick;
+
+  assign rel_free = !rel_valid || rel_ready;
+  assign held_to_rel = held_valid && rel_free;
+  assign untracked_to_rel = !held_valid && untracked_valid && rel_free;
+  assign capture_to_rel = capture && !held_valid && !untracked_to_rel && rel_free;
+  assign capture_to_held = capture && !capture_to_rel;
+  assign held_after = (held_valid && !held_to_rel) || capture_to_held;
+  assign untracked_taken = untracked_to_rel;
+
+  // the first packet's handle came with the result, so it leaves without a node read
+  assign first_now = |candidate && entry_first[pick] && !capture && !read_d1 && !held_valid && !untracked_valid
+                     && rel_free && !clear;
+  assign first_valid = first_now;
+  assign first_entry = pick;
+
+  logic [95:0] rel_next;
+  logic        rel_load;
+  logic        rel_clk;
+
+  always_comb begin
+    rel_load = held_to_rel || untracked_to_rel || capture_to_rel || first_now;
+    if (first_now) begin
+      rel_next = {entry_handle[pick], entry_result[pick], entry_class[pick], entry_status[pick]};
+    end else if (held_valid) begin
+      rel_next = {held_handle, entry_result[held_entry], entry_class[held_entry], entry_status[held_entry]};
+    end else if (untracked_valid) begin
+      rel_next = untracked_packet;
+    end else begin
+      rel_next = {captured_handle, entry_result[read_entry], entry_class[read_entry], entry_status[read_entry]};
+    end
+  end
+
+  frc_clock_gate u_rel_gate (
+    .clk        (clk),
+    .enable     (rel_load),
+    .test_enable(test_scan_en),
+    .gated_clk  (rel_clk)
+  );
+
+  always_ff @(posedge rel_clk) begin
+    rel_data <= rel_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      rel_valid <= 1'b0;
+    end else if (rel_load) begin
+      rel_valid <= 1'b1;
+    end else if (rel_ready) begin
+      rel_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      held_valid <= 1'b0;
+    end else if (capture_to_held) begin
+      held_valid <= 1'b1;
+    end else if (held_to_rel) begin
+      held_valid <= 1'b0;
+    end
+    if (capture_to_held) begin
+      held_handle <= captured_handle;
+      held_entry <= read_entry;
+    end
+  end
+
+  // oldest flow with a packet to release
+
+  always_comb begin
+    pick = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (candidate[i] && (entry_older[i] & candidate) == 4'b0000) begin
+        pick = 2'(i);
+      end
+    end
+  end
+
+  // one node read every two cycles at most: the next pointer is known only after capture
+  assign node_request = !read_d1 && !held_after && |candidate && !entry_first[pick] && !clear;
+  assign node_address = current[pick];
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read_d1 <= 1'b0;
+      read_d2 <= 1'b0;
+    end else begin
+      read_d1 <= node_request && node_grant;
+      read_d2 <= read_d1;
+    end
+    if (node_request && node_grant) begin
+      read_entry <= pick;
+      read_node <= current[pick];
+    end
+  end
+
+  assign advance_valid = capture;
+  assign advance_entry = read_entry;
+  assign advance_node = captured_next;
+
+  // a flow leaves once its queue is empty and its window has passed
+  logic [3:0] leave_ok;
+
+  always_comb begin
+    leave_entry = '0;
+    for (int i = 3; i >= 0; i--) begin
+      leave_ok[i] = entry_busy[i] && entry_done[i] && !entry_first[i] && entry_current[i] == entry_tail[i]
+                    && !(held_valid && held_entry == 2'(i));
+      if (leave_ok[i]) begin
+        leave_entry = 2'(i);
+      end
+    end
+  end
+
+  // the free list takes one node a cycle, so a leave waits for a cycle without another return
+  assign leave_valid = |leave_ok && !capture && !first_now && !clear;
+  assign return_valid = capture || first_now || leave_valid;
+
+  always_comb begin
+    if (capture) begin
+      return_node = read_node;
+    end else if (first_now) begin
+      return_node = entry_head[pick];
+    end else begin
+      return_node = entry_tail[leave_entry];
+    end
+  end
+  assign free_valid = leave_valid;
+  assign free_index = entry_index[leave_entry];
+
+endmodule
