@@ -1,0 +1,1082 @@
+module frc_miss_unit_tb;
+  import frc_pkg::*;
+
+  logic           clk;
+  logic           reset_n;
+  logic           port_rst_n;
+  logic           ports_open;
+  logic           walk_active;
+  logic [7:0]     walk_index;
+  logic           bist_active;
+  logic           accept;
+  logic           reserve_ok;
+  logic           slot7_valid;
+  logic           slot7_lookup;
+  logic           slot7_hit;
+  logic [7:0]     slot7_index;
+  logic [103:0]   slot7_tuple;
+  logic [23:0]    slot7_handle;
+  logic           dec_valid;
+  logic [7:0]     dec_code;
+  logic [3:0]     filter_enable;
+  logic [15:0]    rare_window;
+  logic [11:0]    rare_threshold;
+  logic [7:0]     scan_threshold;
+  logic [8*18-1:0] deny_list;
+  logic [8:0]     free_nodes;
+  logic           raw_valid;
+  logic           raw_ready;
+  logic [1:0]     raw_bank;
+  logic [1:0]     raw_op;
+  logic [7:0]     raw_set;
+  logic [2:0]     raw_way;
+  logic [127:0]   raw_data;
+  logic [3:0]     ins_valid;
+  logic [1:0]     ins_op;
+  logic [7:0]     ins_set;
+  logic [2:0]     ins_way;
+  logic [167:0]   ins_data;
+  logic [3:0]     ins_ready;
+  logic           ev_result;
+  logic           ev_insert;
+  logic           ev_reject;
+  logic           ev_filter_drop;
+  logic           bist_en;
+  logic           bist_ce;
+  logic           bist_we;
+  logic [7:0]     bist_addr;
+  logic [1:0]     bist_pattern;
+  logic           bist_check;
+  logic [1:0]     bist_expect;
+  logic           bist_clear;
+  logic [4:0]     bist_fail;
+  logic           test_mode;
+  logic           test_scan_en;
+  logic           mis_ready;
+  logic           mis_valid;
+  logic [127:0]   mis_data;
+  logic           res_valid;
+  logic [191:0]   res_data;
+  logic           res_ready;
+  logic           rel_ready;
+  logic           rel_valid;
+  logic [95:0]    rel_data;
+
+  frc_miss_handler dut (.*);
+
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  int edge_count = 0;
+  always @(posedge clk) edge_count <= edge_count + 1;
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", edge_count, message);
+  endtask
+
+  // hash, written here from the definition
+  function automatic logic [31:0] crc_of(input logic [103:0] tuple);
+    logic [31:0] crc;
+    crc = 32'hFFFFFFFF;
+    for (int i = 103; i >= 0; i--) begin
+      crc = {crc[30:0], 1'b0} ^ ((crc[31] ^ tuple[i]) ? 32'h04C11DB7 : 32'h0);
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [103:0] make_tuple(input logic [31:0] source, input logic [31:0] destination,
+                                              input logic [15:0] source_port, input logic [15:0] destination_port);
+    return {source, destination, source_port, destination_port, 8'd6};
+  endfunction
+
+  function automatic logic [55:0] result_of(input logic [103:0] tuple);
+    return tuple[55:0] ^ 56'h00A5A5_5A5A_0F0F;
+  endfunction
+
+  function automatic logic [7:0] class_of(input logic [103:0] tuple);
+    return tuple[7:0] ^ tuple[47:40] ^ 8'h3C;
+  endfunction
+
+  // expected status of a tracked flow from the filters that the test enables
+  logic [7:0] status_override [logic [103:0]];
+
+  function automatic logic [7:0] expected_status(input logic [103:0] tuple);
+    logic [15:0] source_port;
+    logic [15:0] destination_port;
+    source_port = tuple[39:24];
+    destination_port = tuple[23:8];
+    if (status_override.exists(tuple)) begin
+      return status_override[tuple];
+    end
+    if (filter_enable[0] && (source_port == 16'd53 || destination_port == 16'd53)) begin
+      return STATUS_REJECT_DNS;
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (filter_enable[1] && deny_list[18*k + 17]
+          && deny_list[18*k +: 16] == (deny_list[18*k + 16] ? source_port : destination_port)) begin
+        return STATUS_REJECT_DENY;
+      end
+    end
+    return STATUS_CACHED;
+  endfunction
+
+  // front model
+  typedef struct {
+    logic         lookup;
+    logic [103:0] tuple;
+    logic [23:0]  handle;
+    int           accepted;
+    logic         hit;
+  } descriptor_t;
+
+  typedef struct {
+    logic [103:0] tuple;
+    logic [7:0]   code;
+    int           accepted;
+  } packet_t;
+
+  typedef struct {
+    logic [103:0] tuple;
+    logic [23:0]  handle;
+    int           ready;
+    logic         held;
+  } job_t;
+
+  descriptor_t request_queue [$];
+  descriptor_t in_flight [int];
+  int          inserted [logic [103:0]];
+  packet_t     outstanding [logic [23:0]];
+  logic [127:0] expected_mis [$];
+  job_t        jobs [$];
+  int          last_released [logic [103:0]];
+  logic [7:0]  code_of [logic [23:0]];
+  int          accepted_at [logic [23:0]];
+  logic        hdr_ready_now = 1'b0;
+  logic        front_hold = 1'b0;
+  logic        cores_auto = 1'b1;
+  int          core_delay_min = 4;
+  int          core_delay_max = 30;
+  int          mis_ready_percent = 100;
+  int          rel_ready_percent = 100;
+  int          ins_ready_percent = 100;
+  logic        res_transfer_pending = 1'b0;
+  int          next_handle = 1;
+  int          lookups = 0;
+  int          misses = 0;
+  int          parked = 0;
+  int          untracked = 0;
+  int          hits = 0;
+  int          results_sent = 0;
+  int          inserts = 0;
+  int          rejects_seen = 0;
+  int          releases = 0;
+  int          ev_result_count = 0;
+  int          ev_insert_count = 0;
+  int          ev_reject_count = 0;
+  int          ev_drop_count = 0;
+  int          first_decision = -1;
+  int          raw_writes = 0;
+  int          longest_result_gap = 0;
+  int          last_result_edge = -1;
+  logic [142:0] raw_expected [$];
+
+  function automatic logic bank_hit(input logic [103:0] tuple, input int accepted);
+    return inserted.exists(tuple) && accepted >= inserted[tuple] - 1;
+  endfunction
+
+  function automatic logic [23:0] send_lookup(input logic [103:0] tuple);
+    descriptor_t d;
+    d.lookup = 1'b1;
+    d.tuple = tuple;
+    d.handle = 24'(next_handle);
+    d.accepted = 0;
+    d.hit = 1'b0;
+    next_handle++;
+    request_queue.push_back(d);
+    return d.handle;
+  endfunction
+
+  function automatic void send_config();
+    descriptor_t d;
+    d.lookup = 1'b0;
+    d.tuple = '0;
+    d.handle = 24'(next_handle);
+    d.accepted = 0;
+    d.hit = 1'b0;
+    next_handle++;
+    request_queue.push_back(d);
+  endfunction
+
+  // everything in flight is dropped by reset and BIST
+  function automatic void drop_traffic();
+    // a result offered in this cycle is withdrawn before the edge
+    if (res_transfer_pending) begin
+      results_sent--;
+    end
+    res_valid = 1'b0;
+    res_transfer_pending = 1'b0;
+    request_queue.delete();
+    in_flight.delete();
+    inserted.delete();
+    outstanding.delete();
+    expected_mis.delete();
+    jobs.delete();
+    last_released.delete();
+    raw_expected.delete();
+  endfunction
+
+  task automatic front_step(input int n);
+    descriptor_t d;
+
+    accept = in_flight.exists(n);
+
+    slot7_valid = 1'b0;
+    slot7_lookup = 1'b0;
+    slot7_hit = 1'b0;
+    if (in_flight.exists(n - 7)) begin
+      d = in_flight[n - 7];
+      d.hit = d.lookup && bank_hit(d.tuple, d.accepted);
+      in_flight[n - 7] = d;
+      slot7_valid = 1'b1;
+      slot7_lookup = d.lookup;
+      slot7_hit = d.hit;
+      slot7_index = crc_of(d.tuple)[17:10];
+      slot7_tuple = d.tuple;
+      slot7_handle = d.handle;
+    end
+
+    if (in_flight.exists(n - 10)) begin
+      d = in_flight[n - 10];
+      in_flight.delete(n - 10);
+      if (dec_valid != (d.lookup && !d.hit)) begin
+        fail($sformatf("dec_valid %0b for handle %0d", dec_valid, d.handle));
+      end
+      if (d.lookup && d.hit) begin
+        hits++;
+      end
+      if (dec_valid) begin
+        packet_t p;
+        p.tuple = d.tuple;
+        p.code = dec_code;
+        p.accepted = d.accepted;
+        code_of[d.handle] = dec_code;
+        accepted_at[d.handle] = d.accepted;
+        outstanding[d.handle] = p;
+        case (dec_code)
+          CODE_MISS: misses++;
+          CODE_PARKED: parked++;
+          CODE_UNTRACKED: untracked++;
+          default: fail($sformatf("dec_code %h", dec_code));
+        endcase
+        if (dec_code == CODE_MISS || dec_code == CODE_UNTRACKED) begin
+          expected_mis.push_back({d.tuple, d.handle});
+        end
+      end
+    end
+
+    // acceptance at the next edge, then hdr_ready for the next cycle
+    if (hdr_ready_now && !front_hold && request_queue.size() > 0) begin
+      d = request_queue.pop_front();
+      d.accepted = n + 1;
+      in_flight[n + 1] = d;
+      if (d.lookup) begin
+        lookups++;
+      end
+    end
+    hdr_ready_now = reserve_ok && ports_open;
+  endtask
+
+  // cores, egress and bank models
+  task automatic cores_step(input int n);
+    logic [103:0] tuple;
+    logic [23:0] handle;
+
+    mis_ready = ($urandom_range(99) < mis_ready_percent);
+    if (mis_valid && mis_ready) begin
+      job_t job;
+      if (expected_mis.size() == 0) begin
+        fail("miss without a verdict");
+      end else if (expected_mis[0] != mis_data) begin
+        fail($sformatf("miss %h, expected %h", mis_data, expected_mis[0]));
+        void'(expected_mis.pop_front());
+      end else begin
+        void'(expected_mis.pop_front());
+      end
+      job.tuple = mis_data[127:24];
+      job.handle = mis_data[23:0];
+      job.ready = n + $urandom_range(core_delay_max, core_delay_min);
+      job.held = !cores_auto;
+      jobs.push_back(job);
+    end
+
+    if (res_transfer_pending) begin
+      res_valid = 1'b0;
+      res_transfer_pending = 1'b0;
+    end
+    if (!res_valid) begin
+      for (int i = 0; i < jobs.size(); i++) begin
+        if (!jobs[i].held && jobs[i].ready <= n) begin
+          res_valid = 1'b1;
+          res_data = {jobs[i].tuple, result_of(jobs[i].tuple), class_of(jobs[i].tuple), jobs[i].handle};
+          jobs.delete(i);
+          break;
+        end
+      end
+    end
+    if (res_valid && res_ready) begin
+      res_transfer_pending = 1'b1;
+      results_sent++;
+      if (last_result_edge >= 0 && n + 1 - last_result_edge > longest_result_gap) begin
+        longest_result_gap = n + 1 - last_result_edge;
+      end
+      last_result_edge = n + 1;
+    end
+
+    rel_ready = ($urandom_range(99) < rel_ready_percent);
+    if (rel_valid && rel_ready) begin
+      check_release();
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      ins_ready[b] = ($urandom_range(99) < ins_ready_percent);
+      if (ins_valid[b] && ins_ready[b]) begin
+        check_insert(b, n + 1);
+      end
+    end
+
+    if (ev_result) ev_result_count++;
+    if (ev_insert) ev_insert_count++;
+    if (ev_reject) ev_reject_count++;
+    if (ev_filter_drop) ev_drop_count++;
+    if ((ev_insert || ev_reject) && first_decision < 0) begin
+      first_decision = n;
+    end
+  endtask
+
+  task automatic check_release();
+    logic [23:0] handle;
+    logic [55:0] result;
+    logic [7:0] class_value;
+    logic [7:0] status;
+    packet_t p;
+
+    {handle, result, class_value, status} = rel_data;
+    releases++;
+    if (!outstanding.exists(handle)) begin
+      fail($sformatf("release of unknown or repeated handle %0d", handle));
+      return;
+    end
+    p = outstanding[handle];
+    outstanding.delete(handle);
+    if (result != result_of(p.tuple) || class_value != class_of(p.tuple)) begin
+      fail($sformatf("release of handle %0d carries the wrong result", handle));
+    end
+    if ((status == STATUS_UNTRACKED) != (p.code == CODE_UNTRACKED)) begin
+      fail($sformatf("handle %0d with code %h released with status %h", handle, p.code, status));
+    end
+    if (status != STATUS_UNTRACKED) begin
+      if (status != expected_status(p.tuple)) begin
+        fail($sformatf("handle %0d status %h, expected %h", handle, status, expected_status(p.tuple)));
+      end
+      if (last_released.exists(p.tuple) && last_released[p.tuple] >= p.accepted) begin
+        fail($sformatf("handle %0d released out of order", handle));
+      end
+      last_released[p.tuple] = p.accepted;
+    end
+  endtask
+
+  task automatic check_insert(input int bank, input int transfer);
+    logic [103:0] tuple;
+    logic [31:0] crc;
+
+    if (ins_op != INS_INSERT) begin
+      raw_writes++;
+      if (raw_expected.size() == 0 || raw_expected[0] != {ins_set, ins_way, ins_op, 2'(bank), ins_data[127:0]}) begin
+        fail("unexpected raw write");
+      end
+      if (raw_expected.size() > 0) begin
+        void'(raw_expected.pop_front());
+      end
+      return;
+    end
+    tuple = ins_data[167:64];
+    crc = crc_of(tuple);
+    inserts++;
+    if (crc[1:0] != 2'(bank) || crc[9:2] != ins_set) begin
+      fail("insert to the wrong bank or set");
+    end
+    if (ins_data[63:0] != {class_of(tuple), result_of(tuple)}) begin
+      fail("insert data");
+    end
+    if (inserted.exists(tuple)) begin
+      fail("flow inserted twice");
+    end
+    if (expected_status(tuple) != STATUS_CACHED) begin
+      fail("a flow that the filters reject was inserted");
+    end
+    inserted[tuple] = transfer;
+  endtask
+
+  // everything runs at the falling edge, so that inputs are stable for the next rising edge
+  logic models_on = 1'b0;
+
+  always @(negedge clk) begin
+    if (models_on) begin
+      cores_step(edge_count);
+      front_step(edge_count);
+    end
+  end
+
+  task automatic cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_quiet(input int limit, input string name);
+    int start;
+    start = edge_count;
+    while ((request_queue.size() > 0 || in_flight.size() > 0 || outstanding.size() > 0 || jobs.size() > 0
+            || expected_mis.size() > 0 || dut.u_closing_table.entry_busy != 4'b0000)
+           && edge_count - start < limit) begin
+      @(negedge clk);
+    end
+    if (edge_count - start >= limit) begin
+      fail($sformatf("%s: traffic did not drain (%0d outstanding, %0d jobs, %0d queued)", name,
+                     outstanding.size(), jobs.size(), request_queue.size()));
+    end
+    cycles(4);
+  endtask
+
+  task automatic release_jobs();
+    foreach (jobs[i]) begin
+      jobs[i].held = 1'b0;
+    end
+  endtask
+
+  task automatic release_job(input logic [23:0] handle);
+    foreach (jobs[i]) begin
+      if (jobs[i].handle == handle) begin
+        jobs[i].held = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_job(input logic [23:0] handle);
+    int found;
+    found = 0;
+    for (int t = 0; t < 200 && found == 0; t++) begin
+      foreach (jobs[i]) begin
+        if (jobs[i].handle == handle) begin
+          found = 1;
+        end
+      end
+      if (found == 0) begin
+        @(negedge clk);
+      end
+    end
+    if (found == 0) begin
+      fail($sformatf("handle %0d never reached the cores", handle));
+    end
+  endtask
+
+  task automatic expect_code(input logic [23:0] handle, input logic [7:0] code, input string name);
+    if (!code_of.exists(handle)) begin
+      fail($sformatf("%s: handle %0d has no verdict", name, handle));
+    end else if (code_of[handle] != code) begin
+      fail($sformatf("%s: handle %0d code %h, expected %h", name, handle, code_of[handle], code));
+    end
+  endtask
+
+  // reset, walk and BIST sequences
+  task automatic walk();
+    ports_open = 1'b0;
+    walk_active = 1'b1;
+    for (int i = 0; i < 256; i++) begin
+      walk_index = 8'(i);
+      @(negedge clk);
+    end
+    walk_active = 1'b0;
+    walk_index = '0;
+    inserted.delete();
+    @(negedge clk);
+    ports_open = 1'b1;
+  endtask
+
+  task automatic reset_slice(input int length);
+    models_on = 1'b0;
+    port_rst_n = 1'b0;
+    reset_n = 1'b0;
+    ports_open = 1'b0;
+    accept = 1'b0;
+    slot7_valid = 1'b0;
+    hdr_ready_now = 1'b0;
+    drop_traffic();
+    cycles(length);
+    port_rst_n = 1'b1;
+    @(negedge clk);
+    reset_n = 1'b1;
+    @(negedge clk);
+    models_on = 1'b1;
+    walk();
+  endtask
+
+  task automatic bist_access(input logic write, input logic [7:0] address, input logic [1:0] pattern,
+                             input logic check);
+    bist_ce = 1'b1;
+    bist_we = write;
+    bist_addr = address;
+    bist_pattern = pattern;
+    bist_expect = pattern;
+    bist_check = check;
+    @(negedge clk);
+    bist_ce = 1'b0;
+    bist_check = 1'b0;
+  endtask
+
+  // tests
+  logic [103:0] flow_a;
+  logic [103:0] flow_b;
+
+  task automatic test_basic();
+    logic [23:0] h1, h2, h3, h4;
+    cores_auto = 1'b0;
+    flow_a = make_tuple(32'h0A000001, 32'hC0A80001, 16'd1000, 16'd80);
+    h1 = send_lookup(flow_a);
+    h2 = send_lookup(flow_a);
+    cycles(3);
+    h3 = send_lookup(flow_a);
+    wait_job(h1);
+    cycles(5);
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(400, "basic");
+    expect_code(h1, CODE_MISS, "basic");
+    expect_code(h2, CODE_PARKED, "basic");
+    expect_code(h3, CODE_PARKED, "basic");
+    if (!inserted.exists(flow_a)) begin
+      fail("basic: flow not inserted");
+    end
+    h4 = send_lookup(flow_a);
+    wait_quiet(100, "basic hit");
+    if (code_of.exists(h4)) begin
+      fail("basic: lookup after the insert did not hit");
+    end
+  endtask
+
+  task automatic test_new_flow_around_hit();
+    logic [23:0] h1, h2;
+    flow_b = make_tuple(32'h0A000002, 32'hC0A80002, 16'd1001, 16'd443);
+    h1 = send_lookup(flow_b);
+    void'(send_lookup(flow_a));
+    h2 = send_lookup(flow_b);
+    wait_quiet(400, "hit between");
+    expect_code(h1, CODE_MISS, "hit between");
+    expect_code(h2, CODE_PARKED, "hit between");
+  endtask
+
+  function automatic logic [103:0] colliding_tuple(input logic [103:0] tuple, input int seed);
+    logic [103:0] other;
+    for (int i = seed; i < seed + 200000; i++) begin
+      other = make_tuple(32'(i) ^ 32'h5A000000, tuple[71:40], 16'd2000, 16'd8080);
+      if (other != tuple && crc_of(other)[17:10] == crc_of(tuple)[17:10]) begin
+        return other;
+      end
+    end
+    return '0;
+  endfunction
+
+  task automatic test_collision();
+    logic [103:0] flow_h, flow_g;
+    logic [23:0] h1, g1, g2, g3;
+    flow_h = make_tuple(32'h0B000001, 32'hC0A80101, 16'd3000, 16'd25);
+    flow_g = colliding_tuple(flow_h, 1);
+    cores_auto = 1'b0;
+    h1 = send_lookup(flow_h);
+    g1 = send_lookup(flow_g);
+    wait_job(g1);
+    release_job(h1);
+    wait_quiet_for(h1);
+    cycles(20);
+    g2 = send_lookup(flow_g);
+    g3 = send_lookup(flow_g);
+    wait_job(g2);
+    release_job(g1);
+    cycles(40);
+    if (!outstanding.exists(g2) || !outstanding.exists(g3)) begin
+      fail("collision: g1's result released the queue of g2");
+    end
+    if (outstanding.exists(g1)) begin
+      fail("collision: g1 not released");
+    end
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(400, "collision");
+    expect_code(h1, CODE_MISS, "collision");
+    expect_code(g1, CODE_UNTRACKED, "collision");
+    expect_code(g2, CODE_MISS, "collision");
+    expect_code(g3, CODE_PARKED, "collision");
+  endtask
+
+  task automatic wait_quiet_for(input logic [23:0] handle);
+    for (int t = 0; t < 300 && outstanding.exists(handle); t++) begin
+      @(negedge clk);
+    end
+    if (outstanding.exists(handle)) begin
+      fail($sformatf("handle %0d was never released", handle));
+    end
+  endtask
+
+  task automatic test_wrong_handle();
+    logic [103:0] flow;
+    logic [23:0] h1, h2, stray;
+    packet_t p;
+    flow = make_tuple(32'h0C000001, 32'hC0A80201, 16'd4000, 16'd22);
+    cores_auto = 1'b0;
+    h1 = send_lookup(flow);
+    h2 = send_lookup(flow);
+    wait_job(h1);
+    // a result that echoes a handle other than the head's goes out alone
+    stray = 24'hF00000 + 24'(h1);
+    p.tuple = flow;
+    p.code = CODE_UNTRACKED;
+    p.accepted = 0;
+    outstanding[stray] = p;
+    jobs.push_back('{tuple: flow, handle: stray, ready: 0, held: 1'b0});
+    wait_quiet_for(stray);
+    cycles(20);
+    if (!outstanding.exists(h1) || !outstanding.exists(h2)) begin
+      fail("wrong handle: the stray result released the flow");
+    end
+    if (inserted.exists(flow)) begin
+      fail("wrong handle: flow inserted by the parked packet's result");
+    end
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(400, "wrong handle");
+    if (!inserted.exists(flow)) begin
+      fail("wrong handle: head result not inserted");
+    end
+  endtask
+
+  task automatic test_dns_release();
+    logic [103:0] flow;
+    logic [23:0] h [4];
+    flow = make_tuple(32'h0D000001, 32'h08080808, 16'd5353, 16'd53);
+    cores_auto = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      h[i] = send_lookup(flow);
+    end
+    wait_job(h[0]);
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(400, "dns");
+    expect_code(h[0], CODE_MISS, "dns");
+    expect_code(h[1], CODE_PARKED, "dns");
+    expect_code(h[2], CODE_PARKED, "dns");
+    h[3] = send_lookup(flow);
+    wait_quiet(400, "dns again");
+    expect_code(h[3], CODE_MISS, "dns again");
+  endtask
+
+  task automatic test_deny();
+    logic [103:0] flow;
+    logic [23:0] h1;
+    flow = make_tuple(32'h0D000002, 32'h08080809, 16'd40000, 16'd1433);
+    h1 = send_lookup(flow);
+    wait_quiet(400, "deny");
+    expect_code(h1, CODE_MISS, "deny");
+    if (inserted.exists(flow)) begin
+      fail("deny: flow inserted");
+    end
+  endtask
+
+  // lookups of one flow every cycle while its result is decided
+  task automatic test_decision_cycle(input logic rejected);
+    logic [103:0] flow;
+    logic [23:0] handles [$];
+    int decision;
+    int early_count;
+    int late_count;
+    logic new_life;
+    flow = make_tuple(32'h0E000001 + 32'(rejected), 32'h0A0A0A0A, 16'd6100, rejected ? 16'd53 : 16'd6101);
+    core_delay_min = 4;
+    core_delay_max = 4;
+    cores_auto = 1'b0;
+    handles.push_back(send_lookup(flow));
+    wait_job(handles[0]);
+    cores_auto = 1'b1;
+    release_jobs();
+    first_decision = -1;
+    for (int i = 0; i < 40; i++) begin
+      handles.push_back(send_lookup(flow));
+      @(negedge clk);
+    end
+    decision = first_decision;
+    core_delay_min = 4;
+    core_delay_max = 30;
+    wait_quiet(600, "decision cycle");
+    if (decision < 0) begin
+      fail("decision cycle: no decision seen during the stream");
+    end
+    early_count = 0;
+    late_count = 0;
+    new_life = 1'b0;
+    foreach (handles[i]) begin
+      if (i == 0 || !code_of.exists(handles[i])) begin
+        continue;
+      end
+      if (accepted_at[handles[i]] < decision) begin
+        early_count++;
+        if (code_of[handles[i]] != CODE_PARKED) begin
+          fail($sformatf("decision cycle: handle %0d accepted before %0d not parked", handles[i], decision));
+        end
+      end else begin
+        // once the entry is freed a new miss may start another queue
+        late_count++;
+        if (code_of[handles[i]] == CODE_MISS) begin
+          new_life = 1'b1;
+        end
+        if (code_of[handles[i]] == CODE_PARKED && !new_life) begin
+          fail($sformatf("decision cycle: handle %0d accepted at or after %0d parked", handles[i], decision));
+        end
+      end
+    end
+    if (early_count == 0 || (rejected && late_count == 0) || (!rejected && late_count != 0)) begin
+      fail($sformatf("decision cycle: stream did not straddle the decision (%0d before, %0d after)", early_count, late_count));
+    end
+  endtask
+
+  task automatic test_long_queue();
+    logic [103:0] flow;
+    logic [23:0] h1;
+    flow = make_tuple(32'h0F000001, 32'h0B0B0B0B, 16'd7000, 16'd7001);
+    cores_auto = 1'b0;
+    h1 = send_lookup(flow);
+    for (int i = 0; i < 199; i++) begin
+      void'(send_lookup(flow));
+    end
+    wait_job(h1);
+    while (request_queue.size() > 0 || in_flight.size() > 0) begin
+      @(negedge clk);
+    end
+    if (free_nodes != 9'd55) begin
+      fail($sformatf("long queue: %0d free nodes with 201 in use", free_nodes));
+    end
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(1000, "long queue");
+    if (parked < 199) begin
+      fail("long queue: packets not parked");
+    end
+  endtask
+
+  task automatic test_backpressure();
+    mis_ready_percent = 0;
+    for (int i = 0; i < 40; i++) begin
+      void'(send_lookup(make_tuple(32'h10000000 + 32'(i), 32'h0C0C0C0C, 16'(8000 + i), 16'd8443)));
+    end
+    cycles(100);
+    if (request_queue.size() == 0) begin
+      fail("backpressure: every lookup was accepted with the cores stopped");
+    end
+    mis_ready_percent = 100;
+    wait_quiet(1000, "backpressure");
+  endtask
+
+  task automatic test_raw_write();
+    raw_bank = 2'd2;
+    raw_op = INS_RAW_TAG;
+    raw_set = 8'h5C;
+    raw_way = 3'd3;
+    raw_data = {4{32'hDEADBEEF}};
+    raw_expected.push_back({raw_set, raw_way, raw_op, raw_bank, raw_data});
+    raw_valid = 1'b1;
+    #1;
+    while (!raw_ready) begin
+      @(negedge clk);
+      #1;
+    end
+    @(negedge clk);
+    raw_valid = 1'b0;
+    cycles(10);
+    if (raw_writes != 1 || raw_expected.size() != 0) begin
+      fail("raw write not seen at the bank");
+    end
+  endtask
+
+  task automatic test_scan_filter();
+    logic [103:0] flows [5];
+    logic [23:0] h [5];
+    filter_enable = 4'b1000;
+    scan_threshold = 8'd3;
+    cores_auto = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      flows[i] = make_tuple(32'h11000001, 32'h20000000 + (32'(i) << 20), 16'd9000, 16'd9001);
+      h[i] = send_lookup(flows[i]);
+      status_override[flows[i]] = STATUS_REJECT_SCAN;
+    end
+    flows[4] = make_tuple(32'h22000001, 32'h30000000, 16'd9000, 16'd9001);
+    h[4] = send_lookup(flows[4]);
+    wait_job(h[4]);
+    cycles(20);
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(600, "scan filter");
+    for (int i = 0; i < 5; i++) begin
+      expect_code(h[i], CODE_MISS, "scan filter");
+    end
+    filter_enable = 4'b0011;
+  endtask
+
+  task automatic test_rare_filter();
+    logic [103:0] flows [4];
+    logic [23:0] h [4];
+    filter_enable = 4'b0100;
+    rare_window = 16'd4;
+    rare_threshold = 12'd2;
+    cores_auto = 1'b0;
+    // three misses to port 5000 and one to port 6000 fill one window of four updates
+    for (int i = 0; i < 3; i++) begin
+      flows[i] = make_tuple(32'h33000001 + 32'(i), 32'h40000000, 16'd9100, 16'd5000);
+      status_override[flows[i]] = STATUS_CACHED;
+    end
+    flows[3] = make_tuple(32'h33000010, 32'h40000000, 16'd9100, 16'd6000);
+    status_override[flows[3]] = STATUS_REJECT_RARE;
+    for (int i = 0; i < 4; i++) begin
+      h[i] = send_lookup(flows[i]);
+    end
+    wait_job(h[3]);
+    cycles(20);
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(600, "rare filter");
+    filter_enable = 4'b0011;
+    rare_window = 16'd512;
+    rare_threshold = 12'd2;
+  endtask
+
+  task automatic test_bist();
+    logic [103:0] flow;
+    // traffic with parked packets, then BIST entry
+    cores_auto = 1'b0;
+    flow = make_tuple(32'h44000001, 32'h50000000, 16'd9200, 16'd9201);
+    for (int i = 0; i < 5; i++) begin
+      void'(send_lookup(flow));
+    end
+    cycles(30);
+    models_on = 1'b0;
+    bist_active = 1'b1;
+    bist_en = 1'b1;
+    ports_open = 1'b0;
+    accept = 1'b0;
+    slot7_valid = 1'b0;
+    hdr_ready_now = 1'b0;
+    drop_traffic();
+    cores_auto = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    for (int a = 0; a < 256; a++) begin
+      bist_access(1'b1, 8'(a), PATTERN_A, 1'b0);
+    end
+    for (int a = 0; a < 256; a++) begin
+      bist_access(1'b0, 8'(a), PATTERN_A, 1'b1);
+    end
+    cycles(4);
+    if (bist_fail != 5'b00000) begin
+      fail($sformatf("bist: fail bits %b on a clean pass", bist_fail));
+    end
+    // a read checked against the wrong pattern must fail every SRAM
+    bist_ce = 1'b1;
+    bist_we = 1'b0;
+    bist_addr = 8'd7;
+    bist_check = 1'b1;
+    bist_expect = PATTERN_B;
+    @(negedge clk);
+    bist_ce = 1'b0;
+    bist_check = 1'b0;
+    cycles(4);
+    if (bist_fail != 5'b11111) begin
+      fail($sformatf("bist: fail bits %b after a wrong expected word", bist_fail));
+    end
+    bist_addr = 8'd100;
+    bist_clear = 1'b1;
+    @(negedge clk);
+    bist_clear = 1'b0;
+    bist_ce = 1'b1;
+    bist_check = 1'b1;
+    @(negedge clk);
+    bist_ce = 1'b0;
+    bist_check = 1'b0;
+    cycles(4);
+    if (bist_fail != 5'b01111) begin
+      fail($sformatf("bist: fail bits %b above the scan detector's 64 words", bist_fail));
+    end
+    bist_en = 1'b0;
+    bist_active = 1'b0;
+    models_on = 1'b1;
+    walk();
+    if (free_nodes != 9'd256 || mis_valid || rel_valid || ins_valid != 4'b0000) begin
+      fail("bist: traffic state not cleared");
+    end
+  endtask
+
+  task automatic test_reset_mid_traffic();
+    for (int i = 0; i < 30; i++) begin
+      void'(send_lookup(make_tuple(32'h55000000 + 32'(i % 7), 32'h60000000, 16'd9300, 16'd9301)));
+    end
+    cycles(25);
+    reset_slice(1);
+    if (res_ready || mis_valid || rel_valid || free_nodes != 9'd256) begin
+      fail("reset: state not cleared");
+    end
+    // a lookup in the first cycle that the ports are open
+    void'(send_lookup(make_tuple(32'h55000100, 32'h60000000, 16'd9300, 16'd9301)));
+    wait_quiet(400, "after reset");
+  endtask
+
+  // every fourth lookup a new flow, or one new flow and one parked packet in every eight
+  task automatic test_workload(input int length, input logic with_parking);
+    int start;
+    int lookups_start;
+    int misses_start;
+    int inserts_start;
+    int results_start;
+    int span;
+    logic [103:0] flow;
+    core_delay_min = 10;
+    core_delay_max = 60;
+    start = edge_count;
+    lookups_start = lookups;
+    misses_start = misses + parked + untracked;
+    inserts_start = inserts;
+    results_start = results_sent;
+    longest_result_gap = 0;
+    last_result_edge = -1;
+    for (int i = 0; i < length; i++) begin
+      if (i % 4 != 0) begin
+        flow = flow_a;
+      end else if (!with_parking || i % 8 == 0) begin
+        flow = make_tuple(32'h70000000 + 32'(i) + (with_parking ? 32'h01000000 : 32'h0), 32'h80000000 ^ 32'(i * 7919),
+                          16'(i), 16'd443);
+      end else begin
+        flow = make_tuple(32'h70000000 + 32'(i - 4) + 32'h01000000, 32'h80000000 ^ 32'((i - 4) * 7919), 16'(i - 4),
+                          16'd443);
+      end
+      void'(send_lookup(flow));
+    end
+    while (request_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    span = edge_count - start;
+    wait_quiet(3000, "workload");
+    $display("workload%s: %0d lookups in %0d cycles, %0d lookups, %0d misses and parked, %0d inserts per 1000 cycles",
+             with_parking ? " with parking" : "", lookups - lookups_start, span,
+             (lookups - lookups_start) * 1000 / span,
+             (misses + parked + untracked - misses_start) * 1000 / span,
+             (inserts - inserts_start) * 1000 / span);
+    $display("workload%s: %0d results, longest gap between results %0d cycles", with_parking ? " with parking" : "",
+             results_sent - results_start, longest_result_gap);
+  endtask
+
+  initial begin
+    reset_n = 1'b0;
+    port_rst_n = 1'b0;
+    ports_open = 1'b0;
+    walk_active = 1'b0;
+    walk_index = '0;
+    bist_active = 1'b0;
+    accept = 1'b0;
+    slot7_valid = 1'b0;
+    slot7_lookup = 1'b0;
+    slot7_hit = 1'b0;
+    slot7_index = '0;
+    slot7_tuple = '0;
+    slot7_handle = '0;
+    filter_enable = 4'b0011;
+    rare_window = 16'd512;
+    rare_threshold = 12'd2;
+    scan_threshold = 8'd16;
+    deny_list = '0;
+    deny_list[0 +: 18] = {1'b1, 1'b0, 16'd1433};
+    deny_list[18 +: 18] = {1'b1, 1'b1, 16'd6000};
+    deny_list[36 +: 18] = {1'b1, 1'b1, 16'd1434};
+    deny_list[54 +: 18] = {1'b1, 1'b1, 16'd3306};
+    raw_valid = 1'b0;
+    raw_bank = '0;
+    raw_op = '0;
+    raw_set = '0;
+    raw_way = '0;
+    raw_data = '0;
+    ins_ready = 4'b1111;
+    bist_en = 1'b0;
+    bist_ce = 1'b0;
+    bist_we = 1'b0;
+    bist_addr = '0;
+    bist_pattern = '0;
+    bist_check = 1'b0;
+    bist_expect = '0;
+    bist_clear = 1'b0;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    mis_ready = 1'b1;
+    res_valid = 1'b0;
+    res_data = '0;
+    rel_ready = 1'b1;
+
+    reset_slice(4);
+    if (free_nodes != 9'd256 || !reserve_ok) begin
+      fail("walk: free list not filled");
+    end
+
+    test_basic();
+    test_new_flow_around_hit();
+    test_collision();
+    test_wrong_handle();
+    test_dns_release();
+    test_deny();
+    test_decision_cycle(1'b0);
+    test_decision_cycle(1'b1);
+    test_long_queue();
+    test_backpressure();
+    test_raw_write();
+    test_scan_filter();
+    test_bist();
+    test_rare_filter();
+    test_reset_mid_traffic();
+
+    test_workload(4000, 1'b0);
+    mis_ready_percent = 80;
+    rel_ready_percent = 80;
+    ins_ready_percent = 90;
+    test_workload(2000, 1'b1);
+    mis_ready_percent = 100;
+    rel_ready_percent = 100;
+    ins_ready_percent = 100;
+
+    if (free_nodes != 9'd256) begin
+      fail($sformatf("end: %0d free nodes", free_nodes));
+    end
+    if (ev_result_count != results_sent) begin
+      fail($sformatf("end: %0d result events for %0d results", ev_result_count, results_sent));
+    end
+    $display("lookups %0d, hits %0d, misses %0d, parked %0d, untracked %0d, results %0d, inserts %0d, releases %0d, filter drops %0d",
+             lookups, hits, misses, parked, untracked, results_sent, inserts, releases, ev_drop_count);
+    if (errors == 0) begin
+      $display("miss handler unit test PASSED");
+    end else begin
+      $display("miss handler unit test FAILED with %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("miss handler unit test FAILED: time limit");
+    $finish;
+  end
+
+endmodule
