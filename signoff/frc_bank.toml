@@ -26,6 +26,15 @@ model = ["models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# the top's SRAMs, for the slice testbench that tests the bank in place
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
 # bank budgets, 60% of the period outside the block
 [[timing.port]]
 name = ["lkp_*", "rsp_*", "ins_*", "clr_*", "bist_*", "test_*", "rst_n"]
