@@ -36,9 +36,9 @@ model = ["models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "frc_bank"
-lef = "build/frc_bank/views/frc_bank.lef"
+lef = "build/frc_bank/abstract/frc_bank.lef"
 gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
-lib = { slow = "build/frc_bank/views/frc_bank_slow.lib", typical = "build/frc_bank/views/frc_bank_typical.lib", fast = "build/frc_bank/views/frc_bank_fast.lib" }
+lib = { slow = "build/frc_bank/abstract/frc_bank_slow.lib", typical = "build/frc_bank/abstract/frc_bank_typical.lib", fast = "build/frc_bank/abstract/frc_bank_fast.lib" }
 
 [[inserted]]
 hold = { test_mode = 0, test_scan_en = 0 }
