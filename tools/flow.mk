@@ -16,6 +16,18 @@ $(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
 	  > $(BANK_BUILD)/synth/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(BANK_BUILD)/synth/synth.log
 
+# slice synthesis, each bank a black box with the placed bank's slow view
+# once it exists
+SLICE_BANK_VIEW = $(firstword $(wildcard $(BANK_ABSTRACT)/frc_bank_slow.lib) -)
+
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(wildcard $(BANK_ABSTRACT)/frc_bank_slow.lib)
+	mkdir -p $(SLICE_BUILD)/synth
+	printf '%s\n' $(SLICE_RTL) > $(SLICE_BUILD)/synth/files.f
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" SDC_READ_DIR=$(SDC_READ_DIR) \
+	  $(GATESYN) tools/synth.tcl frc_slice $(SLICE_BUILD)/synth/files.f $(SLICE_SDC) $(SLICE_BUILD)/synth \
+	  frc_bank $(SLICE_BANK_VIEW) > $(SLICE_BUILD)/synth/synth.log 2>&1 || { tail -20 $(SLICE_BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-040' $(SLICE_BUILD)/synth/synth.log
+
 # bank layout, one database per stage
 BANK_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_bank/config.mk \
   WORK_HOME=$(CURDIR)/$(BANK_BUILD)/flow CONSTRAINTS_SDC=$(CURDIR)/$(BANK_SDC)
@@ -37,6 +49,7 @@ $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 # gates on the placed bank
 BANK_SLOW_LIBS = $(SLOW_LIBS) $(BANK_MACRO_LIBS)
 BANK_FAST_LIBS = $(FAST_LIBS) $(BANK_MACRO_LIBS)
+BANK_TYPICAL_LIBS = $(TYPICAL_LIBS) $(BANK_MACRO_LIBS)
 
 $(BANK_BUILD)/check/flow.log: $(BANK_RESULTS)/3_place.odb flow/check_flow.tcl $(BANK_SDC)
 	mkdir -p $(dir $@)
@@ -102,6 +115,12 @@ $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank.lef: $(BANK_RESULTS
 	ABSTRACT_LIBS="$(BANK_SLOW_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
 	ABSTRACT_NAME=frc_bank_slow ABSTRACT_LIB=$(BANK_ABSTRACT)/frc_bank_slow.lib ABSTRACT_LEF=$(BANK_ABSTRACT)/frc_bank.lef \
 	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/slow.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/slow.log; exit 1; }
+
+$(BANK_ABSTRACT)/frc_bank_typical.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
+	mkdir -p $(BANK_ABSTRACT)
+	ABSTRACT_LIBS="$(BANK_TYPICAL_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
+	ABSTRACT_NAME=frc_bank_typical ABSTRACT_LIB=$@ \
+	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/typical.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/typical.log; exit 1; }
 
 $(BANK_ABSTRACT)/frc_bank_fast.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
 	mkdir -p $(BANK_ABSTRACT)

@@ -37,7 +37,13 @@ foreach {box box_lib} $boxes {
     read_liberty $box_lib
   }
 }
-read_rtl -top $top {*}$files
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $parameter
+  }
+}
+read_rtl -top $top {*}$parameters {*}$files
 link_design $top
 read_sdc -read_dir $::env(SDC_READ_DIR) $sdc
 
