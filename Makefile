@@ -6,6 +6,7 @@ KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_VT ?= LVT
 SLOW_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_SS_nldm_2*))
 FAST_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_FF_nldm_2*))
+TYPICAL_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_TT_nldm_2*))
 
 # bank
 BANK_BUILD = build/frc_bank
@@ -25,18 +26,38 @@ place-bank: $(BANK_RESULTS)/3_6_place_repair_timing.odb
 check-flow-bank: $(BANK_BUILD)/check/flow.log
 check-layout-bank: $(BANK_BUILD)/check/layout.log $(BANK_BUILD)/check/layout_bad.log
 eqcheck-bank: $(BANK_BUILD)/eqcheck/run.log
-abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
+abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
+  $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
 
-# sign-off
-.PHONY: signoff-design signoff-early-bank
+# slice
+SLICE_BUILD = build/frc_slice
+SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/frc_slice.json"))["files"]))')
+SLICE_SDC ?= constraints/frc_slice.sdc
+SLICE_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram7_64x28.lib
+SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
+SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/frc_slice/base
 
-signoff-design:
-	signoff run signoff/frc_bank.toml --only lock,design,bench
-	signoff run signoff/frc_slice.toml --only lock,design,bench
+.PHONY: synth-slice floorplan-slice place-slice report-slice
+
+synth-slice: $(SLICE_NETLIST)
+floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
+place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+report-slice: $(SLICE_BUILD)/report/slack.rpt
+
+# sign-off
+.PHONY: signoff-design signoff-design-bank signoff-design-slice signoff-early-bank signoff-early-slice
+
+signoff-design: signoff-design-bank signoff-design-slice
+
+signoff-design-bank signoff-design-slice: signoff-design-%:
+	signoff run signoff/frc_$*.toml --only lock,design,bench
 
 signoff-early-bank: $(BANK_RESULTS)/3_6_place_repair_timing.def
 	signoff run signoff/frc_bank.toml --early $<
+
+signoff-early-slice: $(SLICE_NETLIST)
+	signoff run signoff/frc_slice.toml --early $<
 
 # other suites
 .PHONY: model bench ci
@@ -47,6 +68,6 @@ model:
 bench:
 	bash tests/run_bench.sh
 
-ci: signoff-design check-flow-bank eqcheck-bank signoff-early-bank check-layout-bank
+ci: signoff-design check-flow-bank eqcheck-bank signoff-early-bank signoff-early-slice check-layout-bank
 
 include tools/flow.mk
