@@ -391,10 +391,12 @@ when it ends. A reset of one cycle has the same effect as a longer one.
 BIST
 ----
 
-Raising ``test_bist_en`` ends all traffic: ``hdr_ready`` and ``res_ready``
-fall, the pending state, closing table, miss FIFO, release engine, reserves
+Raising ``test_bist_en`` ends all traffic. The port is registered, so if an
+edge *e* first samples it high, ``hdr_ready`` and ``res_ready`` are low after
+edge *e+1* and no transfer happens from edge *e+2* on. The pending state, closing table, miss FIFO, release engine, reserves
 and the banks' insert queues are cleared, and packets in flight are dropped.
-Verdicts of descriptors already accepted may or may not appear. The BIST
+Verdicts of descriptors already accepted, up to edge *e+1*, may or may not
+appear, and results taken up to edge *e+1* are dropped. The BIST
 controller then tests all SRAMs at once on raw words, check bits included:
 
 =====  ==============================  ========
@@ -449,7 +451,7 @@ port                       dir    function
 ``ins_set[7:0]``           in     set
 ``ins_way[2:0]``           in     raw write: way
 ``ins_data[167:0]``        in     insert: tuple, class, result from bit 167 down; raw: the word
-``ins_ready``              out    the top may drive ``ins_valid`` in this cycle
+``ins_ready``              out    the top may load its ``ins_valid`` register at the next edge
 ``ins_wait``               out    one-cycle pulse: the oldest queued write has waited 8 cycles
 ``clr_valid``              in     initialization walk: write zero words to every SRAM of the set
 ``clr_set[7:0]``           in     set to clear
@@ -468,7 +470,10 @@ port                       dir    function
 ``test_scan_out[9:0]``     out    scan chain outputs
 =========================  =====  ==========================================================
 
-The top drives ``lkp_valid`` for one bank per cycle. An insert chooses its way
+The top drives ``lkp_valid`` for one bank per cycle. ``ins_valid`` is not a
+handshake: every cycle in which it is high carries one write, and the top
+raises it only in the cycle after one in which ``ins_ready`` was high. The
+bank keeps room for that write. An insert chooses its way
 when it enters the queue, from the pseudo-LRU state including a touch written
 in the same cycle, and touches that way. A write registered at the pins at
 edge *I* is seen by every lookup registered at the pins at edge *I+1* or
