@@ -7,7 +7,7 @@ build=build/tb/bench
 tests=(workload bist reset bist_entry backpressure collision hot_bank ecc filters config drain)
 mkdir -p "$build"
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module frc_slice_tb --Mdir "$build/obj" -f tb/frc_slice_tb.f > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/Vfrc_slice_tb" ]; then
   tail -20 "$build/build.log"

@@ -15,7 +15,7 @@ if ! grep -q '^tests/cases/fakeram7_256x32_short.sv$' "$build/files.f"; then
   exit 1
 fi
 
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module frc_slice_tb --Mdir "$build/obj" -f "$build/files.f" > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/Vfrc_slice_tb" ]; then
   tail -20 "$build/build.log"
