@@ -17,28 +17,53 @@ module frc_bank_lru #(
 
   localparam int NODES = WAYS - 1;
 
-  // node n has children 2n+1 and 2n+2, and way w is node NODES+w
+  // each node splits its ways into a lower half, one larger when odd, and an upper half;
+  // nodes are numbered depth first, so a balanced tree fills every way from the cleared state
   function automatic logic [NODES-1:0] path_of(input int way);
     logic [NODES-1:0] path;
+    int low;
+    int high;
+    int middle;
     int node;
     path = '0;
-    node = NODES + way;
-    while (node > 0) begin
-      path[(node - 1) / 2] = 1'b1;
-      node = (node - 1) / 2;
+    low = 0;
+    high = WAYS;
+    node = 0;
+    while (high - low > 1) begin
+      middle = low + (high - low + 1) / 2;
+      path[node] = 1'b1;
+      if (way < middle) begin
+        node = node + 1;
+        high = middle;
+      end else begin
+        node = node + middle - low;
+        low = middle;
+      end
     end
     return path;
   endfunction
 
-  // set where the way lies below the right child
+  // set where the way lies in the upper half of the node
   function automatic logic [NODES-1:0] side_of(input int way);
     logic [NODES-1:0] side;
+    int low;
+    int high;
+    int middle;
     int node;
     side = '0;
-    node = NODES + way;
-    while (node > 0) begin
-      side[(node - 1) / 2] = node[0] == 1'b0;
-      node = (node - 1) / 2;
+    low = 0;
+    high = WAYS;
+    node = 0;
+    while (high - low > 1) begin
+      middle = low + (high - low + 1) / 2;
+      if (way < middle) begin
+        node = node + 1;
+        high = middle;
+      end else begin
+        side[node] = 1'b1;
+        node = node + middle - low;
+        low = middle;
+      end
     end
     return side;
   endfunction
