@@ -36,9 +36,9 @@ module frc_front_bist
   output logic                   bist_fail
 );
 
-  // The last compare reaches the fail inputs at most about 8 cycles after its
-  // read leaves the sequencer (bus, pair and bank pin registers, SRAM, capture,
-  // compare, fail flag). The drain is twice that.
+  // the last compare reaches the fail inputs about 8 cycles after its read
+  // leaves the sequencer (bus, pair and bank pin registers, SRAM, capture,
+  // compare, fail flag), so the drain allows twice that
   localparam int DRAIN_CYCLES = 16;
   localparam logic [3:0] LAST_STEP = 4'd8;
 

@@ -154,8 +154,8 @@ module frc_front_config
     endcase
   end
 
-  // A raw write that finds both queue entries taken is answered config error and
-  // dropped, because the lookup pipeline cannot stall.
+  // a raw write that finds both queue entries taken is answered config error
+  // and dropped, because the lookup pipeline cannot stall
   assign raw_write = opcode_write && address == ADDR_RAW_WRITE;
 
   assign config_error = !(opcode_read && readable || opcode_write && writable) || raw_write && queue_full;

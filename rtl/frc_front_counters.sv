@@ -43,9 +43,8 @@ module frc_front_counters (
   logic [COUNTERS-1:0] increment;
   logic [COUNTERS-1:0] clear;
 
-  // A clear packet clears each counter at the stage where that counter counts,
-  // so that the events of descriptors accepted before it are exactly the ones
-  // removed.
+  // a clear packet clears each counter at the stage where that counter counts,
+  // so that exactly the events of descriptors accepted before it are removed
   assign increment[0] = lookup_accepted;
   assign increment[1] = verdict_hit;
   assign increment[2] = verdict_miss;
@@ -82,14 +81,19 @@ module frc_front_counters (
     end
   end
 
-  // A read sees exactly the events of the descriptors accepted before it (and
-  // itself, for CNT_CONFIG), so each group is read in the cycle before its own
-  // count edge. Events of results are read with the acceptance group.
+  // each group is read in the cycle before its own count edge, so that a read
+  // sees exactly the events of the descriptors accepted before it (and itself,
+  // for CNT_CONFIG); result events are read with the acceptance group
   always_comb begin
     accept_value = 32'd0;
     if (accept_read) begin
       case (accept_index)
-        4'd0, 4'd5, 4'd6, 4'd7, 4'd8, 4'd11: accept_value = count[accept_index];
+        4'd0: accept_value = count[0];
+        4'd5: accept_value = count[5];
+        4'd6: accept_value = count[6];
+        4'd7: accept_value = count[7];
+        4'd8: accept_value = count[8];
+        4'd11: accept_value = count[11];
         default: ;
       endcase
     end
@@ -99,7 +103,8 @@ module frc_front_counters (
     response_value = 32'd0;
     if (response_read) begin
       case (response_index)
-        4'd9, 4'd10: response_value = count[response_index];
+        4'd9: response_value = count[9];
+        4'd10: response_value = count[10];
         default: ;
       endcase
     end
@@ -109,7 +114,10 @@ module frc_front_counters (
     verdict_value = 32'd0;
     if (verdict_read) begin
       case (verdict_index)
-        4'd1, 4'd2, 4'd3, 4'd4: verdict_value = count[verdict_index];
+        4'd1: verdict_value = count[1];
+        4'd2: verdict_value = count[2];
+        4'd3: verdict_value = count[3];
+        4'd4: verdict_value = count[4];
         default: ;
       endcase
     end

@@ -17,9 +17,8 @@ module frc_front_header (
   output logic [23:0]  desc_handle
 );
 
-  // ready flop
-  // Cleared from the rst_n pin rather than the registered reset, so that the port
-  // closes no later than the edge at which the logic behind it is reset.
+  // the ready flop takes the rst_n pin rather than the registered reset, so that
+  // the port closes no later than the edge at which the logic behind it is reset
   always_ff @(posedge clk) begin
     hdr_ready <= rst_n && reset_n && walk_done && !bist_active && reserve_ok && ins_wait == 4'b0000;
   end

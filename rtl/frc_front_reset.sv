@@ -16,9 +16,8 @@ module frc_front_reset (
     reset_n <= rst_n;
   end
 
-  // initialization walk
-  // The walk waits for the pair copies of the BIST bus to fall, so that no bank
-  // sees a clear while its collars still select the BIST inputs.
+  // the initialization walk waits for the pair copies of the BIST bus to fall,
+  // so that no bank sees a clear while its collars still select the BIST inputs
   always_ff @(posedge clk) begin
     if (!reset_n || bist_active) begin
       walk_request <= 1'b1;

@@ -180,8 +180,8 @@ module frc_front_slots (
   assign slot10_result = response_result[10];
   assign slot10_class = response_class[10];
 
-  // Banks still answer for a few cycles after BIST entry or reset, so the check
-  // is made only while the ports are open.
+  // banks still answer for a few cycles after BIST entry or reset, so the check
+  // is made only while the ports are open
   always_ff @(posedge clk) begin
     if (reset_n && ports_open) begin
       assert (rsp_valid == (bank_slot ? 4'b0001 << slot_bank[7] : 4'b0000))
