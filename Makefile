@@ -18,7 +18,7 @@ BANK_NETLIST = $(BANK_BUILD)/synth/frc_bank.v
 BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 
-.PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank
+.PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank picture-bank
 
 synth-bank: $(BANK_NETLIST)
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
@@ -29,6 +29,7 @@ eqcheck-bank: $(BANK_BUILD)/eqcheck/run.log
 abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
   $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
+picture-bank: $(BANK_BUILD)/report/placed.png
 
 # slice
 SLICE_BUILD = build/frc_slice
@@ -44,6 +45,17 @@ synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 report-slice: $(SLICE_BUILD)/report/slack.rpt
+
+# pictures from the open OpenROAD, which reads DEF
+KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+BANK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
+
+$(BANK_BUILD)/report/placed.png: $(BANK_RESULTS)/3_6_place_repair_timing.def flow/image.tcl scripts/shrink_png.py
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(BANK_LEFS)" LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.18 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
+	python3 scripts/shrink_png.py $@.full.png $@
 
 # sign-off
 .PHONY: signoff-design signoff-design-bank signoff-design-slice signoff-early-bank signoff-early-slice

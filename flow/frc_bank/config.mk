@@ -29,7 +29,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 
 # clock tree
