@@ -121,7 +121,7 @@ module frc_bank #(
   assign traffic_clear = !reset_n_q || bist_en_q;
 
   always_ff @(posedge clk) begin
-    if (reset_n_q && ins_valid) begin
+    if (rst_n && reset_n_q && ins_valid) begin
       assert (ins_ready);
     end
   end
@@ -484,7 +484,7 @@ module frc_bank #(
 
   // a set never holds one tuple in two valid ways
   always_ff @(posedge clk) begin
-    if (s6_valid && !s6_raw) begin
+    if (rst_n && reset_n_q && s6_valid && !s6_raw) begin
       assert ((match & (match - WAYS'(1))) == '0);
     end
   end
@@ -631,6 +631,7 @@ module frc_bank #(
   // insert queue
   frc_bank_queue u_queue (
     .clk                (clk),
+    .rst_n              (rst_n),
     .test_scan_en       (test_scan_en),
     .clear              (traffic_clear),
     .insert_valid       (insert_valid),

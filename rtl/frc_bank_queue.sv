@@ -1,5 +1,6 @@
 module frc_bank_queue (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         test_scan_en,
   input  logic         clear,
 
@@ -130,6 +131,12 @@ module frc_bank_queue (
       count <= 3'd0;
     end else begin
       count <= count_next;
+    end
+  end
+
+  // the unregistered reset keeps this check quiet before the first registered reset
+  always_ff @(posedge clk) begin
+    if (rst_n && !clear) begin
       assert (4'(count) - 4'(drain) + 4'(repair_accept) + 4'(insert_valid) <= 4'(DEPTH));
     end
   end
