@@ -151,9 +151,14 @@ module frc_bank_unit_tb;
   } response_t;
 
   response_t responses[$];
+  logic lkp_valid_q_seen;
   int ins_wait_count = 0;
   int edge_count = 0;
   int issue_edges[$];
+
+  always @(posedge clk) begin
+    lkp_valid_q_seen <= lkp_valid && rst_n;
+  end
 
   // every response leaves five edges after its lookup was registered at the pins
   always @(posedge clk) begin
@@ -163,7 +168,7 @@ module frc_bank_unit_tb;
     if (lkp_valid_q_seen) begin
       issue_edges.push_back(edge_count);
     end
-    if (rsp_valid) begin
+    if (rsp_valid && rst_n) begin
       check(issue_edges.size() != 0 && issue_edges.pop_front() + 5 == edge_count, "response latency");
       sample.hit = rsp_hit;
       sample.result = rsp_result;
@@ -172,15 +177,9 @@ module frc_bank_unit_tb;
       sample.uncorr = rsp_ecc_uncorr;
       responses.push_back(sample);
     end
-    if (ins_wait) begin
+    if (ins_wait && rst_n) begin
       ins_wait_count++;
     end
-  end
-
-  logic lkp_valid_q_seen;
-
-  always @(posedge clk) begin
-    lkp_valid_q_seen <= lkp_valid && rst_n;
   end
 
   // one cycle of inputs, driven between edges
@@ -395,6 +394,9 @@ module frc_bank_unit_tb;
     tick();
     idle(4);
     check(!rsp_valid && !ins_ready && !ins_wait && bist_fail == '0, "outputs quiet in reset");
+    responses.delete();
+    issue_edges.delete();
+    ins_wait_count = 0;
     rst_n = 1'b1;
     clear_all();
     check(ins_ready, "ins_ready after reset");
