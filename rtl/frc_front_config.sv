@@ -103,12 +103,14 @@ module frc_front_config
   assign deny_address = address[15:3] == 13'h0001;
   assign counter_address = address[15:4] == 12'h001 && address[3:0] < 4'(COUNTERS);
 
-  // read decode
+  // read decode, a write answers zero
   always_comb begin
     readable = 1'b1;
     read_data = '0;
     raw_read_slice = 2'd0;
-    if (deny_address) begin
+    if (!opcode_read) begin
+      readable = 1'b0;
+    end else if (deny_address) begin
       read_data[17:0] = deny_reg[address[2:0]];
     end else if (!counter_address) begin
       case (address)

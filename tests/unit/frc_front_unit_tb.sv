@@ -434,6 +434,7 @@ module frc_front_unit_tb;
   task automatic expect_write(input logic [15:0] address, input logic [55:0] value);
     config_packet(8'h02, address, value);
     check(desc_config && !config_error, $sformatf("write of %h answered error", address));
+    check(read_data == '0, $sformatf("write of %h answered %h, not zero", address, read_data));
     config_end();
   endtask
 
