@@ -46,6 +46,24 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) do-3_6_place_repair_timing
 
+# slice layout, with the placed bank's abstract and slow view
+SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_slice/config.mk \
+  WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/flow CONSTRAINTS_SDC=$(CURDIR)/$(SLICE_SDC) BANK_VIEWS=$(CURDIR)/$(BANK_ABSTRACT)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_slow.lib \
+    flow/frc_slice/config.mk flow/frc_slice/floorplan.tcl flow/keep_observe.tcl flow/frc_slice/macros.tcl \
+    flow/frc_bank/tapcell.tcl flow/frc_slice/pdn.tcl flow/frc_slice/pins.tcl flow/scan_swap.tcl
+	mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth do-floorplan
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl
+	$(SLICE_ORFS) do-place
+
+$(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
+	$(SLICE_ORFS) do-3_6_place_repair_timing
+
 # gates on the placed bank
 BANK_SLOW_LIBS = $(SLOW_LIBS) $(BANK_MACRO_LIBS)
 BANK_FAST_LIBS = $(FAST_LIBS) $(BANK_MACRO_LIBS)
@@ -132,6 +150,14 @@ $(BANK_ABSTRACT)/frc_bank_fast.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb 
 $(BANK_BUILD)/report/slack.rpt: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/report_placed.tcl
 	mkdir -p $(dir $@)
 	REPORT_LIBS="$(BANK_SLOW_LIBS)" REPORT_ODB=$< REPORT_SDC=$(BANK_SDC) REPORT_DIR=$(dir $@) REPORT_LAYERS=M2-M6 \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(dir $@)report.log 2>&1 || { tail -5 $(dir $@)report.log; exit 1; }
+	cat $@
+
+SLICE_SLOW_LIBS = $(SLOW_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_bank_slow.lib
+
+$(SLICE_BUILD)/report/slack.rpt: $(SLICE_RESULTS)/3_6_place_repair_timing.odb flow/report_placed.tcl
+	mkdir -p $(dir $@)
+	REPORT_LIBS="$(SLICE_SLOW_LIBS)" REPORT_ODB=$< REPORT_SDC=$(SLICE_SDC) REPORT_DIR=$(dir $@) REPORT_LAYERS=M2-M7 \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(dir $@)report.log 2>&1 || { tail -5 $(dir $@)report.log; exit 1; }
 	cat $@
 
