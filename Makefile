@@ -39,12 +39,13 @@ SLICE_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib
 SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
 SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/frc_slice/base
 
-.PHONY: synth-slice floorplan-slice place-slice report-slice
+.PHONY: synth-slice floorplan-slice place-slice report-slice picture-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 report-slice: $(SLICE_BUILD)/report/slack.rpt
+picture-slice: $(SLICE_BUILD)/report/placed.png
 
 # pictures from the open OpenROAD, which reads DEF
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -54,6 +55,16 @@ BANK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_2
 $(BANK_BUILD)/report/placed.png: $(BANK_RESULTS)/3_6_place_repair_timing.def flow/image.tcl scripts/shrink_png.py
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(BANK_LEFS)" LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.18 \
+	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
+	python3 scripts/shrink_png.py $@.full.png $@
+
+SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram7_64x28.lef \
+  $(BANK_ABSTRACT)/frc_bank.lef
+
+$(SLICE_BUILD)/report/placed.png: $(SLICE_RESULTS)/3_6_place_repair_timing.def flow/image.tcl scripts/shrink_png.py
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.27 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
 	python3 scripts/shrink_png.py $@.full.png $@
 

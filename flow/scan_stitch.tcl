@@ -21,12 +21,16 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
-set chains 0
-while {[$block findBTerm "test_scan_in\[$chains\]"] ne "NULL"} {
-  incr chains
+# the level's own chains: the slice leaves the first 40 scan ports to its banks
+set first $::env(SCAN_FIRST_CHAIN)
+set chains $::env(SCAN_CHAINS)
+for {set chain $first} {$chain < $first + $chains} {incr chain} {
+  if {[$block findBTerm "test_scan_in\[$chain\]"] eq "NULL"} {
+    utl::error FLW 3 "no port test_scan_in\[$chain\]"
+  }
 }
-if {$chains == 0 || [llength $flops] == 0} {
-  utl::error FLW 3 "no scan inputs or no scan flops to stitch"
+if {[llength $flops] == 0} {
+  utl::error FLW 4 "no scan flops to stitch"
 }
 
 proc output_net {block inst} {
@@ -41,14 +45,27 @@ proc output_net {block inst} {
 
 # sdfh has qn only, so every flop inverts the shifted data
 set count [llength $flops]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set first [expr {$chain * $count / $chains}]
-  set last [expr {($chain + 1) * $count / $chains - 1}]
+for {set index 0} {$index < $chains} {incr index} {
+  set chain [expr {$first + $index}]
+  set start [expr {$index * $count / $chains}]
+  set last [expr {($index + 1) * $count / $chains - 1}]
+
+  # A collar observe flop is clocked only in test mode, so a chain that ends
+  # on one leaves its scan output without an arc in the functional views.
+  set segment [lrange $flops $start $last]
+  for {set tail [expr {[llength $segment] - 1}]} {$tail >= 0} {incr tail -1} {
+    if {![string match *observe_* [lindex $segment $tail 2]]} {
+      break
+    }
+  }
+  if {$tail >= 0} {
+    set segment [concat [lreplace $segment $tail $tail] [list [lindex $segment $tail]]]
+  }
 
   set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
   set net [$scan_in getNet]
-  for {set index $first} {$index <= $last} {incr index} {
-    set inst [lindex $flops $index 3]
+  foreach flop $segment {
+    set inst [lindex $flop 3]
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
   }
@@ -57,12 +74,19 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_out [$block findBTerm "test_scan_out\[$chain\]"]
   set old [$scan_out getNet]
   $scan_out connect $net
-  if {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
+  while {$old ne "NULL" && [llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
     set driver [[lindex [$old getITerms] 0] getInst]
-    if {[string match TIE* [[$driver getMaster] getName]]} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old
+    set cell [[$driver getMaster] getName]
+    if {![string match TIE* $cell] && ![string match BUF* $cell]} {
+      break
     }
+    set next "NULL"
+    if {[string match BUF* $cell]} {
+      set next [[$driver findITerm A] getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $next
   }
-  puts "scan: chain $chain has [expr {$last - $first + 1}] flops"
+  puts "scan: chain $chain has [expr {$last - $start + 1}] flops"
 }

@@ -23,18 +23,20 @@ legalized HPWL (um)             273,824     346,045
 gcell edges over capacity       231         0
 ==============================  ==========  ==========
 
-The flow keeps 0.40. Worst endpoints in run 2, from ``report_checks``:
+The flow keeps 0.40. In run 2 the worst endpoints lie within 10 ps of each
+other:
 
-* the correction write-back from ``u_repair`` into ``u_queue`` entries,
-  about +142 ps,
-* the syndrome registers of the tag check (``g_way[*].u_check.tag_syndrome``),
-  about +150 ps,
-* the pseudo-LRU state (``u_lru.state``), +159 ps in run 1.
+======================================================  ==========
+endpoint                                                slack (ps)
+======================================================  ==========
+``test_scan_out[5]``, ``bist_fail[1]`` (349 ps budget)  +141.6
+``u_queue.g_entry[3].tag_word_q[7]`` (write-back)       +142.4
+``g_way[3].u_check.match`` (tag check)                  +143.4
+``u_lru.state[78][1]`` (pseudo-LRU)                     +144.7
+``rsp_ecc_uncorr``                                      +150.3
+======================================================  ==========
 
-SRAM read to capture arrives 260 ps after the clock (240 ps of it the
-derated access time) and has over 600 ps of slack, so with ideal clocks the
-read path does not bind. Clock tree, routing and extraction have not been run,
-so these are placement estimates only. Both runs pass the layout check
-(utilization 0.566, orientations, halos, pin edge, chains), the flow gate in
-all three modes, and ``signoff --early``; the placed netlist was proved equal
-to the RTL with ``test_scan_en`` held at 0.
+SRAM read to capture does not bind with ideal clocks. In run 2 the tag
+read arrives at 240 ps (239.8 ps of derated access, 0.1 ps of wire) and the
+worst result read at 290 ps, with 595 ps of slack or more. Clock tree, routing and extraction have not been run,
+so these are placement estimates only.

@@ -10,6 +10,7 @@ set targets {
     flush_north 1
     min_layer M2
     max_layer M6
+    first_chain 0
     chains 10
     chain_max 600
   }
@@ -244,7 +245,8 @@ foreach inst $cells {
   }
 }
 set chained 0
-for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
+set first [dict get $target first_chain]
+for {set chain $first} {$chain < $first + [dict get $target chains]} {incr chain} {
   set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
   set scan_out [$block findBTerm "test_scan_out\[$chain\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {

@@ -1,0 +1,45 @@
+export PLATFORM = asap7
+export DESIGN_NAME = frc_slice
+export DESIGN_NICKNAME = frc_slice
+
+SLICE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_SCRIPTS := $(abspath $(SLICE_DIR)..)
+BANK_VIEWS ?= $(abspath $(SLICE_DIR)../../build/frc_bank/abstract)
+
+# libraries: slow corner, LVT cells, the top's SRAMs and the placed bank
+export ASAP7_USE_VT = LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                         $(BANK_VIEWS)/frc_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                         $(BANK_VIEWS)/frc_bank_slow.lib
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
+                                 DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/frc_slice/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/frc_slice/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/frc_bank/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/frc_slice/pdn.tcl
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frc_slice/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_FIRST_CHAIN = 40
+export SCAN_CHAINS = 10
+export PLACE_DENSITY = 0.40
+export TNS_END_PERCENT = 100
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
