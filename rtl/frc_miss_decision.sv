@@ -57,7 +57,13 @@ module frc_miss_decision
   logic         slot9_clk;
 
   // slot7 inputs arrive late: only the read enable and address are formed from them
-  assign slot_present = slot7_valid && ports_open && !clear;
+  logic slot_enable;
+
+  always_ff @(posedge clk) begin
+    slot_enable <= ports_open && !clear;
+  end
+
+  assign slot_present = slot7_valid && slot_enable;
   assign miss_read = slot_present && slot7_lookup && !slot7_hit;
 
   frc_clock_gate u_slot8_gate (

@@ -16,19 +16,21 @@ module frc_miss_fifo (
   output logic [127:0] mis_data
 );
 
+  // the output register is the sixteenth entry
   localparam int DEPTH = 16;
+  localparam int ARRAY_DEPTH = DEPTH - 1;
 
-  logic [127:0] entry [DEPTH];
+  logic [127:0] entry [ARRAY_DEPTH];
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
-  logic [4:0]   count;
+  logic [3:0]   count;
   logic [4:0]   slot_credit;
 
-  // the output register takes the oldest entry whenever it is empty or being taken
+  // output register
   logic output_load;
   logic output_clk;
 
-  assign output_load = count != 5'd0 && (!mis_valid || mis_ready);
+  assign output_load = count != 4'd0 && (!mis_valid || mis_ready);
 
   frc_clock_gate u_output_gate (
     .clk        (clk),
@@ -52,8 +54,9 @@ module frc_miss_fifo (
   end
 
   // entries
-  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic entry_clk;
+  for (genvar k = 0; k < ARRAY_DEPTH; k++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] stored;
 
     frc_clock_gate u_entry_gate (
       .clk        (clk),
@@ -62,14 +65,19 @@ module frc_miss_fifo (
       .gated_clk  (entry_clk)
     );
 
-    logic [127:0] stored;
-
     always_ff @(posedge entry_clk) begin
       stored <= push_data;
     end
 
     assign entry[k] = stored;
   end
+
+  // the push decision arrives late, so it only selects between two precomputed counts
+  logic [3:0] count_kept;
+  logic [3:0] count_pushed;
+
+  assign count_kept = count - 4'(output_load);
+  assign count_pushed = count_kept + 4'd1;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -78,21 +86,33 @@ module frc_miss_fifo (
       count <= '0;
     end else begin
       if (push_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= (write_pointer == 4'(ARRAY_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
       end
       if (output_load) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= (read_pointer == 4'(ARRAY_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
       end
-      count <= count + 5'(push_valid) - 5'(output_load);
+      count <= push_valid ? count_pushed : count_kept;
     end
   end
 
-  // slot reserve
+  // slot reserve, counted a cycle late
+  logic       return_delayed;
+  logic       push_delayed;
   logic [4:0] credit_up;
   logic [4:0] credit_down;
 
-  assign credit_up = 5'(reserve_return) + 5'(output_load);
-  assign credit_down = 5'(reserve_take) + 5'(push_valid);
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      return_delayed <= 1'b0;
+      push_delayed <= 1'b0;
+    end else begin
+      return_delayed <= reserve_return;
+      push_delayed <= push_valid;
+    end
+  end
+
+  assign credit_up = 5'(return_delayed) + 5'(mis_valid && mis_ready);
+  assign credit_down = 5'(reserve_take) + 5'(push_delayed);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -109,7 +129,7 @@ module frc_miss_fifo (
   // checks
   always_ff @(posedge clk) begin
     if (!clear && !walk_active) begin
-      assert (!(push_valid && count == 5'(DEPTH)));
+      assert (!(push_valid && count == 4'(ARRAY_DEPTH)));
       assert (slot_credit + credit_up >= credit_down);
     end
   end

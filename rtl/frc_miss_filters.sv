@@ -52,6 +52,23 @@ module frc_miss_filters
     return destination[31:20] ^ destination[19:8] ^ {destination[7:0], 4'b0000};
   endfunction
 
+  // updates are taken a cycle after the decision
+  logic        update_valid;
+  logic [7:0]  update_rare;
+  logic [5:0]  update_scan;
+  logic [11:0] update_destination;
+
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= update_push;
+    end
+    update_rare <= rare_index_of(update_tuple);
+    update_scan <= scan_index_of(update_tuple);
+    update_destination <= group_of(update_tuple);
+  end
+
   // window of updates, dropped ones included
   logic [7:0]  window_number;
   logic [15:0] window_count;
@@ -60,7 +77,7 @@ module frc_miss_filters
     if (clear || walk_active) begin
       window_number <= '0;
       window_count <= '0;
-    end else if (update_push) begin
+    end else if (update_valid) begin
       if (window_count + 16'd1 >= rare_window) begin
         window_number <= window_number + 8'd1;
         window_count <= '0;
@@ -81,14 +98,14 @@ module frc_miss_filters
   logic        queue_pop;
   logic        queue_accept;
 
-  assign queue_accept = update_push && queue_count != 3'd4;
+  assign queue_accept = update_valid && queue_count != 3'd4;
 
   always_ff @(posedge clk) begin
     if (queue_accept) begin
       queue_window[queue_tail] <= window_number;
-      queue_rare[queue_tail] <= rare_index_of(update_tuple);
-      queue_scan[queue_tail] <= scan_index_of(update_tuple);
-      queue_group[queue_tail] <= group_of(update_tuple);
+      queue_rare[queue_tail] <= update_rare;
+      queue_scan[queue_tail] <= update_scan;
+      queue_group[queue_tail] <= update_destination;
     end
   end
 
@@ -106,7 +123,7 @@ module frc_miss_filters
         queue_head <= queue_head + 2'd1;
       end
       queue_count <= queue_count + 3'(queue_accept) - 3'(queue_pop);
-      ev_filter_drop <= update_push && !queue_accept;
+      ev_filter_drop <= update_valid && !queue_accept;
     end
   end
 

@@ -6,7 +6,7 @@ module frc_miss_free_list (
 
   input  logic        reserve_take,
   input  logic        reserve_return,
-  input  logic [1:0]  pop_count,
+  input  logic [1:0]  pop_request,
   output logic [7:0]  pop_node0,
   output logic [7:0]  pop_node1,
   input  logic        return_valid,
@@ -25,20 +25,21 @@ module frc_miss_free_list (
   output logic [31:0] capture_word
 );
 
-  localparam int POOL_DEPTH = 12;
+  localparam int POOL_DEPTH = 16;
 
   logic [7:0] pool [POOL_DEPTH];
-  logic [3:0] pool_count;
+  logic [4:0] pool_count;
   logic [7:0] spill [4];
   logic [2:0] spill_count;
   logic [6:0] stack_words;
-  logic [1:0] reads_in_flight;
+  logic [2:0] reads_in_flight;
   logic       read_d1;
   logic       read_d2;
   logic [8:0] node_credit;
 
   // refill and spill decisions
-  logic       pool_room;
+  logic [5:0] pool_promised;
+  logic       refill_room;
   logic       drain_to_pool;
   logic       spill_write;
   logic       refill_read;
@@ -46,11 +47,13 @@ module frc_miss_free_list (
   logic [2:0] append_count;
   logic [7:0] append_node [4];
 
-  assign pool_room = ({1'b0, pool_count} + {1'b0, reads_in_flight, 2'b00}) <= 5'd8;
-  assign drain_to_pool = !walk_active && spill_count != 3'd0 && pool_room && reads_in_flight == 2'd0
-                         && (spill_count == 3'd4 || stack_words == 7'd0);
+  // returned nodes go back to the pool while it has room, and only a full pool spills to the sram
+  assign pool_promised = {1'b0, pool_count} + {1'b0, reads_in_flight, 2'b00};
+  assign drain_to_pool = !walk_active && !read_d2 && spill_count != 3'd0
+                         && pool_promised + 6'(spill_count) <= 6'(POOL_DEPTH);
+  assign refill_room = pool_promised + (drain_to_pool ? 6'(spill_count) : 6'd0) <= 6'(POOL_DEPTH - 4);
   assign spill_write = !walk_active && spill_count == 3'd4 && !drain_to_pool;
-  assign refill_read = !walk_active && spill_count != 3'd4 && pool_room && stack_words != 7'd0;
+  assign refill_read = !walk_active && !spill_write && refill_room && stack_words != 7'd0;
   assign walk_write = walk_active && walk_index[7:6] == 2'b00;
 
   always_comb begin
@@ -64,6 +67,19 @@ module frc_miss_free_list (
     end else begin
       append_count = 3'd0;
     end
+  end
+
+  // returned nodes are taken a cycle late
+  logic       returned_valid;
+  logic [7:0] returned_node;
+
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      returned_valid <= 1'b0;
+    end else begin
+      returned_valid <= return_valid;
+    end
+    returned_node <= return_node;
   end
 
   // sram
@@ -119,10 +135,24 @@ module frc_miss_free_list (
   end
 
   // pool and spill buffer
-  logic [3:0] pool_kept;
+  // pops are applied a cycle after the decision, so the decision reads the pool past the ones still pending
+  logic [1:0] pop_count;
+  logic       return_delayed;
+  logic [4:0] pool_kept;
+
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      pop_count <= '0;
+      return_delayed <= 1'b0;
+    end else begin
+      pop_count <= pop_request;
+      return_delayed <= reserve_return;
+    end
+  end
+
   logic [7:0] pool_next [POOL_DEPTH];
 
-  assign pool_kept = pool_count - {2'b00, pop_count};
+  assign pool_kept = pool_count - {3'b000, pop_count};
 
   always_comb begin
     for (int i = 0; i < POOL_DEPTH; i++) begin
@@ -133,15 +163,29 @@ module frc_miss_free_list (
         pool_next[i] = pool[i + 1];
       end
       for (int j = 0; j < 4; j++) begin
-        if (3'(j) < append_count && 4'(i) == pool_kept + 4'(j)) begin
+        if (3'(j) < append_count && 5'(i) == pool_kept + 5'(j)) begin
           pool_next[i] = append_node[j];
         end
       end
     end
   end
 
-  assign pop_node0 = pool[0];
-  assign pop_node1 = pool[1];
+  always_comb begin
+    case (pop_count)
+      2'd0: begin
+        pop_node0 = pool[0];
+        pop_node1 = pool[1];
+      end
+      2'd1: begin
+        pop_node0 = pool[1];
+        pop_node1 = pool[2];
+      end
+      default: begin
+        pop_node0 = pool[2];
+        pop_node1 = pool[3];
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_DEPTH; i++) begin
@@ -150,7 +194,7 @@ module frc_miss_free_list (
     if (clear || walk_active) begin
       pool_count <= '0;
     end else begin
-      pool_count <= pool_kept + {1'b0, append_count};
+      pool_count <= pool_kept + {2'b00, append_count};
     end
   end
 
@@ -158,10 +202,10 @@ module frc_miss_free_list (
     if (clear || walk_active) begin
       spill_count <= '0;
     end else if (drain_to_pool || spill_write) begin
-      spill[0] <= return_node;
-      spill_count <= {2'b00, return_valid};
-    end else if (return_valid) begin
-      spill[spill_count[1:0]] <= return_node;
+      spill[0] <= returned_node;
+      spill_count <= {2'b00, returned_valid};
+    end else if (returned_valid) begin
+      spill[spill_count[1:0]] <= returned_node;
       spill_count <= spill_count + 3'd1;
     end
   end
@@ -187,7 +231,7 @@ module frc_miss_free_list (
     end else begin
       read_d1 <= refill_read;
       read_d2 <= read_d1;
-      reads_in_flight <= reads_in_flight + {1'b0, refill_read} - {1'b0, read_d2};
+      reads_in_flight <= reads_in_flight + 3'(refill_read) - 3'(read_d2);
     end
   end
 
@@ -195,7 +239,7 @@ module frc_miss_free_list (
   logic [8:0] credit_up;
   logic [8:0] credit_down;
 
-  assign credit_up = 9'(return_valid) + (reserve_return ? 9'd2 : 9'd0);
+  assign credit_up = 9'(returned_valid) + (return_delayed ? 9'd2 : 9'd0);
   assign credit_down = (reserve_take ? 9'd2 : 9'd0) + 9'(pop_count);
 
   always_ff @(posedge clk) begin
@@ -222,8 +266,8 @@ module frc_miss_free_list (
     end else if (walk_active) begin
       node_is_free <= '1;
     end else begin
+      assert (pool_count >= 5'(pop_count) + 5'(pop_request));
       if (pop_count != 2'd0) begin
-        assert (pool_count >= {2'b00, pop_count});
         assert (node_is_free[pool[0]]);
         node_is_free[pool[0]] <= 1'b0;
       end
@@ -231,14 +275,15 @@ module frc_miss_free_list (
         assert (node_is_free[pool[1]]);
         node_is_free[pool[1]] <= 1'b0;
       end
-      if (return_valid) begin
-        assert (!node_is_free[return_node]);
-        node_is_free[return_node] <= 1'b1;
+      if (returned_valid) begin
+        assert (!node_is_free[returned_node]);
+        node_is_free[returned_node] <= 1'b1;
       end
       assert (spill_count <= 3'd4);
+      assert (pool_count <= 5'(POOL_DEPTH));
       assert (stack_words <= 7'd64);
-      assert (!(return_valid && spill_count == 3'd4 && !drain_to_pool && !spill_write));
-      assert (10'(pool_count) + 10'(spill_count) + {1'b0, stack_words, 2'b00} + {6'd0, reads_in_flight, 2'b00} <= 10'd256);
+      assert (!(returned_valid && spill_count == 3'd4 && !drain_to_pool && !spill_write));
+      assert (10'(pool_count) + 10'(spill_count) + {1'b0, stack_words, 2'b00} + {5'd0, reads_in_flight, 2'b00} <= 10'd256);
       assert (10'(node_credit) + 10'(credit_up) >= 10'(credit_down));
     end
   end

@@ -224,7 +224,7 @@ module frc_miss_handler
     .walk_index    (walk_index),
     .reserve_take  (reserve_take),
     .reserve_return(decide),
-    .pop_count     (pop_count),
+    .pop_request   (pop_count),
     .pop_node0     (pool_node0),
     .pop_node1     (pool_node1),
     .return_valid  (return_valid),

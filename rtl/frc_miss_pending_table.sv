@@ -38,14 +38,14 @@ module frc_miss_pending_table (
   localparam int DEPTH = 16;
 
   logic [DEPTH-1:0] buffer_valid;
+  logic [DEPTH-1:0] drained_recent;
+  logic [DEPTH-1:0] drained_old;
   logic [7:0]       buffer_index [DEPTH];
   logic [119:0]     buffer_word [DEPTH];
-  logic             shadow_valid [2];
-  logic [7:0]       shadow_index [2];
-  logic [119:0]     shadow_word [2];
   logic [255:0]     entry_valid;
   logic [7:0]       read_index;
   logic [4:0]       buffer_credit;
+  logic [DEPTH-1:0] slot_load;
 
   // drain choice
   logic       drain;
@@ -125,55 +125,77 @@ module frc_miss_pending_table (
     capture_word <= sram_rdata;
   end
 
-  // search of the write buffer and the drained entries
-  logic [DEPTH-1:0] buffer_hit;
-  logic [119:0]     buffer_hit_word;
-  logic             shadow_hit [2];
+  // the index compare is done a cycle ahead; a slot written at the capture edge takes the writer's index
+  logic [DEPTH-1:0] index_match;
+  logic [DEPTH-1:0] match_ahead;
+  logic             same_as_writer;
+
+  assign same_as_writer = read_index == index_d1;
 
   always_comb begin
-    buffer_hit_word = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      buffer_hit[k] = buffer_valid[k] && buffer_index[k] == read_index;
-      if (buffer_hit[k]) begin
-        buffer_hit_word = buffer_hit_word | buffer_word[k];
-      end
-    end
-    for (int s = 0; s < 2; s++) begin
-      shadow_hit[s] = shadow_valid[s] && shadow_index[s] == read_index;
+      match_ahead[k] = slot_load[k] ? same_as_writer : buffer_index[k] == index_d1;
     end
   end
 
+  always_ff @(posedge clk) begin
+    index_match <= match_ahead;
+  end
+
+  // search of the write buffer: a queued write first, then the entries drained one and two edges ago
+  logic [DEPTH-1:0] buffer_hit;
+  logic [DEPTH-1:0] recent_hit;
+  logic [DEPTH-1:0] old_hit;
+  logic [DEPTH-1:0] select;
+  logic [119:0]     selected_word;
+
   always_comb begin
+    buffer_hit = buffer_valid & index_match;
+    recent_hit = drained_recent & index_match;
+    old_hit = drained_old & index_match;
     if (|buffer_hit) begin
-      read_word = {buffer_hit_word, 8'h00};
-    end else if (shadow_hit[0]) begin
-      read_word = {shadow_word[0], 8'h00};
-    end else if (shadow_hit[1]) begin
-      read_word = {shadow_word[1], 8'h00};
+      select = buffer_hit;
+    end else if (|recent_hit) begin
+      select = recent_hit;
+    end else begin
+      select = old_hit;
+    end
+    selected_word = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      if (select[k]) begin
+        selected_word = selected_word | buffer_word[k];
+      end
+    end
+    if (|select) begin
+      read_word = {selected_word, 8'h00};
     end else begin
       read_word = capture_word;
     end
   end
 
-  assign read_entry_valid = entry_valid[read_index];
+  assign read_entry_valid = (entry_valid[read_index] || (set_pending && set_index == read_index))
+                            && !(free_pending && free_index_delayed == read_index);
 
-  // buffer write: overwrite the entry of the same index unless it drains now
+  // buffer write: overwrite the queued entry of the same index
   logic             write_merge;
+  logic             supersede;
   logic [3:0]       write_slot;
   logic [3:0]       free_slot;
   logic             free_found;
-  logic [DEPTH-1:0] slot_load;
 
   always_comb begin
     free_slot = '0;
     free_found = 1'b0;
     for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (!buffer_valid[k]) begin
+      if (!buffer_valid[k] && !drained_recent[k] && !drained_old[k]) begin
         free_slot = 4'(k);
         free_found = 1'b1;
       end
     end
-    write_merge = |buffer_hit && !(drain && buffer_hit[drain_slot]);
+    // the slot next in line to drain is never merged into, whether or not the port is free, to keep the late miss read
+    // out of this path; the new entry supersedes it instead
+    write_merge = |buffer_hit && !buffer_hit[drain_slot];
+    supersede = write_valid && |buffer_hit && !write_merge;
     write_slot = free_slot;
     for (int k = 0; k < DEPTH; k++) begin
       if (buffer_hit[k] && write_merge) begin
@@ -206,64 +228,78 @@ module frc_miss_pending_table (
     assign buffer_index[k] = stored_index;
     assign buffer_word[k] = stored_word;
 
+    // a drained entry keeps its slot, and stays searchable, for two more cycles
     always_ff @(posedge clk) begin
       if (clear || walk_active) begin
         buffer_valid[k] <= 1'b0;
-      end else if (slot_load[k]) begin
-        buffer_valid[k] <= 1'b1;
-      end else if (drain && drain_slot == 4'(k)) begin
-        buffer_valid[k] <= 1'b0;
+        drained_recent[k] <= 1'b0;
+        drained_old[k] <= 1'b0;
+      end else begin
+        if (slot_load[k]) begin
+          buffer_valid[k] <= 1'b1;
+        end else if ((drain && drain_slot == 4'(k)) || (supersede && buffer_hit[k])) begin
+          buffer_valid[k] <= 1'b0;
+        end
+        drained_recent[k] <= drain && drain_slot == 4'(k);
+        drained_old[k] <= drained_recent[k];
       end
     end
   end
 
-  // drained entries stay searchable for two cycles
-  logic shadow_clk;
-
-  frc_clock_gate u_shadow_gate (
-    .clk        (clk),
-    .enable     (drain || shadow_valid[0]),
-    .test_enable(test_scan_en),
-    .gated_clk  (shadow_clk)
-  );
-
-  always_ff @(posedge shadow_clk) begin
-    shadow_index[0] <= buffer_index[drain_slot];
-    shadow_word[0] <= buffer_word[drain_slot];
-    shadow_index[1] <= shadow_index[0];
-    shadow_word[1] <= shadow_word[0];
-  end
+  // entry valid bits are written a cycle after the decision, and the search sees the pending change
+  logic       set_pending;
+  logic [7:0] set_index;
+  logic       free_pending;
+  logic [7:0] free_index_delayed;
 
   always_ff @(posedge clk) begin
     if (clear || walk_active) begin
-      shadow_valid[0] <= 1'b0;
-      shadow_valid[1] <= 1'b0;
+      set_pending <= 1'b0;
+      free_pending <= 1'b0;
     end else begin
-      shadow_valid[0] <= drain;
-      shadow_valid[1] <= shadow_valid[0];
+      set_pending <= write_valid && set_valid;
+      free_pending <= free_valid;
     end
+    set_index <= read_index;
+    free_index_delayed <= free_index;
   end
 
-  // entry valid bits
   always_ff @(posedge clk) begin
     if (clear || walk_active) begin
       entry_valid <= '0;
     end else begin
-      if (write_valid && set_valid) begin
-        entry_valid[read_index] <= 1'b1;
+      if (free_pending) begin
+        entry_valid[free_index_delayed] <= 1'b0;
       end
-      if (free_valid) begin
-        entry_valid[free_index] <= 1'b0;
+      if (set_pending) begin
+        entry_valid[set_index] <= 1'b1;
       end
     end
   end
 
-  // buffer reserve
+  // buffer reserve, counted a cycle late
+  logic       slot_freed;
+  logic       return_delayed;
+  logic       append_delayed;
+  logic       superseded_delayed;
   logic [4:0] credit_up;
   logic [4:0] credit_down;
 
-  assign credit_up = 5'(reserve_return) + 5'(drain);
-  assign credit_down = 5'(reserve_take) + 5'(write_valid && !write_merge);
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      return_delayed <= 1'b0;
+      append_delayed <= 1'b0;
+      superseded_delayed <= 1'b0;
+    end else begin
+      return_delayed <= reserve_return;
+      append_delayed <= write_valid && !write_merge;
+      superseded_delayed <= supersede && !drain;
+    end
+  end
+
+  assign slot_freed = |drained_old;
+  assign credit_up = 5'(return_delayed) + 5'(slot_freed) + 5'(superseded_delayed);
+  assign credit_down = 5'(reserve_take) + 5'(append_delayed);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -285,13 +321,17 @@ module frc_miss_pending_table (
         assert (write_merge || free_found);
       end
       if (write_valid && set_valid) begin
-        assert (!entry_valid[read_index]);
+        assert (!read_entry_valid);
       end
       if (free_valid) begin
-        assert (entry_valid[free_index]);
+        assert (entry_valid[free_index] || (set_pending && set_index == free_index));
+        assert (!(write_valid && free_index == read_index));
       end
       assert (buffer_credit + credit_up >= credit_down);
       assert ((buffer_hit & (buffer_hit - 1'b1)) == '0);
+      assert ((recent_hit & (recent_hit - 1'b1)) == '0);
+      assert ((old_hit & (old_hit - 1'b1)) == '0);
+      assert ((drained_old & (drained_old - 1'b1)) == '0);
     end
   end
 

@@ -50,21 +50,28 @@ module frc_miss_release (
   logic [23:0] held_handle;
   logic [1:0]  held_entry;
 
-  // captured node, cycle after capture
+  // captured node
   logic        capture;
   logic [7:0]  captured_next;
   logic [23:0] captured_handle;
-  logic [7:0]  current [4];
-  logic [3:0]  candidate;
 
   assign capture = read_d2;
   assign captured_next = node_word[7:0];
   assign captured_handle = node_word[31:8];
 
+  // oldest flow with a packet to release, from the table as registered
+  logic [3:0] candidate;
+  logic [1:0] pick;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      current[i] = (capture && read_entry == 2'(i)) ? captured_next : entry_current[i];
-      candidate[i] = entry_busy[i] && (entry_first[i] || current[i] != entry_tail[i]);
+      candidate[i] = entry_busy[i] && (entry_first[i] || entry_current[i] != entry_tail[i]);
+    end
+    pick = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (candidate[i] && (entry_older[i] & candidate) == 4'b0000) begin
+        pick = 2'(i);
+      end
     end
   end
 
@@ -75,8 +82,8 @@ module frc_miss_release (
   logic capture_to_rel;
   logic capture_to_held;
   logic held_after;
+  logic first_ready;
   logic first_now;
-  logic [1:0] pick;
 
   assign rel_free = !rel_valid || rel_ready;
   assign held_to_rel = held_valid && rel_free;
@@ -87,8 +94,9 @@ module frc_miss_release (
   assign untracked_taken = untracked_to_rel;
 
   // the first packet's handle came with the result, so it leaves without a node read
-  assign first_now = |candidate && entry_first[pick] && !capture && !read_d1 && !held_valid && !untracked_valid
-                     && rel_free && !clear;
+  assign first_ready = |candidate && entry_first[pick] && !capture && !read_d1 && !held_valid && !untracked_valid
+                       && !clear;
+  assign first_now = first_ready && rel_free;
   assign first_valid = first_now;
   assign first_entry = pick;
 
@@ -98,14 +106,14 @@ module frc_miss_release (
 
   always_comb begin
     rel_load = held_to_rel || untracked_to_rel || capture_to_rel || first_now;
-    if (first_now) begin
-      rel_next = {entry_handle[pick], entry_result[pick], entry_class[pick], entry_status[pick]};
-    end else if (held_valid) begin
+    if (held_valid) begin
       rel_next = {held_handle, entry_result[held_entry], entry_class[held_entry], entry_status[held_entry]};
     end else if (untracked_valid) begin
       rel_next = untracked_packet;
-    end else begin
+    end else if (capture) begin
       rel_next = {captured_handle, entry_result[read_entry], entry_class[read_entry], entry_status[read_entry]};
+    end else begin
+      rel_next = {entry_handle[pick], entry_result[pick], entry_class[pick], entry_status[pick]};
     end
   end
 
@@ -144,20 +152,18 @@ module frc_miss_release (
     end
   end
 
-  // oldest flow with a packet to release
+  // node reads, one every two cycles at most because the next pointer is known only after capture; in the
+  // capture cycle the same flow goes on unless an older flow has gained a packet
+  logic       continue_flow;
+  logic       start_flow;
+  logic [1:0] request_entry;
 
-  always_comb begin
-    pick = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (candidate[i] && (entry_older[i] & candidate) == 4'b0000) begin
-        pick = 2'(i);
-      end
-    end
-  end
-
-  // one node read every two cycles at most: the next pointer is known only after capture
-  assign node_request = !read_d1 && !held_after && |candidate && !entry_first[pick] && !clear;
-  assign node_address = current[pick];
+  assign continue_flow = capture && captured_next != entry_tail[read_entry]
+                         && (entry_older[read_entry] & candidate) == 4'b0000;
+  assign start_flow = !capture && !read_d1 && |candidate && !entry_first[pick];
+  assign node_request = (continue_flow || start_flow) && !held_after && !clear;
+  assign node_address = capture ? captured_next : entry_current[pick];
+  assign request_entry = capture ? read_entry : pick;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -168,8 +174,8 @@ module frc_miss_release (
       read_d2 <= read_d1;
     end
     if (node_request && node_grant) begin
-      read_entry <= pick;
-      read_node <= current[pick];
+      read_entry <= request_entry;
+      read_node <= node_address;
     end
   end
 
@@ -192,13 +198,13 @@ module frc_miss_release (
   end
 
   // the free list takes one node a cycle, so a leave waits for a cycle without another return
-  assign leave_valid = |leave_ok && !capture && !first_now && !clear;
+  assign leave_valid = |leave_ok && !capture && !first_ready && !clear;
   assign return_valid = capture || first_now || leave_valid;
 
   always_comb begin
     if (capture) begin
       return_node = read_node;
-    end else if (first_now) begin
+    end else if (first_ready) begin
       return_node = entry_head[pick];
     end else begin
       return_node = entry_tail[leave_entry];

@@ -96,8 +96,21 @@ module frc_miss_result_path
     .crc  (s1_crc)
   );
 
+  // the hash goes straight to the pending-table address in the first cycle, and is registered for the rest
+  logic        s1_hashed;
+  logic [17:0] s1_hash;
+  logic [7:0]  s1_index;
+
+  always_ff @(posedge clk) begin
+    s1_hashed <= !res_take && s1_valid;
+    if (!s1_hashed) begin
+      s1_hash <= s1_crc[17:0];
+    end
+  end
+
+  assign s1_index = s1_hash[17:10];
   assign pending_request = s1_valid && !s1_issued;
-  assign pending_index = s1_crc[17:10];
+  assign pending_index = s1_hashed ? s1_index : s1_crc[17:10];
 
   // the search result of this cycle, or the one kept while stage 2 was busy
   logic       search_now;
@@ -137,7 +150,7 @@ module frc_miss_result_path
       s1_match <= search_match;
       s1_head <= search_head;
     end
-    if (park_valid && park_index == s1_crc[17:10]) begin
+    if (park_valid && park_index == s1_index) begin
       s1_tail <= park_node;
     end else if (search_now && !s1_looked) begin
       s1_tail <= search_tail;
@@ -190,9 +203,9 @@ module frc_miss_result_path
     s2_result <= s1_result;
     s2_class <= s1_class;
     s2_handle <= s1_handle;
-    s2_bank <= s1_crc[1:0];
-    s2_set <= s1_crc[9:2];
-    s2_index <= s1_crc[17:10];
+    s2_bank <= s1_hash[1:0];
+    s2_set <= s1_hash[9:2];
+    s2_index <= s1_index;
     s2_head <= search_head;
   end
 
@@ -285,7 +298,7 @@ module frc_miss_result_path
       s2_next <= node_word[7:0];
     end
 
-    if (park_valid && park_index == (handoff ? s1_crc[17:10] : s2_index)) begin
+    if (park_valid && park_index == (handoff ? s1_index : s2_index)) begin
       s2_tail <= park_node;
     end else if (handoff) begin
       s2_tail <= s1_looked ? s1_tail : search_tail;
