@@ -154,6 +154,7 @@ module frc_miss_unit_tb;
   int          last_released [logic [103:0]];
   logic [7:0]  code_of [logic [23:0]];
   int          accepted_at [logic [23:0]];
+  int          result_edge [logic [23:0]];
   logic        hdr_ready_now = 1'b0;
   logic        front_hold = 1'b0;
   logic        cores_auto = 1'b1;
@@ -328,6 +329,7 @@ module frc_miss_unit_tb;
     end
     if (res_valid && res_ready) begin
       res_transfer_pending = 1'b1;
+      result_edge[res_data[23:0]] = n + 1;
       results_sent++;
       if (last_result_edge >= 0 && n + 1 - last_result_edge > longest_result_gap) begin
         longest_result_gap = n + 1 - last_result_edge;
@@ -425,8 +427,8 @@ module frc_miss_unit_tb;
 
   always @(negedge clk) begin
     if (models_on) begin
-      cores_step(edge_count);
       front_step(edge_count);
+      cores_step(edge_count);
     end
   end
 
@@ -748,6 +750,56 @@ module frc_miss_unit_tb;
     end
   endtask
 
+  // one lookup of a rejected flow at each distance from its result, so that the
+  // last packet that may park meets a short queue
+  task automatic test_closing_window();
+    logic [103:0] flow;
+    logic [23:0] first;
+    logic [23:0] probe;
+    int parked_seen;
+    int late_seen;
+    parked_seen = 0;
+    late_seen = 0;
+    for (int k = 0; k < 12; k++) begin
+      flow = make_tuple(32'h0E100000 + 32'(k), 32'h0A0A0B0B, 16'd6200, 16'd53);
+      cores_auto = 1'b0;
+      first = send_lookup(flow);
+      wait_job(first);
+      first_decision = -1;
+      release_job(first);
+      while (!result_edge.exists(first)) begin
+        @(negedge clk);
+      end
+      while (edge_count < result_edge[first] + k - 1) begin
+        @(negedge clk);
+      end
+      probe = send_lookup(flow);
+      cores_auto = 1'b1;
+      wait_quiet(300, "closing window");
+      release_jobs();
+      wait_quiet(300, "closing window");
+      if (!code_of.exists(probe) || first_decision < 0) begin
+        fail("closing window: probe or decision missing");
+      end else if (accepted_at[probe] < first_decision) begin
+        parked_seen++;
+        if (code_of[probe] != CODE_PARKED) begin
+          fail($sformatf("closing window: probe accepted %0d cycles before the decision not parked",
+                         first_decision - accepted_at[probe]));
+        end
+      end else begin
+        // untracked while the entry closes, a new miss once it is freed
+        late_seen++;
+        if (code_of[probe] == CODE_PARKED) begin
+          fail($sformatf("closing window: probe accepted %0d cycles after the decision parked",
+                         accepted_at[probe] - first_decision));
+        end
+      end
+    end
+    if (parked_seen < 2 || late_seen < 2) begin
+      fail($sformatf("closing window: probes did not straddle the decision (%0d, %0d)", parked_seen, late_seen));
+    end
+  endtask
+
   task automatic test_long_queue();
     logic [103:0] flow;
     logic [23:0] h1;
@@ -1032,26 +1084,45 @@ module frc_miss_unit_tb;
       fail("walk: free list not filled");
     end
 
+    $display("cycle %0d: basic", edge_count);
     test_basic();
+    $display("cycle %0d: new flow around hit", edge_count);
     test_new_flow_around_hit();
+    $display("cycle %0d: collision", edge_count);
     test_collision();
+    $display("cycle %0d: wrong handle", edge_count);
     test_wrong_handle();
+    $display("cycle %0d: dns release", edge_count);
     test_dns_release();
+    $display("cycle %0d: deny", edge_count);
     test_deny();
+    $display("cycle %0d: decision cycle, inserted flow", edge_count);
     test_decision_cycle(1'b0);
+    $display("cycle %0d: decision cycle, rejected flow", edge_count);
     test_decision_cycle(1'b1);
+    $display("cycle %0d: closing window", edge_count);
+    test_closing_window();
+    $display("cycle %0d: long queue", edge_count);
     test_long_queue();
+    $display("cycle %0d: backpressure", edge_count);
     test_backpressure();
+    $display("cycle %0d: raw write", edge_count);
     test_raw_write();
+    $display("cycle %0d: scan filter", edge_count);
     test_scan_filter();
+    $display("cycle %0d: bist", edge_count);
     test_bist();
+    $display("cycle %0d: rare filter", edge_count);
     test_rare_filter();
+    $display("cycle %0d: reset mid traffic", edge_count);
     test_reset_mid_traffic();
 
+    $display("cycle %0d: workload", edge_count);
     test_workload(4000, 1'b0);
     mis_ready_percent = 80;
     rel_ready_percent = 80;
     ins_ready_percent = 90;
+    $display("cycle %0d: workload with parking", edge_count);
     test_workload(2000, 1'b1);
     mis_ready_percent = 100;
     rel_ready_percent = 100;
