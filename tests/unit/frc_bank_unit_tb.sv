@@ -354,6 +354,111 @@ module frc_bank_unit_tb;
     end
   endtask
 
+  // random traffic against a model of the set contents
+  localparam int RANDOM_FLOWS = 4 * (WAYS + 2);
+  localparam int RANDOM_CYCLES = 3000;
+  localparam int UNSURE_EDGES = 64;
+  localparam int PRESENT = 0;
+  localparam int ABSENT = 1;
+  localparam int UNSURE = 2;
+
+  typedef struct {
+    int flow;
+    int edge_number;
+  } event_t;
+
+  typedef struct {
+    int flow;
+    int status;
+    int way;
+  } pending_lookup_t;
+
+  bit random_phase = 1'b0;
+  int flow_way [RANDOM_FLOWS];
+  int last_way [RANDOM_FLOWS];
+  int evicted_edge [RANDOM_FLOWS];
+  bit insert_pending [RANDOM_FLOWS];
+  int set_flow [4][WAYS];
+  event_t lookup_events [$];
+  event_t insert_events [$];
+  pending_lookup_t pending_lookups [$];
+  int random_hits = 0;
+  int random_misses = 0;
+  int random_evictions = 0;
+  int random_unsure = 0;
+
+  function automatic logic [7:0] random_set(input int flow);
+    return 8'(160 + flow % 4);
+  endfunction
+
+  // responses touch first, then inserts choose, as in the bank
+  always @(posedge clk) begin
+    event_t next_event;
+    pending_lookup_t pending;
+    int victim;
+    int evicted;
+    #0.1;
+    if (random_phase) begin
+      if (rsp_valid) begin
+        pending = pending_lookups.pop_front();
+        // the search runs three cycles after the pins, so an insert that came up to two edges later can hit
+        if (pending.status == ABSENT && flow_way[pending.flow] >= 0) begin
+          pending.status = UNSURE;
+          pending.way = -1;
+        end
+        if (pending.status == UNSURE) begin
+          random_unsure++;
+        end
+        if (pending.status == PRESENT) begin
+          check(rsp_hit, "random traffic: a stored flow hits");
+        end
+        if (pending.status == ABSENT) begin
+          check(!rsp_hit, "random traffic: an absent flow misses");
+        end
+        check(!rsp_ecc_corr && !rsp_ecc_uncorr, "random traffic: no ECC flag");
+        if (rsp_hit) begin
+          random_hits++;
+          check(rsp_result == result_of(1000 + pending.flow) && rsp_class == class_of(1000 + pending.flow),
+                "random traffic: result and class of the flow");
+          model_touch(random_set(pending.flow), pending.way >= 0 ? pending.way : flow_way[pending.flow]);
+        end else begin
+          random_misses++;
+        end
+      end
+      while (insert_events.size() != 0 && insert_events[0].edge_number == edge_count) begin
+        next_event = insert_events.pop_front();
+        victim = model_victim(random_set(next_event.flow));
+        evicted = set_flow[next_event.flow % 4][victim];
+        if (evicted >= 0) begin
+          flow_way[evicted] = -1;
+          evicted_edge[evicted] = edge_count;
+          random_evictions++;
+        end
+        set_flow[next_event.flow % 4][victim] = next_event.flow;
+        flow_way[next_event.flow] = victim;
+        last_way[next_event.flow] = victim;
+        insert_pending[next_event.flow] = 1'b0;
+        model_touch(random_set(next_event.flow), victim);
+      end
+      while (lookup_events.size() != 0 && lookup_events[0].edge_number == edge_count) begin
+        next_event = lookup_events.pop_front();
+        pending.flow = next_event.flow;
+        pending.way = last_way[next_event.flow];
+        if (flow_way[next_event.flow] >= 0) begin
+          pending.status = PRESENT;
+        end else if (insert_pending[next_event.flow]) begin
+          pending.status = UNSURE;
+          pending.way = -1;
+        end else if (edge_count - evicted_edge[next_event.flow] > UNSURE_EDGES) begin
+          pending.status = ABSENT;
+        end else begin
+          pending.status = UNSURE;
+        end
+        pending_lookups.push_back(pending);
+      end
+    end
+  end
+
   // initialization walk
   task automatic clear_all();
     for (int s = 0; s < 256; s++) begin
@@ -374,6 +479,7 @@ module frc_bank_unit_tb;
   int ways_seen [$];
   int inserted;
   int ready_low;
+  int next_flow;
 
   initial begin
     rst_n = 1'b0;
@@ -733,6 +839,44 @@ module frc_bank_unit_tb;
     idle(1);
     lookup(8'd200, tuple_of(800), response);
     expect_response(response, 1, 800, 0, 0, "hit after BIST and walk");
+
+    // random lookups and inserts over four sets
+    for (int n = 0; n < RANDOM_FLOWS; n++) begin
+      flow_way[n] = -1;
+      last_way[n] = -1;
+      evicted_edge[n] = -100000;
+      insert_pending[n] = 1'b0;
+    end
+    for (int set = 0; set < 4; set++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        set_flow[set][w] = -1;
+      end
+    end
+    random_phase = 1'b1;
+    for (int cycle = 0; cycle < RANDOM_CYCLES; cycle++) begin
+      tick();
+      if (!ins_wait && $urandom_range(99) < 80) begin
+        next_flow = $urandom_range(RANDOM_FLOWS - 1);
+        drive_lookup(random_set(next_flow), tuple_of(1000 + next_flow));
+        lookup_events.push_back('{next_flow, edge_count + 1});
+      end
+      if (ins_ready && $urandom_range(99) < 20) begin
+        next_flow = $urandom_range(RANDOM_FLOWS - 1);
+        if (flow_way[next_flow] < 0 && !insert_pending[next_flow] && edge_count - evicted_edge[next_flow] > UNSURE_EDGES) begin
+          drive_insert(random_set(next_flow), 1000 + next_flow);
+          insert_pending[next_flow] = 1'b1;
+          insert_events.push_back('{next_flow, edge_count + 2});
+        end
+      end
+    end
+    idle(10);
+    random_phase = 1'b0;
+    check(pending_lookups.size() == 0 && lookup_events.size() == 0 && insert_events.size() == 0,
+          "random traffic: every lookup answered");
+    check(random_hits > 500 && random_misses > 100 && random_evictions > 20, "random traffic: hits, misses and evictions");
+    $display("random traffic: %0d hits, %0d misses, %0d evictions, %0d lookups with either outcome allowed",
+             random_hits, random_misses, random_evictions, random_unsure);
+    responses.delete();
 
     // reset in mid-traffic, then a lookup in the first cycle after it
     tick();
