@@ -1,5 +1,6 @@
 module frc_miss_fifo (
   input  logic         clk,
+  input  logic         port_rst_n,
   input  logic         clear,
   input  logic         walk_active,
   input  logic         test_scan_en,
@@ -43,8 +44,9 @@ module frc_miss_fifo (
     mis_data <= entry[read_pointer];
   end
 
+  // the port reset clears the valid flop directly, so that no miss leaves at the edge that resets the fifo
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!port_rst_n || clear) begin
       mis_valid <= 1'b0;
     end else if (output_load) begin
       mis_valid <= 1'b1;

@@ -278,6 +278,7 @@ module frc_miss_handler
 
   frc_miss_fifo u_fifo (
     .clk           (clk),
+    .port_rst_n    (port_rst_n),
     .clear         (traffic_clear),
     .walk_active   (walk_active),
     .test_scan_en  (test_scan_en),
@@ -497,6 +498,7 @@ module frc_miss_handler
   // release engine
   frc_miss_release u_release (
     .clk             (clk),
+    .port_rst_n      (port_rst_n),
     .clear           (traffic_clear),
     .test_scan_en    (test_scan_en),
     .entry_busy      (entry_busy),

@@ -31,7 +31,7 @@ module frc_miss_insert_port
   // the register is free when empty or handing its write to the bank at this edge
   assign insert_free = ins_valid == 4'b0000 || (ins_valid & ins_ready) != 4'b0000;
 
-  // a result that may insert keeps raw writes out
+  // a result that is ready to insert keeps raw writes out
   assign raw_ready = insert_free && !insert_pending;
 
   logic raw_load;

@@ -173,9 +173,6 @@ module frc_miss_pending_table (
     end
   end
 
-  assign read_entry_valid = (entry_valid[read_index] || (set_pending && set_index == read_index))
-                            && !(free_pending && free_index_delayed == read_index);
-
   // buffer write: overwrite the queued entry of the same index
   logic             write_merge;
   logic             supersede;
@@ -263,6 +260,9 @@ module frc_miss_pending_table (
     set_index <= read_index;
     free_index_delayed <= free_index;
   end
+
+  assign read_entry_valid = (entry_valid[read_index] || (set_pending && set_index == read_index))
+                            && !(free_pending && free_index_delayed == read_index);
 
   always_ff @(posedge clk) begin
     if (clear || walk_active) begin

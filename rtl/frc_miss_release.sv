@@ -1,5 +1,6 @@
 module frc_miss_release (
   input  logic        clk,
+  input  logic        port_rst_n,
   input  logic        clear,
   input  logic        test_scan_en,
 
@@ -128,8 +129,9 @@ module frc_miss_release (
     rel_data <= rel_next;
   end
 
+  // the port reset clears the valid flop directly, so that no packet leaves at the edge that resets the engine
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (!port_rst_n || clear) begin
       rel_valid <= 1'b0;
     end else if (rel_load) begin
       rel_valid <= 1'b1;

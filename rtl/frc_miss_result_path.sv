@@ -236,7 +236,7 @@ module frc_miss_result_path
   assign insert_bank = s2_bank;
   assign insert_set = s2_set;
   assign insert_data = {s2_tuple, s2_class, s2_result};
-  assign insert_pending = s2_valid && s2_match;
+  assign insert_pending = ready_to_decide && s2_match;
 
   assign closing_index = s2_index;
   assign closing_result = s2_result;
