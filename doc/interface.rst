@@ -298,7 +298,8 @@ to ``000F``   ``DENY_7``                  bits 15:0 port; reset: destination 143
 ``16'h0022``  ``RAW_DATA1``         RW    raw word bits 111:56
 ``16'h0023``  ``RAW_DATA2``         RW    raw word bits 127:112, in bits 15:0
 ``16'h0024``  ``RAW_WRITE``         W     writes ``RAW_DATA`` (128 bits for a tag word, the low 64 for a
-                                          result word) to the word ``RAW_ADDR`` names
+                                          result word) to the word ``RAW_ADDR`` names; answered config
+                                          error, and dropped, when two raw writes are already queued
 ``16'h0028``  ``RAW_READ0``         R     raw word bits 55:0 of the word ``RAW_ADDR`` names
 ``16'h0029``  ``RAW_READ1``         R     raw word bits 111:56
 ``16'h002A``  ``RAW_READ2``         R     raw word bits 127:112
@@ -379,8 +380,11 @@ Reset
 -----
 
 ``rst_n`` is registered by the top's reset pipeline, which drives each bank's
-reset; each bank registers it again. While ``rst_n`` or a stage of the
-pipeline is low, both ready outputs are low, and no port takes a transfer.
+reset; each bank registers it again. Both ready flops are cleared from
+``rst_n`` itself: if edge *e* first samples ``rst_n`` low, ``hdr_ready`` and
+``res_ready`` are low after edge *e*, and they stay low while ``rst_n`` or a
+stage of the pipeline is low and until the initialization walk ends. A
+transfer at edge *e* itself is dropped with the rest of the traffic.
 Reset ends all traffic: packets in flight, parked packets and pending results
 are dropped, counters and BIST results are cleared, and configuration
 registers take their reset values. After the pipeline releases, the
