@@ -451,8 +451,13 @@ module frc_bank #(
   logic         s6_raw;
   logic [7:0]   s6_set;
   logic         s6_from_queue;
-  logic [2:0]   s6_queue_way;
+  logic         s6_hit;
+  logic [2:0]   s6_hit_way;
+  logic [WAYS-1:0] s6_match;
+  logic         s6_ecc_corr;
+  logic         s6_ecc_uncorr;
   logic         s6_same_set;
+  logic [2:0]   match_way;
   logic [55:0]  s6_direct_result;
   logic [7:0]   s6_direct_class;
   logic         s6_clk;
@@ -472,11 +477,24 @@ module frc_bank #(
     .gated_clk  (s6_clk)
   );
 
+  always_comb begin
+    match_way = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (match[w]) begin
+        match_way |= 3'(w);
+      end
+    end
+  end
+
   always_ff @(posedge s6_clk) begin
     s6_raw <= s5_raw;
     s6_set <= s5_set;
     s6_from_queue <= !s5_raw && search_hit;
-    s6_queue_way <= search_way;
+    s6_hit <= !s5_raw && (search_hit || |match);
+    s6_hit_way <= search_hit ? search_way : match_way;
+    s6_match <= match;
+    s6_ecc_corr <= |corrected;
+    s6_ecc_uncorr <= |damaged;
     s6_same_set <= search_same_set;
     s6_direct_result <= s5_raw ? s5_raw_data : search_result;
     s6_direct_class <= s5_raw ? 8'd0 : search_class;
@@ -485,7 +503,7 @@ module frc_bank #(
   // a set never holds one tuple in two valid ways
   always_ff @(posedge clk) begin
     if (rst_n && reset_n_q && s6_valid && !s6_raw) begin
-      assert ((match & (match - WAYS'(1))) == '0);
+      assert ((s6_match & (s6_match - WAYS'(1))) == '0);
     end
   end
 
@@ -516,41 +534,20 @@ module frc_bank #(
     .repair_result_word(repair_result_word)
   );
 
-  // cycle 7: hit, pseudo-LRU touch and response
-  logic       hit;
-  logic [2:0] hit_way;
-  logic       ecc_corr;
-  logic       ecc_uncorr;
-
-  always_comb begin
-    hit_way = '0;
-    for (int w = 0; w < WAYS; w++) begin
-      if (match[w]) begin
-        hit_way |= 3'(w);
-      end
-    end
-    if (s6_from_queue) begin
-      hit_way = s6_queue_way;
-    end
-  end
-
-  assign hit = s6_from_queue || |match;
-  assign ecc_corr = |corrected;
-  assign ecc_uncorr = |damaged;
-
+  // cycle 7: pseudo-LRU touch and response
   frc_bank_select #(.WAYS(WAYS)) u_select (
     .clk            (clk),
     .test_scan_en   (test_scan_en),
     .clear          (traffic_clear),
     .valid          (s6_valid),
     .raw            (s6_raw),
-    .hit            (hit),
+    .hit            (s6_hit),
     .from_queue     (s6_from_queue),
     .direct_result  (s6_direct_result),
     .direct_class   (s6_direct_class),
-    .ecc_corr       (ecc_corr),
-    .ecc_uncorr     (ecc_uncorr),
-    .match          (match),
+    .ecc_corr       (s6_ecc_corr),
+    .ecc_uncorr     (s6_ecc_uncorr),
+    .match          (s6_match),
     .tag_syndrome   (match_tag_syndrome),
     .result_syndrome(match_result_syndrome),
     .flow_class     (match_class),
@@ -618,9 +615,9 @@ module frc_bank #(
 
   frc_bank_lru #(.WAYS(WAYS)) u_lru (
     .clk         (clk),
-    .touch_valid (s6_valid && !s6_raw && hit),
+    .touch_valid (s6_valid && s6_hit),
     .touch_set   (s6_set),
-    .touch_way   (hit_way),
+    .touch_way   (s6_hit_way),
     .choose_valid(insert_new),
     .choose_set  (ins_set_q),
     .victim_way  (victim_way),

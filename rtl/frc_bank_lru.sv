@@ -17,8 +17,8 @@ module frc_bank_lru #(
 
   localparam int NODES = WAYS - 1;
 
-  // each node splits its ways into a lower half, one larger when odd, and an upper half;
-  // nodes are numbered depth first, so a balanced tree fills every way from the cleared state
+  // each node splits its ways in two halves, the lower one taking the odd way, and nodes are
+  // numbered depth first. Unlike a heap order, this fills every way of a cleared set for any WAYS.
   function automatic logic [NODES-1:0] path_of(input int way);
     logic [NODES-1:0] path;
     int low;

@@ -22,7 +22,7 @@ module frc_bank_repair #(
   output logic [63:0]             repair_result_word
 );
 
-  // first way with a nonzero syndrome; later ways wait for the next lookup
+  // only the first way with a nonzero syndrome is written back, and the next lookup finds the others
   logic [WAYS-1:0] error;
   logic [WAYS-1:0] first_error;
 

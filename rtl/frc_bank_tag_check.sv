@@ -90,10 +90,11 @@ module frc_bank_tag_check (
     .gated_clk  (compare_clk)
   );
 
+  assign match = corrected_difference == '0 && !tag_uncorrectable && !result_uncorrectable;
+  assign corrected = tag_correctable || result_correctable;
+  assign damaged = tag_uncorrectable || result_uncorrectable;
+
   always_ff @(posedge compare_clk) begin
-    match <= corrected_difference == '0 && !tag_uncorrectable && !result_uncorrectable;
-    corrected <= tag_correctable || result_correctable;
-    damaged <= tag_uncorrectable || result_uncorrectable;
     match_tag_syndrome <= tag_syndrome;
     match_result_syndrome <= result_syndrome;
     match_class <= flow_class;
