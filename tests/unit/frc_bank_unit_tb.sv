@@ -309,7 +309,7 @@ module frc_bank_unit_tb;
     idle(8);
   endtask
 
-  // pseudo-LRU reference: halves split as the RTL splits them, a set bit points to the upper half
+  // pseudo-LRU reference, halves split as in the RTL and a set bit pointing to the upper half
   logic [WAYS-2:0] lru_model [256];
 
   function automatic int model_victim(input logic [7:0] set);
@@ -767,7 +767,7 @@ module frc_bank_unit_tb;
       check(word == '0 && short_word == '0, "clr writes zero words");
     end
 
-    // BIST: BIST entry drops a queued write
+    // BIST entry drops a queued write
     tick();
     drive_lookup(8'd90, tuple_of(700));
     drive_insert(8'd91, 700);
