@@ -99,9 +99,7 @@ $(BANK_BUILD)/check/layout_bad.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb 
 
 # equivalence of the placed netlist with the RTL; eqcheck takes no path
 # through a link and no input in its own folder
-BANK_EQ = $(realpath $(dir $(BANK_BUILD)))/frc_bank/eqcheck
-
-$(BANK_BUILD)/eqcheck/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/write_netlist.tcl
+$(BANK_EQ)/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/write_netlist.tcl
 	rm -rf $(BANK_EQ) && mkdir -p $(BANK_EQ)/in
 	NETLIST_ODB=$(BANK_RESULTS)/3_place.odb NETLIST_VERILOG=$(BANK_EQ)/in/netlist.v NETLIST_REMOVE_CELLS="TAPCELL*" \
 	  $(LAYPNR) -exit flow/write_netlist.tcl > $(BANK_EQ)/netlist.log 2>&1
@@ -123,8 +121,8 @@ $(BANK_BUILD)/eqcheck/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1200"; \
 	  echo "report_json: 'report.json'"; } > $(BANK_EQ)/job.yaml
-	cd $(BANK_EQ) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
-	grep -o 'Verdict: [A-Z]*' $(BANK_EQ)/run.log
+	cd $$(realpath $(BANK_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
+	grep -o 'Verdict: [A-Z]*' $@
 
 # views of the placed bank for the top: one session a corner, and no driver
 # on clk, whose delay would otherwise count into every arc
