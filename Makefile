@@ -17,6 +17,7 @@ BANK_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
 BANK_NETLIST = $(BANK_BUILD)/synth/frc_bank.v
 BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
+BANK_EQ = $(BANK_BUILD)/eqcheck
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank picture-bank
 
@@ -25,7 +26,7 @@ floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_6_place_repair_timing.odb
 check-flow-bank: $(BANK_BUILD)/check/flow.log
 check-layout-bank: $(BANK_BUILD)/check/layout.log $(BANK_BUILD)/check/layout_bad.log
-eqcheck-bank: $(BANK_BUILD)/eqcheck/run.log
+eqcheck-bank: $(BANK_EQ)/run.log
 abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
   $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
