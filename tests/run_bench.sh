@@ -7,6 +7,18 @@ build=build/tb/bench
 tests=(workload bist reset bist_entry backpressure collision hot_bank ecc filters config drain)
 mkdir -p "$build"
 
+missing=0
+for file in rtl/*.sv; do
+  if ! grep -qx "$file" tb/frc_slice_tb.f; then
+    echo "$file is not in tb/frc_slice_tb.f"
+    missing=1
+  fi
+done
+if [ $missing -ne 0 ]; then
+  echo "0 passed, ${#tests[@]} failed"
+  exit 1
+fi
+
 verilator --binary --timing --assert -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module frc_slice_tb --Mdir "$build/obj" -f tb/frc_slice_tb.f > "$build/build.log" 2>&1
 if [ $? -ne 0 ] || [ ! -x "$build/obj/Vfrc_slice_tb" ]; then
