@@ -120,12 +120,6 @@ module frc_bank #(
 
   assign traffic_clear = !reset_n_q || bist_en_q;
 
-  always_ff @(posedge clk) begin
-    if (rst_n && reset_n_q && ins_valid) begin
-      assert (ins_ready);
-    end
-  end
-
   // SRAM access in cycle 2
   logic         lookup_request;
   logic         last_valid;
@@ -626,6 +620,8 @@ module frc_bank #(
   );
 
   // insert queue
+  logic ins_ready_previous;
+
   frc_bank_queue u_queue (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -660,7 +656,15 @@ module frc_bank #(
     .search_class       (search_class),
     .search_same_set    (search_same_set),
     .ins_ready          (ins_ready),
+    .ins_ready_previous (ins_ready_previous),
     .ins_wait           (ins_wait)
   );
+
+  // the top raises ins_valid only in the cycle after one with ins_ready high
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_n_q && ins_valid) begin
+      assert (ins_ready_previous);
+    end
+  end
 
 endmodule

@@ -37,6 +37,7 @@ module frc_bank_queue (
   output logic         search_same_set,
 
   output logic         ins_ready,
+  output logic         ins_ready_previous,
   output logic         ins_wait
 );
 
@@ -76,7 +77,8 @@ module frc_bank_queue (
   end
 
   // an ECC write never takes a slot that ins_ready has already promised
-  assign repair_room = 4'(count) - 4'(drain) + 4'(insert_valid) + 4'(ins_ready) + 4'd1 <= 4'(DEPTH);
+  assign repair_room = 4'(count) - 4'(drain) + 4'(insert_valid) + 4'(ins_ready_previous) + 4'(ins_ready) + 4'd1
+    <= 4'(DEPTH);
   assign repair_accept = repair_valid && !repair_conflict && repair_room && !clear;
 
   // next contents
@@ -316,7 +318,7 @@ module frc_bank_queue (
   assign search_hit = |tuple_match;
   assign search_same_set = |set_equal;
 
-  // ready for one more insert beyond the one that may be at the pins
+  // a write may be at the pins, one may be on the way from the top, and ins_ready promises a third
   logic [2:0] wait_count;
   logic       wait_expired;
 
@@ -325,10 +327,12 @@ module frc_bank_queue (
   always_ff @(posedge clk) begin
     if (clear) begin
       ins_ready <= 1'b0;
+      ins_ready_previous <= 1'b0;
       ins_wait <= 1'b0;
       wait_count <= 3'd0;
     end else begin
-      ins_ready <= 4'(count_next) + 4'(ins_ready) <= 4'(DEPTH - 1);
+      ins_ready <= 4'(count_next) + 4'(ins_ready_previous) + 4'(ins_ready) <= 4'(DEPTH - 1);
+      ins_ready_previous <= ins_ready;
       ins_wait <= wait_expired;
       if (!head_valid || drain || wait_expired) begin
         wait_count <= 3'd0;
