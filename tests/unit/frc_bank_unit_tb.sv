@@ -183,7 +183,10 @@ module frc_bank_unit_tb;
   end
 
   // one cycle of inputs, driven between edges
+  bit ready_previous = 1'b0;
+
   task automatic tick();
+    ready_previous = ins_ready;
     @(negedge clk);
     lkp_valid = 1'b0;
     lkp_raw = 1'b0;
@@ -215,9 +218,9 @@ module frc_bank_unit_tb;
     lkp_slice = part;
   endtask
 
-  // waits for ins_ready inside the current cycle
+  // a write goes in the cycle after one with ins_ready high
   task automatic drive_write(input logic [1:0] op, input logic [7:0] set, input int way, input logic [167:0] data);
-    while (!ins_ready) begin
+    while (!ready_previous) begin
       tick();
     end
     ins_valid = 1'b1;
@@ -605,7 +608,7 @@ module frc_bank_unit_tb;
     for (int cycle = 0; cycle < 16; cycle++) begin
       tick();
       drive_lookup(8'(80 + cycle % 2), tuple_of(3));
-      if (ins_ready) begin
+      if (ready_previous) begin
         drive_insert(8'(100 + inserted), 900 + inserted);
         inserted++;
       end else begin
@@ -860,7 +863,7 @@ module frc_bank_unit_tb;
         drive_lookup(random_set(next_flow), tuple_of(1000 + next_flow));
         lookup_events.push_back('{next_flow, edge_count + 1});
       end
-      if (ins_ready && $urandom_range(99) < 20) begin
+      if (ready_previous && $urandom_range(99) < 20) begin
         next_flow = $urandom_range(RANDOM_FLOWS - 1);
         if (flow_way[next_flow] < 0 && !insert_pending[next_flow] && edge_count - evicted_edge[next_flow] > UNSURE_EDGES) begin
           drive_insert(random_set(next_flow), 1000 + next_flow);
