@@ -482,6 +482,10 @@ module frc_bank_unit_tb;
   int ways_seen [$];
   int inserted;
   int ready_low;
+  int bit_index;
+  // check bits, zero field, class, valid and tuple of the tag word, check bits and result of the result word
+  int tag_error_bits [] = '{0, 7, 8, 14, 15, 22, 23, 24, 61, 98, 127};
+  int result_error_bits [] = '{0, 7, 8, 35, 63};
   int next_flow;
 
   initial begin
@@ -669,7 +673,8 @@ module frc_bank_unit_tb;
     check(way == victim, "insert takes the victim after the bypassed touch");
 
     // single-bit errors are corrected and written back
-    for (int bit_index = 0; bit_index < 128; bit_index += 9) begin
+    foreach (tag_error_bits[i]) begin
+      bit_index = tag_error_bits[i];
       tick();
       drive_write(frc_pkg::INS_RAW_TAG, 8'd60, WAYS - 1, {40'd0, tag_word(tuple_of(500), class_of(500)) ^ (128'd1 << bit_index)});
       tick();
@@ -683,7 +688,8 @@ module frc_bank_unit_tb;
       read_tag(8'd60, WAYS - 1, word);
       check(word == tag_word(tuple_of(500), class_of(500)), "corrected tag word in the SRAM");
     end
-    for (int bit_index = 0; bit_index < 64; bit_index += 7) begin
+    foreach (result_error_bits[i]) begin
+      bit_index = result_error_bits[i];
       tick();
       drive_write(frc_pkg::INS_RAW_RESULT, 8'd60, WAYS - 1, {104'd0, result_word(result_of(500)) ^ (64'd1 << bit_index)});
       wait_drained();
