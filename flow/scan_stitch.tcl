@@ -1,6 +1,4 @@
 set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set band [expr {10.0 * $units}]
 
 # the observe flops are read from here on
 set observe [get_cells -quiet -hierarchical *observe_*]
@@ -8,17 +6,22 @@ if {[llength $observe] > 0} {
   unset_dont_touch $observe
 }
 
-# serpentine over bands of 10 um
+# Each chain is a stripe of flops running towards the edge of the scan
+# outputs (SCAN_OUT_EDGE), so that its last flop sits near the pin: the last
+# flop's output is functional and its path to test_scan_out is timed.
+set edge $::env(SCAN_OUT_EDGE)
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    set row [expr {int($y / $band)}]
-    set key [expr {$row % 2 ? -$x : $x}]
-    lappend flops [list $row $key [$inst getName] $inst]
+    switch $edge {
+      left {lappend flops [list $y [expr {-$x}] [$inst getName] $inst]}
+      right {lappend flops [list $y $x [$inst getName] $inst]}
+      bottom {lappend flops [list $x [expr {-$y}] [$inst getName] $inst]}
+      top {lappend flops [list $x $y [$inst getName] $inst]}
+    }
   }
 }
-set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
 
 # the level's own chains: the slice leaves the first 40 scan ports to its banks
@@ -52,7 +55,7 @@ for {set index 0} {$index < $chains} {incr index} {
 
   # A collar observe flop is clocked only in test mode, so a chain that ends
   # on one leaves its scan output without an arc in the functional views.
-  set segment [lrange $flops $start $last]
+  set segment [lsort -integer -index 1 [lrange $flops $start $last]]
   for {set tail [expr {[llength $segment] - 1}]} {$tail >= 0} {incr tail -1} {
     if {![string match *observe_* [lindex $segment $tail 2]]} {
       break

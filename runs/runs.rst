@@ -2,20 +2,24 @@ Runs
 ====
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) in mode func, with OCV
-derates and uncertainty from the constraints. Placed runs have ideal clocks.
-The SRAMs have a typical view only, so every slack that involves them is an
-estimate. No run has been routed yet, so there is no DRC count.
+derates and uncertainty from the constraints. Placed runs have ideal clocks
+and the clock tree run propagated ones. The SRAMs have a typical view only,
+so every slack that involves them is an estimate. No run has been routed yet,
+so there is no DRC count. Bank areas count cells, taps and SRAMs.
 
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 run            level      stage reached  WNS (ps)   TNS (ps)  hold (ps)  overflow      DRC  area (um2)
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 bank_synth_1   frc_bank   synthesis      +5 est.                                            3,462 cells, 8,256 SRAMs
-bank_place_1   frc_bank   placement      +105.5     0         +10.0      231 edges          12,618, 56.6% of the core
-bank_place_2   frc_bank   placement      +141.6     0         +12.4      0                  12,618, 57% of the core
+bank_place_1   frc_bank   placement      +105.5     0         +10.0      231 edges          12,618
+bank_place_2   frc_bank   placement      +141.6     0         +12.4      0                  12,618
+bank_place_3   frc_bank   placement      +118.4     0         +14.3      5 edges            12,603
+bank_cts_1     frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
 slice_synth_1  frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
 slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
 found above their adjusted capacity. The bank's runs ended with free tracks on
-every edge, and the slice's did not.
+every edge, and the slice's did not. bank_place_3 is the netlist of a later
+bank RTL (23,979 cells) with the chains restitched towards the pins.

@@ -31,6 +31,7 @@ export MAX_ROUTING_LAYER = M6
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 0
 export SCAN_CHAINS = 10
+export SCAN_OUT_EDGE = left
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 

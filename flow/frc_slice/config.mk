@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_FIRST_CHAIN = 40
 export SCAN_CHAINS = 10
+export SCAN_OUT_EDGE = bottom
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 
