@@ -84,6 +84,13 @@ $(BANK_BUILD)/check/layout.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb scri
 	grep -E '^(ok|FAIL)|check_layout' $@.tmp
 	mv $@.tmp $@
 
+$(SLICE_BUILD)/check/layout.log: $(SLICE_RESULTS)/3_6_place_repair_timing.odb scripts/check_layout.tcl flow/frc_slice/config.mk
+	mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_CONFIG=flow/frc_slice/config.mk \
+	  $(LAYPNR) -exit scripts/check_layout.tcl > $@.tmp 2>&1 || { grep -E '^FAIL|ERROR|check_layout' $@.tmp; exit 1; }
+	grep -E '^(ok|FAIL)|check_layout' $@.tmp
+	mv $@.tmp $@
+
 # the check must fail on a damaged copy of the placed bank
 $(BANK_BUILD)/check/layout_bad.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb scripts/check_layout.tcl tests/cases/bank_layout_damage.tcl
 	mkdir -p $(dir $@)
