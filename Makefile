@@ -40,13 +40,14 @@ SLICE_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib
 SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
 SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/frc_slice/base
 
-.PHONY: synth-slice floorplan-slice place-slice report-slice picture-slice
+.PHONY: synth-slice floorplan-slice place-slice report-slice picture-slice check-layout-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 report-slice: $(SLICE_BUILD)/report/slack.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
+check-layout-slice: $(SLICE_BUILD)/check/layout.log
 
 # pictures from the open OpenROAD, which reads DEF
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
@@ -86,12 +87,10 @@ signoff-early-slice: $(SLICE_NETLIST)
 # other suites
 .PHONY: model bench ci
 
-model:
-	$(MAKE) -f model/model.mk
-
 bench:
 	bash tests/run_bench.sh
 
 ci: signoff-design check-flow-bank eqcheck-bank signoff-early-bank signoff-early-slice check-layout-bank
 
 include tools/flow.mk
+-include model/model.mk

@@ -17,6 +17,7 @@ bank_place_3   frc_bank   placement      +118.4     0         +14.3      5 edges
 bank_cts_1     frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
 slice_synth_1  frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
 slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
+slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router

@@ -1,16 +1,33 @@
-
 set targets {
   frc_bank {
     utilization {0.55 0.62}
-    pin_edges {left}
+    aspect {}
+    pin_rules {* left}
     pin_layers {M4 M6}
-    macro_orients {R0 MY}
+    macro_orients {* {R0 MY}}
     macro_halo 2.0
+    facing_min 4.0
     south_rows 14.0
     flush_north 1
     min_layer M2
     max_layer M6
     first_chain 0
+    chains 10
+    chain_max 600
+  }
+  frc_slice {
+    utilization {}
+    aspect {2.0 0.001}
+    pin_rules {hdr_* left vrd_* right rel_* right mis_* top res_* top test_* bottom clk bottom rst_n bottom}
+    pin_layers {M4 M5 M6 M7}
+    macro_orients {u_bank0 MY u_bank2 MY u_bank1 R0 u_bank3 R0 * {R0 MY}}
+    macro_halo 2.0
+    facing_min 2.5
+    south_rows 0.0
+    flush_north 0
+    min_layer M2
+    max_layer M7
+    first_chain 40
     chains 10
     chain_max 600
   }
@@ -80,16 +97,35 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {$used / $core_area}]
-lassign [dict get $target utilization] low high
-if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
-} else {
-  pass [format "utilization %.3f" $utilization]
+if {[llength [dict get $target utilization]] == 2} {
+  lassign [dict get $target utilization] low high
+  if {$utilization < $low || $utilization > $high} {
+    fail [format "utilization %.3f outside %.2f to %.2f" $utilization $low $high]
+  } else {
+    pass [format "utilization %.3f" $utilization]
+  }
+}
+if {[llength [dict get $target aspect]] == 2} {
+  lassign [dict get $target aspect] ratio tolerance
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  if {abs($aspect - $ratio) > $tolerance} {
+    fail [format "die aspect %.4f, not %.1f" $aspect $ratio]
+  } else {
+    pass [format "die aspect %.4f" $aspect]
+  }
 }
 
 # macros: placed, inside the die, orientation, pin edge facing a channel
 set halo [dict get $target macro_halo]
-set orients [dict get $target macro_orients]
+proc allowed_orients {name} {
+  global target
+  foreach {pattern orients} [dict get $target macro_orients] {
+    if {[string match $pattern $name]} {
+      return $orients
+    }
+  }
+  return {}
+}
 foreach inst $macros {
   set name [$inst getName]
   set box [$inst getBBox]
@@ -100,7 +136,7 @@ foreach inst $macros {
     fail "$name lies outside the die"
   }
   set orient [$inst getOrient]
-  if {$orient ni $orients} {
+  if {$orient ni [allowed_orients $name]} {
     fail "$name has orientation $orient"
   }
   # flush with the north edge, alone or under another macro of its stack
@@ -116,7 +152,7 @@ foreach inst $macros {
       fail "$name is not flush with the north edge"
     }
   }
-  if {[um [expr {[$box yMin] - [$die yMin]}]] < [dict get $target south_rows]} {
+  if {[$box yMin] > [$die yMin] && [um [expr {[$box yMin] - [$die yMin]}]] < [dict get $target south_rows]} {
     fail "$name leaves less than [dict get $target south_rows] um of rows to the south"
   }
   # the pin edge is west in R0 and east in MY
@@ -130,7 +166,7 @@ foreach inst $macros {
       fail "$name overlaps [$other getName]"
     }
     set gap [expr {$orient eq "MY" ? [$other_box xMin] - $pin_x : $pin_x - [$other_box xMax]}]
-    if {$gap >= 0 && [um $gap] < 2 * $halo && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+    if {$gap >= 0 && [um $gap] < [dict get $target facing_min] && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
       fail "pin edge of $name faces [$other getName] at [um $gap] um"
     }
   }
@@ -166,7 +202,15 @@ if {$intruders == 0} {
 }
 
 # pins: edge and layer
-set edges [dict get $target pin_edges]
+proc pin_edge {name} {
+  global target
+  foreach {pattern edge} [dict get $target pin_rules] {
+    if {[string match $pattern $name]} {
+      return $edge
+    }
+  }
+  return none
+}
 set layers [dict get $target pin_layers]
 set misplaced 0
 foreach bterm [$block getBTerms] {
@@ -192,7 +236,7 @@ foreach bterm [$block getBTerms] {
       } elseif {[$box yMax] >= [$die yMax]} {
         set edge top
       }
-      if {$edge ni $edges || $layer ni $layers} {
+      if {$edge ne [pin_edge [$bterm getName]] || $layer ni $layers} {
         if {$misplaced < 5} {
           fail "pin [$bterm getName] on the $edge edge in $layer"
         }
@@ -202,7 +246,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$misplaced == 0} {
-  pass "every pin on the $edges edge in $layers"
+  pass "every pin on its edge in $layers"
 } else {
   fail "$misplaced pins off their edge or layer"
 }

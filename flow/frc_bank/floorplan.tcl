@@ -12,7 +12,6 @@ set height_grid 2.16
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
-set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {

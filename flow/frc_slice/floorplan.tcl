@@ -1,8 +1,7 @@
 source [file join [file dirname [info script]] .. keep_observe.tcl]
 
-# A 2:1 die around four banks and a spine. Banks keep the bank pins on the
-# top's M4 and M6 tracks (a step of 0.192 um), and the channel between north
-# and south banks stays within 10 um.
+# the north banks sit on a step of 0.192 um, which keeps their pins on the
+# top's M4 and M6 tracks
 set channel_max 10.0
 set pin_step 0.192
 
