@@ -23,6 +23,7 @@ module frc_miss_decision
   input  logic [7:0]   pool_node1,
 
   output logic         decide,
+  output logic         decide_miss,
   output logic         allocate,
   output logic         park,
   output logic         send,
@@ -116,6 +117,7 @@ module frc_miss_decision
   assign same_flow = read_entry_valid && read_word[127:24] == slot9_tuple;
 
   assign decide = slot9_present;
+  assign decide_miss = slot9_miss;
   assign allocate = slot9_miss && !read_entry_valid;
   assign park = slot9_miss && same_flow && (!closing_hit || closing_young);
   assign send = slot9_miss && !park;

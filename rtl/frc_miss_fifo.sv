@@ -10,6 +10,7 @@ module frc_miss_fifo (
 
   input  logic         reserve_take,
   input  logic         reserve_return,
+  input  logic         reserve_miss,
   output logic         credit_ok,
 
   input  logic         mis_ready,
@@ -97,24 +98,21 @@ module frc_miss_fifo (
     end
   end
 
-  // slot reserve, counted a cycle late
-  logic       return_delayed;
-  logic       push_delayed;
+  // slot reserve: a slot that did not miss gives its slot back at once, a miss a cycle later unless it pushed
+  logic       miss_unused;
   logic [4:0] credit_up;
   logic [4:0] credit_down;
 
   always_ff @(posedge clk) begin
     if (clear || walk_active) begin
-      return_delayed <= 1'b0;
-      push_delayed <= 1'b0;
+      miss_unused <= 1'b0;
     end else begin
-      return_delayed <= reserve_return;
-      push_delayed <= push_valid;
+      miss_unused <= reserve_return && reserve_miss && !push_valid;
     end
   end
 
-  assign credit_up = 5'(return_delayed) + 5'(mis_valid && mis_ready);
-  assign credit_down = 5'(reserve_take) + 5'(push_delayed);
+  assign credit_up = 5'(reserve_return && !reserve_miss) + 5'(miss_unused) + 5'(mis_valid && mis_ready);
+  assign credit_down = 5'(reserve_take);
 
   always_ff @(posedge clk) begin
     if (clear) begin

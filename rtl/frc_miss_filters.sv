@@ -18,6 +18,7 @@ module frc_miss_filters
 
   input  logic           lookup_start,
   input  logic [103:0]   lookup_tuple,
+  output logic           lookup_grant,
   output logic           lookup_done,
   output logic [7:0]     lookup_status,
 
@@ -139,6 +140,7 @@ module frc_miss_filters
 
   assign update_write = update_d2;
   assign lookup_read = (lookup_start || lookup_pending) && !walk_active && !update_write;
+  assign lookup_grant = lookup_read;
   assign update_read = queue_count != 3'd0 && !walk_active && !update_d1 && !update_d2 && !lookup_read;
   assign queue_pop = update_write;
 
@@ -288,11 +290,15 @@ module frc_miss_filters
     scan_capture <= scan_rdata;
   end
 
-  // verdict of a lookup
+  // verdict of a lookup: the port filters are decided at the read, since the tuple may change before capture
   logic [15:0] source_port;
   logic [15:0] destination_port;
   logic        dns_match;
   logic        deny_match;
+  logic        dns_d1;
+  logic        dns_d2;
+  logic        deny_d1;
+  logic        deny_d2;
   logic [11:0] rare_last_count;
   logic        rare_match;
   logic        scan_match;
@@ -308,7 +314,16 @@ module frc_miss_filters
         deny_match = 1'b1;
       end
     end
+  end
 
+  always_ff @(posedge clk) begin
+    dns_d1 <= dns_match;
+    deny_d1 <= deny_match;
+    dns_d2 <= dns_d1;
+    deny_d2 <= deny_d1;
+  end
+
+  always_comb begin
     if (rare_old_window == window_number) begin
       rare_last_count = rare_previous;
     end else if (rare_old_window == window_number - 8'd1) begin
@@ -326,9 +341,9 @@ module frc_miss_filters
     end else begin
       lookup_done <= lookup_d2;
     end
-    if (filter_enable[0] && dns_match) begin
+    if (filter_enable[0] && dns_d2) begin
       lookup_status <= STATUS_REJECT_DNS;
-    end else if (filter_enable[1] && deny_match) begin
+    end else if (filter_enable[1] && deny_d2) begin
       lookup_status <= STATUS_REJECT_DENY;
     end else if (filter_enable[2] && rare_match) begin
       lookup_status <= STATUS_REJECT_RARE;
@@ -343,7 +358,7 @@ module frc_miss_filters
   always_ff @(posedge clk) begin
     if (!clear && !walk_active) begin
       assert (queue_count <= 3'd4);
-      assert (!(lookup_start && (lookup_pending || lookup_d1 || lookup_d2)));
+      assert (!(lookup_start && lookup_pending));
     end
   end
 

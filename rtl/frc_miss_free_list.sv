@@ -6,6 +6,7 @@ module frc_miss_free_list (
 
   input  logic        reserve_take,
   input  logic        reserve_return,
+  input  logic        reserve_miss,
   input  logic [1:0]  pop_request,
   output logic [7:0]  pop_node0,
   output logic [7:0]  pop_node1,
@@ -146,7 +147,7 @@ module frc_miss_free_list (
       return_delayed <= 1'b0;
     end else begin
       pop_count <= pop_request;
-      return_delayed <= reserve_return;
+      return_delayed <= reserve_return && reserve_miss;
     end
   end
 
@@ -239,7 +240,8 @@ module frc_miss_free_list (
   logic [8:0] credit_up;
   logic [8:0] credit_down;
 
-  assign credit_up = 9'(returned_valid) + (return_delayed ? 9'd2 : 9'd0);
+  // a slot that did not miss gives its nodes back at once, a miss a cycle later with what it did not pop
+  assign credit_up = 9'(returned_valid) + (return_delayed ? 9'd2 : 9'd0) + (reserve_return && !reserve_miss ? 9'd2 : 9'd0);
   assign credit_down = (reserve_take ? 9'd2 : 9'd0) + 9'(pop_count);
 
   always_ff @(posedge clk) begin

@@ -123,6 +123,7 @@ module frc_miss_handler
   logic [7:0]   pool_node0;
   logic [7:0]   pool_node1;
   logic         decide;
+  logic         decide_miss;
   logic         allocate;
   logic         park;
   logic         send;
@@ -156,6 +157,7 @@ module frc_miss_handler
     .pool_node0      (pool_node0),
     .pool_node1      (pool_node1),
     .decide          (decide),
+    .decide_miss     (decide_miss),
     .allocate        (allocate),
     .park            (park),
     .send            (send),
@@ -200,6 +202,7 @@ module frc_miss_handler
     .free_index      (free_index),
     .reserve_take    (reserve_take),
     .reserve_return  (decide),
+    .reserve_miss    (decide_miss),
     .credit_ok       (buffer_credit_ok),
     .test_mode       (test_mode),
     .test_scan_en    (test_scan_en),
@@ -224,6 +227,7 @@ module frc_miss_handler
     .walk_index    (walk_index),
     .reserve_take  (reserve_take),
     .reserve_return(decide),
+    .reserve_miss  (decide_miss),
     .pop_request   (pop_count),
     .pop_node0     (pool_node0),
     .pop_node1     (pool_node1),
@@ -286,6 +290,7 @@ module frc_miss_handler
     .push_data     ({decide_tuple, decide_handle}),
     .reserve_take  (reserve_take),
     .reserve_return(decide),
+    .reserve_miss  (decide_miss),
     .credit_ok     (fifo_credit_ok),
     .mis_ready     (mis_ready),
     .mis_valid     (mis_valid),
@@ -297,6 +302,7 @@ module frc_miss_handler
   // filters
   logic         lookup_start;
   logic [103:0] lookup_tuple;
+  logic         lookup_grant;
   logic         lookup_done;
   logic [7:0]   lookup_status;
 
@@ -315,6 +321,7 @@ module frc_miss_handler
     .ev_filter_drop   (ev_filter_drop),
     .lookup_start     (lookup_start),
     .lookup_tuple     (lookup_tuple),
+    .lookup_grant     (lookup_grant),
     .lookup_done      (lookup_done),
     .lookup_status    (lookup_status),
     .test_mode        (test_mode),
@@ -408,7 +415,6 @@ module frc_miss_handler
   );
 
   // result path and insert port
-  logic         insert_free;
   logic         insert_load;
   logic [1:0]   insert_bank;
   logic [7:0]   insert_set;
@@ -445,6 +451,7 @@ module frc_miss_handler
     .node_word       (node_capture),
     .lookup_start    (lookup_start),
     .lookup_tuple    (lookup_tuple),
+    .lookup_grant    (lookup_grant),
     .lookup_done     (lookup_done),
     .lookup_status   (lookup_status),
     .closing_full    (closing_full),
@@ -458,7 +465,6 @@ module frc_miss_handler
     .closing_head    (closing_head),
     .closing_next    (closing_next),
     .closing_tail    (closing_tail),
-    .insert_free     (insert_free),
     .ins_ready       (ins_ready),
     .insert_load     (insert_load),
     .insert_bank     (insert_bank),
@@ -479,7 +485,6 @@ module frc_miss_handler
     .insert_set    (insert_set),
     .insert_data   (insert_data),
     .insert_pending(insert_pending),
-    .insert_free   (insert_free),
     .raw_valid     (raw_valid),
     .raw_ready     (raw_ready),
     .raw_bank      (raw_bank),

@@ -10,7 +10,6 @@ module frc_miss_insert_port
   input  logic [7:0]   insert_set,
   input  logic [167:0] insert_data,
   input  logic         insert_pending,
-  output logic         insert_free,
 
   input  logic         raw_valid,
   output logic         raw_ready,
@@ -28,11 +27,9 @@ module frc_miss_insert_port
   input  logic [3:0]   ins_ready
 );
 
-  // the register is free when empty or handing its write to the bank at this edge
-  assign insert_free = ins_valid == 4'b0000 || (ins_valid & ins_ready) != 4'b0000;
-
-  // a result that is ready to insert keeps raw writes out
-  assign raw_ready = insert_free && !insert_pending;
+  // each write is a one-cycle pulse, loaded only after its bank showed ins_ready, which keeps room for one
+  // write beyond the one at its pins; a result that is ready to insert keeps raw writes out
+  assign raw_ready = ins_ready[raw_bank] && !insert_pending;
 
   logic raw_load;
   logic load;
@@ -69,7 +66,7 @@ module frc_miss_insert_port
       ins_valid <= 4'b0001 << insert_bank;
     end else if (raw_load) begin
       ins_valid <= 4'b0001 << raw_bank;
-    end else if (insert_free) begin
+    end else begin
       ins_valid <= '0;
     end
   end
@@ -77,7 +74,7 @@ module frc_miss_insert_port
   // checks
   always_ff @(posedge clk) begin
     if (!clear) begin
-      assert (!(insert_load && !insert_free));
+      assert (!(insert_load && raw_load));
       assert ((ins_valid & (ins_valid - 1'b1)) == 4'b0000);
     end
   end

@@ -22,6 +22,7 @@ module frc_miss_pending_table (
 
   input  logic         reserve_take,
   input  logic         reserve_return,
+  input  logic         reserve_miss,
   output logic         credit_ok,
 
   input  logic         test_mode,
@@ -277,29 +278,27 @@ module frc_miss_pending_table (
     end
   end
 
-  // buffer reserve, counted a cycle late
+  // buffer reserve: a slot that did not miss gives its slot back at once, a miss a cycle later unless it
+  // took a new buffer entry
   logic       slot_freed;
-  logic       return_delayed;
-  logic       append_delayed;
+  logic       miss_unused;
   logic       superseded_delayed;
   logic [4:0] credit_up;
   logic [4:0] credit_down;
 
   always_ff @(posedge clk) begin
     if (clear || walk_active) begin
-      return_delayed <= 1'b0;
-      append_delayed <= 1'b0;
+      miss_unused <= 1'b0;
       superseded_delayed <= 1'b0;
     end else begin
-      return_delayed <= reserve_return;
-      append_delayed <= write_valid && !write_merge;
+      miss_unused <= reserve_return && reserve_miss && !(write_valid && !write_merge);
       superseded_delayed <= supersede && !drain;
     end
   end
 
   assign slot_freed = |drained_old;
-  assign credit_up = 5'(return_delayed) + 5'(slot_freed) + 5'(superseded_delayed);
-  assign credit_down = 5'(reserve_take) + 5'(append_delayed);
+  assign credit_up = 5'(reserve_return && !reserve_miss) + 5'(miss_unused) + 5'(slot_freed) + 5'(superseded_delayed);
+  assign credit_down = 5'(reserve_take);
 
   always_ff @(posedge clk) begin
     if (clear) begin

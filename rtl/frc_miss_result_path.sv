@@ -32,6 +32,7 @@ module frc_miss_result_path
 
   output logic         lookup_start,
   output logic [103:0] lookup_tuple,
+  input  logic         lookup_grant,
   input  logic         lookup_done,
   input  logic [7:0]   lookup_status,
 
@@ -47,7 +48,6 @@ module frc_miss_result_path
   output logic [7:0]   closing_next,
   output logic [7:0]   closing_tail,
 
-  input  logic         insert_free,
   input  logic [3:0]   ins_ready,
   output logic         insert_load,
   output logic [1:0]   insert_bank,
@@ -60,17 +60,22 @@ module frc_miss_result_path
   input  logic         untracked_taken
 );
 
-  // stage 1: result register, hash and pending-table read
+  // stage 1: result register, hash, and the pending-table and filter reads
   logic         s1_valid;
+  logic         s1_first;
   logic         s1_issued;
+  logic         s1_in_flight;
+  logic         s1_filter_issued;
+  logic         s1_filter_done;
+  logic [7:0]   s1_status;
   logic         s1_looked;
+  logic         s1_match;
+  logic [7:0]   s1_head;
+  logic [7:0]   s1_tail;
   logic [103:0] s1_tuple;
   logic [55:0]  s1_result;
   logic [7:0]   s1_class;
   logic [23:0]  s1_handle;
-  logic         s1_match;
-  logic [7:0]   s1_head;
-  logic [7:0]   s1_tail;
   logic [31:0]  s1_crc;
   logic         res_take;
   logic         res_clk;
@@ -111,49 +116,79 @@ module frc_miss_result_path
   assign s1_index = s1_hash[17:10];
   assign pending_request = s1_valid && !s1_issued;
   assign pending_index = s1_hashed ? s1_index : s1_crc[17:10];
+  assign lookup_start = s1_first;
+  assign lookup_tuple = s1_tuple;
 
-  // the search result of this cycle, or the one kept while stage 2 was busy
-  logic       search_now;
-  logic       search_match;
-  logic [7:0] search_head;
-  logic [7:0] search_tail;
-  logic       handoff;
-  logic       s2_free;
+  // stage 1 hands over at the edge that captures its pending-table word, when stage 2 is free
+  logic s2_valid;
+  logic s2_filter_done;
+  logic s2_free;
+  logic handoff;
+  logic filter_issued;
 
-  assign search_now = s1_valid && read_is_result;
-  assign search_match = s1_looked ? s1_match : read_entry_valid && read_word[127:24] == s1_tuple;
-  assign search_head = s1_looked ? s1_head : read_word[23:16];
-  assign search_tail = s1_looked ? s1_tail : read_word[15:8];
-  assign handoff = (search_now || s1_looked) && s2_free;
+  assign filter_issued = s1_filter_issued || lookup_grant;
+  assign handoff = s1_valid && (s1_looked || s1_in_flight) && filter_issued && s2_free;
+
+  // filter verdicts return in the order of the lookups, so an open lookup of stage 2 is always the older one
+  logic done_for_s1;
+  logic done_for_s2;
+
+  assign done_for_s2 = lookup_done && s2_valid && !s2_filter_done;
+  assign done_for_s1 = lookup_done && !done_for_s2;
+
+  // a word captured while stage 1 still holds the result is searched here
+  logic search_in_s1;
+  logic search_match;
+
+  assign search_in_s1 = s1_valid && read_is_result;
+  assign search_match = read_entry_valid && read_word[127:24] == s1_tuple;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       s1_valid <= 1'b0;
+      s1_first <= 1'b0;
       s1_issued <= 1'b0;
-      s1_looked <= 1'b0;
-    end else if (res_take) begin
-      s1_valid <= 1'b1;
-      s1_issued <= 1'b0;
-      s1_looked <= 1'b0;
-    end else if (handoff) begin
-      s1_valid <= 1'b0;
+      s1_in_flight <= 1'b0;
+      s1_filter_issued <= 1'b0;
+      s1_filter_done <= 1'b0;
       s1_looked <= 1'b0;
     end else begin
-      if (pending_request && pending_grant) begin
-        s1_issued <= 1'b1;
-      end
-      if (search_now) begin
-        s1_looked <= 1'b1;
+      s1_first <= res_take;
+      s1_in_flight <= pending_request && pending_grant;
+      if (res_take) begin
+        s1_valid <= 1'b1;
+        s1_issued <= 1'b0;
+        s1_filter_issued <= 1'b0;
+        s1_filter_done <= 1'b0;
+        s1_looked <= 1'b0;
+      end else if (handoff) begin
+        s1_valid <= 1'b0;
+      end else begin
+        if (pending_request && pending_grant) begin
+          s1_issued <= 1'b1;
+        end
+        if (lookup_grant) begin
+          s1_filter_issued <= 1'b1;
+        end
+        if (done_for_s1) begin
+          s1_filter_done <= 1'b1;
+        end
+        if (search_in_s1) begin
+          s1_looked <= 1'b1;
+        end
       end
     end
-    if (search_now && !s1_looked) begin
+    if (done_for_s1) begin
+      s1_status <= lookup_status;
+    end
+    if (search_in_s1) begin
       s1_match <= search_match;
-      s1_head <= search_head;
+      s1_head <= read_word[23:16];
     end
     if (park_valid && park_index == s1_index) begin
       s1_tail <= park_node;
-    end else if (search_now && !s1_looked) begin
-      s1_tail <= search_tail;
+    end else if (search_in_s1) begin
+      s1_tail <= read_word[15:8];
     end
   end
 
@@ -168,9 +203,8 @@ module frc_miss_result_path
     end
   end
 
-  // stage 2: head node read, filters, insert or rejection
-  logic         s2_valid;
-  logic         s2_first;
+  // stage 2: search of the captured word, head-node read, then insert or rejection
+  logic         s2_searching;
   logic [103:0] s2_tuple;
   logic [55:0]  s2_result;
   logic [7:0]   s2_class;
@@ -187,7 +221,6 @@ module frc_miss_result_path
   logic         s2_node_d2;
   logic         s2_node_done;
   logic         s2_handle_ok;
-  logic         s2_filter_done;
   logic [7:0]   s2_status;
   logic         s2_clk;
 
@@ -206,27 +239,40 @@ module frc_miss_result_path
     s2_bank <= s1_hash[1:0];
     s2_set <= s1_hash[9:2];
     s2_index <= s1_index;
-    s2_head <= search_head;
   end
 
-  // decision
-  logic ready_to_decide;
-  logic tracked;
-  logic pass;
-  logic send_alone;
-  logic s2_done;
+  // the head comes from the word searched in this cycle or from stage 1
+  logic [7:0] head_now;
+  logic       match_now;
 
-  // the filter verdict is used in the cycle that it arrives
+  assign head_now = s2_searching ? read_word[23:16] : s2_head;
+  assign match_now = s2_searching ? read_entry_valid && read_word[127:24] == s2_tuple : s2_match;
+
+  // the head node is read while the match is still being decided
+  assign node_request = s2_valid && !s2_node_issued && (s2_searching || s2_match);
+  assign node_address = head_now;
+
+  // decision
+  logic       node_now;
+  logic       handle_ok;
   logic       filter_ready;
   logic [7:0] filter_status;
+  logic       ready_to_decide;
+  logic       tracked;
+  logic       pass;
+  logic       send_alone;
+  logic       s2_done;
 
-  assign filter_ready = s2_filter_done || lookup_done;
-  assign filter_status = lookup_done ? lookup_status : s2_status;
-  assign ready_to_decide = s2_valid && (!s2_match || (s2_node_done && filter_ready));
-  assign tracked = s2_match && s2_handle_ok && !closing_hit;
+  // a speculative head read of an earlier result can land in the first cycle of the next one
+  assign node_now = s2_node_d2 && s2_node_issued && s2_valid;
+  assign handle_ok = node_now ? node_word[31:8] == s2_handle : s2_handle_ok;
+  assign filter_ready = s2_filter_done || done_for_s2;
+  assign filter_status = done_for_s2 ? lookup_status : s2_status;
+  assign ready_to_decide = s2_valid && !s2_searching && (!s2_match || ((node_now || s2_node_done) && filter_ready));
+  assign tracked = s2_match && handle_ok && !closing_hit;
   assign pass = filter_status == STATUS_CACHED;
   assign send_alone = ready_to_decide && !tracked;
-  assign insert_load = ready_to_decide && tracked && pass && insert_free && ins_ready[s2_bank] && !closing_full;
+  assign insert_load = ready_to_decide && tracked && pass && ins_ready[s2_bank] && !closing_full;
   assign closing_allocate = insert_load || (ready_to_decide && tracked && !pass && !closing_full);
   assign s2_done = closing_allocate || (send_alone && untracked_taken);
   assign s2_free = !s2_valid || s2_done;
@@ -244,18 +290,13 @@ module frc_miss_result_path
   assign closing_status = filter_status;
   assign closing_handle = s2_handle;
   assign closing_head = s2_head;
-  assign closing_next = s2_next;
+  assign closing_next = node_now ? node_word[7:0] : s2_next;
   assign closing_tail = s2_tail;
-
-  assign node_request = s2_valid && s2_match && !s2_node_issued;
-  assign node_address = s2_head;
-  assign lookup_start = s2_first && s2_match;
-  assign lookup_tuple = s2_tuple;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       s2_valid <= 1'b0;
-      s2_first <= 1'b0;
+      s2_searching <= 1'b0;
       s2_node_d1 <= 1'b0;
       s2_node_d2 <= 1'b0;
       ev_insert <= 1'b0;
@@ -266,7 +307,7 @@ module frc_miss_result_path
       end else if (s2_done) begin
         s2_valid <= 1'b0;
       end
-      s2_first <= handoff;
+      s2_searching <= handoff && !s1_looked;
       s2_node_d1 <= node_request && node_grant;
       s2_node_d2 <= s2_node_d1;
       ev_insert <= insert_load;
@@ -274,43 +315,56 @@ module frc_miss_result_path
     end
 
     if (handoff) begin
-      s2_match <= search_match;
       s2_node_issued <= 1'b0;
       s2_node_done <= 1'b0;
-      s2_handle_ok <= 1'b0;
-      s2_filter_done <= 1'b0;
+      s2_filter_done <= s1_filter_done || done_for_s1;
     end else begin
       if (node_request && node_grant) begin
         s2_node_issued <= 1'b1;
       end
-      if (s2_node_d2) begin
+      if (node_now) begin
         s2_node_done <= 1'b1;
-        s2_handle_ok <= node_word[31:8] == s2_handle;
       end
-      if (lookup_done) begin
+      if (done_for_s2) begin
         s2_filter_done <= 1'b1;
       end
     end
-    if (lookup_done) begin
+
+    if (handoff) begin
+      s2_status <= done_for_s1 ? lookup_status : s1_status;
+    end else if (done_for_s2) begin
       s2_status <= lookup_status;
     end
-    if (s2_node_d2) begin
+
+    if (handoff) begin
+      s2_match <= s1_match;
+      s2_head <= s1_head;
+    end else if (s2_searching) begin
+      s2_match <= match_now;
+      s2_head <= head_now;
+    end
+
+    if (node_now) begin
+      s2_handle_ok <= handle_ok;
       s2_next <= node_word[7:0];
     end
 
+    // a packet parked after the search moves the tail
     if (park_valid && park_index == (handoff ? s1_index : s2_index)) begin
       s2_tail <= park_node;
     end else if (handoff) begin
-      s2_tail <= s1_looked ? s1_tail : search_tail;
+      s2_tail <= s1_tail;
+    end else if (s2_searching) begin
+      s2_tail <= read_word[15:8];
     end
   end
 
   // checks
   always_ff @(posedge clk) begin
     if (!clear) begin
-      assert (!(res_take && s1_valid));
-      assert (!(read_is_result && !s1_valid));
-      assert (!(s2_node_d2 && !s2_valid));
+      assert (!(res_take && s1_valid && !handoff));
+      assert (!(read_is_result && !s1_valid && !s2_searching));
+      assert (!(s2_searching && !read_is_result));
     end
   end
 
