@@ -342,11 +342,16 @@ module frc_miss_unit_tb;
       check_release();
     end
 
+    // every cycle of ins_valid is one write, allowed only after ins_ready in the cycle before; ins_ready still
+    // holds the value that the last edge sampled
     for (int b = 0; b < 4; b++) begin
-      ins_ready[b] = ($urandom_range(99) < ins_ready_percent);
-      if (ins_valid[b] && ins_ready[b]) begin
+      if (ins_valid[b]) begin
+        if (!ins_ready[b]) begin
+          fail($sformatf("write to bank %0d without ins_ready", b));
+        end
         check_insert(b, n + 1);
       end
+      ins_ready[b] = ($urandom_range(99) < ins_ready_percent);
     end
 
     if (ev_result) ev_result_count++;
