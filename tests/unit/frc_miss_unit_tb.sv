@@ -181,6 +181,7 @@ module frc_miss_unit_tb;
   int          first_decision = -1;
   int          raw_writes = 0;
   int          longest_result_gap = 0;
+  int          shortest_result_gap = 1000;
   int          last_result_edge = -1;
   logic [142:0] raw_expected [$];
 
@@ -333,6 +334,9 @@ module frc_miss_unit_tb;
       results_sent++;
       if (last_result_edge >= 0 && n + 1 - last_result_edge > longest_result_gap) begin
         longest_result_gap = n + 1 - last_result_edge;
+      end
+      if (last_result_edge >= 0 && n + 1 - last_result_edge < shortest_result_gap) begin
+        shortest_result_gap = n + 1 - last_result_edge;
       end
       last_result_edge = n + 1;
     end
@@ -1003,6 +1007,7 @@ module frc_miss_unit_tb;
     int inserts_start;
     int results_start;
     int span;
+    string label;
     logic [103:0] flow;
     core_delay_min = 10;
     core_delay_max = 60;
@@ -1012,6 +1017,7 @@ module frc_miss_unit_tb;
     inserts_start = inserts;
     results_start = results_sent;
     longest_result_gap = 0;
+    shortest_result_gap = 1000;
     last_result_edge = -1;
     for (int i = 0; i < length; i++) begin
       if (i % 4 != 0) begin
@@ -1030,13 +1036,14 @@ module frc_miss_unit_tb;
     end
     span = edge_count - start;
     wait_quiet(3000, "workload");
-    $display("workload%s: %0d lookups in %0d cycles, %0d lookups, %0d misses and parked, %0d inserts per 1000 cycles",
-             with_parking ? " with parking" : "", lookups - lookups_start, span,
+    label = with_parking ? "workload with parking" : "workload";
+    $display("%s: %0d lookups in %0d cycles, %0d lookups, %0d misses and parked, %0d inserts per 1000 cycles",
+             label, lookups - lookups_start, span,
              (lookups - lookups_start) * 1000 / span,
              (misses + parked + untracked - misses_start) * 1000 / span,
              (inserts - inserts_start) * 1000 / span);
-    $display("workload%s: %0d results, longest gap between results %0d cycles", with_parking ? " with parking" : "",
-             results_sent - results_start, longest_result_gap);
+    $display("%s: %0d results, gaps between results from %0d to %0d cycles", label, results_sent - results_start,
+             shortest_result_gap, longest_result_gap);
   endtask
 
   initial begin
