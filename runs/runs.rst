@@ -24,3 +24,7 @@ The overflow column gives the gcell edges or entries that the global router
 found above their adjusted capacity. The bank's runs ended with free tracks on
 every edge, and the slice's did not. bank_place_3 is the netlist of a later
 bank RTL (23,979 cells) with the chains restitched towards the pins.
+
+A second run of the bank floorplan, placement and repair at 8 threads from the
+same netlist wrote byte-identical databases (``2_floorplan.odb``,
+``3_place.odb`` and ``3_6_place_repair_timing.odb``).

@@ -44,3 +44,6 @@ export TNS_END_PERCENT = 100
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/frc_slice/final_report.tcl
