@@ -4,6 +4,11 @@ EQCHECK ?= eqcheck
 THREADS ?= 8
 SDC_READ_DIR ?= /opt/signoff
 
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(EQCHECK) laypnr signoff verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
