@@ -17,7 +17,7 @@ BANK_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram_256x64.lib
 BANK_NETLIST = $(BANK_BUILD)/synth/frc_bank.v
 BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
-BANK_EQ = $(BANK_BUILD)/eqcheck
+BANK_EQ = $(BANK_BUILD)/equivalence
 
 .PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank picture-bank
 
@@ -90,7 +90,7 @@ signoff-early-slice: $(SLICE_NETLIST)
 bench:
 	bash tests/run_bench.sh
 
-ci: signoff-design check-flow-bank eqcheck-bank signoff-early-bank signoff-early-slice check-layout-bank
+ci: tools-present signoff-design check-flow-bank eqcheck-bank signoff-early-bank signoff-early-slice check-layout-bank
 
 include tools/flow.mk
 -include model/model.mk

@@ -26,6 +26,6 @@ size, cells take 3,851 um2, taps 128 um2 and SRAMs 8,427 um2 of LEF area. At
 56% utilization and a height of 108 um (50 times 2.16 um, the common step of
 rows and M4 tracks) the width is 205.146 um.
 
-Synthesis warned (FLOW-064) that ``rsp_class`` can show x after power-up in
+Synthesis warned that ``rsp_class`` can show x after power-up in
 the netlist where the RTL has a value, through ``g_way[0].u_check.match``
 and 9 more signals; this was not followed up here.
