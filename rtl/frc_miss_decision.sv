@@ -57,7 +57,7 @@ module frc_miss_decision
   logic         slot8_clk;
   logic         slot9_clk;
 
-  // slot7 inputs arrive late: only the read enable and address are formed from them
+  // the slot7 inputs arrive late, so only the read enable and address are formed from them
   logic slot_enable;
 
   always_ff @(posedge clk) begin

@@ -98,7 +98,7 @@ module frc_miss_fifo (
     end
   end
 
-  // slot reserve: a slot that did not miss gives its slot back at once, a miss a cycle later unless it pushed
+  // a slot that did not miss gives its fifo reserve back at once, and a miss a cycle later unless it pushed
   logic       miss_unused;
   logic [4:0] credit_up;
   logic [4:0] credit_down;

@@ -290,7 +290,7 @@ module frc_miss_filters
     scan_capture <= scan_rdata;
   end
 
-  // verdict of a lookup: the port filters are decided at the read, since the tuple may change before capture
+  // the port filters are decided at the read, because the tuple may change before the capture
   logic [15:0] source_port;
   logic [15:0] destination_port;
   logic        dns_match;

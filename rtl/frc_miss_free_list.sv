@@ -136,7 +136,7 @@ module frc_miss_free_list (
   end
 
   // pool and spill buffer
-  // pops are applied a cycle after the decision, so the decision reads the pool past the ones still pending
+  // pops are applied a cycle after the decision, which reads the pool past the ones still pending
   logic [1:0] pop_count;
   logic       return_delayed;
   logic [4:0] pool_kept;

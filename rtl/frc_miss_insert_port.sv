@@ -27,8 +27,8 @@ module frc_miss_insert_port
   input  logic [3:0]   ins_ready
 );
 
-  // each write is a one-cycle pulse, loaded only after its bank showed ins_ready, which keeps room for one
-  // write beyond the one at its pins; a result that is ready to insert keeps raw writes out
+  // each write is a one-cycle pulse, loaded only after its bank showed ins_ready. A result that is ready to
+  // insert keeps raw writes out.
   assign raw_ready = ins_ready[raw_bank] && !insert_pending;
 
   logic raw_load;

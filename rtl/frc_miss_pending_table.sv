@@ -126,7 +126,7 @@ module frc_miss_pending_table (
     capture_word <= sram_rdata;
   end
 
-  // the index compare is done a cycle ahead; a slot written at the capture edge takes the writer's index
+  // the index compare is done a cycle ahead, and a slot written at the capture edge takes the writer's index
   logic [DEPTH-1:0] index_match;
   logic [DEPTH-1:0] match_ahead;
   logic             same_as_writer;
@@ -190,8 +190,8 @@ module frc_miss_pending_table (
         free_found = 1'b1;
       end
     end
-    // the slot next in line to drain is never merged into, whether or not the port is free, to keep the late miss read
-    // out of this path; the new entry supersedes it instead
+    // the slot next in line to drain is never merged into, whether or not the port is free, to keep the late miss
+    // read out of this path. The new entry supersedes it instead.
     write_merge = |buffer_hit && !buffer_hit[drain_slot];
     supersede = write_valid && |buffer_hit && !write_merge;
     write_slot = free_slot;
@@ -278,8 +278,8 @@ module frc_miss_pending_table (
     end
   end
 
-  // buffer reserve: a slot that did not miss gives its slot back at once, a miss a cycle later unless it
-  // took a new buffer entry
+  // a slot that did not miss gives its buffer reserve back at once, and a miss a cycle later unless it took a
+  // new buffer entry
   logic       slot_freed;
   logic       miss_unused;
   logic       superseded_delayed;

@@ -154,8 +154,8 @@ module frc_miss_release (
     end
   end
 
-  // node reads, one every two cycles at most because the next pointer is known only after capture; in the
-  // capture cycle the same flow goes on unless an older flow has gained a packet
+  // node reads come one every two cycles at most, because the next pointer is known only after capture. In the
+  // capture cycle the same flow goes on unless an older flow has gained a packet.
   logic       continue_flow;
   logic       start_flow;
   logic [1:0] request_entry;

@@ -346,8 +346,8 @@ module frc_miss_unit_tb;
       check_release();
     end
 
-    // every cycle of ins_valid is one write, allowed only after ins_ready in the cycle before; ins_ready still
-    // holds the value that the last edge sampled
+    // every cycle of ins_valid is one write, allowed only after ins_ready in the cycle before. Here ins_ready
+    // still holds the value that the last edge sampled.
     for (int b = 0; b < 4; b++) begin
       if (ins_valid[b]) begin
         if (!ins_ready[b]) begin
@@ -759,8 +759,8 @@ module frc_miss_unit_tb;
     end
   endtask
 
-  // one lookup of a rejected flow at each distance from its result, so that the
-  // last packet that may park meets a short queue
+  // one lookup of a rejected flow at each distance from its result, so that the last packet that may park
+  // meets a short queue
   task automatic test_closing_window();
     logic [103:0] flow;
     logic [23:0] first;
@@ -796,7 +796,7 @@ module frc_miss_unit_tb;
                          first_decision - accepted_at[probe]));
         end
       end else begin
-        // untracked while the entry closes, a new miss once it is freed
+        // untracked while the entry closes, or a new miss once it is freed
         late_seen++;
         if (code_of[probe] == CODE_PARKED) begin
           fail($sformatf("closing window: probe accepted %0d cycles after the decision parked",
