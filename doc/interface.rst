@@ -150,6 +150,20 @@ A lookup that misses reads the pending table at its index:
 
 A flow therefore has at most one tracked miss at a time.
 
+Replacement
+~~~~~~~~~~~
+
+Each set has a tree pseudo-LRU of ``WAYS-1`` bits. The root bit chooses
+between the lower half of the ways and the upper half, where with four ways
+the lower half is ways 0 and 1 and the upper half ways 2 and 3; bit 1 then
+chooses between ways 0 and 1 and bit 2 between ways 2 and 3. A bit of 1 points
+to the upper half. An insert takes the way that the bits point to, and both an
+insert and a hit (in an SRAM way or in a queued insert) set every bit on the
+way's path to point away from it. A hit updates the bits at edge 7 of its
+lookup, and an insert that chooses its way in that same cycle already sees
+the update. The initialization walk clears every bit, so four inserts into an
+empty set fill ways 0, 2, 1 and 3 in that order.
+
 Results and release
 -------------------
 
