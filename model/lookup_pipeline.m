@@ -394,10 +394,12 @@ ruleset take: 0..FLOWS; answer: 0..FLOWS * PACKETS; pass: boolean; upset: 0..2 *
   var close_slot: boolean;
   var fresh: array [slot_t] of boolean;
   var insert_pending: boolean;
+  var pending_queued: 0..PENDING_DEPTH;
   var repair_word: way_word_t;
   var raw_word: way_word_t;
   begin
     insert_pending := insert_register.valid;
+    pending_queued := pending_count;
     for t: slot_t do
       fresh[t] := false;
     endfor;
@@ -676,7 +678,7 @@ ruleset take: 0..FLOWS; answer: 0..FLOWS * PACKETS; pass: boolean; upset: 0..2 *
     -- pending-table writes drain in a cycle without a read
     undefine pending_drained;
     pending_drained.valid := false;
-    if !pending_read & pending_count > 0 then
+    if !pending_read & pending_queued > 0 then
       pending_drained := pending_queue[0];
       pending_sram := pending_drained.word;
       for k: 0..PENDING_DEPTH-2 do

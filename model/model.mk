@@ -61,7 +61,8 @@ model-mutant-$(1): $(MODEL_BUILD)/$(1)
 	grep -E 'states, .* rules fired' $$<.log | sed 's/^[[:space:]]*/$(1): /'; \
 	if [ $$$$status -eq 0 ] || [ $$$$status -eq 124 ] || ! grep -q 'error(s) found' $$<.log; then \
 	  echo "$(1): FAIL, no counterexample (exit $$$$status, log $$<.log)"; exit 1; fi; \
-	grep -m1 -A1 'error trace for the error' $$<.log | tail -1 | sed 's/^[[:space:]]*/$(1): caught: /'
+	{ grep -v '^[[:space:]]*$$$$' $$<.log | grep -A1 'error trace for the error' | sed -n 2p; grep -m1 violated $$<.log; } | \
+	  sed 's/^[[:space:]]*/$(1): caught: /'
 endef
 
 MODEL_RUN_NAMES := $(foreach run,$(MODEL_RUNS),$(call model_name,$(run)))
