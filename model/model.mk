@@ -31,8 +31,8 @@ MODEL_MUTANTS := \
 model_field = $(word $(2),$(subst :, ,$(1)))
 model_name = $(call model_field,$(1),1)
 model_source = $(call model_field,$(1),2)
-model_settings = $(subst $(comma), ,$(call model_field,$(1),3))
-comma := ,
+model_settings = $(subst $(model_comma), ,$(call model_field,$(1),3))
+model_comma := ,
 
 # a setting must match one constant line, or the variant would silently be the design
 define model_variant
