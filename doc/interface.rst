@@ -134,8 +134,9 @@ undamaged way of the set, or a queued insert of the bank, holds the tuple. A
 way whose tag or result word has an uncorrectable error never matches, and a
 write that clears it is queued. A correctable error is corrected in the
 lookup and the corrected word is written back. Neither write is queued when
-the bank already holds a queued write to the same set; the next lookup of the
-set detects the error again.
+the bank holds a queued write to the same set, or has written the set since
+the lookup read it; the next lookup of the set then detects the error again.
+A write that reaches the queue in the same cycle is queued behind it.
 
 A lookup that misses reads the pending table at its index:
 
@@ -179,6 +180,10 @@ flow then enters the closing table (4 entries). The decision cycle of the flow
 is the edge at which the slice loads its insert register for the bank, or,
 for a rejected flow, the edge at which it registers the rejection. Every
 lookup accepted at or after the decision cycle sees the insert.
+
+A packet parked at the same edge as its flow's tracked result joins the
+queue that the closing table then walks: the closing entry takes the tail
+that the park wrote.
 
 The release engine releases the flow's first packet, then its parked packets
 in acceptance order, one every two cycles at most. It serves the oldest
