@@ -34,9 +34,14 @@ model_source = $(call model_field,$(1),2)
 model_settings = $(subst $(model_comma), ,$(call model_field,$(1),3))
 model_comma := ,
 
+# the checker comes from the distribution's packages, installed on first use
+.PHONY: model-checker
+model-checker:
+	@command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur > /dev/null; }
+
 # a setting must match one constant line, or the variant would silently be the design
 define model_variant
-$(MODEL_BUILD)/$(call model_name,$(1)): model/$(call model_source,$(1)).m model/model.mk
+$(MODEL_BUILD)/$(call model_name,$(1)): model/$(call model_source,$(1)).m model/model.mk | model-checker
 	@mkdir -p $(MODEL_BUILD)
 	cp model/$(call model_source,$(1)).m $$@.m
 	$(foreach setting,$(call model_settings,$(1)),sed -i 's/^  $(firstword $(subst =, ,$(setting))): [^;]*;/  $(subst =,: ,$(setting));/' $$@.m && grep -q '^  $(subst =,: ,$(setting));' $$@.m && ) true
