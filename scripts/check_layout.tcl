@@ -139,12 +139,14 @@ foreach inst $macros {
   if {$orient ni [allowed_orients $name]} {
     fail "$name has orientation $orient"
   }
-  # flush with the north edge, alone or under another macro of its stack
+  # flush with the north edge, alone or at most 2.16 um under another macro
+  # of its stack
   if {[dict get $target flush_north] && [$box yMax] != [$die yMax]} {
     set stacked 0
     foreach other $macros {
       set other_box [$other getBBox]
-      if {[$other_box yMin] == [$box yMax] && [$other_box xMin] == [$box xMin] && [$other_box yMax] == [$die yMax]} {
+      set gap [um [expr {[$other_box yMin] - [$box yMax]}]]
+      if {$gap >= 0 && $gap <= 2.16 && [$other_box xMin] == [$box xMin] && [$other_box yMax] == [$die yMax]} {
         set stacked 1
       }
     }

@@ -51,6 +51,12 @@ puts [format "macros: west strip %.3f um, channels %.3f um" $x0 $channel]
 set top [expr {$height - $tag_height}]
 set middle [expr {$height - $result_height}]
 
+# The lower SRAM of each result stack stands 2.16 um (8 rows, 45 M4 tracks)
+# below the upper one. The upper SRAM has pins 0.048 um above its south edge,
+# and abutted stacks left wires to them too close to the lower obstruction.
+set stack_gap 2.16
+set lower [expr {$middle - $stack_gap - $result_height}]
+
 proc place_sram {name x y orientation} {
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
@@ -58,9 +64,9 @@ proc place_sram {name x y orientation} {
 
 # result stacks, pins facing each other across the first channel
 place_sram [lindex $results 0] $x0 $middle MY
-place_sram [lindex $results 1] $x0 $top MY
+place_sram [lindex $results 1] $x0 $lower MY
 place_sram [lindex $results 2] $x1 $middle R0
-place_sram [lindex $results 3] $x1 $top R0
+place_sram [lindex $results 3] $x1 $lower R0
 
 # tag pairs
 place_sram [lindex $tags 0] $x2 $top MY
