@@ -51,6 +51,42 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) do-3_6_place_repair_timing
 
+# bank clock tree and routing at the slow and fast corners; -max_skew bounds
+# the tree, or timing repair spends its skew on data paths
+BANK_LATE_ORFS = $(BANK_ORFS) CORNERS="slow fast"
+
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/post_cts.tcl
+	$(BANK_LATE_ORFS) CTS_ARGS="-max_skew 50" do-cts
+
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
+	$(BANK_LATE_ORFS) do-grt
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
+	$(BANK_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
+	$(BANK_LATE_ORFS) do-finish
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
+	$(BANK_LATE_ORFS) do-gds
+
+# clocked bank stages, one session a corner as sign-off reads them
+define bank_clocked_report
+$(BANK_BUILD)/report/$1_$2.rpt: $(BANK_RESULTS)/$1.odb flow/report_clocked.tcl
+	mkdir -p $$(dir $$@)
+	REPORT_LIBS="$$(BANK_$3_LIBS)" REPORT_ODB=$$< REPORT_SDC=$(BANK_SDC) REPORT_CORNER=$2 \
+	REPORT_PARASITICS=$4 REPORT_GUIDES=$(BANK_RESULTS)/route.guide REPORT_FILE=$$@ \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_clocked.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	head -6 $$@
+endef
+$(eval $(call bank_clocked_report,4_cts,slow,SLOW,placement))
+$(eval $(call bank_clocked_report,4_cts,fast,FAST,placement))
+$(eval $(call bank_clocked_report,5_1_grt,slow,SLOW,global_routing))
+$(eval $(call bank_clocked_report,5_1_grt,fast,FAST,global_routing))
+$(eval $(call bank_clocked_report,6_final,slow,SLOW,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call bank_clocked_report,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call bank_clocked_report,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef))
+
 # slice layout, with the placed bank's abstract and slow view
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_slice/config.mk \
   WORK_HOME=$(CURDIR)/$(SLICE_BUILD)/flow CONSTRAINTS_SDC=$(CURDIR)/$(SLICE_SDC) BANK_VIEWS=$(CURDIR)/$(BANK_ABSTRACT)
@@ -136,25 +172,25 @@ $(BANK_EQ)/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/write_netli
 	cd $$(realpath $(BANK_EQ)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	grep -o 'Verdict: [A-Z]*' $@
 
-# views of the placed bank for the top: one session a corner, and no driver
-# on clk, whose delay would otherwise count into every arc
-$(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank.lef: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
-	mkdir -p $(BANK_ABSTRACT)
-	ABSTRACT_LIBS="$(BANK_SLOW_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
-	ABSTRACT_NAME=frc_bank_slow ABSTRACT_LIB=$(BANK_ABSTRACT)/frc_bank_slow.lib ABSTRACT_LEF=$(BANK_ABSTRACT)/frc_bank.lef \
-	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/slow.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/slow.log; exit 1; }
+# views of the routed bank for the top: one session a corner, and no driving
+# cell on any input, whose delay would otherwise be counted into every arc
+BANK_FINAL = $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
+BANK_VIEW_SDC = $(BANK_ABSTRACT)/frc_bank_views.sdc
 
-$(BANK_ABSTRACT)/frc_bank_typical.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
-	mkdir -p $(BANK_ABSTRACT)
-	ABSTRACT_LIBS="$(BANK_TYPICAL_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
-	ABSTRACT_NAME=frc_bank_typical ABSTRACT_LIB=$@ \
-	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/typical.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/typical.log; exit 1; }
+$(BANK_VIEW_SDC): $(BANK_SDC)
+	mkdir -p $(dir $@)
+	grep -v set_driving_cell $< > $@
 
-$(BANK_ABSTRACT)/frc_bank_fast.lib: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/abstract.tcl $(BANK_SDC)
+define bank_view
+$(BANK_ABSTRACT)/frc_bank_$1.lib $2 &: $(BANK_FINAL) $(BANK_VIEW_SDC) flow/abstract.tcl
 	mkdir -p $(BANK_ABSTRACT)
-	ABSTRACT_LIBS="$(BANK_FAST_LIBS)" ABSTRACT_ODB=$< ABSTRACT_SDC=$(BANK_SDC) FRC_NO_CLOCK_DRIVER=1 \
-	ABSTRACT_NAME=frc_bank_fast ABSTRACT_LIB=$@ \
-	  $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/fast.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/fast.log; exit 1; }
+	ABSTRACT_LIBS="$$(BANK_$3_LIBS)" ABSTRACT_ODB=$(BANK_RESULTS)/6_final.odb ABSTRACT_SPEF=$(BANK_RESULTS)/6_final.spef \
+	ABSTRACT_SDC=$(BANK_VIEW_SDC) ABSTRACT_NAME=frc_bank_$1 ABSTRACT_LIB=$(BANK_ABSTRACT)/frc_bank_$1.lib \
+	$(if $2,ABSTRACT_LEF=$2) $(LAYPNR) -exit flow/abstract.tcl > $(BANK_ABSTRACT)/$1.log 2>&1 || { tail -5 $(BANK_ABSTRACT)/$1.log; exit 1; }
+endef
+$(eval $(call bank_view,slow,$(BANK_ABSTRACT)/frc_bank.lef,SLOW))
+$(eval $(call bank_view,typical,,TYPICAL))
+$(eval $(call bank_view,fast,,FAST))
 
 # placed reports and pictures
 $(BANK_BUILD)/report/slack.rpt: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/report_placed.tcl
