@@ -19,18 +19,26 @@ BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 BANK_EQ = $(BANK_BUILD)/equivalence
 
-.PHONY: synth-bank floorplan-bank place-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank picture-bank
+.PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank report-bank-cts report-bank-grt report-bank-final picture-bank picture-bank-final
 
 synth-bank: $(BANK_NETLIST)
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
 place-bank: $(BANK_RESULTS)/3_6_place_repair_timing.odb
+cts-bank: $(BANK_RESULTS)/4_cts.odb
+grt-bank: $(BANK_RESULTS)/5_1_grt.odb
+route-bank: $(BANK_RESULTS)/5_route.odb
+final-bank: $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
 check-flow-bank: $(BANK_BUILD)/check/flow.log
 check-layout-bank: $(BANK_BUILD)/check/layout.log $(BANK_BUILD)/check/layout_bad.log
 eqcheck-bank: $(BANK_EQ)/run.log
 abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
   $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
+report-bank-cts: $(BANK_BUILD)/report/4_cts_slow.rpt $(BANK_BUILD)/report/4_cts_fast.rpt
+report-bank-grt: $(BANK_BUILD)/report/5_1_grt_slow.rpt $(BANK_BUILD)/report/5_1_grt_fast.rpt
+report-bank-final: $(foreach corner,slow fast typical,$(BANK_BUILD)/report/6_final_$(corner).rpt)
 picture-bank: $(BANK_BUILD)/report/placed.png
+picture-bank-final: $(BANK_BUILD)/report/routed.png
 
 # slice
 SLICE_BUILD = build/frc_slice
@@ -58,6 +66,12 @@ $(BANK_BUILD)/report/placed.png: $(BANK_RESULTS)/3_6_place_repair_timing.def flo
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(BANK_LEFS)" LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.18 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
+	python3 scripts/shrink_png.py $@.full.png $@
+
+$(BANK_BUILD)/report/routed.png: $(BANK_RESULTS)/6_final.odb flow/image.tcl scripts/shrink_png.py
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(BANK_LEFS)" LAYOUT_DEF=$(BANK_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.18 \
+	  LAYOUT_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
 	python3 scripts/shrink_png.py $@.full.png $@
 
 SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
