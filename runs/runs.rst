@@ -1,11 +1,13 @@
 Runs
 ====
 
-Timing is at the slow corner (SS, 0.63 V, 100 C) in mode func, with OCV
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) in mode func, with OCV
 derates and uncertainty from the constraints. Placed runs have ideal clocks
-and the clock tree run propagated ones. The SRAMs have a typical view only,
-so every slack that involves them is an estimate. No run has been routed yet,
-so there is no DRC count. Bank areas count cells, taps and SRAMs.
+and later runs propagated ones. Hold is at the slow corner up to bank clock
+tree 1 and at the fast corner (FF) after it. The SRAMs have a typical view
+only, so every slack that involves them is an estimate. Routed runs are timed
+on their extracted wires, and their DRC column counts the faults that
+detailed routing left. Bank areas count cells, taps and SRAMs.
 
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 run            level      stage reached  WNS (ps)   TNS (ps)  hold (ps)  overflow      DRC  area (um2)
@@ -15,16 +17,25 @@ bank_place_1   frc_bank   placement      +105.5     0         +10.0      231 edg
 bank_place_2   frc_bank   placement      +141.6     0         +12.4      0                  12,618
 bank_place_3   frc_bank   placement      +118.4     0         +14.3      5 edges            12,603
 bank_cts_1     frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
+bank_cts_2     frc_bank   clock tree     +81.4      0         +10.0                         13,002
+bank_route_1   frc_bank   routing        +48.5 est. 0         +10.4 est. 0 short         4    13,107
+bank_route_2   frc_bank   6_final        +90.7      0         +3.0       0 short         0    13,126
+bank_route_3   frc_bank   6_final        +66.1      0         +7.2       0 short         0    13,226
 slice_synth_1  frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
 slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
 slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
-found above their adjusted capacity. The bank's runs ended with free tracks on
+found above their adjusted capacity, or "0 short" where some were above it
+but none lacked free tracks. The bank's runs ended with free tracks on
 every edge, and the slice's did not. bank_place_3 is the netlist of a later
 bank RTL (23,979 cells) with the chains restitched towards the pins.
 
 A second run of the bank floorplan, placement and repair at 8 threads from the
 same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
+
+bank_cts_1 was timed with the port budgets of the ideal clock, which bank
+clock tree 2 explains. The three routing runs are described together in
+``bank_route_1.rst``.

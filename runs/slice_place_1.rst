@@ -40,10 +40,10 @@ Written instead as one XOR reduction for each output bit over a mask computed
 at elaboration, it met with 220 ps to spare in 706 cells instead of 1,197,
 and gave the same result as the loop on the zero tuple and 20,000 random
 tuples in simulation. That change to the RTL is the first fix for the hash to
-bank pins (DR-10) and for the result path. The bank response reaches the
+bank pins and for the result path. The bank response reaches the
 pending table address in the same cycle, which the RTL must register first.
-The header path to the spine (DR-11) meets with 131 ps. The tag check and
-pseudo-LRU paths (DR-12) lie inside the bank and meet there by 143 ps and
+The header path to the spine meets with 131 ps. The tag check and
+pseudo-LRU paths lie inside the bank and meet there by 143 ps and
 145 ps.
 
 Not checked at this level: chain lengths (the top's ten chains hold 985 or

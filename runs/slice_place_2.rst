@@ -19,12 +19,12 @@ path                                                          slack (ps)
 ``u_fifo.mis_data[89]`` to ``mis_data[89]``                   +43.8
 ``u_filters.window_number[0]`` to ``lookup_status[2]``        +46.0
 result path to the pending table address                      +47.1
-header tuple to bank-pair set registers (DR-10)               +72.6
-header pins to the spine (DR-11)                              +184.1
+header tuple to bank-pair set registers                       +72.6
+header pins to the spine                                      +184.1
 ============================================================  ==========
 
 The hash to bank pins, which missed by 404 ps in slice placement 1, meets by
-72.6 ps. The tag check and pseudo-LRU paths (DR-12) stay inside the bank.
+72.6 ps. The tag check and pseudo-LRU paths stay inside the bank.
 
 Routing is the open problem. The global router reports that 4% of the die
 asks for more than detailed routing can fill, up to 160% of capacity near
