@@ -81,7 +81,7 @@ module frc_front_config
   logic        deny_address;
   logic        counter_address;
   logic        raw_write;
-  logic        queue_full;
+  logic        raw_register;
   logic        write_enable;
 
   logic [3:0]  filter_ctrl_reg;
@@ -156,11 +156,13 @@ module frc_front_config
     endcase
   end
 
-  // a raw write that finds both queue entries taken is answered config error
-  // and dropped, because the lookup pipeline cannot stall
+  // While a raw write is pending, a write to any of the registers that feed it is answered config error and
+  // dropped, because the lookup pipeline cannot stall and the request is read from those registers.
   assign raw_write = opcode_write && address == ADDR_RAW_WRITE;
+  assign raw_register = opcode_write && address inside {ADDR_RAW_ADDR, ADDR_RAW_DATA0, ADDR_RAW_DATA1, ADDR_RAW_DATA2,
+                                                         ADDR_RAW_WRITE};
 
-  assign config_error = !(opcode_read && readable || opcode_write && writable) || raw_write && queue_full;
+  assign config_error = !(opcode_read && readable || opcode_write && writable) || raw_register && raw_valid;
   assign raw_read = desc_config && opcode_read && address[15:2] == 14'h000A && address[1:0] != 2'd3;
   assign counter_read = opcode_read && counter_address;
   assign counter_index = address[3:0];
@@ -216,45 +218,21 @@ module frc_front_config
     assign deny_list[18*entry+:18] = deny_reg[entry];
   end
 
-  // raw write queue, two entries, head drives the request port
-  logic [142:0] queue_word [2];
-  logic [142:0] request_word;
-  logic [1:0]   queue_count;
-  logic         queue_push;
-  logic         queue_pop;
-  logic         push_slot;
-
-  assign request_word = {raw_addr_reg[13:12],
-                         raw_addr_reg[11] ? INS_RAW_RESULT : INS_RAW_TAG,
-                         raw_addr_reg[7:0],
-                         raw_addr_reg[10:8],
-                         raw_data2_reg,
-                         raw_data1_reg,
-                         raw_data0_reg};
-
-  assign queue_full = queue_count == 2'd2;
-  assign queue_push = write_enable && address == ADDR_RAW_WRITE;
-  assign queue_pop = raw_valid && raw_ready;
-  assign push_slot = !(queue_count == 2'd0 || queue_count == 2'd1 && queue_pop);
-
+  // raw write request, read from the registers while it is pending
   always_ff @(posedge clk) begin
     if (!reset_n || bist_active) begin
-      queue_count <= 2'd0;
-    end else begin
-      queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
+      raw_valid <= 1'b0;
+    end else if (write_enable && raw_write) begin
+      raw_valid <= 1'b1;
+    end else if (raw_ready) begin
+      raw_valid <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_word[0] <= queue_word[1];
-    end
-    if (queue_push) begin
-      queue_word[push_slot] <= request_word;
-    end
-  end
-
-  assign raw_valid = queue_count != 2'd0;
-  assign {raw_bank, raw_op, raw_set, raw_way, raw_data} = queue_word[0];
+  assign raw_bank = raw_addr_reg[13:12];
+  assign raw_op = raw_addr_reg[11] ? INS_RAW_RESULT : INS_RAW_TAG;
+  assign raw_set = raw_addr_reg[7:0];
+  assign raw_way = raw_addr_reg[10:8];
+  assign raw_data = {raw_data2_reg, raw_data1_reg, raw_data0_reg};
 
 endmodule

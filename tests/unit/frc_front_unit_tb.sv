@@ -649,7 +649,7 @@ module frc_front_unit_tb;
     check(!raw_read, "RAW_DATA0 read decoded as a raw read");
     config_end();
 
-    // raw writes, queued while raw_ready is low
+    // a raw write is pending until raw_ready, and its registers refuse writes meanwhile
     expect_write(16'h0021, 56'h11_2233_4455_6677);
     expect_write(16'h0022, 56'h88_99AA_BBCC_DDEE);
     expect_write(16'h0023, 56'hFF_FFFF_FFFF_1234);
@@ -659,17 +659,27 @@ module frc_front_unit_tb;
     expect_write(16'h0024, '0);
     check(raw_valid && raw_bank == 2'd2 && raw_op == INS_RAW_RESULT && raw_set == 8'h3C && raw_way == 3'd5 &&
           raw_data == first_word, "first raw write request");
+    expect_error(8'h02, 16'h0020);
+    expect_error(8'h02, 16'h0021);
+    expect_error(8'h02, 16'h0022);
+    expect_error(8'h02, 16'h0023);
+    expect_error(8'h02, 16'h0024);
+    check(raw_valid && raw_bank == 2'd2 && raw_set == 8'h3C && raw_data == first_word,
+          "pending raw write changed by refused writes");
+    expect_read(16'h0021, 56'h11_2233_4455_6677);
+    expect_write(16'h0005, 56'h34);
+    raw_ready = 1'b1;
+    step();
+    raw_ready = 1'b0;
+    check(!raw_valid, "raw request still pending after its transfer");
     expect_write(16'h0020, {42'd0, 2'd1, 1'b0, 3'd3, 8'h07});
     expect_write(16'h0021, 56'h1);
     expect_write(16'h0024, '0);
-    expect_error(8'h02, 16'h0024);
-    check(raw_data == first_word, "queue head changed by later writes");
-    raw_ready = 1'b1;
-    step();
     check(raw_valid && raw_bank == 2'd1 && raw_op == INS_RAW_TAG && raw_set == 8'h07 && raw_way == 3'd3 &&
           raw_data == {16'h1234, 56'h88_99AA_BBCC_DDEE, 56'h1}, "second raw write request");
+    raw_ready = 1'b1;
     step();
-    check(!raw_valid, "raw queue not empty after two transfers");
+    check(!raw_valid, "raw request still pending after the second transfer");
     raw_ready = 1'b0;
   endtask
 
