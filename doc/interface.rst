@@ -317,8 +317,10 @@ to ``000F``   ``DENY_7``                  bits 15:0 port; reset: destination 143
 ``16'h0022``  ``RAW_DATA1``         RW    raw word bits 111:56
 ``16'h0023``  ``RAW_DATA2``         RW    raw word bits 127:112, in bits 15:0
 ``16'h0024``  ``RAW_WRITE``         W     writes ``RAW_DATA`` (128 bits for a tag word, the low 64 for a
-                                          result word) to the word ``RAW_ADDR`` names; answered config
-                                          error, and dropped, when two raw writes are already queued
+                                          result word) to the word ``RAW_ADDR`` names; while a raw write
+                                          is pending, a write to ``RAW_ADDR``, ``RAW_DATA0`` to
+                                          ``RAW_DATA2`` or ``RAW_WRITE`` is answered config error and
+                                          dropped
 ``16'h0028``  ``RAW_READ0``         R     raw word bits 55:0 of the word ``RAW_ADDR`` names
 ``16'h0029``  ``RAW_READ1``         R     raw word bits 111:56
 ``16'h002A``  ``RAW_READ2``         R     raw word bits 127:112
