@@ -64,10 +64,21 @@ module frc_front_hash (
     end
   end
 
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && reset_n) begin
       assert ($onehot0(pair_valid)) else $error("more than one bank lookup in one cycle");
     end
   end
+`endif
 
 endmodule

@@ -7,8 +7,6 @@ module frc_front_slots (
   // cycle 0
   input  logic                desc_valid,
   input  logic                desc_config,
-  input  logic [103:0]        desc_tuple,
-  input  logic [23:0]         desc_handle,
   input  logic [1:0]          hash_bank,
   input  logic [7:0]          hash_index,
   input  logic                raw_read,
@@ -40,8 +38,6 @@ module frc_front_slots (
   output logic                slot7_lookup,
   output logic                slot7_hit,
   output logic [7:0]          slot7_index,
-  output logic [103:0]        slot7_tuple,
-  output logic [23:0]         slot7_handle,
   output logic                ecc_corr,
   output logic                ecc_uncorr,
   output logic                response_clear,
@@ -53,7 +49,6 @@ module frc_front_slots (
   output logic                slot10_counter_read,
   output logic [3:0]          slot10_counter_index,
   output logic                slot10_clear,
-  output logic [23:0]         slot10_handle,
   output logic                slot10_hit,
   output logic [55:0]         slot10_result,
   output logic [7:0]          slot10_class
@@ -69,8 +64,7 @@ module frc_front_slots (
   logic         slot_clear [1:10];
   logic [1:0]   slot_bank [1:7];
   logic [7:0]   slot_index [1:7];
-  logic [23:0]  slot_handle [1:10];
-  logic [103:0] slot_tuple [1:7];
+  logic [55:0]  slot_data [1:7];
 
   // response stages 8 to 10
   logic         response_hit [8:10];
@@ -97,8 +91,7 @@ module frc_front_slots (
     end
   end
 
-  // configuration slots carry their read data in the tuple field up to cycle 7,
-  // and counter values are merged in at their read stage
+  // configuration read data, with counter values merged in at their read stage
   always_ff @(posedge clk) begin
     slot_lookup[1] <= !desc_config;
     slot_raw[1] <= desc_config && raw_read;
@@ -108,8 +101,7 @@ module frc_front_slots (
     slot_clear[1] <= desc_config && counter_clear;
     slot_bank[1] <= raw_read ? raw_read_bank : hash_bank;
     slot_index[1] <= hash_index;
-    slot_handle[1] <= desc_handle;
-    slot_tuple[1] <= desc_config ? {48'd0, read_data} : desc_tuple;
+    slot_data[1] <= read_data;
 
     for (int stage = 2; stage <= 10; stage++) begin
       slot_lookup[stage] <= slot_lookup[stage-1];
@@ -117,12 +109,11 @@ module frc_front_slots (
       slot_counter_read[stage] <= slot_counter_read[stage-1];
       slot_counter_index[stage] <= slot_counter_index[stage-1];
       slot_clear[stage] <= slot_clear[stage-1];
-      slot_handle[stage] <= slot_handle[stage-1];
     end
 
-    slot_tuple[2] <= slot_tuple[1] | {72'd0, accept_value};
+    slot_data[2] <= slot_data[1] | {24'd0, accept_value};
     for (int stage = 3; stage <= 7; stage++) begin
-      slot_tuple[stage] <= slot_tuple[stage-1];
+      slot_data[stage] <= slot_data[stage-1];
     end
 
     for (int stage = 2; stage <= 7; stage++) begin
@@ -149,8 +140,6 @@ module frc_front_slots (
   assign slot7_lookup = slot_lookup[7];
   assign slot7_hit = selected_hit;
   assign slot7_index = slot_index[7];
-  assign slot7_tuple = slot_tuple[7];
-  assign slot7_handle = slot_handle[7];
 
   assign ecc_corr = slot_valid[7] && slot_lookup[7] && selected_corr;
   assign ecc_uncorr = slot_valid[7] && slot_lookup[7] && selected_uncorr;
@@ -159,7 +148,7 @@ module frc_front_slots (
   // response register of cycle 8, carried to cycle 10
   always_ff @(posedge clk) begin
     response_hit[8] <= slot_lookup[7] && selected_hit;
-    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_tuple[7][55:0] | {24'd0, response_value};
+    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_data[7] | {24'd0, response_value};
     response_class[8] <= selected_class;
 
     for (int stage = 9; stage <= 10; stage++) begin
@@ -175,18 +164,27 @@ module frc_front_slots (
   assign slot10_counter_read = slot_counter_read[10];
   assign slot10_counter_index = slot_counter_index[10];
   assign slot10_clear = slot_clear[10];
-  assign slot10_handle = slot_handle[10];
   assign slot10_hit = response_hit[10];
   assign slot10_result = response_result[10];
   assign slot10_class = response_class[10];
 
-  // banks still answer for a few cycles after BIST entry or reset, so the check
-  // is made only while the ports are open
+  // Banks still answer for a few cycles after BIST entry or reset, so the check is made only while the ports are
+  // open, and only after the first reset.
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n && ports_open) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && reset_n && ports_open) begin
       assert (rsp_valid == (bank_slot ? 4'b0001 << slot_bank[7] : 4'b0000))
         else $error("bank responses %b do not match the slot of cycle 7", rsp_valid);
     end
   end
+`endif
 
 endmodule

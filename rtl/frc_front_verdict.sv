@@ -10,7 +10,6 @@ module frc_front_verdict
   input  logic        slot10_error,
   input  logic        slot10_counter_read,
   input  logic        slot10_clear,
-  input  logic [23:0] slot10_handle,
   input  logic        slot10_hit,
   input  logic [55:0] slot10_result,
   input  logic [7:0]  slot10_class,
@@ -20,6 +19,7 @@ module frc_front_verdict
   // registers of cycle 10 in the miss handler
   input  logic        dec_valid,
   input  logic [7:0]  dec_code,
+  input  logic [23:0] dec_handle,
 
   output logic        verdict_hit,
   output logic        verdict_miss,
@@ -77,16 +77,27 @@ module frc_front_verdict
   end
 
   always_ff @(posedge clk) begin
-    vrd_data <= {slot10_handle, result, class_value, code};
+    vrd_data <= {dec_handle, result, class_value, code};
+  end
+
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checking <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n && ports_open) begin
+    if (checking && reset_n && ports_open) begin
       assert (dec_valid == lookup_miss) else $error("lookup miss %b without a matching decision %b", lookup_miss, dec_valid);
       if (lookup_miss) begin
         assert (dec_code inside {CODE_MISS, CODE_PARKED, CODE_UNTRACKED}) else $error("decision code %h", dec_code);
       end
     end
   end
+`endif
 
 endmodule

@@ -9,9 +9,7 @@ module frc_miss_closing_table (
   input  logic [55:0] allocate_result,
   input  logic [7:0]  allocate_class,
   input  logic [7:0]  allocate_status,
-  input  logic [23:0] allocate_handle,
   input  logic [7:0]  allocate_head,
-  input  logic [7:0]  allocate_next,
   input  logic [7:0]  allocate_tail,
   output logic        full,
 
@@ -27,9 +25,6 @@ module frc_miss_closing_table (
 
   output logic [3:0]  entry_busy,
   output logic [3:0]  entry_done,
-  output logic [3:0]  entry_first,
-  output logic [23:0] entry_handle [4],
-  output logic [7:0]  entry_head [4],
   output logic [7:0]  entry_index [4],
   output logic [7:0]  entry_current [4],
   output logic [7:0]  entry_tail [4],
@@ -38,8 +33,6 @@ module frc_miss_closing_table (
   output logic [7:0]  entry_status [4],
   output logic [3:0]  entry_older [4],
 
-  input  logic        first_valid,
-  input  logic [1:0]  first_entry,
   input  logic        advance_valid,
   input  logic [1:0]  advance_entry,
   input  logic [7:0]  advance_node,
@@ -92,28 +85,23 @@ module frc_miss_closing_table (
       .gated_clk  (data_clk)
     );
 
-    logic [23:0] stored_handle;
-    logic [7:0]  stored_head;
+    // the release status is one of 8'h01 and 8'h11 to 8'h14, kept as bits 4 and 2:0
     logic [7:0]  stored_index;
     logic [55:0] stored_result;
     logic [7:0]  stored_class;
-    logic [7:0]  stored_status;
+    logic [3:0]  stored_status;
 
     always_ff @(posedge data_clk) begin
-      stored_handle <= allocate_handle;
-      stored_head <= allocate_head;
       stored_index <= allocate_index;
       stored_result <= allocate_result;
       stored_class <= allocate_class;
-      stored_status <= allocate_status;
+      stored_status <= {allocate_status[4], allocate_status[2:0]};
     end
 
-    assign entry_handle[i] = stored_handle;
-    assign entry_head[i] = stored_head;
     assign entry_index[i] = stored_index;
     assign entry_result[i] = stored_result;
     assign entry_class[i] = stored_class;
-    assign entry_status[i] = stored_status;
+    assign entry_status[i] = {3'b000, stored_status[3], 1'b0, stored_status[2:0]};
 
     always_ff @(posedge clk) begin
       if (clear || walk_active) begin
@@ -125,20 +113,14 @@ module frc_miss_closing_table (
       end
 
       if (load) begin
-        entry_first[i] <= 1'b1;
-      end else if (first_valid && first_entry == 2'(i)) begin
-        entry_first[i] <= 1'b0;
-      end
-
-      if (load) begin
         age[i] <= '0;
       end else if (age[i] != 4'd15) begin
         age[i] <= age[i] + 4'd1;
       end
 
-      // the head node was read by the result path, so the walk starts at its successor
+      // the walk reads the head node again for the first packet's handle
       if (load) begin
-        entry_current[i] <= allocate_next;
+        entry_current[i] <= allocate_head;
       end else if (advance_valid && advance_entry == 2'(i)) begin
         entry_current[i] <= advance_node;
       end
@@ -160,18 +142,28 @@ module frc_miss_closing_table (
     end
   end
 
-  // checks
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear && !walk_active) begin
+    if (clear) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear && !walk_active) begin
       assert (!(allocate && full));
       for (int i = 0; i < 4; i++) begin
         assert (!(allocate && entry_busy[i] && entry_index[i] == allocate_index));
       end
       if (leave_valid) begin
-        assert (entry_busy[leave_entry] && entry_done[leave_entry] && !entry_first[leave_entry]);
+        assert (entry_busy[leave_entry] && entry_done[leave_entry]);
         assert (entry_current[leave_entry] == entry_tail[leave_entry]);
       end
     end
   end
+`endif
 
 endmodule

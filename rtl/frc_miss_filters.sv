@@ -354,12 +354,22 @@ module frc_miss_filters
     end
   end
 
-  // checks
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear && !walk_active) begin
+    if (clear) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear && !walk_active) begin
       assert (queue_count <= 3'd4);
       assert (!(lookup_start && lookup_pending));
     end
   end
+`endif
 
 endmodule

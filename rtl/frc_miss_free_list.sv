@@ -5,8 +5,8 @@ module frc_miss_free_list (
   input  logic [7:0]  walk_index,
 
   input  logic        reserve_take,
-  input  logic        reserve_return,
-  input  logic        reserve_miss,
+  input  logic        hit_return,
+  input  logic        miss_return,
   input  logic [1:0]  pop_request,
   output logic [7:0]  pop_node0,
   output logic [7:0]  pop_node1,
@@ -147,7 +147,7 @@ module frc_miss_free_list (
       return_delayed <= 1'b0;
     end else begin
       pop_count <= pop_request;
-      return_delayed <= reserve_return && reserve_miss;
+      return_delayed <= miss_return;
     end
   end
 
@@ -240,8 +240,9 @@ module frc_miss_free_list (
   logic [8:0] credit_up;
   logic [8:0] credit_down;
 
-  // a slot that did not miss gives its nodes back at once, a miss a cycle later with what it did not pop
-  assign credit_up = 9'(returned_valid) + (return_delayed ? 9'd2 : 9'd0) + (reserve_return && !reserve_miss ? 9'd2 : 9'd0);
+  // a slot that did not miss gives its nodes back from cycle 8, a miss a cycle after its decision with what it did
+  // not pop
+  assign credit_up = 9'(returned_valid) + (return_delayed ? 9'd2 : 9'd0) + (hit_return ? 9'd2 : 9'd0);
   assign credit_down = (reserve_take ? 9'd2 : 9'd0) + 9'(pop_count);
 
   always_ff @(posedge clk) begin
@@ -258,16 +259,18 @@ module frc_miss_free_list (
   assign credit_ok = node_credit >= 9'd6;
   assign free_nodes = node_credit;
 
-  // checks
+  // checks, from the first walk on, because the pool holds no known nodes before it
 `ifndef SYNTHESIS
   logic [255:0] node_is_free;
+  logic         checking = 1'b0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       node_is_free <= '0;
     end else if (walk_active) begin
       node_is_free <= '1;
-    end else begin
+      checking <= 1'b1;
+    end else if (checking) begin
       assert (pool_count >= 5'(pop_count) + 5'(pop_request));
       if (pop_count != 2'd0) begin
         assert (node_is_free[pool[0]]);

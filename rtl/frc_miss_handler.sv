@@ -10,16 +10,17 @@ module frc_miss_handler
   input  logic           bist_active,
 
   input  logic           accept,
+  input  logic [103:0]   accept_tuple,
+  input  logic [23:0]    accept_handle,
   output logic           reserve_ok,
 
   input  logic           slot7_valid,
   input  logic           slot7_lookup,
   input  logic           slot7_hit,
   input  logic [7:0]     slot7_index,
-  input  logic [103:0]   slot7_tuple,
-  input  logic [23:0]    slot7_handle,
   output logic           dec_valid,
   output logic [7:0]     dec_code,
+  output logic [23:0]    dec_handle,
 
   input  logic [3:0]     filter_enable,
   input  logic [15:0]    rare_window,
@@ -112,8 +113,11 @@ module frc_miss_handler
     .bist_fail   (bist_fail)
   );
 
-  // decision
+  // descriptor store and decision
+  localparam int ENTRIES = 12;
+
   logic         miss_read;
+  logic [7:0]   miss_index;
   logic         read_is_miss;
   logic         read_is_result;
   logic [127:0] read_word;
@@ -122,6 +126,11 @@ module frc_miss_handler
   logic         closing_young;
   logic [7:0]   pool_node0;
   logic [7:0]   pool_node1;
+  logic [ENTRIES-1:0] buffer_valid;
+  logic         mis_load;
+  logic [3:0]   mis_pointer;
+  logic         store_credit_ok;
+  logic         hit_return;
   logic         decide;
   logic         decide_miss;
   logic         allocate;
@@ -129,26 +138,34 @@ module frc_miss_handler
   logic         send;
   logic [1:0]   pop_count;
   logic [7:0]   decide_index;
+  logic [3:0]   decide_pointer;
   logic [103:0] decide_tuple;
-  logic [23:0]  decide_handle;
-  logic [127:0] pending_word;
+  logic [7:0]   pending_head;
+  logic [7:0]   pending_tail;
   logic [7:0]   park_node;
+  logic [103:0] store_tuple [ENTRIES];
+  logic [23:0]  store_handle [ENTRIES];
+  logic [7:0]   store_index [ENTRIES];
   logic         node_write_valid;
   logic [7:0]   node_write_node;
   logic [31:0]  node_write_word;
 
-  frc_miss_decision u_decision (
+  frc_miss_decision #(.ENTRIES(ENTRIES)) u_decision (
     .clk             (clk),
     .clear           (traffic_clear),
+    .walk_active     (walk_active),
     .ports_open      (ports_open),
     .test_scan_en    (test_scan_en),
+    .accept          (accept),
+    .accept_tuple    (accept_tuple),
+    .accept_handle   (accept_handle),
+    .credit_ok       (store_credit_ok),
     .slot7_valid     (slot7_valid),
     .slot7_lookup    (slot7_lookup),
     .slot7_hit       (slot7_hit),
     .slot7_index     (slot7_index),
-    .slot7_tuple     (slot7_tuple),
-    .slot7_handle    (slot7_handle),
     .miss_read       (miss_read),
+    .miss_index      (miss_index),
     .read_is_miss    (read_is_miss),
     .read_word       (read_word),
     .read_entry_valid(read_entry_valid),
@@ -156,6 +173,10 @@ module frc_miss_handler
     .closing_young   (closing_young),
     .pool_node0      (pool_node0),
     .pool_node1      (pool_node1),
+    .buffer_valid    (buffer_valid),
+    .mis_load        (mis_load),
+    .mis_pointer     (mis_pointer),
+    .hit_return      (hit_return),
     .decide          (decide),
     .decide_miss     (decide_miss),
     .allocate        (allocate),
@@ -163,15 +184,20 @@ module frc_miss_handler
     .send            (send),
     .pop_count       (pop_count),
     .decide_index    (decide_index),
+    .decide_pointer  (decide_pointer),
     .decide_tuple    (decide_tuple),
-    .decide_handle   (decide_handle),
-    .pending_word    (pending_word),
+    .pending_head    (pending_head),
+    .pending_tail    (pending_tail),
     .park_node       (park_node),
+    .store_tuple     (store_tuple),
+    .store_handle    (store_handle),
+    .store_index     (store_index),
     .node_write_valid(node_write_valid),
     .node_write_node (node_write_node),
     .node_write_word (node_write_word),
     .dec_valid       (dec_valid),
-    .dec_code        (dec_code)
+    .dec_code        (dec_code),
+    .dec_handle      (dec_handle)
   );
 
   // pending table
@@ -180,14 +206,13 @@ module frc_miss_handler
   logic       pending_grant;
   logic       free_valid;
   logic [7:0] free_index;
-  logic       buffer_credit_ok;
 
-  frc_miss_pending_table u_pending_table (
+  frc_miss_pending_table #(.ENTRIES(ENTRIES)) u_pending_table (
     .clk             (clk),
     .clear           (traffic_clear),
     .walk_active     (walk_active),
     .miss_read       (miss_read),
-    .miss_index      (slot7_index),
+    .miss_index      (miss_index),
     .result_request  (pending_request),
     .result_index    (pending_index),
     .result_grant    (pending_grant),
@@ -195,15 +220,16 @@ module frc_miss_handler
     .read_is_result  (read_is_result),
     .read_word       (read_word),
     .read_entry_valid(read_entry_valid),
+    .store_tuple     (store_tuple),
+    .store_index     (store_index),
     .write_valid     (allocate || park),
-    .write_word      (pending_word),
+    .write_pointer   (decide_pointer),
+    .write_head      (pending_head),
+    .write_tail      (pending_tail),
     .set_valid       (allocate),
     .free_valid      (free_valid),
     .free_index      (free_index),
-    .reserve_take    (reserve_take),
-    .reserve_return  (decide),
-    .reserve_miss    (decide_miss),
-    .credit_ok       (buffer_credit_ok),
+    .buffer_valid    (buffer_valid),
     .test_mode       (test_mode),
     .test_scan_en    (test_scan_en),
     .bist_en         (bist_en),
@@ -226,8 +252,8 @@ module frc_miss_handler
     .walk_active   (walk_active),
     .walk_index    (walk_index),
     .reserve_take  (reserve_take),
-    .reserve_return(decide),
-    .reserve_miss  (decide_miss),
+    .hit_return    (hit_return),
+    .miss_return   (decide && decide_miss),
     .pop_request   (pop_count),
     .pop_node0     (pool_node0),
     .pop_node1     (pool_node1),
@@ -278,26 +304,24 @@ module frc_miss_handler
   );
 
   // miss fifo
-  logic fifo_credit_ok;
-
-  frc_miss_fifo u_fifo (
-    .clk           (clk),
-    .port_rst_n    (port_rst_n),
-    .clear         (traffic_clear),
-    .walk_active   (walk_active),
-    .test_scan_en  (test_scan_en),
-    .push_valid    (send),
-    .push_data     ({decide_tuple, decide_handle}),
-    .reserve_take  (reserve_take),
-    .reserve_return(decide),
-    .reserve_miss  (decide_miss),
-    .credit_ok     (fifo_credit_ok),
-    .mis_ready     (mis_ready),
-    .mis_valid     (mis_valid),
-    .mis_data      (mis_data)
+  frc_miss_fifo #(.ENTRIES(ENTRIES)) u_fifo (
+    .clk         (clk),
+    .port_rst_n  (port_rst_n),
+    .clear       (traffic_clear),
+    .test_scan_en(test_scan_en),
+    .push_valid  (send),
+    .push_pointer(decide_pointer),
+    .store_tuple (store_tuple),
+    .store_handle(store_handle),
+    .mis_load    (mis_load),
+    .mis_pointer (mis_pointer),
+    .mis_ready   (mis_ready),
+    .mis_valid   (mis_valid),
+    .mis_data    (mis_data)
   );
 
-  assign reserve_ok = node_credit_ok && fifo_credit_ok && buffer_credit_ok;
+  // the store reserve covers the write buffer too, since each store entry has its own buffer entry
+  assign reserve_ok = node_credit_ok && store_credit_ok;
 
   // filters
   logic         lookup_start;
@@ -346,15 +370,10 @@ module frc_miss_handler
   logic [55:0] closing_result;
   logic [7:0]  closing_class;
   logic [7:0]  closing_status;
-  logic [23:0] closing_handle;
   logic [7:0]  closing_head;
-  logic [7:0]  closing_next;
   logic [7:0]  closing_tail;
   logic [3:0]  entry_busy;
   logic [3:0]  entry_done;
-  logic [3:0]  entry_first;
-  logic [23:0] entry_handle [4];
-  logic [7:0]  entry_head [4];
   logic [7:0]  entry_index [4];
   logic [7:0]  entry_current [4];
   logic [7:0]  entry_tail [4];
@@ -362,8 +381,6 @@ module frc_miss_handler
   logic [7:0]  entry_class [4];
   logic [7:0]  entry_status [4];
   logic [3:0]  entry_older [4];
-  logic        first_valid;
-  logic [1:0]  first_entry;
   logic        advance_valid;
   logic [1:0]  advance_entry;
   logic [7:0]  advance_node;
@@ -380,9 +397,7 @@ module frc_miss_handler
     .allocate_result(closing_result),
     .allocate_class (closing_class),
     .allocate_status(closing_status),
-    .allocate_handle(closing_handle),
     .allocate_head  (closing_head),
-    .allocate_next  (closing_next),
     .allocate_tail  (closing_tail),
     .full           (closing_full),
     .park_valid     (park),
@@ -395,9 +410,6 @@ module frc_miss_handler
     .result_hit     (closing_result_hit),
     .entry_busy     (entry_busy),
     .entry_done     (entry_done),
-    .entry_first    (entry_first),
-    .entry_handle   (entry_handle),
-    .entry_head     (entry_head),
     .entry_index    (entry_index),
     .entry_current  (entry_current),
     .entry_tail     (entry_tail),
@@ -405,8 +417,6 @@ module frc_miss_handler
     .entry_class    (entry_class),
     .entry_status   (entry_status),
     .entry_older    (entry_older),
-    .first_valid    (first_valid),
-    .first_entry    (first_entry),
     .advance_valid  (advance_valid),
     .advance_entry  (advance_entry),
     .advance_node   (advance_node),
@@ -461,9 +471,7 @@ module frc_miss_handler
     .closing_result  (closing_result),
     .closing_class   (closing_class),
     .closing_status  (closing_status),
-    .closing_handle  (closing_handle),
     .closing_head    (closing_head),
-    .closing_next    (closing_next),
     .closing_tail    (closing_tail),
     .ins_ready       (ins_ready),
     .insert_load     (insert_load),
@@ -508,9 +516,6 @@ module frc_miss_handler
     .test_scan_en    (test_scan_en),
     .entry_busy      (entry_busy),
     .entry_done      (entry_done),
-    .entry_first     (entry_first),
-    .entry_handle    (entry_handle),
-    .entry_head      (entry_head),
     .entry_index     (entry_index),
     .entry_current   (entry_current),
     .entry_tail      (entry_tail),
@@ -518,8 +523,6 @@ module frc_miss_handler
     .entry_class     (entry_class),
     .entry_status    (entry_status),
     .entry_older     (entry_older),
-    .first_valid     (first_valid),
-    .first_entry     (first_entry),
     .advance_valid   (advance_valid),
     .advance_entry   (advance_entry),
     .advance_node    (advance_node),

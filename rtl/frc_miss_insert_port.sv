@@ -71,12 +71,22 @@ module frc_miss_insert_port
     end
   end
 
-  // checks
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (clear) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear) begin
       assert (!(insert_load && raw_load));
       assert ((ins_valid & (ins_valid - 1'b1)) == 4'b0000);
     end
   end
+`endif
 
 endmodule

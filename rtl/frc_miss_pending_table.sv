@@ -1,4 +1,6 @@
-module frc_miss_pending_table (
+module frc_miss_pending_table #(
+  parameter int ENTRIES = 12
+) (
   input  logic         clk,
   input  logic         clear,
   input  logic         walk_active,
@@ -14,16 +16,16 @@ module frc_miss_pending_table (
   output logic [127:0] read_word,
   output logic         read_entry_valid,
 
+  input  logic [103:0] store_tuple [ENTRIES],
+  input  logic [7:0]   store_index [ENTRIES],
   input  logic         write_valid,
-  input  logic [127:0] write_word,
+  input  logic [3:0]   write_pointer,
+  input  logic [7:0]   write_head,
+  input  logic [7:0]   write_tail,
   input  logic         set_valid,
   input  logic         free_valid,
   input  logic [7:0]   free_index,
-
-  input  logic         reserve_take,
-  input  logic         reserve_return,
-  input  logic         reserve_miss,
-  output logic         credit_ok,
+  output logic [ENTRIES-1:0] buffer_valid,
 
   input  logic         test_mode,
   input  logic         test_scan_en,
@@ -36,17 +38,12 @@ module frc_miss_pending_table (
   output logic [127:0] capture_word
 );
 
-  localparam int DEPTH = 16;
-
-  logic [DEPTH-1:0] buffer_valid;
-  logic [DEPTH-1:0] drained_recent;
-  logic [DEPTH-1:0] drained_old;
-  logic [7:0]       buffer_index [DEPTH];
-  logic [119:0]     buffer_word [DEPTH];
-  logic [255:0]     entry_valid;
-  logic [7:0]       read_index;
-  logic [4:0]       buffer_credit;
-  logic [DEPTH-1:0] slot_load;
+  // write buffer, one entry per descriptor store entry, whose tuple and index it names
+  logic [ENTRIES-1:0] drained;
+  logic [7:0]         buffer_head [ENTRIES];
+  logic [7:0]         buffer_tail [ENTRIES];
+  logic [255:0]       entry_valid;
+  logic [7:0]         read_index;
 
   // drain choice
   logic       drain;
@@ -54,7 +51,7 @@ module frc_miss_pending_table (
 
   always_comb begin
     drain_slot = '0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
       if (buffer_valid[k]) begin
         drain_slot = 4'(k);
       end
@@ -71,7 +68,7 @@ module frc_miss_pending_table (
   logic [7:0]   other_addr;
   logic [127:0] sram_rdata;
 
-  assign other_addr = result_request ? result_index : buffer_index[drain_slot];
+  assign other_addr = result_request ? result_index : store_index[drain_slot];
   assign sram_addr = miss_read ? miss_index : other_addr;
   assign sram_ce = miss_read || result_request || |buffer_valid;
 
@@ -82,7 +79,7 @@ module frc_miss_pending_table (
     .ce          (sram_ce),
     .we          (drain),
     .addr        (sram_addr),
-    .wdata       ({buffer_word[drain_slot], 8'h00}),
+    .wdata       ({store_tuple[drain_slot], buffer_head[drain_slot], buffer_tail[drain_slot], 8'h00}),
     .rdata       (sram_rdata),
     .bist_en     (bist_en),
     .bist_ce     (bist_ce),
@@ -126,45 +123,31 @@ module frc_miss_pending_table (
     capture_word <= sram_rdata;
   end
 
-  // the index compare is done a cycle ahead, and a slot written at the capture edge takes the writer's index
-  logic [DEPTH-1:0] index_match;
-  logic [DEPTH-1:0] match_ahead;
-  logic             same_as_writer;
+  // the index compare is done a cycle ahead, which is safe because an entry keeps its index while it is busy
+  logic [ENTRIES-1:0] index_match;
 
-  assign same_as_writer = read_index == index_d1;
-
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      match_ahead[k] = slot_load[k] ? same_as_writer : buffer_index[k] == index_d1;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      index_match[k] <= store_index[k] == index_d1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    index_match <= match_ahead;
-  end
-
-  // search of the write buffer: a queued write first, then the entries drained one and two edges ago
-  logic [DEPTH-1:0] buffer_hit;
-  logic [DEPTH-1:0] recent_hit;
-  logic [DEPTH-1:0] old_hit;
-  logic [DEPTH-1:0] select;
-  logic [119:0]     selected_word;
+  // Search of the write buffer: a queued write first, then the entry drained at the last edge. A read is searched
+  // two cycles after its address, so the read that saw the SRAM before a drain is searched at the latest in the
+  // cycle after the drain, and the port is busy with the drain itself in between.
+  logic [ENTRIES-1:0] buffer_hit;
+  logic [ENTRIES-1:0] drained_hit;
+  logic [ENTRIES-1:0] select;
+  logic [119:0]       selected_word;
 
   always_comb begin
     buffer_hit = buffer_valid & index_match;
-    recent_hit = drained_recent & index_match;
-    old_hit = drained_old & index_match;
-    if (|buffer_hit) begin
-      select = buffer_hit;
-    end else if (|recent_hit) begin
-      select = recent_hit;
-    end else begin
-      select = old_hit;
-    end
+    drained_hit = drained & index_match;
+    select = |buffer_hit ? buffer_hit : drained_hit;
     selected_word = '0;
-    for (int k = 0; k < DEPTH; k++) begin
+    for (int k = 0; k < ENTRIES; k++) begin
       if (select[k]) begin
-        selected_word = selected_word | buffer_word[k];
+        selected_word = selected_word | {store_tuple[k], buffer_head[k], buffer_tail[k]};
       end
     end
     if (|select) begin
@@ -174,72 +157,36 @@ module frc_miss_pending_table (
     end
   end
 
-  // buffer write: overwrite the queued entry of the same index
-  logic             write_merge;
-  logic             supersede;
-  logic [3:0]       write_slot;
-  logic [3:0]       free_slot;
-  logic             free_found;
+  // a new write replaces a queued write of the same index, which then no longer drains
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic load;
+    logic entry_clk;
 
-  always_comb begin
-    free_slot = '0;
-    free_found = 1'b0;
-    for (int k = DEPTH - 1; k >= 0; k--) begin
-      if (!buffer_valid[k] && !drained_recent[k] && !drained_old[k]) begin
-        free_slot = 4'(k);
-        free_found = 1'b1;
-      end
-    end
-    // the slot next in line to drain is never merged into, whether or not the port is free, to keep the late miss
-    // read out of this path. The new entry supersedes it instead.
-    write_merge = |buffer_hit && !buffer_hit[drain_slot];
-    supersede = write_valid && |buffer_hit && !write_merge;
-    write_slot = free_slot;
-    for (int k = 0; k < DEPTH; k++) begin
-      if (buffer_hit[k] && write_merge) begin
-        write_slot = 4'(k);
-      end
-    end
-    for (int k = 0; k < DEPTH; k++) begin
-      slot_load[k] = write_valid && write_slot == 4'(k);
-    end
-  end
+    assign load = write_valid && write_pointer == 4'(k);
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_slot
-    logic slot_clk;
-
-    frc_clock_gate u_slot_gate (
+    frc_clock_gate u_entry_gate (
       .clk        (clk),
-      .enable     (slot_load[k]),
+      .enable     (load),
       .test_enable(test_scan_en),
-      .gated_clk  (slot_clk)
+      .gated_clk  (entry_clk)
     );
 
-    logic [7:0]   stored_index;
-    logic [119:0] stored_word;
-
-    always_ff @(posedge slot_clk) begin
-      stored_index <= read_index;
-      stored_word <= write_word[127:8];
+    always_ff @(posedge entry_clk) begin
+      buffer_head[k] <= write_head;
+      buffer_tail[k] <= write_tail;
     end
 
-    assign buffer_index[k] = stored_index;
-    assign buffer_word[k] = stored_word;
-
-    // a drained entry keeps its slot, and stays searchable, for two more cycles
     always_ff @(posedge clk) begin
       if (clear || walk_active) begin
         buffer_valid[k] <= 1'b0;
-        drained_recent[k] <= 1'b0;
-        drained_old[k] <= 1'b0;
+        drained[k] <= 1'b0;
       end else begin
-        if (slot_load[k]) begin
+        if (load) begin
           buffer_valid[k] <= 1'b1;
-        end else if ((drain && drain_slot == 4'(k)) || (supersede && buffer_hit[k])) begin
+        end else if ((drain && drain_slot == 4'(k)) || (write_valid && buffer_hit[k])) begin
           buffer_valid[k] <= 1'b0;
         end
-        drained_recent[k] <= drain && drain_slot == 4'(k);
-        drained_old[k] <= drained_recent[k];
+        drained[k] <= drain && drain_slot == 4'(k);
       end
     end
   end
@@ -278,46 +225,22 @@ module frc_miss_pending_table (
     end
   end
 
-  // a slot that did not miss gives its buffer reserve back at once, and a miss a cycle later unless it took a
-  // new buffer entry
-  logic       slot_freed;
-  logic       miss_unused;
-  logic       superseded_delayed;
-  logic [4:0] credit_up;
-  logic [4:0] credit_down;
-
-  always_ff @(posedge clk) begin
-    if (clear || walk_active) begin
-      miss_unused <= 1'b0;
-      superseded_delayed <= 1'b0;
-    end else begin
-      miss_unused <= reserve_return && reserve_miss && !(write_valid && !write_merge);
-      superseded_delayed <= supersede && !drain;
-    end
-  end
-
-  assign slot_freed = |drained_old;
-  assign credit_up = 5'(reserve_return && !reserve_miss) + 5'(miss_unused) + 5'(slot_freed) + 5'(superseded_delayed);
-  assign credit_down = 5'(reserve_take);
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      buffer_credit <= '0;
-    end else if (walk_active) begin
-      buffer_credit <= 5'(DEPTH);
-    end else begin
-      buffer_credit <= buffer_credit + credit_up - credit_down;
+      checking <= 1'b1;
     end
   end
 
-  assign credit_ok = buffer_credit >= 5'd3;
-
-  // checks
   always_ff @(posedge clk) begin
-    if (!clear && !walk_active) begin
+    if (checking && !clear && !walk_active) begin
       if (write_valid) begin
         assert (read_is_miss);
-        assert (write_merge || free_found);
+        assert (!buffer_valid[write_pointer] && !drained[write_pointer]);
+        assert (store_index[write_pointer] == read_index);
       end
       if (write_valid && set_valid) begin
         assert (!read_entry_valid);
@@ -326,12 +249,17 @@ module frc_miss_pending_table (
         assert (entry_valid[free_index] || (set_pending && set_index == free_index));
         assert (!(write_valid && free_index == read_index));
       end
-      assert (buffer_credit + credit_up >= credit_down);
-      assert ((buffer_hit & (buffer_hit - 1'b1)) == '0);
-      assert ((recent_hit & (recent_hit - 1'b1)) == '0);
-      assert ((old_hit & (old_hit - 1'b1)) == '0);
-      assert ((drained_old & (drained_old - 1'b1)) == '0);
+      // The match is checked only where a read is searched. In other cycles the SRAM address can be the index of an
+      // entry never written since reset, which is unknown in a four-state run.
+      if (read_is_miss || read_is_result) begin
+        assert ($onehot0(buffer_hit));
+      end
+      assert ($onehot0(drained));
+      if (|drained) begin
+        assert (!miss_d1 && !result_d1);
+      end
     end
   end
+`endif
 
 endmodule

@@ -6,9 +6,6 @@ module frc_miss_release (
 
   input  logic [3:0]  entry_busy,
   input  logic [3:0]  entry_done,
-  input  logic [3:0]  entry_first,
-  input  logic [23:0] entry_handle [4],
-  input  logic [7:0]  entry_head [4],
   input  logic [7:0]  entry_index [4],
   input  logic [7:0]  entry_current [4],
   input  logic [7:0]  entry_tail [4],
@@ -16,8 +13,6 @@ module frc_miss_release (
   input  logic [7:0]  entry_class [4],
   input  logic [7:0]  entry_status [4],
   input  logic [3:0]  entry_older [4],
-  output logic        first_valid,
-  output logic [1:0]  first_entry,
   output logic        advance_valid,
   output logic [1:0]  advance_entry,
   output logic [7:0]  advance_node,
@@ -66,7 +61,7 @@ module frc_miss_release (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      candidate[i] = entry_busy[i] && (entry_first[i] || entry_current[i] != entry_tail[i]);
+      candidate[i] = entry_busy[i] && entry_current[i] != entry_tail[i];
     end
     pick = '0;
     for (int i = 3; i >= 0; i--) begin
@@ -83,8 +78,6 @@ module frc_miss_release (
   logic capture_to_rel;
   logic capture_to_held;
   logic held_after;
-  logic first_ready;
-  logic first_now;
 
   assign rel_free = !rel_valid || rel_ready;
   assign held_to_rel = held_valid && rel_free;
@@ -94,27 +87,18 @@ module frc_miss_release (
   assign held_after = (held_valid && !held_to_rel) || capture_to_held;
   assign untracked_taken = untracked_to_rel;
 
-  // the first packet's handle came with the result, so it leaves without a node read
-  assign first_ready = |candidate && entry_first[pick] && !capture && !read_d1 && !held_valid && !untracked_valid
-                       && !clear;
-  assign first_now = first_ready && rel_free;
-  assign first_valid = first_now;
-  assign first_entry = pick;
-
   logic [95:0] rel_next;
   logic        rel_load;
   logic        rel_clk;
 
   always_comb begin
-    rel_load = held_to_rel || untracked_to_rel || capture_to_rel || first_now;
+    rel_load = held_to_rel || untracked_to_rel || capture_to_rel;
     if (held_valid) begin
       rel_next = {held_handle, entry_result[held_entry], entry_class[held_entry], entry_status[held_entry]};
     end else if (untracked_valid) begin
       rel_next = untracked_packet;
-    end else if (capture) begin
-      rel_next = {captured_handle, entry_result[read_entry], entry_class[read_entry], entry_status[read_entry]};
     end else begin
-      rel_next = {entry_handle[pick], entry_result[pick], entry_class[pick], entry_status[pick]};
+      rel_next = {captured_handle, entry_result[read_entry], entry_class[read_entry], entry_status[read_entry]};
     end
   end
 
@@ -162,7 +146,7 @@ module frc_miss_release (
 
   assign continue_flow = capture && captured_next != entry_tail[read_entry]
                          && (entry_older[read_entry] & candidate) == 4'b0000;
-  assign start_flow = !capture && !read_d1 && |candidate && !entry_first[pick];
+  assign start_flow = !capture && !read_d1 && |candidate;
   assign node_request = (continue_flow || start_flow) && !held_after && !clear;
   assign node_address = capture ? captured_next : entry_current[pick];
   assign request_entry = capture ? read_entry : pick;
@@ -191,7 +175,7 @@ module frc_miss_release (
   always_comb begin
     leave_entry = '0;
     for (int i = 3; i >= 0; i--) begin
-      leave_ok[i] = entry_busy[i] && entry_done[i] && !entry_first[i] && entry_current[i] == entry_tail[i]
+      leave_ok[i] = entry_busy[i] && entry_done[i] && entry_current[i] == entry_tail[i]
                     && !(held_valid && held_entry == 2'(i));
       if (leave_ok[i]) begin
         leave_entry = 2'(i);
@@ -200,18 +184,9 @@ module frc_miss_release (
   end
 
   // the free list takes one node a cycle, so a leave waits for a cycle without another return
-  assign leave_valid = |leave_ok && !capture && !first_ready && !clear;
-  assign return_valid = capture || first_now || leave_valid;
-
-  always_comb begin
-    if (capture) begin
-      return_node = read_node;
-    end else if (first_ready) begin
-      return_node = entry_head[pick];
-    end else begin
-      return_node = entry_tail[leave_entry];
-    end
-  end
+  assign leave_valid = |leave_ok && !capture && !clear;
+  assign return_valid = capture || leave_valid;
+  assign return_node = capture ? read_node : entry_tail[leave_entry];
   assign free_valid = leave_valid;
   assign free_index = entry_index[leave_entry];
 

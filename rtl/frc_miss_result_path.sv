@@ -43,9 +43,7 @@ module frc_miss_result_path
   output logic [55:0]  closing_result,
   output logic [7:0]   closing_class,
   output logic [7:0]   closing_status,
-  output logic [23:0]  closing_handle,
   output logic [7:0]   closing_head,
-  output logic [7:0]   closing_next,
   output logic [7:0]   closing_tail,
 
   input  logic [3:0]   ins_ready,
@@ -215,7 +213,6 @@ module frc_miss_result_path
   logic         s2_match;
   logic [7:0]   s2_head;
   logic [7:0]   s2_tail;
-  logic [7:0]   s2_next;
   logic         s2_node_issued;
   logic         s2_node_d1;
   logic         s2_node_d2;
@@ -288,9 +285,7 @@ module frc_miss_result_path
   assign closing_result = s2_result;
   assign closing_class = s2_class;
   assign closing_status = filter_status;
-  assign closing_handle = s2_handle;
   assign closing_head = s2_head;
-  assign closing_next = node_now ? node_word[7:0] : s2_next;
   assign closing_tail = s2_tail;
 
   always_ff @(posedge clk) begin
@@ -346,7 +341,6 @@ module frc_miss_result_path
 
     if (node_now) begin
       s2_handle_ok <= handle_ok;
-      s2_next <= node_word[7:0];
     end
 
     // a packet parked after the search moves the tail
@@ -359,13 +353,23 @@ module frc_miss_result_path
     end
   end
 
-  // checks
+  // checks, from the first reset on
+`ifndef SYNTHESIS
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (clear) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !clear) begin
       assert (!(res_take && s1_valid && !handoff));
       assert (!(read_is_result && !s1_valid && !s2_searching));
       assert (!(s2_searching && !read_is_result));
     end
   end
+`endif
 
 endmodule

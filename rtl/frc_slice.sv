@@ -88,8 +88,6 @@ module frc_slice
   logic         slot7_lookup;
   logic         slot7_hit;
   logic [7:0]   slot7_index;
-  logic [103:0] slot7_tuple;
-  logic [23:0]  slot7_handle;
   logic         ecc_corr;
   logic         ecc_uncorr;
   logic         response_clear;
@@ -99,7 +97,6 @@ module frc_slice
   logic         slot10_counter_read;
   logic [3:0]   slot10_counter_index;
   logic         slot10_clear;
-  logic [23:0]  slot10_handle;
   logic         slot10_hit;
   logic [55:0]  slot10_result;
   logic [7:0]   slot10_class;
@@ -108,6 +105,7 @@ module frc_slice
   logic         reserve_ok;
   logic         dec_valid;
   logic [7:0]   dec_code;
+  logic [23:0]  dec_handle;
   logic [8:0]   free_nodes;
   logic [3:0]   filter_enable;
   logic [15:0]  rare_window;
@@ -266,8 +264,6 @@ module frc_slice
     .ports_open          (ports_open),
     .desc_valid          (desc_valid),
     .desc_config         (desc_config),
-    .desc_tuple          (desc_tuple),
-    .desc_handle         (desc_handle),
     .hash_bank           (hash_bank),
     .hash_index          (hash_index),
     .raw_read            (raw_read),
@@ -293,8 +289,6 @@ module frc_slice
     .slot7_lookup        (slot7_lookup),
     .slot7_hit           (slot7_hit),
     .slot7_index         (slot7_index),
-    .slot7_tuple         (slot7_tuple),
-    .slot7_handle        (slot7_handle),
     .ecc_corr            (ecc_corr),
     .ecc_uncorr          (ecc_uncorr),
     .response_clear      (response_clear),
@@ -304,7 +298,6 @@ module frc_slice
     .slot10_counter_read (slot10_counter_read),
     .slot10_counter_index(slot10_counter_index),
     .slot10_clear        (slot10_clear),
-    .slot10_handle       (slot10_handle),
     .slot10_hit          (slot10_hit),
     .slot10_result       (slot10_result),
     .slot10_class        (slot10_class)
@@ -319,7 +312,6 @@ module frc_slice
     .slot10_error       (slot10_error),
     .slot10_counter_read(slot10_counter_read),
     .slot10_clear       (slot10_clear),
-    .slot10_handle      (slot10_handle),
     .slot10_hit         (slot10_hit),
     .slot10_result      (slot10_result),
     .slot10_class       (slot10_class),
@@ -327,6 +319,7 @@ module frc_slice
     .counter_read       (verdict_read),
     .dec_valid          (dec_valid),
     .dec_code           (dec_code),
+    .dec_handle         (dec_handle),
     .verdict_hit        (verdict_hit),
     .verdict_miss       (verdict_miss),
     .verdict_parked     (verdict_parked),
@@ -568,15 +561,16 @@ module frc_slice
     .walk_index    (walk_index),
     .bist_active   (bist_active),
     .accept        (desc_valid),
+    .accept_tuple  (desc_tuple),
+    .accept_handle (desc_handle),
     .reserve_ok    (reserve_ok),
     .slot7_valid   (slot7_valid),
     .slot7_lookup  (slot7_lookup),
     .slot7_hit     (slot7_hit),
     .slot7_index   (slot7_index),
-    .slot7_tuple   (slot7_tuple),
-    .slot7_handle  (slot7_handle),
     .dec_valid     (dec_valid),
     .dec_code      (dec_code),
+    .dec_handle    (dec_handle),
     .filter_enable (filter_enable),
     .rare_window   (rare_window),
     .rare_threshold(rare_threshold),

@@ -9,15 +9,16 @@ module frc_miss_unit_tb;
   logic [7:0]     walk_index;
   logic           bist_active;
   logic           accept;
+  logic [103:0]   accept_tuple;
+  logic [23:0]    accept_handle;
   logic           reserve_ok;
   logic           slot7_valid;
   logic           slot7_lookup;
   logic           slot7_hit;
   logic [7:0]     slot7_index;
-  logic [103:0]   slot7_tuple;
-  logic [23:0]    slot7_handle;
   logic           dec_valid;
   logic [7:0]     dec_code;
+  logic [23:0]    dec_handle;
   logic [3:0]     filter_enable;
   logic [15:0]    rare_window;
   logic [11:0]    rare_threshold;
@@ -234,6 +235,10 @@ module frc_miss_unit_tb;
     descriptor_t d;
 
     accept = in_flight.exists(n);
+    if (accept) begin
+      accept_tuple = in_flight[n].tuple;
+      accept_handle = in_flight[n].handle;
+    end
 
     slot7_valid = 1'b0;
     slot7_lookup = 1'b0;
@@ -246,8 +251,6 @@ module frc_miss_unit_tb;
       slot7_lookup = d.lookup;
       slot7_hit = d.hit;
       slot7_index = crc_of(d.tuple)[17:10];
-      slot7_tuple = d.tuple;
-      slot7_handle = d.handle;
     end
 
     if (in_flight.exists(n - 10)) begin
@@ -255,6 +258,9 @@ module frc_miss_unit_tb;
       in_flight.delete(n - 10);
       if (dec_valid != (d.lookup && !d.hit)) begin
         fail($sformatf("dec_valid %0b for handle %0d", dec_valid, d.handle));
+      end
+      if (dec_handle != d.handle) begin
+        fail($sformatf("dec_handle %0d for handle %0d", dec_handle, d.handle));
       end
       if (d.lookup && d.hit) begin
         hits++;
@@ -1058,8 +1064,8 @@ module frc_miss_unit_tb;
     slot7_lookup = 1'b0;
     slot7_hit = 1'b0;
     slot7_index = '0;
-    slot7_tuple = '0;
-    slot7_handle = '0;
+    accept_tuple = '0;
+    accept_handle = '0;
     filter_enable = 4'b0011;
     rare_window = 16'd512;
     rare_threshold = 12'd2;
