@@ -255,9 +255,11 @@ module frc_miss_decision
     end
   end
 
-  // A slot of cycle 8 that did not miss frees its entry by the edge at which the second acceptance not yet counted
-  // takes one, so it counts as free here.
+  // Slots of cycles 7 and 8 that did not miss free their entries in time for the second acceptance not yet counted
+  // and for the one that this reserve admits, so they count as free. The late hit of cycle 7 only selects between
+  // two precomputed comparisons.
   logic [4:0] free_count;
+  logic       slot7_leaves;
 
   always_comb begin
     free_count = 5'(slot8_present && !slot8_miss);
@@ -266,7 +268,8 @@ module frc_miss_decision
     end
   end
 
-  assign credit_ok = free_count >= 5'd3;
+  assign slot7_leaves = slot_present && !miss_read;
+  assign credit_ok = free_count >= 5'd3 || free_count >= 5'd2 && slot7_leaves;
 
   // checks, from the first reset on
 `ifndef SYNTHESIS
