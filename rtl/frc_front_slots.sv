@@ -63,6 +63,7 @@ module frc_front_slots (
   logic [3:0]   slot_counter_index [1:10];
   logic         slot_clear [1:10];
   logic [1:0]   slot_bank [1:7];
+  logic [1:0]   hit_bank;
   logic [7:0]   slot_index [1:7];
   logic [55:0]  slot_data [1:7];
 
@@ -129,7 +130,13 @@ module frc_front_slots (
   assign response_index = slot_counter_index[7];
 
   // bank response multiplexer, cycle 7
-  assign selected_hit = rsp_hit[slot_bank[7]];
+  // The hit has its own copy of the bank of cycle 7, because the wide result multiplexer loads slot_bank and the hit
+  // goes on to the pending-table address in the miss handler.
+  always_ff @(posedge clk) begin
+    hit_bank <= slot_bank[6];
+  end
+
+  assign selected_hit = rsp_hit[hit_bank];
   assign selected_result = rsp_result[slot_bank[7]];
   assign selected_class = rsp_class[slot_bank[7]];
   assign selected_corr = rsp_ecc_corr[slot_bank[7]];

@@ -22,20 +22,22 @@ module frc_miss_fifo #(
   // store pointers in acceptance order, the entry staying in the store until its miss is in the output register
   localparam int DEPTH = 16;
 
+  // The pointers carry a wrap bit, so that no count sits behind mis_ready.
   logic [3:0] queue [DEPTH];
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
+  logic [4:0] write_pointer;
+  logic [4:0] read_pointer;
+  logic       empty;
   logic       output_load;
   logic       output_clk;
 
-  assign output_load = count != 5'd0 && (!mis_valid || mis_ready);
+  assign empty = write_pointer == read_pointer;
+  assign output_load = !empty && (!mis_valid || mis_ready);
   assign mis_load = output_load;
-  assign mis_pointer = queue[read_pointer];
+  assign mis_pointer = queue[read_pointer[3:0]];
 
   always_ff @(posedge clk) begin
     if (push_valid) begin
-      queue[write_pointer] <= push_pointer;
+      queue[write_pointer[3:0]] <= push_pointer;
     end
   end
 
@@ -61,26 +63,17 @@ module frc_miss_fifo #(
     end
   end
 
-  // the push decision arrives late, so it only selects between two precomputed counts
-  logic [4:0] count_kept;
-  logic [4:0] count_pushed;
-
-  assign count_kept = count - 5'(output_load);
-  assign count_pushed = count_kept + 5'd1;
-
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      count <= '0;
     end else begin
       if (push_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 5'd1;
       end
       if (output_load) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 5'd1;
       end
-      count <= push_valid ? count_pushed : count_kept;
     end
   end
 
@@ -95,7 +88,7 @@ module frc_miss_fifo #(
 
   always_ff @(posedge clk) begin
     if (checking && !clear) begin
-      assert (!(push_valid && count == 5'(DEPTH)));
+      assert (!(push_valid && (write_pointer ^ read_pointer) == 5'b10000));
     end
   end
 `endif
