@@ -244,9 +244,11 @@ Ready and throughput
 * while ``rst_n`` is low, while any stage of the reset pipeline is active,
   and until the initialization walk has finished;
 * while ``test_bist_en`` is high, and during the walk that follows BIST;
-* when a reserve runs short: every descriptor in flight holds two free nodes,
-  one miss FIFO slot and one pending-table write-buffer slot from acceptance
-  to its decision;
+* when a reserve runs short: every descriptor holds an entry of the
+  descriptor store (its tuple and handle) from acceptance until its verdict,
+  or for a miss or untracked packet until its miss has left on ``mis_`` and its
+  pending-table write is done, and two free nodes until its lookup is known to
+  hit or its decision;
 * for one cycle when a bank's oldest queued write has waited 8 cycles, so
   that every bank gets a cycle without a read.
 
