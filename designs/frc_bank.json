@@ -58,7 +58,8 @@
       "+test=ecc",
       "+test=filters",
       "+test=config",
-      "+test=drain"
+      "+test=drain",
+      "+test=lru"
     ]
   },
   "spec": "doc/plan.rst",
