@@ -66,20 +66,42 @@ module frc_miss_decision
   logic [ENTRIES-1:0] leave;
   logic [ENTRIES-1:0] available;
   logic [3:0]         free_pointer;
+  logic [3:0]         free_pointer_kept;
+  logic [3:0]         free_pointer_freed;
   logic               take;
   logic [31:0]        accept_crc;
 
+  // slot pointers, cycles 1 to 9
+  logic       slot_taken [1:9];
+  logic [3:0] slot_pointer [1:9];
+
+  // slot pipeline, cycles 7 to 9
+  logic       slot_present;
+  logic       slot_enable;
+  logic       slot7_leaves;
+  logic       slot8_present;
+  logic       slot8_miss;
+  logic       slot9_present;
+  logic       slot9_miss;
+
   assign take = accept && !clear && !walk_active;
 
-  // an entry that leaves at this edge can be taken at the same edge
+  // An entry that leaves at this edge can be taken at the same edge. The slot of cycle 7 leaves on the late hit,
+  // which only selects between two precomputed choices.
   always_comb begin
-    free_pointer = '0;
+    free_pointer_kept = '0;
+    free_pointer_freed = '0;
     for (int k = ENTRIES - 1; k >= 0; k--) begin
       if (available[k]) begin
-        free_pointer = 4'(k);
+        free_pointer_kept = 4'(k);
+      end
+      if (available[k] || slot_pointer[7] == 4'(k)) begin
+        free_pointer_freed = 4'(k);
       end
     end
   end
+
+  assign free_pointer = slot7_leaves ? free_pointer_freed : free_pointer_kept;
 
   frc_crc32 u_crc (
     .tuple(accept_tuple),
@@ -102,10 +124,6 @@ module frc_miss_decision
       store_index[k] <= accept_crc[17:10];
     end
   end
-
-  // slot pointers, cycles 1 to 9
-  logic       slot_taken [1:9];
-  logic [3:0] slot_pointer [1:9];
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -130,20 +148,13 @@ module frc_miss_decision
     miss_index <= store_index[slot_pointer[6]];
   end
 
-  // slot pipeline, cycles 8 and 9
-  logic       slot_present;
-  logic       slot_enable;
-  logic       slot8_present;
-  logic       slot8_miss;
-  logic       slot9_present;
-  logic       slot9_miss;
-
   always_ff @(posedge clk) begin
     slot_enable <= ports_open && !clear;
   end
 
   assign slot_present = slot7_valid && slot_enable;
   assign miss_read = slot_present && slot7_lookup && !slot7_hit;
+  assign slot7_leaves = slot_taken[7] && !miss_read;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -161,6 +172,15 @@ module frc_miss_decision
 
   // a slot that did not miss returns its node reserve from cycle 8
   assign hit_return = slot8_present && !slot8_miss;
+
+  // The handle leaves the store at edge 8, so that a slot that did not miss gives its entry back at that edge.
+  logic [23:0] handle8;
+  logic [23:0] handle9;
+
+  always_ff @(posedge clk) begin
+    handle8 <= store_handle[slot_pointer[7]];
+    handle9 <= handle8;
+  end
 
   // decision, cycle 9
   logic [3:0] pointer9;
@@ -204,7 +224,7 @@ module frc_miss_decision
       node_write_valid <= allocate || park;
     end
     node_write_node <= allocate ? pool_node0 : entry_tail;
-    node_write_word <= {store_handle[pointer9], allocate ? pool_node1 : pool_node0};
+    node_write_word <= {handle9, allocate ? pool_node1 : pool_node0};
   end
 
   // decision registers, cycle 10
@@ -221,16 +241,16 @@ module frc_miss_decision
     end else begin
       dec_code <= CODE_UNTRACKED;
     end
-    dec_handle <= store_handle[pointer9];
+    dec_handle <= handle9;
   end
 
-  // Entry life: a slot that did not miss leaves at edge 10, a miss or untracked slot once its message is in the
-  // output register, and a slot that wrote the pending table at the edge after the drain, when the write is no longer
+  // Entry life: a slot that did not miss leaves at edge 8, a miss or untracked slot once its message is in the output
+  // register, and a slot that wrote the pending table at the edge after the drain, when the write is no longer
   // searched. Leaving waits for a cycle without the message load, to keep mis_ready out of the reserve.
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       leave[k] = used[k] && !busy[k] && !buffer_valid[k];
-      available[k] = !used[k] || leave[k] || slot9_present && !slot9_miss && pointer9 == 4'(k);
+      available[k] = !used[k] || leave[k];
     end
   end
 
@@ -243,8 +263,10 @@ module frc_miss_decision
         if (take && free_pointer == 4'(k)) begin
           used[k] <= 1'b1;
           busy[k] <= 1'b1;
-        end else if (slot_taken[9] && pointer9 == 4'(k)) begin
-          used[k] <= slot9_miss;
+        end else if (slot7_leaves && slot_pointer[7] == 4'(k)) begin
+          used[k] <= 1'b0;
+          busy[k] <= 1'b0;
+        end else if (slot9_miss && pointer9 == 4'(k)) begin
           busy[k] <= send;
         end else if (leave[k]) begin
           used[k] <= 1'b0;
@@ -255,20 +277,17 @@ module frc_miss_decision
     end
   end
 
-  // Slots of cycles 7 and 8 that did not miss free their entries in time for the second acceptance not yet counted
-  // and for the one that this reserve admits, so they count as free. The late hit of cycle 7 only selects between
-  // two precomputed comparisons.
+  // Three entries must be free for the two acceptances not yet counted and the one that this reserve admits. The
+  // slot of cycle 7 that leaves counts too, through the same late select as the free pointer.
   logic [4:0] free_count;
-  logic       slot7_leaves;
 
   always_comb begin
-    free_count = 5'(slot8_present && !slot8_miss);
+    free_count = '0;
     for (int k = 0; k < ENTRIES; k++) begin
       free_count = free_count + 5'(available[k]);
     end
   end
 
-  assign slot7_leaves = slot_present && !miss_read;
   assign credit_ok = free_count >= 5'd3 || free_count >= 5'd2 && slot7_leaves;
 
   // checks, from the first reset on
@@ -284,12 +303,15 @@ module frc_miss_decision
   always_ff @(posedge clk) begin
     if (checking && !clear && !walk_active) begin
       assert (slot9_miss == read_is_miss);
-      assert (!(take && !available[free_pointer]));
+      assert (!(take && !(available[free_pointer] || slot7_leaves && free_pointer == slot_pointer[7])));
       if (slot_present) begin
         assert (slot_taken[7] && slot7_index == miss_index);
       end
-      if (slot9_present) begin
-        assert (used[pointer9] && busy[pointer9]);
+      if (slot_taken[7]) begin
+        assert (used[slot_pointer[7]] && busy[slot_pointer[7]]);
+      end
+      if (slot9_miss) begin
+        assert (slot_taken[9] && used[pointer9] && busy[pointer9]);
       end
       if (mis_load) begin
         assert (used[mis_pointer] && busy[mis_pointer]);

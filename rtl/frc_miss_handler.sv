@@ -114,7 +114,7 @@ module frc_miss_handler
   );
 
   // descriptor store and decision
-  localparam int ENTRIES = 12;
+  localparam int ENTRIES = 16;
 
   logic         miss_read;
   logic [7:0]   miss_index;
