@@ -51,9 +51,9 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/2_floorplan.odb flow/scan_stitch.tc
 $(BANK_RESULTS)/3_6_place_repair_timing.odb: $(BANK_RESULTS)/3_place.odb
 	$(BANK_ORFS) do-3_6_place_repair_timing
 
-# bank clock tree and routing at the slow and fast corners; -max_skew bounds
-# the tree, or timing repair spends its skew on data paths
-BANK_LATE_ORFS = $(BANK_ORFS) CORNERS="slow fast"
+# bank clock tree and routing at three corners; -max_skew bounds the tree, or
+# timing repair spends its skew on data paths
+BANK_LATE_ORFS = $(BANK_ORFS) CORNERS="slow typical fast"
 
 $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/post_cts.tcl
 	$(BANK_LATE_ORFS) CTS_ARGS="-max_skew 50" do-cts
@@ -61,8 +61,10 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/post_cts.tcl
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
 	$(BANK_LATE_ORFS) do-grt
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb
-	$(BANK_LATE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# hold is repaired again on the extracted routes, where the estimates of
+# global routing read it up to 17 ps better
+$(BANK_RESULTS)/5_route.odb: $(BANK_RESULTS)/5_1_grt.odb tools/post_route.tcl
+	$(BANK_LATE_ORFS) POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/post_route.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 	$(BANK_LATE_ORFS) do-finish
@@ -72,9 +74,9 @@ $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 
 # clocked bank stages, one session a corner as sign-off reads them
 define bank_clocked_report
-$(BANK_BUILD)/report/$1_$2.rpt: $(BANK_RESULTS)/$1.odb flow/report_clocked.tcl
+$(BANK_BUILD)/report/$1_$2$(if $5,_$5).rpt: $(BANK_RESULTS)/$1.odb flow/report_clocked.tcl
 	mkdir -p $$(dir $$@)
-	REPORT_LIBS="$$(BANK_$3_LIBS)" REPORT_ODB=$$< REPORT_SDC=$(BANK_SDC) REPORT_CORNER=$2 \
+	$(if $5,SIGNOFF_MODE=$5) REPORT_LIBS="$$(BANK_$3_LIBS)" REPORT_ODB=$$< REPORT_SDC=$(BANK_SDC) REPORT_CORNER=$2 \
 	REPORT_PARASITICS=$4 REPORT_GUIDES=$(BANK_RESULTS)/route.guide REPORT_FILE=$$@ \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_clocked.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	head -6 $$@
@@ -86,6 +88,8 @@ $(eval $(call bank_clocked_report,5_1_grt,fast,FAST,global_routing))
 $(eval $(call bank_clocked_report,6_final,slow,SLOW,$(BANK_RESULTS)/6_final.spef))
 $(eval $(call bank_clocked_report,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef))
 $(eval $(call bank_clocked_report,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call bank_clocked_report,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef,shift))
+$(eval $(call bank_clocked_report,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef,shift))
 
 # slice layout, with the placed bank's abstract and slow view
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_slice/config.mk \
