@@ -36,7 +36,8 @@ abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typi
 report-bank: $(BANK_BUILD)/report/slack.rpt
 report-bank-cts: $(BANK_BUILD)/report/4_cts_slow.rpt $(BANK_BUILD)/report/4_cts_fast.rpt
 report-bank-grt: $(BANK_BUILD)/report/5_1_grt_slow.rpt $(BANK_BUILD)/report/5_1_grt_fast.rpt
-report-bank-final: $(foreach corner,slow fast typical,$(BANK_BUILD)/report/6_final_$(corner).rpt)
+report-bank-final: $(foreach corner,slow fast typical,$(BANK_BUILD)/report/6_final_$(corner).rpt) \
+  $(BANK_BUILD)/report/6_final_fast_shift.rpt $(BANK_BUILD)/report/6_final_typical_shift.rpt
 picture-bank: $(BANK_BUILD)/report/placed.png
 picture-bank-final: $(BANK_BUILD)/report/routed.png
 

@@ -2,6 +2,12 @@
 # again once the tree exists
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
+
+# From here on test_mode is left free, so that the collar observe flops are
+# clocked. They are clocked only in test mode, and their links in the scan
+# chains would otherwise get no hold repair.
+unset_case_analysis [get_ports test_mode]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -30,7 +30,8 @@ proc capture {args} {
 }
 
 # slack
-line "corner $::env(REPORT_CORNER), parasitics [file tail $parasitics]"
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
+line "mode $mode, corner $::env(REPORT_CORNER), parasitics [file tail $parasitics]"
 line "setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 line "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
 set failing 0

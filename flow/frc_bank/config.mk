@@ -35,12 +35,18 @@ export SCAN_OUT_EDGE = left
 export PLACE_DENSITY = 0.40
 export TNS_END_PERCENT = 100
 
+# Slew repair keeps 20% of each limit in hand, because sign-off extracts the
+# routed bank afresh and read six pins up to 10% over 320 ps at SS where the
+# flow's own extraction read none.
+export SLEW_MARGIN = 20
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 
-# From the clock tree on, the stages time both corners. The SRAMs have a
+# From the clock tree on, the stages time all three corners. The SRAMs have a
 # typical view only, which the constraints derate for each corner.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
