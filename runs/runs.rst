@@ -21,6 +21,10 @@ bank_cts_2     frc_bank   clock tree     +81.4      0         +10.0             
 bank_route_1   frc_bank   routing        +48.5 est. 0         +10.4 est. 0 short         4    13,107
 bank_route_2   frc_bank   6_final        +90.7      0         +3.0       0 short         0    13,126
 bank_route_3   frc_bank   6_final        +66.1      0         +7.2       0 short         0    13,226
+bank_route_4   frc_bank   6_final        +94.3 s/o  0         +16.1 s/o  0 short         0    13,387
+bank_route_5   frc_bank   6_final        +91.3      0         -0.7 TT    0 short         0    13,378
+bank_route_7   frc_bank   6_final        +92.3      0         +18.2      0 short         0    13,382
+bank_route_8   frc_bank   6_final        +87.0      0         +12.3      0 short         0    13,219
 slice_synth_1  frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
 slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
 slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
@@ -37,5 +41,7 @@ same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
 
 bank_cts_1 was timed with the port budgets of the ideal clock, which bank
-clock tree 2 explains. The three routing runs are described together in
-``bank_route_1.rst``.
+clock tree 2 explains. Routing runs 1 to 3 are described in
+``bank_route_1.rst`` and runs 4 to 8 in ``bank_route_4.rst``. From
+bank_route_4 on, hold is the worst of func and shift, and "s/o" marks the
+figures of a whole sign-off run. bank_route_6 repeated run 5 exactly.
