@@ -1,8 +1,9 @@
 Models of the miss handling
 ===========================
 
-The miss handling of the slice is model-checked in Murphi with Rumur before
-its RTL is written. Two models cover it. The message model
+The miss handling of the slice is model-checked in Murphi with Rumur. The
+models were written at the same time as the miss handler's RTL, from the
+interface specification, and their findings went into both. Two models cover it. The message model
 (``model/miss_protocol.m``) follows the messages between lookups, the pending
 table, the cores and the release port in atomic steps. The pipeline model
 (``model/lookup_pipeline.m``) steps one bank and the top's miss handler edge by
