@@ -75,6 +75,9 @@ module frc_miss_result_path
   logic [7:0]   s1_class;
   logic [23:0]  s1_handle;
   logic [31:0]  s1_crc;
+  logic         s1_node_issued;
+  logic         s1_node_done;
+  logic         s1_handle_ok;
   logic         res_take;
   logic         res_clk;
 
@@ -141,6 +144,39 @@ module frc_miss_result_path
   assign search_in_s1 = s1_valid && read_is_result;
   assign search_match = read_entry_valid && read_word[127:24] == s1_tuple;
 
+  // Stage 1 reads the head node itself once it holds its word, so that stage 2 can decide in its first cycle. Each
+  // node read belongs to the stage that issued it, and one of stage 1 moves with the result at the handoff.
+  logic       s1_node_request;
+  logic       s2_node_request;
+  logic       s1_node_grant;
+  logic       s2_node_grant;
+  logic [7:0] s1_head_now;
+  logic       read1_s1;
+  logic       read1_s2;
+  logic       read2_s1;
+  logic       read2_s2;
+  logic       s1_handle_now;
+
+  assign s1_node_request = s1_valid && !s1_node_issued && (search_in_s1 || s1_looked && s1_match);
+  assign s1_head_now = search_in_s1 ? read_word[23:16] : s1_head;
+  assign s1_node_grant = node_grant && !s2_node_request;
+  assign s2_node_grant = node_grant && s2_node_request;
+  assign s1_handle_now = node_word[31:8] == s1_handle;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      read1_s1 <= 1'b0;
+      read1_s2 <= 1'b0;
+      read2_s1 <= 1'b0;
+      read2_s2 <= 1'b0;
+    end else begin
+      read1_s1 <= s1_node_grant && !handoff;
+      read1_s2 <= s2_node_grant && !handoff || s1_node_grant && handoff;
+      read2_s1 <= read1_s1 && !handoff;
+      read2_s2 <= read1_s2 && !handoff || read1_s1 && handoff;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       s1_valid <= 1'b0;
@@ -159,9 +195,17 @@ module frc_miss_result_path
         s1_filter_issued <= 1'b0;
         s1_filter_done <= 1'b0;
         s1_looked <= 1'b0;
+        s1_node_issued <= 1'b0;
+        s1_node_done <= 1'b0;
       end else if (handoff) begin
         s1_valid <= 1'b0;
       end else begin
+        if (s1_node_grant) begin
+          s1_node_issued <= 1'b1;
+        end
+        if (read2_s1) begin
+          s1_node_done <= 1'b1;
+        end
         if (pending_request && pending_grant) begin
           s1_issued <= 1'b1;
         end
@@ -178,6 +222,9 @@ module frc_miss_result_path
     end
     if (done_for_s1) begin
       s1_status <= lookup_status;
+    end
+    if (read2_s1) begin
+      s1_handle_ok <= s1_handle_now;
     end
     if (search_in_s1) begin
       s1_match <= search_match;
@@ -214,8 +261,6 @@ module frc_miss_result_path
   logic [7:0]   s2_head;
   logic [7:0]   s2_tail;
   logic         s2_node_issued;
-  logic         s2_node_d1;
-  logic         s2_node_d2;
   logic         s2_node_done;
   logic         s2_handle_ok;
   logic [7:0]   s2_status;
@@ -246,8 +291,9 @@ module frc_miss_result_path
   assign match_now = s2_searching ? read_entry_valid && read_word[127:24] == s2_tuple : s2_match;
 
   // the head node is read while the match is still being decided
-  assign node_request = s2_valid && !s2_node_issued && (s2_searching || s2_match);
-  assign node_address = head_now;
+  assign s2_node_request = s2_valid && !s2_node_issued && (s2_searching || s2_match);
+  assign node_request = s2_node_request || s1_node_request;
+  assign node_address = s2_node_request ? head_now : s1_head_now;
 
   // decision
   logic       node_now;
@@ -260,8 +306,7 @@ module frc_miss_result_path
   logic       send_alone;
   logic       s2_done;
 
-  // a speculative head read of an earlier result can land in the first cycle of the next one
-  assign node_now = s2_node_d2 && s2_node_issued && s2_valid;
+  assign node_now = read2_s2 && s2_valid;
   assign handle_ok = node_now ? node_word[31:8] == s2_handle : s2_handle_ok;
   assign filter_ready = s2_filter_done || done_for_s2;
   assign filter_status = done_for_s2 ? lookup_status : s2_status;
@@ -292,8 +337,6 @@ module frc_miss_result_path
     if (clear) begin
       s2_valid <= 1'b0;
       s2_searching <= 1'b0;
-      s2_node_d1 <= 1'b0;
-      s2_node_d2 <= 1'b0;
       ev_insert <= 1'b0;
       ev_reject <= 1'b0;
     end else begin
@@ -303,18 +346,16 @@ module frc_miss_result_path
         s2_valid <= 1'b0;
       end
       s2_searching <= handoff && !s1_looked;
-      s2_node_d1 <= node_request && node_grant;
-      s2_node_d2 <= s2_node_d1;
       ev_insert <= insert_load;
       ev_reject <= closing_allocate && !insert_load;
     end
 
     if (handoff) begin
-      s2_node_issued <= 1'b0;
-      s2_node_done <= 1'b0;
+      s2_node_issued <= s1_node_issued || s1_node_grant;
+      s2_node_done <= s1_node_done || read2_s1;
       s2_filter_done <= s1_filter_done || done_for_s1;
     end else begin
-      if (node_request && node_grant) begin
+      if (s2_node_grant) begin
         s2_node_issued <= 1'b1;
       end
       if (node_now) begin
@@ -339,7 +380,9 @@ module frc_miss_result_path
       s2_head <= head_now;
     end
 
-    if (node_now) begin
+    if (handoff) begin
+      s2_handle_ok <= read2_s1 ? s1_handle_now : s1_handle_ok;
+    end else if (node_now) begin
       s2_handle_ok <= handle_ok;
     end
 
@@ -368,6 +411,8 @@ module frc_miss_result_path
       assert (!(res_take && s1_valid && !handoff));
       assert (!(read_is_result && !s1_valid && !s2_searching));
       assert (!(s2_searching && !read_is_result));
+      assert (!((read1_s1 || read2_s1) && !s1_valid));
+      assert (!(s2_node_done && s2_node_request));
     end
   end
 `endif
