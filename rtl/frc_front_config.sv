@@ -7,11 +7,10 @@ module frc_front_config
   input  logic               reset_n,
   input  logic               bist_active,
 
+  // decode of the descriptor register, registered by the hash and slot stages
   input  logic               desc_valid,
   input  logic [103:0]       desc_tuple,
   input  logic [15:0]        desc_type,
-
-  // decode of the descriptor register, registered by the hash and slot stages
   output logic               desc_config,
   output logic               config_error,
   output logic               raw_read,
@@ -20,6 +19,11 @@ module frc_front_config
   output logic [2:0]         raw_read_way,
   output logic               raw_read_kind,
   output logic [1:0]         raw_read_slice,
+
+  // register access of cycle 9, from the descriptor store
+  input  logic               access_valid,
+  input  logic               access_error,
+  input  logic [103:0]       access_tuple,
   output logic               counter_read,
   output logic [3:0]         counter_index,
   output logic               counter_clear,
@@ -71,18 +75,8 @@ module frc_front_config
   localparam logic [55:0] ID_VALUE = 56'h00000046524301;
   localparam int COUNTERS = 12;
 
-  logic [7:0]  opcode;
-  logic [15:0] address;
-  logic [55:0] write_data;
-  logic        opcode_read;
-  logic        opcode_write;
-  logic        readable;
-  logic        writable;
-  logic        deny_address;
-  logic        counter_address;
-  logic        raw_write;
-  logic        raw_register;
-  logic        write_enable;
+  logic        raw_busy;
+  logic [13:0] raw_addr_early;
 
   logic [3:0]  filter_ctrl_reg;
   logic [27:0] rare_cfg_reg;
@@ -93,27 +87,103 @@ module frc_front_config
   logic [55:0] raw_data1_reg;
   logic [15:0] raw_data2_reg;
 
+  // acceptance decode
+  logic [7:0]  opcode;
+  logic [15:0] address;
+  logic        opcode_read;
+  logic        opcode_write;
+  logic        readable;
+  logic        writable;
+  logic        raw_register;
+  logic        early_enable;
+
   assign opcode = desc_tuple[103:96];
   assign address = desc_tuple[87:72];
-  assign write_data = desc_tuple[71:16];
-
   assign desc_config = desc_type == CONFIG_TYPE;
   assign opcode_read = opcode == OPCODE_READ;
   assign opcode_write = opcode == OPCODE_WRITE;
-  assign deny_address = address[15:3] == 13'h0001;
-  assign counter_address = address[15:4] == 12'h001 && address[3:0] < 4'(COUNTERS);
 
-  // read decode, a write answers zero
   always_comb begin
-    readable = 1'b1;
+    case (address)
+      ADDR_ID, ADDR_STATUS, ADDR_BIST_RESULT, ADDR_FILTER_CTRL, ADDR_RARE_CFG, ADDR_SCAN_CFG, ADDR_RAW_ADDR,
+      ADDR_RAW_DATA0, ADDR_RAW_DATA1, ADDR_RAW_DATA2, ADDR_RAW_READ0, ADDR_RAW_READ1, ADDR_RAW_READ2:
+        readable = 1'b1;
+      default: readable = address[15:3] == 13'h0001 || address[15:4] == 12'h001 && address[3:0] < 4'(COUNTERS);
+    endcase
+  end
+
+  always_comb begin
+    case (address)
+      ADDR_FILTER_CTRL, ADDR_RARE_CFG, ADDR_SCAN_CFG, ADDR_CNT_CLEAR, ADDR_RAW_ADDR, ADDR_RAW_DATA0, ADDR_RAW_DATA1,
+      ADDR_RAW_DATA2, ADDR_RAW_WRITE:
+        writable = 1'b1;
+      default: writable = address[15:3] == 13'h0001;
+    endcase
+  end
+
+  // While a raw write is pending, a write to any of the registers that feed it is answered config error and
+  // dropped, because the lookup pipeline cannot stall and the request is read from those registers. The write
+  // counts as pending from its acceptance, so that the refusal can be decided here and carried with the slot.
+  assign raw_register = opcode_write && address inside {ADDR_RAW_ADDR, ADDR_RAW_DATA0, ADDR_RAW_DATA1, ADDR_RAW_DATA2,
+                                                         ADDR_RAW_WRITE};
+  assign config_error = !(opcode_read && readable || opcode_write && writable) || raw_register && raw_busy;
+  assign raw_read = desc_config && opcode_read && address[15:2] == 14'h000A && address[1:0] != 2'd3;
+  assign raw_read_slice = address[1:0];
+  assign early_enable = desc_valid && desc_config && !config_error;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || bist_active) begin
+      raw_busy <= 1'b0;
+    end else if (early_enable && opcode_write && address == ADDR_RAW_WRITE) begin
+      raw_busy <= 1'b1;
+    end else if (raw_valid && raw_ready) begin
+      raw_busy <= 1'b0;
+    end
+  end
+
+  // The raw-read slot goes to the bank in cycle 1, so it reads its own copy of RAW_ADDR, written at acceptance.
+  // BIST drops the slots in flight, and the copy then takes the register's value again.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      raw_addr_early <= '0;
+    end else if (bist_active) begin
+      raw_addr_early <= raw_addr_reg;
+    end else if (early_enable && opcode_write && address == ADDR_RAW_ADDR) begin
+      raw_addr_early <= desc_tuple[29:16];
+    end
+  end
+
+  assign raw_read_bank = raw_addr_early[13:12];
+  assign raw_read_set = raw_addr_early[7:0];
+  assign raw_read_way = raw_addr_early[10:8];
+  assign raw_read_kind = raw_addr_early[11];
+
+  // register access, cycle 9
+  logic [7:0]  access_opcode;
+  logic [15:0] access_address;
+  logic [55:0] write_data;
+  logic        access_read;
+  logic        deny_address;
+  logic        write_enable;
+
+  assign access_opcode = access_tuple[103:96];
+  assign access_address = access_tuple[87:72];
+  assign write_data = access_tuple[71:16];
+  assign access_read = access_opcode == OPCODE_READ;
+  assign deny_address = access_address[15:3] == 13'h0001;
+  assign write_enable = access_valid && !access_error && access_opcode == OPCODE_WRITE;
+
+  assign counter_read = access_read && access_address[15:4] == 12'h001;
+  assign counter_index = access_address[3:0];
+  assign counter_clear = write_enable && access_address == ADDR_CNT_CLEAR;
+
+  // a write answers zero
+  always_comb begin
     read_data = '0;
-    raw_read_slice = 2'd0;
-    if (!opcode_read) begin
-      readable = 1'b0;
-    end else if (deny_address) begin
-      read_data[17:0] = deny_reg[address[2:0]];
-    end else if (!counter_address) begin
-      case (address)
+    if (access_read && deny_address) begin
+      read_data[17:0] = deny_reg[access_address[2:0]];
+    end else if (access_read) begin
+      case (access_address)
         ADDR_ID: read_data = ID_VALUE;
         ADDR_STATUS: begin
           read_data[0] = walk_done;
@@ -132,47 +202,10 @@ module frc_front_config
         ADDR_RAW_DATA0: read_data = raw_data0_reg;
         ADDR_RAW_DATA1: read_data = raw_data1_reg;
         ADDR_RAW_DATA2: read_data[15:0] = raw_data2_reg;
-        ADDR_RAW_READ0: raw_read_slice = 2'd0;
-        ADDR_RAW_READ1: raw_read_slice = 2'd1;
-        ADDR_RAW_READ2: raw_read_slice = 2'd2;
-        default: readable = 1'b0;
+        default: ;
       endcase
     end
   end
-
-  // write decode
-  always_comb begin
-    case (address)
-      ADDR_FILTER_CTRL,
-      ADDR_RARE_CFG,
-      ADDR_SCAN_CFG,
-      ADDR_CNT_CLEAR,
-      ADDR_RAW_ADDR,
-      ADDR_RAW_DATA0,
-      ADDR_RAW_DATA1,
-      ADDR_RAW_DATA2,
-      ADDR_RAW_WRITE: writable = 1'b1;
-      default: writable = deny_address;
-    endcase
-  end
-
-  // While a raw write is pending, a write to any of the registers that feed it is answered config error and
-  // dropped, because the lookup pipeline cannot stall and the request is read from those registers.
-  assign raw_write = opcode_write && address == ADDR_RAW_WRITE;
-  assign raw_register = opcode_write && address inside {ADDR_RAW_ADDR, ADDR_RAW_DATA0, ADDR_RAW_DATA1, ADDR_RAW_DATA2,
-                                                         ADDR_RAW_WRITE};
-
-  assign config_error = !(opcode_read && readable || opcode_write && writable) || raw_register && raw_valid;
-  assign raw_read = desc_config && opcode_read && address[15:2] == 14'h000A && address[1:0] != 2'd3;
-  assign counter_read = opcode_read && counter_address;
-  assign counter_index = address[3:0];
-  assign counter_clear = desc_config && opcode_write && address == ADDR_CNT_CLEAR;
-  assign write_enable = desc_valid && desc_config && opcode_write && !config_error;
-
-  assign raw_read_bank = raw_addr_reg[13:12];
-  assign raw_read_set = raw_addr_reg[7:0];
-  assign raw_read_way = raw_addr_reg[10:8];
-  assign raw_read_kind = raw_addr_reg[11];
 
   // configuration registers
   always_ff @(posedge clk) begin
@@ -194,9 +227,9 @@ module frc_front_config
       raw_data2_reg <= '0;
     end else if (write_enable) begin
       if (deny_address) begin
-        deny_reg[address[2:0]] <= write_data[17:0];
+        deny_reg[access_address[2:0]] <= write_data[17:0];
       end
-      case (address)
+      case (access_address)
         ADDR_FILTER_CTRL: filter_ctrl_reg <= write_data[3:0];
         ADDR_RARE_CFG: rare_cfg_reg <= write_data[27:0];
         ADDR_SCAN_CFG: scan_cfg_reg <= write_data[7:0];
@@ -222,7 +255,7 @@ module frc_front_config
   always_ff @(posedge clk) begin
     if (!reset_n || bist_active) begin
       raw_valid <= 1'b0;
-    end else if (write_enable && raw_write) begin
+    end else if (write_enable && access_address == ADDR_RAW_WRITE) begin
       raw_valid <= 1'b1;
     end else if (raw_ready) begin
       raw_valid <= 1'b0;

@@ -12,18 +12,6 @@ module frc_front_slots (
   input  logic                raw_read,
   input  logic [1:0]          raw_read_bank,
   input  logic                config_error,
-  input  logic                counter_read,
-  input  logic [3:0]          counter_index,
-  input  logic                counter_clear,
-  input  logic [55:0]         read_data,
-
-  // counter reads of cycles 1 and 7
-  output logic                accept_read,
-  output logic [3:0]          accept_index,
-  input  logic [31:0]         accept_value,
-  output logic                response_read,
-  output logic [3:0]          response_index,
-  input  logic [31:0]         response_value,
 
   // bank responses, registers of cycle 7
   input  logic [3:0]          rsp_valid,
@@ -38,9 +26,18 @@ module frc_front_slots (
   output logic                slot7_lookup,
   output logic                slot7_hit,
   output logic [7:0]          slot7_index,
+
+  // register access of cycle 9
+  output logic                access_valid,
+  output logic                access_error,
+  output logic                lookup_counted,
+  output logic                config_counted,
   output logic                ecc_corr,
   output logic                ecc_uncorr,
-  output logic                response_clear,
+  input  logic [55:0]         access_data,
+  input  logic                access_counter_read,
+  input  logic [3:0]          access_counter_index,
+  input  logic                access_clear,
 
   // cycle 10, to the verdict
   output logic                slot10_valid,
@@ -57,15 +54,18 @@ module frc_front_slots (
   // slot stages 1 to 10
   logic         slot_valid [1:10];
   logic         slot_lookup [1:10];
-  logic         slot_raw [1:7];
+  logic         slot_raw [1:9];
   logic         slot_error [1:10];
-  logic         slot_counter_read [1:10];
-  logic [3:0]   slot_counter_index [1:10];
-  logic         slot_clear [1:10];
   logic [1:0]   slot_bank [1:7];
   logic [1:0]   hit_bank;
   logic [7:0]   slot_index [1:7];
-  logic [55:0]  slot_data [1:7];
+  logic         slot10_read;
+  logic [3:0]   slot10_index;
+  logic         slot10_clearing;
+  logic         ecc_corr8;
+  logic         ecc_corr9;
+  logic         ecc_uncorr8;
+  logic         ecc_uncorr9;
 
   // response stages 8 to 10
   logic         response_hit [8:10];
@@ -92,42 +92,58 @@ module frc_front_slots (
     end
   end
 
-  // configuration read data, with counter values merged in at their read stage
   always_ff @(posedge clk) begin
     slot_lookup[1] <= !desc_config;
     slot_raw[1] <= desc_config && raw_read;
     slot_error[1] <= desc_config && config_error;
-    slot_counter_read[1] <= desc_config && counter_read;
-    slot_counter_index[1] <= counter_index;
-    slot_clear[1] <= desc_config && counter_clear;
     slot_bank[1] <= raw_read ? raw_read_bank : hash_bank;
     slot_index[1] <= hash_index;
-    slot_data[1] <= read_data;
 
     for (int stage = 2; stage <= 10; stage++) begin
       slot_lookup[stage] <= slot_lookup[stage-1];
       slot_error[stage] <= slot_error[stage-1];
-      slot_counter_read[stage] <= slot_counter_read[stage-1];
-      slot_counter_index[stage] <= slot_counter_index[stage-1];
-      slot_clear[stage] <= slot_clear[stage-1];
     end
 
-    slot_data[2] <= slot_data[1] | {24'd0, accept_value};
-    for (int stage = 3; stage <= 7; stage++) begin
-      slot_data[stage] <= slot_data[stage-1];
+    for (int stage = 2; stage <= 9; stage++) begin
+      slot_raw[stage] <= slot_raw[stage-1];
     end
 
     for (int stage = 2; stage <= 7; stage++) begin
-      slot_raw[stage] <= slot_raw[stage-1];
       slot_bank[stage] <= slot_bank[stage-1];
       slot_index[stage] <= slot_index[stage-1];
     end
   end
 
-  assign accept_read = slot_valid[1] && slot_counter_read[1];
-  assign accept_index = slot_counter_index[1];
-  assign response_read = slot_valid[7] && slot_counter_read[7];
-  assign response_index = slot_counter_index[7];
+  // Configuration packets read and write the registers in cycle 9, where the counters of lookups, configuration
+  // packets and ECC events also count, so that a read sees exactly the packets and events accepted before it.
+  assign access_valid = slot_valid[9] && !slot_lookup[9];
+  assign access_error = slot_error[9];
+  assign lookup_counted = slot_valid[9] && slot_lookup[9];
+  assign config_counted = slot_valid[8] && !slot_lookup[8];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || bist_active) begin
+      ecc_corr8 <= 1'b0;
+      ecc_corr9 <= 1'b0;
+      ecc_uncorr8 <= 1'b0;
+      ecc_uncorr9 <= 1'b0;
+    end else begin
+      ecc_corr8 <= slot_valid[7] && slot_lookup[7] && selected_corr;
+      ecc_corr9 <= ecc_corr8;
+      ecc_uncorr8 <= slot_valid[7] && slot_lookup[7] && selected_uncorr;
+      ecc_uncorr9 <= ecc_uncorr8;
+    end
+  end
+
+  assign ecc_corr = ecc_corr9;
+  assign ecc_uncorr = ecc_uncorr9;
+
+  // the verdict counters are read and cleared one stage later, where they count
+  always_ff @(posedge clk) begin
+    slot10_read <= access_valid && !access_error && access_counter_read;
+    slot10_index <= access_counter_index;
+    slot10_clearing <= access_clear;
+  end
 
   // bank response multiplexer, cycle 7
   // The hit has its own copy of the bank of cycle 7, because the wide result multiplexer loads slot_bank and the hit
@@ -148,29 +164,27 @@ module frc_front_slots (
   assign slot7_hit = selected_hit;
   assign slot7_index = slot_index[7];
 
-  assign ecc_corr = slot_valid[7] && slot_lookup[7] && selected_corr;
-  assign ecc_uncorr = slot_valid[7] && slot_lookup[7] && selected_uncorr;
-  assign response_clear = slot_valid[7] && slot_clear[7];
-
-  // response register of cycle 8, carried to cycle 10
+  // response register of cycle 8, carried to cycle 10, where register reads take its place
   always_ff @(posedge clk) begin
     response_hit[8] <= slot_lookup[7] && selected_hit;
-    response_result[8] <= slot_lookup[7] || slot_raw[7] ? selected_result : slot_data[7] | {24'd0, response_value};
+    response_result[8] <= selected_result;
     response_class[8] <= selected_class;
 
-    for (int stage = 9; stage <= 10; stage++) begin
-      response_hit[stage] <= response_hit[stage-1];
-      response_result[stage] <= response_result[stage-1];
-      response_class[stage] <= response_class[stage-1];
-    end
+    response_hit[9] <= response_hit[8];
+    response_result[9] <= response_result[8];
+    response_class[9] <= response_class[8];
+
+    response_hit[10] <= response_hit[9];
+    response_result[10] <= slot_lookup[9] || slot_raw[9] ? response_result[9] : access_data;
+    response_class[10] <= response_class[9];
   end
 
   assign slot10_valid = slot_valid[10];
   assign slot10_lookup = slot_lookup[10];
   assign slot10_error = slot_error[10];
-  assign slot10_counter_read = slot_counter_read[10];
-  assign slot10_counter_index = slot_counter_index[10];
-  assign slot10_clear = slot_clear[10];
+  assign slot10_counter_read = slot10_read;
+  assign slot10_counter_index = slot10_index;
+  assign slot10_clear = slot10_clearing;
   assign slot10_hit = response_hit[10];
   assign slot10_result = response_result[10];
   assign slot10_class = response_class[10];

@@ -79,10 +79,13 @@ module frc_miss_decision
   logic       slot_present;
   logic       slot_enable;
   logic       slot7_leaves;
+  logic       slot7_config;
   logic       slot8_present;
   logic       slot8_miss;
+  logic       slot8_config;
   logic       slot9_present;
   logic       slot9_miss;
+  logic       slot9_config;
 
   assign take = accept && !clear && !walk_active;
 
@@ -154,19 +157,24 @@ module frc_miss_decision
 
   assign slot_present = slot7_valid && slot_enable;
   assign miss_read = slot_present && slot7_lookup && !slot7_hit;
-  assign slot7_leaves = slot_taken[7] && !miss_read;
+  assign slot7_config = slot_present && !slot7_lookup;
+  assign slot7_leaves = slot_taken[7] && !miss_read && !slot7_config;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       slot8_present <= 1'b0;
       slot8_miss <= 1'b0;
+      slot8_config <= 1'b0;
       slot9_present <= 1'b0;
       slot9_miss <= 1'b0;
+      slot9_config <= 1'b0;
     end else begin
       slot8_present <= slot_present;
       slot8_miss <= miss_read;
+      slot8_config <= slot7_config;
       slot9_present <= slot8_present;
       slot9_miss <= slot8_miss;
+      slot9_config <= slot8_config;
     end
   end
 
@@ -244,13 +252,14 @@ module frc_miss_decision
     dec_handle <= handle9;
   end
 
-  // Entry life: a slot that did not miss leaves at edge 8, a miss or untracked slot once its message is in the output
-  // register, and a slot that wrote the pending table at the edge after the drain, when the write is no longer
-  // searched. Leaving waits for a cycle without the message load, to keep mis_ready out of the reserve.
+  // Entry life: a hit leaves at edge 8, a configuration packet at edge 10 after its register access, a miss or
+  // untracked slot once its message is in the output register, and a slot that wrote the pending table at the edge
+  // after the drain, when the write is no longer searched. Leaving waits for a cycle without the message load, to
+  // keep mis_ready out of the reserve.
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
       leave[k] = used[k] && !busy[k] && !buffer_valid[k];
-      available[k] = !used[k] || leave[k];
+      available[k] = !used[k] || leave[k] || slot9_config && pointer9 == 4'(k);
     end
   end
 
@@ -264,6 +273,9 @@ module frc_miss_decision
           used[k] <= 1'b1;
           busy[k] <= 1'b1;
         end else if (slot7_leaves && slot_pointer[7] == 4'(k)) begin
+          used[k] <= 1'b0;
+          busy[k] <= 1'b0;
+        end else if (slot9_config && pointer9 == 4'(k)) begin
           used[k] <= 1'b0;
           busy[k] <= 1'b0;
         end else if (slot9_miss && pointer9 == 4'(k)) begin
@@ -310,7 +322,7 @@ module frc_miss_decision
       if (slot_taken[7]) begin
         assert (used[slot_pointer[7]] && busy[slot_pointer[7]]);
       end
-      if (slot9_miss) begin
+      if (slot9_miss || slot9_config) begin
         assert (slot_taken[9] && used[pointer9] && busy[pointer9]);
       end
       if (mis_load) begin

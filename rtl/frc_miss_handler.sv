@@ -18,6 +18,7 @@ module frc_miss_handler
   input  logic           slot7_lookup,
   input  logic           slot7_hit,
   input  logic [7:0]     slot7_index,
+  output logic [103:0]   slot9_tuple,
   output logic           dec_valid,
   output logic [7:0]     dec_code,
   output logic [23:0]    dec_handle,
@@ -319,6 +320,9 @@ module frc_miss_handler
     .mis_valid   (mis_valid),
     .mis_data    (mis_data)
   );
+
+  // configuration packets read their opcode, address and data from the store in cycle 9
+  assign slot9_tuple = decide_tuple;
 
   // the store reserve covers the write buffer too, since each store entry has its own buffer entry
   assign reserve_ok = node_credit_ok && store_credit_ok;

@@ -59,10 +59,6 @@ module frc_slice
   logic [2:0]   raw_read_way;
   logic         raw_read_kind;
   logic [1:0]   raw_read_slice;
-  logic         counter_read;
-  logic [3:0]   counter_index;
-  logic         counter_clear;
-  logic [55:0]  read_data;
   logic [1:0]   hash_bank;
   logic [7:0]   hash_index;
 
@@ -90,7 +86,6 @@ module frc_slice
   logic [7:0]   slot7_index;
   logic         ecc_corr;
   logic         ecc_uncorr;
-  logic         response_clear;
   logic         slot10_valid;
   logic         slot10_lookup;
   logic         slot10_error;
@@ -151,18 +146,24 @@ module frc_slice
   logic [1:0]       pair_bist_clear;
   logic [3:0][2*WAYS-1:0] bank_fail;
 
+  // register access, cycle 9
+  logic         access_valid;
+  logic         access_error;
+  logic [103:0] access_tuple;
+  logic         access_counter_read;
+  logic [3:0]   access_counter_index;
+  logic         access_clear;
+  logic [55:0]  access_read_data;
+  logic [31:0]  access_value;
+  logic         lookup_counted;
+  logic         config_counted;
+
   // counters
   logic        verdict_hit;
   logic        verdict_miss;
   logic        verdict_parked;
   logic        verdict_untracked;
   logic        verdict_clear;
-  logic        accept_read;
-  logic [3:0]  accept_index;
-  logic [31:0] accept_value;
-  logic        response_read;
-  logic [3:0]  response_index;
-  logic [31:0] response_value;
   logic        verdict_read;
   logic [31:0] verdict_value;
 
@@ -210,10 +211,13 @@ module frc_slice
     .raw_read_way  (raw_read_way),
     .raw_read_kind (raw_read_kind),
     .raw_read_slice(raw_read_slice),
-    .counter_read  (counter_read),
-    .counter_index (counter_index),
-    .counter_clear (counter_clear),
-    .read_data     (read_data),
+    .access_valid  (access_valid),
+    .access_error  (access_error),
+    .access_tuple  (access_tuple),
+    .counter_read  (access_counter_read),
+    .counter_index (access_counter_index),
+    .counter_clear (access_clear),
+    .read_data     (access_read_data),
     .walk_done     (walk_done),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),
@@ -269,16 +273,6 @@ module frc_slice
     .raw_read            (raw_read),
     .raw_read_bank       (raw_read_bank),
     .config_error        (config_error),
-    .counter_read        (counter_read),
-    .counter_index       (counter_index),
-    .counter_clear       (counter_clear),
-    .read_data           (read_data),
-    .accept_read         (accept_read),
-    .accept_index        (accept_index),
-    .accept_value        (accept_value),
-    .response_read       (response_read),
-    .response_index      (response_index),
-    .response_value      (response_value),
     .rsp_valid           (rsp_valid),
     .rsp_hit             (rsp_hit),
     .rsp_result          (rsp_result),
@@ -289,9 +283,16 @@ module frc_slice
     .slot7_lookup        (slot7_lookup),
     .slot7_hit           (slot7_hit),
     .slot7_index         (slot7_index),
+    .access_valid        (access_valid),
+    .access_error        (access_error),
+    .lookup_counted      (lookup_counted),
+    .config_counted      (config_counted),
     .ecc_corr            (ecc_corr),
     .ecc_uncorr          (ecc_uncorr),
-    .response_clear      (response_clear),
+    .access_data         (access_read_data | {24'd0, access_value}),
+    .access_counter_read (access_counter_read),
+    .access_counter_index(access_counter_index),
+    .access_clear        (access_clear),
     .slot10_valid        (slot10_valid),
     .slot10_lookup       (slot10_lookup),
     .slot10_error        (slot10_error),
@@ -332,12 +333,11 @@ module frc_slice
   frc_front_counters u_counters (
     .clk              (clk),
     .reset_n          (reset_n),
-    .lookup_accepted  (desc_valid && !desc_config),
-    .config_accepted  (desc_valid && desc_config),
-    .accept_clear     (desc_valid && counter_clear),
+    .lookup_counted   (lookup_counted),
+    .config_counted   (config_counted),
     .ecc_corr         (ecc_corr),
     .ecc_uncorr       (ecc_uncorr),
-    .response_clear   (response_clear),
+    .access_clear     (access_clear),
     .verdict_hit      (verdict_hit),
     .verdict_miss     (verdict_miss),
     .verdict_parked   (verdict_parked),
@@ -347,12 +347,9 @@ module frc_slice
     .ev_insert        (ev_insert),
     .ev_reject        (ev_reject),
     .ev_filter_drop   (ev_filter_drop),
-    .accept_read      (accept_read),
-    .accept_index     (accept_index),
-    .accept_value     (accept_value),
-    .response_read    (response_read),
-    .response_index   (response_index),
-    .response_value   (response_value),
+    .access_read      (access_valid && access_counter_read),
+    .access_index     (access_counter_index),
+    .access_value     (access_value),
     .verdict_read     (verdict_read),
     .verdict_index    (slot10_counter_index),
     .verdict_value    (verdict_value)
@@ -568,6 +565,7 @@ module frc_slice
     .slot7_lookup  (slot7_lookup),
     .slot7_hit     (slot7_hit),
     .slot7_index   (slot7_index),
+    .slot9_tuple   (access_tuple),
     .dec_valid     (dec_valid),
     .dec_code      (dec_code),
     .dec_handle    (dec_handle),

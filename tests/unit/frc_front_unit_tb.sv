@@ -146,6 +146,12 @@ module frc_front_unit_tb;
   logic [2:0]   raw_read_way;
   logic         raw_read_kind;
   logic [1:0]   raw_read_slice;
+  logic         access_follows = 1'b1;
+  logic         access_alone = 1'b0;
+  logic [103:0] access_alone_tuple = '0;
+  logic         access_valid;
+  logic         access_error;
+  logic [103:0] access_tuple;
   logic         counter_read;
   logic [3:0]   counter_index;
   logic         counter_clear;
@@ -162,6 +168,11 @@ module frc_front_unit_tb;
   logic [2:0]   raw_way;
   logic [127:0] raw_data;
 
+  // the access of cycle 9 follows the acceptance in the same cycle, unless a test drives it alone
+  assign access_valid = access_follows ? config_valid && desc_config : access_alone;
+  assign access_error = access_follows ? config_error : 1'b0;
+  assign access_tuple = access_follows ? config_tuple : access_alone_tuple;
+
   frc_front_config u_config (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -177,6 +188,9 @@ module frc_front_unit_tb;
     .raw_read_way  (raw_read_way),
     .raw_read_kind (raw_read_kind),
     .raw_read_slice(raw_read_slice),
+    .access_valid  (access_valid),
+    .access_error  (access_error),
+    .access_tuple  (access_tuple),
     .counter_read  (counter_read),
     .counter_index (counter_index),
     .counter_clear (counter_clear),
@@ -204,26 +218,23 @@ module frc_front_unit_tb;
   logic [15:0] events = '0;
   logic [2:0]  clears = '0;
   logic [3:0]  read_index = '0;
-  logic [31:0] accept_value;
-  logic [31:0] response_value;
+  logic [31:0] access_value;
   logic [31:0] verdict_value;
   logic [31:0] read_value;
   logic        read_groups_disjoint;
 
   // every counter belongs to exactly one read group
-  assign read_value = accept_value | response_value | verdict_value;
-  assign read_groups_disjoint = (accept_value & response_value) == '0 && (accept_value & verdict_value) == '0 &&
-                                (response_value & verdict_value) == '0;
+  assign read_value = access_value | verdict_value;
+  assign read_groups_disjoint = (access_value & verdict_value) == '0;
 
   frc_front_counters u_counters (
     .clk              (clk),
     .reset_n          (reset_n),
-    .lookup_accepted  (events[0]),
-    .config_accepted  (events[11]),
-    .accept_clear     (clears[0]),
+    .lookup_counted   (events[0]),
+    .config_counted   (events[11]),
     .ecc_corr         (events[9]),
     .ecc_uncorr       (events[10]),
-    .response_clear   (clears[1]),
+    .access_clear     (clears[0]),
     .verdict_hit      (events[1]),
     .verdict_miss     (events[2]),
     .verdict_parked   (events[3]),
@@ -233,12 +244,9 @@ module frc_front_unit_tb;
     .ev_insert        (events[6]),
     .ev_reject        (events[7]),
     .ev_filter_drop   (events[8]),
-    .accept_read      (1'b1),
-    .accept_index     (read_index),
-    .accept_value     (accept_value),
-    .response_read    (1'b1),
-    .response_index   (read_index),
-    .response_value   (response_value),
+    .access_read      (1'b1),
+    .access_index     (read_index),
+    .access_value     (access_value),
     .verdict_read     (1'b1),
     .verdict_index    (read_index),
     .verdict_value    (verdict_value)
@@ -517,6 +525,15 @@ module frc_front_unit_tb;
     int start_cycle;
     int done_cycle;
     int fall_cycle;
+    // BIST drops the accesses still in flight, and the RAW_ADDR copy takes the register value back
+    expect_write(16'h0020, {42'd0, 2'd3, 1'b0, 3'd6, 8'hA5});
+    access_follows = 1'b0;
+    config_packet(8'h02, 16'h0020, {42'd0, 2'd2, 1'b1, 3'd1, 8'h11});
+    config_end();
+    config_packet(8'h02, 16'h0024, '0);
+    config_end();
+    access_follows = 1'b1;
+
     build_march();
     test_bist_en = 1'b1;
     step();
@@ -554,6 +571,13 @@ module frc_front_unit_tb;
     check(bist_en, "BIST bus dropped before test_bist_en was registered low");
     expect_walk(fall_cycle + 3, "walk after BIST");
     check(bist_done && bist_fail && bist_result[5], "BIST results lost by the walk");
+
+    // the RAW_ADDR write dropped at BIST entry has left neither the copy nor a pending raw write
+    config_packet(8'h01, 16'h0028, '0);
+    check(raw_read && raw_read_bank == 2'd3 && raw_read_set == 8'hA5 && raw_read_way == 3'd6 && !raw_read_kind,
+          "RAW_ADDR copy not restored from the register by BIST");
+    config_end();
+    expect_write(16'h0021, 56'h5);
 
     // second run without failures, then a reset clears the results
     build_march();
@@ -681,6 +705,33 @@ module frc_front_unit_tb;
     step();
     check(!raw_valid, "raw request still pending after the second transfer");
     raw_ready = 1'b0;
+
+    // The raw-read slot uses the copy of RAW_ADDR written at acceptance, while register reads and raw writes use
+    // the register written in cycle 9. Here the write is accepted but its access has not come yet.
+    access_follows = 1'b0;
+    config_packet(8'h02, 16'h0020, {42'd0, 2'd3, 1'b0, 3'd6, 8'hA5});
+    config_end();
+    config_packet(8'h01, 16'h0028, '0);
+    check(raw_read && raw_read_bank == 2'd3 && raw_read_set == 8'hA5 && raw_read_way == 3'd6 && !raw_read_kind,
+          "raw read does not see a RAW_ADDR write accepted before it");
+    config_end();
+    access_alone = 1'b1;
+    access_alone_tuple = config_fields(8'h01, 16'h0020, '0);
+    #1;
+    check(read_data == {42'd0, 2'd1, 1'b0, 3'd3, 8'h07}, "RAW_ADDR register written before its access");
+    access_alone_tuple = config_fields(8'h02, 16'h0020, {42'd0, 2'd3, 1'b0, 3'd6, 8'hA5});
+    step();
+    access_alone_tuple = config_fields(8'h01, 16'h0020, '0);
+    #1;
+    check(read_data == {42'd0, 2'd3, 1'b0, 3'd6, 8'hA5}, "RAW_ADDR register not written by its access");
+    access_alone = 1'b0;
+
+    // a RAW_WRITE counts as pending from its acceptance
+    config_packet(8'h02, 16'h0024, '0);
+    config_end();
+    check(!raw_valid, "raw request raised before the access of RAW_WRITE");
+    expect_error(8'h02, 16'h0021);
+    access_follows = 1'b1;
   endtask
 
   // counters
@@ -706,22 +757,20 @@ module frc_front_unit_tb;
     end
 
     // each clear takes only the counters of its own stage
-    clears = 3'b010;
+    clears = 3'b001;
     step();
     clears = '0;
-    read_index = 4'd9;
-    #1;
-    check(read_value == 32'd0, "ECC counter not cleared by the response-stage clear");
-    read_index = 4'd1;
-    #1;
-    check(read_value == 32'd4, "verdict counter cleared by the response-stage clear");
+    for (int index = 0; index < 12; index++) begin
+      read_index = 4'(index);
+      #1;
+      check(read_value == (index >= 1 && index <= 4 ? 32'd3 + 32'(index == 1) : 32'd0),
+            $sformatf("counter %0d reads %0d after the access-stage clear", index, read_value));
+    end
     clears = 3'b100;
     events = 16'h0002;
     step();
-    clears = 3'b001;
-    events = '0;
-    step();
     clears = '0;
+    events = '0;
     for (int index = 0; index < 12; index++) begin
       read_index = 4'(index);
       #1;

@@ -16,6 +16,7 @@ module frc_miss_unit_tb;
   logic           slot7_lookup;
   logic           slot7_hit;
   logic [7:0]     slot7_index;
+  logic [103:0]   slot9_tuple;
   logic           dec_valid;
   logic [7:0]     dec_code;
   logic [23:0]    dec_handle;
@@ -205,7 +206,7 @@ module frc_miss_unit_tb;
   function automatic void send_config();
     descriptor_t d;
     d.lookup = 1'b0;
-    d.tuple = '0;
+    d.tuple = {24'(next_handle), 80'h0201_0000_0000_0000_0000};
     d.handle = 24'(next_handle);
     d.accepted = 0;
     d.hit = 1'b0;
@@ -251,6 +252,13 @@ module frc_miss_unit_tb;
       slot7_lookup = d.lookup;
       slot7_hit = d.hit;
       slot7_index = crc_of(d.tuple)[17:10];
+    end
+
+    if (in_flight.exists(n - 9)) begin
+      d = in_flight[n - 9];
+      if (!d.lookup && slot9_tuple != d.tuple) begin
+        fail($sformatf("slot9_tuple %h for configuration handle %0d", slot9_tuple, d.handle));
+      end
     end
 
     if (in_flight.exists(n - 10)) begin
@@ -603,6 +611,20 @@ module frc_miss_unit_tb;
     end
     return '0;
   endfunction
+
+  // configuration slots among lookups keep their store entries to cycle 9, where slot9_tuple is checked
+  task automatic test_config_slots();
+    for (int i = 0; i < 48; i++) begin
+      if (i % 3 == 0) begin
+        send_config();
+      end else if (i % 3 == 1) begin
+        void'(send_lookup(flow_a));
+      end else begin
+        void'(send_lookup(make_tuple(32'h0C000000 + 32'(i), 32'hC0A80100, 16'(2000 + i), 16'd443)));
+      end
+    end
+    wait_quiet(600, "configuration slots");
+  endtask
 
   task automatic test_collision();
     logic [103:0] flow_h, flow_g;
@@ -1106,6 +1128,8 @@ module frc_miss_unit_tb;
     test_basic();
     $display("cycle %0d: new flow around hit", edge_count);
     test_new_flow_around_hit();
+    $display("cycle %0d: configuration slots", edge_count);
+    test_config_slots();
     $display("cycle %0d: collision", edge_count);
     test_collision();
     $display("cycle %0d: wrong handle", edge_count);
