@@ -74,3 +74,13 @@ foreach inst $south {
     place $inst $west_column 0 MY
   }
 }
+
+# The channels between north and south banks get soft blockages. They carry
+# the header, verdict and release buses, and cells that the placer spread into
+# them took the horizontal tracks those buses need. Repair buffers may still
+# be placed there.
+foreach {x0 x1} [list 0 $bank_width $east $width] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $units)}] [expr {round($bank_height * $units)}] \
+    [expr {round($x1 * $units)}] [expr {round($north * $units)}]]
+  $blockage setSoft
+}
