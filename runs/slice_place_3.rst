@@ -1,0 +1,62 @@
+Slice placement 3
+=================
+
+This run placed the slice with the routed bank's abstract and slow view, from
+the RTL at commit 0d6ada7, while the top level was still being reworked to
+fewer registers. Synthesis gave 23,612 cells, 6,813 of them registers, and
+estimated the clock met with 25 ps to spare. Placement ended with 28,384
+cells (4,702 um2) beside the banks and SRAMs.
+
+Cause of the congestion
+-----------------------
+
+With the floorplan of slice placement 2, global routing finished congested.
+Counted from its congestion report, 4,037 gcell edges were over capacity by
+9,926 tracks in all, 2,872 of them horizontal edges in the western channel
+and 398 in the eastern one. The netlist of slice placement 2 gave 9,322
+edges over capacity against the routed bank's views, 2,404 of them short of
+free tracks, and up to 199% of capacity near (189.2, 106.0) um.
+
+The picture showed both channels filled with cells from end to end. The
+spine holds the cells of the top and five SRAMs, and the placer spread what
+did not fit at its density into the channels. Above the banks only M7 is
+free, and it runs north to south, so every east to west wire of the slice
+crosses a channel on M2, M4 or M6. The local nets of the cells in the
+channels took those tracks from the 161 header inputs in the western channel
+and the 195 verdict and release outputs in the eastern one.
+
+The bank's pins add to the load at the channel mouths but do not cause it.
+``ins_data`` and ``rsp_result`` lie within 25 um of the bank's south edge, so
+each north bank brings about 230 pins to the mouth. A north bank flipped in
+y would move them to the die's edge, but no step keeps both its M4 and its
+M6 pins on the top's tracks (M4 asks for a position 0.024 um off the 0.048 um
+grid, M6 for one on the 0.064 um grid), so this was not tried. The pin
+windows of the ``vrd_`` and ``rel_`` buses were left as they are, since the
+eastern channel was the lighter of the two with this netlist.
+
+Fix
+---
+
+Soft blockages now cover both channels. Global placement keeps its cells in
+the spine, and repair still places buffers on the long buses in the channels.
+
+=======================================  ==========  ==============
+figure                                   before      with blockages
+=======================================  ==========  ==============
+setup WNS, ideal clocks (ps)             +41.3       +66.3
+setup TNS (ps)                           0           0
+hold (ps)                                +14.1       +27.7
+gcell edges over capacity                4,037       169
+overflow (tracks)                        9,926       185
+edges short of free tracks               congested   0
+largest demand against capacity                      119%
+global placement utilization                         86.5%
+=======================================  ==========  ==============
+
+The remaining edges lie in the spine just south of the channel mouths, near
+(211, 108) um, where the south banks' control pins meet the buses. The spine
+is dense at 86.5% of its free rows, which detailed routing will have to show
+it can take. It was not detailed-routed here.
+
+The ten chains hold 681 or 682 flops each, over the limit of 600, because
+the top still has 6,813 scan flops and ten scan ports.
