@@ -289,8 +289,9 @@ module frc_miss_decision
     end
   end
 
-  // Three entries must be free for the two acceptances not yet counted and the one that this reserve admits. The
-  // slot of cycle 7 that leaves counts too, through the same late select as the free pointer.
+  // Entries must be free for the two acceptances not yet counted and the one that this reserve admits, but the
+  // first of the two is known from accept. The slot of cycle 7 that leaves counts too, through the same late select
+  // as the free pointer.
   logic [4:0] free_count;
 
   always_comb begin
@@ -300,7 +301,8 @@ module frc_miss_decision
     end
   end
 
-  assign credit_ok = free_count >= 5'd3 || free_count >= 5'd2 && slot7_leaves;
+  assign credit_ok = take ? free_count >= 5'd3 || free_count >= 5'd2 && slot7_leaves
+                          : free_count >= 5'd2 || free_count >= 5'd1 && slot7_leaves;
 
   // checks, from the first reset on
 `ifndef SYNTHESIS
