@@ -29,13 +29,13 @@ proc capture {args} {
   return [sta::redirect_string_end]
 }
 
-# slack
 set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "func"}]
 line "mode $mode, corner $::env(REPORT_CORNER), parasitics [file tail $parasitics]"
+
+# slack
 line "setup wns [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 line "hold wns [sta::format_time [sta::worst_slack_cmd min] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd min] 1] ps"
-set failing 0
-foreach {kind} {max min} {
+foreach kind {max min} {
   set text [capture report_checks -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 -format end -slack_max -0.001]
   set count [regexp -all -line {\(VIOLATED\)$} $text]
   line "$kind endpoints failing: $count"

@@ -77,12 +77,10 @@ area (um2)                            13,378      13,382      13,219
 
 Global routing left no gcell edge short of tracks in any run.
 
-A whole sign-off run of run 8 met setup and hold in every mode and corner
+Two whole sign-off runs of run 8 met setup and hold in every mode and corner
 (+96.2 ps setup, +12.3 ps hold), with no slew, capacitance, clock, routing,
-DRC or LVS item failing. Its drop and power checks did not run, because the
-slice testbench that supplies their activity did not build from the RTL of
-that moment, so the drop of 0.25% stands from run 4, whose grid is the same.
-The items that still failed belong to the RTL and its testbench (mutants
-caught 83.3% against 85%, and the ``hot_bank`` run of the coverage check), or
-are rows of the pending list that now pass, and the run record has no row
-for the bank yet.
+DRC, LVS or drop item failing (0.29% of drop). The second recorded its figures
+in ``signoff.csv``. Every check that still failed did so only on its row of
+the pending list, which now has nothing to wait for, except the coverage
+check, whose ``hot_bank`` run of the slice testbench stopped at cycle 8522
+("a held result was never released as cached").

@@ -58,5 +58,12 @@ The remaining edges lie in the spine just south of the channel mouths, near
 is dense at 86.5% of its free rows, which detailed routing will have to show
 it can take. It was not detailed-routed here.
 
+A wider spine was tried with the same blockages. A spine of 51.84 um, with
+the north banks kept 9.888 um above the south ones and a strip of rows above
+them, gives a die of 462.24 x 231.12 um (4.6% more area). Global routing then
+left 15 edges over capacity instead of 183, at +52.7 ps of setup. Both routes
+have free tracks on every edge, so the spine stays at 41.58 um unless
+detailed routing of the spine fails.
+
 The ten chains hold 681 or 682 flops each, over the limit of 600, because
 the top still has 6,813 scan flops and ten scan ports.
