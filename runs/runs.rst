@@ -29,12 +29,14 @@ slice_synth_1  frc_slice  synthesis      -538 est.                              
 slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
 slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
 slice_place_3  frc_slice  placement      +66.3      0         +27.7      0 short            4,702 cells beside the banks
+slice_place_4  frc_slice  placement      +68.9      0         +27.4      1 short            4,704 cells beside the banks
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
 found above their adjusted capacity, or "0 short" where some were above it
 but none lacked free tracks. The bank's runs ended with free tracks on
-every edge, and the slice's did so from slice_place_3 on. bank_place_3 is the netlist of a later
+every edge, and the slice's did so in slice_place_3, with one edge short in
+slice_place_4. bank_place_3 is the netlist of a later
 bank RTL (23,979 cells) with the chains restitched towards the pins.
 
 A second run of the bank floorplan, placement and repair at 8 threads from the

@@ -67,3 +67,16 @@ detailed routing of the spine fails.
 
 The ten chains hold 681 or 682 flops each, over the limit of 600, because
 the top still has 6,813 scan flops and ten scan ports.
+
+Placement 4
+-----------
+
+The same flow on the RTL of commit 8800723 gave 23,836 cells and the same
+6,813 registers, and placed 28,560 cells (4,704 um2). Setup is +68.9 ps, TNS
+0 and hold +27.4 ps with ideal clocks. Global routing left 264 edges over
+capacity by 311 tracks, most of them again in the spine south of the channel
+mouths, and one edge short of free tracks. That edge, at (246.2, 50.7) um, is
+where the global route of a single output net (``net2979``, from the spine
+to the output buffer of a verdict or release pin) crosses the edge of bank 3.
+The chains still hold 681 or 682 flops.
+
