@@ -19,7 +19,7 @@ BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 BANK_EQ = $(BANK_BUILD)/equivalence
 
-.PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank eqcheck-bank check-layout-bank check-flow-bank report-bank report-bank-cts report-bank-grt report-bank-final picture-bank picture-bank-final
+.PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank equivalence-bank check-layout-bank check-flow-bank report-bank report-bank-cts report-bank-grt report-bank-final picture-bank picture-bank-final
 
 synth-bank: $(BANK_NETLIST)
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
@@ -30,7 +30,7 @@ route-bank: $(BANK_RESULTS)/5_route.odb
 final-bank: $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
 check-flow-bank: $(BANK_BUILD)/check/flow.log
 check-layout-bank: $(BANK_BUILD)/check/layout.log $(BANK_BUILD)/check/layout_bad.log
-eqcheck-bank: $(BANK_EQ)/run.log
+equivalence-bank: $(BANK_EQ)/run.log
 abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
   $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
@@ -105,7 +105,7 @@ signoff-early-slice: $(SLICE_NETLIST)
 bench:
 	bash tests/run_bench.sh
 
-ci: tools-present signoff-design check-flow-bank eqcheck-bank signoff-early-bank signoff-early-slice check-layout-bank
+ci: tools-present signoff-design check-flow-bank equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank
 
 include tools/flow.mk
 -include model/model.mk
