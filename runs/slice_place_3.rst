@@ -34,6 +34,13 @@ grid, M6 for one on the 0.064 um grid), so this was not tried. The pin
 windows of the ``vrd_`` and ``rel_`` buses were left as they are, since the
 eastern channel was the lighter of the two with this netlist.
 
+Spreading the bank's pins was tried after the fix, on the netlist of
+placement 4. With every bank pin held to 20 to 95 um of the bank's edge, the
+bank still routed clean and met timing (+75.4 ps setup, +13.3 ps hold), but
+the slice then left 2,502 edges over capacity by 3,971 tracks, most of them
+vertical in the spine beside the pin bands. The bank's pins stay where its
+own placement puts them.
+
 Fix
 ---
 
