@@ -3,7 +3,7 @@ design = "designs/frc_bank.json"
 
 [files]
 synth = "build/frc_bank/synth/frc_bank.v"
-odb = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.odb"
+def = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.def"
 gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ design = "designs/frc_slice.json"
 
 [files]
 synth = "build/frc_slice/synth/frc_slice.v"
-odb = "build/frc_slice/flow/results/asap7/frc_slice/base/6_final.odb"
+def = "build/frc_slice/flow/results/asap7/frc_slice/base/6_final.def"
 gds = "build/frc_slice/flow/results/asap7/frc_slice/base/6_final.gds"
 
 [[mode]]
