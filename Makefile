@@ -91,7 +91,17 @@ $(SLICE_BUILD)/report/placed.png: $(SLICE_RESULTS)/3_6_place_repair_timing.def f
 signoff-design: signoff-design-bank signoff-design-slice
 
 signoff-design-bank signoff-design-slice: signoff-design-%:
-	signoff run signoff/frc_$*.toml --only lock,design,bench
+	signoff run signoff/frc_$*.toml --only lock,design,bench --out build/signoff/frc_$*-design
+
+# the two levels' mutant runs go side by side, each on its own folder
+.PHONY: signoff-mutants signoff-mutants-bank signoff-mutants-slice
+signoff-mutants:
+	$(MAKE) -j 2 -k signoff-mutants-bank signoff-mutants-slice
+
+signoff-mutants-bank signoff-mutants-slice: signoff-mutants-%:
+	mkdir -p build
+	signoff run signoff/frc_$*.toml --only mutants --out build/signoff/frc_$*-mutants > build/signoff-mutants-$*.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |fail |SIGNOFF' build/signoff-mutants-$*.log; exit $$status
 
 signoff-early-bank: $(BANK_RESULTS)/3_6_place_repair_timing.def
 	signoff run signoff/frc_bank.toml --early $<
@@ -100,12 +110,21 @@ signoff-early-slice: $(SLICE_NETLIST)
 	signoff run signoff/frc_slice.toml --early $<
 
 # other suites
-.PHONY: model bench ci
+.PHONY: model bench unit bist-fault ci
 
 bench:
 	bash tests/run_bench.sh
 
-ci: tools-present signoff-design check-flow-bank equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank
+unit:
+	bash tests/unit/run_bank.sh
+	bash tests/unit/run_front.sh
+	bash tests/unit/run_miss.sh
+
+bist-fault:
+	bash tests/run_bist_fault.sh
+
+ci: tools-present unit bist-fault signoff-design check-flow-bank equivalence-bank signoff-early-bank signoff-early-slice \
+  check-layout-bank signoff-mutants
 
 include tools/flow.mk
 -include model/model.mk
