@@ -211,5 +211,18 @@ $(SLICE_BUILD)/report/slack.rpt: $(SLICE_RESULTS)/3_6_place_repair_timing.odb fl
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_placed.tcl > $(dir $@)report.log 2>&1 || { tail -5 $(dir $@)report.log; exit 1; }
 	cat $@
 
+# the design review's paths at placement
+$(BANK_BUILD)/report/review_paths.rpt: $(BANK_RESULTS)/3_6_place_repair_timing.odb flow/report_review.tcl
+	mkdir -p $(dir $@)
+	REPORT_LIBS="$(BANK_SLOW_LIBS)" REPORT_ODB=$< REPORT_SDC=$(BANK_SDC) REPORT_DIR=$(dir $@) \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_review.tcl > $(dir $@)review.log 2>&1 || { tail -5 $(dir $@)review.log; exit 1; }
+	cat $@
+
+$(SLICE_BUILD)/report/review_paths.rpt: $(SLICE_RESULTS)/3_6_place_repair_timing.odb flow/report_review.tcl
+	mkdir -p $(dir $@)
+	REPORT_LIBS="$(SLICE_SLOW_LIBS)" REPORT_ODB=$< REPORT_SDC=$(SLICE_SDC) REPORT_DIR=$(dir $@) \
+	  $(LAYPNR) -threads $(THREADS) -exit flow/report_review.tcl > $(dir $@)review.log 2>&1 || { tail -5 $(dir $@)review.log; exit 1; }
+	cat $@
+
 %.def: %.odb flow/write_def.tcl
 	LAYOUT_ODB=$< LAYOUT_DEF=$@ $(LAYPNR) -exit flow/write_def.tcl > $@.log 2>&1
