@@ -19,7 +19,8 @@ BANK_RESULTS = $(BANK_BUILD)/flow/results/asap7/frc_bank/base
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 BANK_EQ = $(BANK_BUILD)/equivalence
 
-.PHONY: synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank equivalence-bank check-layout-bank check-flow-bank report-bank report-bank-cts report-bank-grt report-bank-final picture-bank picture-bank-final
+PHONY_REVIEW := review-bank review-slice
+.PHONY: $(PHONY_REVIEW) synth-bank floorplan-bank place-bank cts-bank grt-bank route-bank final-bank abstract-bank equivalence-bank check-layout-bank check-flow-bank report-bank report-bank-cts report-bank-grt report-bank-final picture-bank picture-bank-final
 
 synth-bank: $(BANK_NETLIST)
 floorplan-bank: $(BANK_RESULTS)/2_floorplan.odb
@@ -34,6 +35,7 @@ equivalence-bank: $(BANK_EQ)/run.log
 abstract-bank: $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
   $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_ABSTRACT)/frc_bank.lef
 report-bank: $(BANK_BUILD)/report/slack.rpt
+review-bank: $(BANK_BUILD)/report/review_paths.rpt
 report-bank-cts: $(BANK_BUILD)/report/4_cts_slow.rpt $(BANK_BUILD)/report/4_cts_fast.rpt
 report-bank-grt: $(BANK_BUILD)/report/5_1_grt_slow.rpt $(BANK_BUILD)/report/5_1_grt_fast.rpt
 report-bank-final: $(foreach corner,slow fast typical,$(BANK_BUILD)/report/6_final_$(corner).rpt) \
@@ -55,6 +57,7 @@ synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
 report-slice: $(SLICE_BUILD)/report/slack.rpt
+review-slice: $(SLICE_BUILD)/report/review_paths.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
 check-layout-slice: $(SLICE_BUILD)/check/layout.log
 
