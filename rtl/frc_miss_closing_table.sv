@@ -67,7 +67,9 @@ module frc_miss_closing_table (
       if (entry_busy[i] && entry_index[i] == result_index) begin
         result_hit = 1'b1;
       end
-      entry_done[i] = age[i] >= 4'd10;
+      // Done from age 9 on, so that the leave lands at the tenth edge after the decision. The last lookup parked
+      // here decides at age 8 and is written at the edge after it, so no park is lost.
+      entry_done[i] = age[i] >= 4'd9;
     end
   end
 

@@ -1,5 +1,6 @@
 module frc_miss_pending_table #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 12,
+  parameter int DRAIN_BACKLOG = 3
 ) (
   input  logic         clk,
   input  logic         clear,
@@ -58,9 +59,12 @@ module frc_miss_pending_table #(
     end
   end
 
-  // the miss read samples at edge 8 ahead of everything else
-  assign result_grant = result_request && !miss_read;
-  assign drain = |buffer_valid && !miss_read && !result_request;
+  // The miss read samples at edge 8 ahead of everything else. A backlog of queued writes drains ahead of a result
+  // read, because each queued write holds a descriptor store entry and a full store refuses lookups.
+  logic drain_first;
+
+  assign result_grant = result_request && !miss_read && !drain_first;
+  assign drain = |buffer_valid && !miss_read && (!result_request || drain_first);
 
   // sram
   logic         sram_ce;
@@ -68,7 +72,7 @@ module frc_miss_pending_table #(
   logic [7:0]   other_addr;
   logic [127:0] sram_rdata;
 
-  assign other_addr = result_request ? result_index : store_index[drain_slot];
+  assign other_addr = result_request && !drain_first ? result_index : store_index[drain_slot];
   assign sram_addr = miss_read ? miss_index : other_addr;
   assign sram_ce = miss_read || result_request || |buffer_valid;
 
@@ -87,6 +91,25 @@ module frc_miss_pending_table #(
     .bist_addr   (bist_addr),
     .bist_wdata  (bist_wdata)
   );
+
+  // The backlog is counted at the last edge to keep the count off the SRAM address. With a threshold of 2 or more the
+  // buffer still holds a write when the flag is seen, since only one entry drains per cycle.
+  logic [4:0] queued;
+
+  always_comb begin
+    queued = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      queued = queued + 5'(buffer_valid[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear || walk_active) begin
+      drain_first <= 1'b0;
+    end else begin
+      drain_first <= queued >= 5'(DRAIN_BACKLOG);
+    end
+  end
 
   // read tags
   logic       miss_d1;
@@ -254,6 +277,7 @@ module frc_miss_pending_table #(
       if (read_is_miss || read_is_result) begin
         assert ($onehot0(buffer_hit));
       end
+      assert (!(drain_first && !(|buffer_valid)));
       assert ($onehot0(drained));
       if (|drained) begin
         assert (!miss_d1 && !result_d1);

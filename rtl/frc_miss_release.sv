@@ -55,19 +55,12 @@ module frc_miss_release (
   assign captured_next = node_word[7:0];
   assign captured_handle = node_word[31:8];
 
-  // oldest flow with a packet to release, from the table as registered
+  // flows with a packet to release, from the table as registered
   logic [3:0] candidate;
-  logic [1:0] pick;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       candidate[i] = entry_busy[i] && entry_current[i] != entry_tail[i];
-    end
-    pick = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (candidate[i] && (entry_older[i] & candidate) == 4'b0000) begin
-        pick = 2'(i);
-      end
     end
   end
 
@@ -138,18 +131,34 @@ module frc_miss_release (
     end
   end
 
-  // node reads come one every two cycles at most, because the next pointer is known only after capture. In the
-  // capture cycle the same flow goes on unless an older flow has gained a packet.
+  // Node reads come one every two cycles at most, because the next pointer is known only after capture. In the
+  // capture cycle the same flow goes on unless an older flow has gained a packet, and otherwise the next flow starts
+  // in that cycle. The flow just read is left out of that choice, since its table entry advances only at this edge.
+  logic [3:0] other;
+  logic [1:0] other_pick;
   logic       continue_flow;
   logic       start_flow;
   logic [1:0] request_entry;
 
+  always_comb begin
+    other = candidate;
+    if (capture) begin
+      other[read_entry] = 1'b0;
+    end
+    other_pick = '0;
+    for (int i = 3; i >= 0; i--) begin
+      if (other[i] && (entry_older[i] & other) == 4'b0000) begin
+        other_pick = 2'(i);
+      end
+    end
+  end
+
   assign continue_flow = capture && captured_next != entry_tail[read_entry]
                          && (entry_older[read_entry] & candidate) == 4'b0000;
-  assign start_flow = !capture && !read_d1 && |candidate;
+  assign start_flow = !continue_flow && !read_d1 && |other;
   assign node_request = (continue_flow || start_flow) && !held_after && !clear;
-  assign node_address = capture ? captured_next : entry_current[pick];
-  assign request_entry = capture ? read_entry : pick;
+  assign node_address = continue_flow ? captured_next : entry_current[other_pick];
+  assign request_entry = continue_flow ? read_entry : other_pick;
 
   always_ff @(posedge clk) begin
     if (clear) begin

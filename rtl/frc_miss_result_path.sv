@@ -105,6 +105,7 @@ module frc_miss_result_path
   // the hash goes straight to the pending-table address in the first cycle, and is registered for the rest
   logic        s1_hashed;
   logic [17:0] s1_hash;
+  logic [17:0] s1_hash_now;
   logic [7:0]  s1_index;
 
   always_ff @(posedge clk) begin
@@ -114,21 +115,33 @@ module frc_miss_result_path
     end
   end
 
-  assign s1_index = s1_hash[17:10];
+  assign s1_hash_now = s1_hashed ? s1_hash : s1_crc[17:0];
+  assign s1_index = s1_hash_now[17:10];
   assign pending_request = s1_valid && !s1_issued;
-  assign pending_index = s1_hashed ? s1_index : s1_crc[17:10];
+  assign pending_index = s1_index;
   assign lookup_start = s1_first;
   assign lookup_tuple = s1_tuple;
 
-  // stage 1 hands over at the edge that captures its pending-table word, when stage 2 is free
+  // Stage 1 hands over to a free stage 2 as soon as its pending-table read is granted, so that it can take the next
+  // result while the word is on its way. The stage 2 data registers load on the request alone, which keeps the late
+  // hit of the miss read off their clock gate; a load without a handoff only copies stage 1 into a free stage 2.
   logic s2_valid;
+  logic s2_searching;
+  logic s2_waiting;
   logic s2_filter_done;
   logic s2_free;
+  logic search_in_s1;
+  logic search_match;
   logic handoff;
+  logic handoff_data;
+  logic read_granted;
   logic filter_issued;
 
   assign filter_issued = s1_filter_issued || lookup_grant;
-  assign handoff = s1_valid && (s1_looked || s1_in_flight) && filter_issued && s2_free;
+  assign read_granted = s1_looked || s1_in_flight || search_in_s1 || pending_request && pending_grant;
+  assign handoff = s1_valid && read_granted && filter_issued && s2_free;
+  assign handoff_data = s1_valid && (s1_looked || s1_in_flight || search_in_s1 || pending_request) && filter_issued
+                        && s2_free;
 
   // filter verdicts return in the order of the lookups, so an open lookup of stage 2 is always the older one
   logic done_for_s1;
@@ -138,10 +151,7 @@ module frc_miss_result_path
   assign done_for_s1 = lookup_done && !done_for_s2;
 
   // a word captured while stage 1 still holds the result is searched here
-  logic search_in_s1;
-  logic search_match;
-
-  assign search_in_s1 = s1_valid && read_is_result;
+  assign search_in_s1 = s1_valid && read_is_result && !s2_searching;
   assign search_match = read_entry_valid && read_word[127:24] == s1_tuple;
 
   // Stage 1 reads the head node itself once it holds its word, so that stage 2 can decide in its first cycle. Each
@@ -249,7 +259,6 @@ module frc_miss_result_path
   end
 
   // stage 2: search of the captured word, head-node read, then insert or rejection
-  logic         s2_searching;
   logic [103:0] s2_tuple;
   logic [55:0]  s2_result;
   logic [7:0]   s2_class;
@@ -268,7 +277,7 @@ module frc_miss_result_path
 
   frc_clock_gate u_s2_gate (
     .clk        (clk),
-    .enable     (handoff),
+    .enable     (handoff_data),
     .test_enable(test_scan_en),
     .gated_clk  (s2_clk)
   );
@@ -278,8 +287,8 @@ module frc_miss_result_path
     s2_result <= s1_result;
     s2_class <= s1_class;
     s2_handle <= s1_handle;
-    s2_bank <= s1_hash[1:0];
-    s2_set <= s1_hash[9:2];
+    s2_bank <= s1_hash_now[1:0];
+    s2_set <= s1_hash_now[9:2];
     s2_index <= s1_index;
   end
 
@@ -310,7 +319,8 @@ module frc_miss_result_path
   assign handle_ok = node_now ? node_word[31:8] == s2_handle : s2_handle_ok;
   assign filter_ready = s2_filter_done || done_for_s2;
   assign filter_status = done_for_s2 ? lookup_status : s2_status;
-  assign ready_to_decide = s2_valid && !s2_searching && (!s2_match || ((node_now || s2_node_done) && filter_ready));
+  assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching
+                           && (!s2_match || ((node_now || s2_node_done) && filter_ready));
   assign tracked = s2_match && handle_ok && !closing_hit;
   assign pass = filter_status == STATUS_CACHED;
   assign send_alone = ready_to_decide && !tracked;
@@ -337,6 +347,7 @@ module frc_miss_result_path
     if (clear) begin
       s2_valid <= 1'b0;
       s2_searching <= 1'b0;
+      s2_waiting <= 1'b0;
       ev_insert <= 1'b0;
       ev_reject <= 1'b0;
     end else begin
@@ -345,7 +356,8 @@ module frc_miss_result_path
       end else if (s2_done) begin
         s2_valid <= 1'b0;
       end
-      s2_searching <= handoff && !s1_looked;
+      s2_waiting <= handoff && !s1_looked && !s1_in_flight && !search_in_s1;
+      s2_searching <= handoff && !s1_looked && s1_in_flight || s2_waiting;
       ev_insert <= insert_load;
       ev_reject <= closing_allocate && !insert_load;
     end
@@ -373,8 +385,8 @@ module frc_miss_result_path
     end
 
     if (handoff) begin
-      s2_match <= s1_match;
-      s2_head <= s1_head;
+      s2_match <= search_in_s1 ? search_match : s1_looked && s1_match;
+      s2_head <= s1_head_now;
     end else if (s2_searching) begin
       s2_match <= match_now;
       s2_head <= head_now;
@@ -390,7 +402,7 @@ module frc_miss_result_path
     if (park_valid && park_index == (handoff ? s1_index : s2_index)) begin
       s2_tail <= park_node;
     end else if (handoff) begin
-      s2_tail <= s1_tail;
+      s2_tail <= search_in_s1 ? read_word[15:8] : s1_tail;
     end else if (s2_searching) begin
       s2_tail <= read_word[15:8];
     end
@@ -413,6 +425,8 @@ module frc_miss_result_path
       assert (!(s2_searching && !read_is_result));
       assert (!((read1_s1 || read2_s1) && !s1_valid));
       assert (!(s2_node_done && s2_node_request));
+      assert (!(s2_waiting && (s2_node_request || read_is_result)));
+      assert (!(handoff && !handoff_data));
     end
   end
 `endif
