@@ -136,12 +136,24 @@ queue.
 Reserves
 ~~~~~~~~
 
-From acceptance to its decision, each descriptor holds two free nodes, one
-miss FIFO slot and one pending-table write-buffer slot. A reserve is held from
-edge 0 to edge 10, so at one lookup per cycle 11 descriptors hold one at once.
-The miss FIFO and the write buffer must each hold more than 11 entries, or
-``hdr_ready`` falls even at the stated rates. ``STATUS`` bits 24:16 show the free
-nodes that are not reserved.
+Each accepted descriptor writes its tuple and handle into one of the 16
+entries of the descriptor store, and the slot carries only the entry's number
+from then on. The miss FIFO holds entry numbers, and each entry owns one
+pending-table write-buffer entry (index, head and tail); the tuple of every
+pending-table write is that of the descriptor that caused it. A slot that
+hits or carries a configuration packet gives its entry back at edge 8, once
+its handle has been taken for the verdict. A miss or untracked slot keeps it
+until its message has left on ``mis_`` and its pending-table write has
+drained. Each descriptor also holds two free nodes until its lookup is known
+to hit or is decided. ``hdr_ready`` falls when the free entries or nodes
+cannot cover the descriptors already accepted and the two acceptances that
+the reserve has not yet counted. ``STATUS`` bits 24:16 show the free nodes
+that are not reserved.
+
+Writes to the pending table drain in cycles without a miss read. They give
+way to the result path's reads until three writes are queued, and go ahead of
+them from then on, so that entries waiting for a drain do not fill the
+store.
 
 Result path and release
 -----------------------
@@ -259,12 +271,11 @@ only in test mode. The read data is controlled through its capture flops,
 which are scan flops like any other.
 
 Ten chains of 600 give each level room for 6,000 scan flops, collar flops
-included. The largest flop groups of the top are the descriptor copy that
-follows each slot to cycle 10, the miss FIFO, the pending-table write buffer
-and the 256 valid bits. Before counters, configuration and the closing table
-they come to an estimated 4,900 flops with 12 entries in the FIFO and the
-buffer, and 5,900 with 16. The top is therefore the level nearest this limit,
-and the flop count of each level is checked on its first synthesized netlist.
+included. The top's largest flop groups are the descriptor store (16 entries
+of 136 bits), the 256 pending-table valid bits, the result path, the closing
+table, the counters and the configuration registers. The synthesized counts
+of each level are kept in the run records; the top is the level nearest the
+limit.
 
 Memories
 --------
