@@ -30,6 +30,7 @@ slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 g
 slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
 slice_place_3  frc_slice  placement      +66.3      0         +27.7      0 short            4,702 cells beside the banks
 slice_place_4  frc_slice  placement      +68.9      0         +27.4      1 short            4,704 cells beside the banks
+slice_place_5  frc_slice  placement      +35.6      0         +30.3      0 short            4,830 cells beside the banks
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
