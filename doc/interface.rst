@@ -78,7 +78,9 @@ Miss, 128 bits: tuple ``[127:24]``, ``handle`` ``[23:0]``.
 
 Result, 192 bits: tuple ``[191:88]``, result ``[87:32]`` (56 bits), class
 ``[31:24]``, ``handle`` ``[23:0]``. The handle is that of the packet whose miss
-the result answers.
+the result answers. The cores return exactly one result for each miss
+message; what the slice does with a second result for the same miss is not
+defined.
 
 Verdict, 96 bits: ``handle`` ``[95:72]``, result ``[71:16]``, class
 ``[15:8]``, code ``[7:0]``. Result and class are zero unless the code is hit
