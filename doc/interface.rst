@@ -136,8 +136,9 @@ undamaged way of the set, or a queued insert of the bank, holds the tuple. A
 way whose tag or result word has an uncorrectable error never matches, and a
 write that clears it is queued. A correctable error is corrected in the
 lookup and the corrected word is written back. Neither write is queued when
-the bank holds a queued write to the same set, or has written the set since
-the lookup read it; the next lookup of the set then detects the error again.
+the bank holds a queued write to the same set, has written the set since the
+lookup read it, or has no room left in its queue; the next lookup of the set
+then detects the error again.
 A write that reaches the queue in the same cycle is queued behind it.
 
 A lookup that misses reads the pending table at its index:
