@@ -54,3 +54,17 @@ Utilization rose from 56% at the floorplan to 59.6% with the clock tree and
 6,260 hold buffers, most of them on port registers and scan links. Figures
 that involve the SRAMs rest on their typical-only timing view with a 10%
 derate and are estimates.
+
+Second and third runs
+---------------------
+
+A whole run on commit c285067, with the testbench whose ``hot_bank`` run
+was corrected, passed 27 checks, coverage included (lines and branches at
+90% or more), and failed only ``record``: the workload's misses and inserts
+(246 and 251 per 1000 cycles) had moved more than 2% from the figures in
+``runs/signoff.csv`` (264 and 244), which the top-level rework of the result
+path changed. The bench figures were then recorded with
+``--only bench --record``. A repeat of the whole run with ``--record`` passed
+the 25 checks that it reached, mutants included, and was then stopped when
+the machine ran out of memory while other runs were going, so the bank has
+no whole run with the verdict SIGNOFF PASS yet.

@@ -1,8 +1,8 @@
 name,figure,value
 frc_bank,bench_bist_cycles,3603
-frc_bank,bench_inserts_per_kcycle,244
-frc_bank,bench_lookups_per_kcycle,997
-frc_bank,bench_misses_per_kcycle,264
+frc_bank,bench_inserts_per_kcycle,251
+frc_bank,bench_lookups_per_kcycle,1000
+frc_bank,bench_misses_per_kcycle,246
 frc_bank,bench_verdict_latency_cycles,11
 frc_bank,cell_area_um2,4688.33
 frc_bank,core_area_um2,22161.6
