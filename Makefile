@@ -131,3 +131,4 @@ ci: tools-present unit bist-fault signoff-design check-flow-bank equivalence-ban
 
 include tools/flow.mk
 -include model/model.mk
+-include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk)
