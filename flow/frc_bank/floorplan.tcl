@@ -37,20 +37,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock tree, hold buffers and repair grew the cells from 3,854.6 um2 in the
+# scan netlist to 4,560.0 um2 routed (run bank_route_8), so the outline allows
+# for that growth and the routed bank lands at the planned utilization.
+set growth 1.183
+
+# the width holds the west strip and three pin channels of 30 um between the
+# SRAM columns, and the height follows from the utilization
+set west_min 14.0
+set channel 30.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set sram_width [expr {[$master getWidth] / double($units)}]
+  }
+}
+set width [expr {$west_min + 3 * ($sram_width + $channel) + 3 * $sram_width}]
+set width [expr {ceil($width / $site_width) * $site_width}]
+
 set tap [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area [expr {[$tap getWidth] * double([$tap getHeight]) / $units / $units}]
-set height [expr {ceil(($sram_height + $south_min) / $height_grid) * $height_grid}]
-set rows [expr {int($height / $row_height)}]
-
-# taps depend on the width, so iterate once
-set width [expr {($cell_area + $sram_area) / $utilization / $height}]
+set height [expr {($cell_area * $growth + $sram_area) / $utilization / $width}]
 for {set pass 0} {$pass < 3} {incr pass} {
+  set rows [expr {int(ceil($height / $row_height))}]
   set taps [expr {$rows * (ceil($width / $tap_pitch) + 2)}]
-  set width [expr {($cell_area + $sram_area + $taps * $tap_area) / $utilization / $height}]
+  set height [expr {($cell_area * $growth + $sram_area + $taps * $tap_area) / $utilization / $width}]
 }
-set width [expr {round($width / $site_width) * $site_width}]
+set height [expr {max(round($height / $height_grid), ceil(($sram_height + $south_min) / $height_grid)) * $height_grid}]
 
-puts [format "outline: cells %.1f um2, taps %.1f um2, SRAMs %.1f um2" $cell_area [expr {$taps * $tap_area}] $sram_area]
+puts [format "outline: cells %.1f um2, taps %.1f um2, SRAMs %.1f um2, growth %.3f" $cell_area [expr {$taps * $tap_area}] $sram_area $growth]
 puts [format "outline: %.3f x %.3f um" $width $height]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
