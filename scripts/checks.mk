@@ -20,10 +20,30 @@ define final_check
 	  grep -q '^check_final: 0 failures' $(FINAL_BUILD)/$1.log && [ $$status -eq 0 ]
 endef
 
-.PHONY: check-final-bank check-final-slice
+.PHONY: check-final-bank check-final-slice check-final-bad
 
 check-final-bank:
 	$(call final_check,frc_bank,$(FINAL_BANK_DEF),$(FINAL_BANK_LEFS),flavour utilization)
 
 check-final-slice:
 	$(call final_check,frc_slice,$(FINAL_SLICE_DEF),$(FINAL_SLICE_LEFS),flavour channels)
+
+# each bad copy must fail with its own message
+FINAL_BAD = $(FINAL_BUILD)/bad
+
+define final_bad_case
+	@FINAL_DEF=$(FINAL_BAD)/$1.def FINAL_LEFS="$2" FINAL_CHECKS="$3" $(FINAL_OPENROAD) scripts/check_final.tcl \
+	  > $(FINAL_BAD)/$1.log 2>&1 && { echo "check_final passed the bad input $1"; exit 1; }; \
+	  grep -m1 '^$4' $(FINAL_BAD)/$1.log || { echo "check_final on $1 did not report: $4"; exit 1; }
+endef
+
+check-final-bad:
+	rm -rf $(FINAL_BAD)
+	mkdir -p $(FINAL_BAD)
+	tclsh tests/cases/final_bad_defs.tcl slvt $(FINAL_SLICE_DEF) $(FINAL_BAD)/slice_slvt.def
+	tclsh tests/cases/final_bad_defs.tcl shrink $(FINAL_BANK_DEF) $(FINAL_BAD)/bank_shrunk.def
+	tclsh tests/cases/final_bad_defs.tcl move $(FINAL_SLICE_DEF) $(FINAL_BAD)/slice_moved.def
+	$(call final_bad_case,slice_slvt,$(FINAL_SLICE_LEFS),flavour,FAIL SLVT share)
+	$(call final_bad_case,bank_shrunk,$(FINAL_BANK_LEFS),utilization,FAIL utilization)
+	$(call final_bad_case,slice_moved,$(FINAL_SLICE_LEFS),channels,FAIL west channel)
+	$(call final_bad_case,slice_missing,$(FINAL_SLICE_LEFS),channels,FAIL cannot read)
