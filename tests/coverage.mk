@@ -1,5 +1,6 @@
 COVERAGE_BUILD = build/coverage
 COVERAGE_CORES ?= 2
+COVERAGE_CONFIGS ?= signoff
 
 .PHONY: coverage-bank coverage-slice
 
@@ -8,7 +9,7 @@ COVERAGE_CORES ?= 2
 coverage-bank coverage-slice: coverage-%:
 	@mkdir -p $(COVERAGE_BUILD)
 	@log=$(COVERAGE_BUILD)/$*.log; \
-	signoff run signoff/frc_$*.toml --only coverage -j $(COVERAGE_CORES) -v --out $(COVERAGE_BUILD)/$* > $$log 2>&1; \
+	signoff run $(COVERAGE_CONFIGS)/frc_$*.toml --only coverage -j $(COVERAGE_CORES) -v --out $(COVERAGE_BUILD)/$* > $$log 2>&1; \
 	status=$$?; \
 	grep -E '^[A-Z/]+ +coverage |^ +(pass|fail|note)|^figures:|^SIGNOFF' $$log; \
 	if [ $$status -ne 0 ] || ! grep -qE '^PASS +coverage ' $$log || grep -qE '^(FAIL|ERROR|OPEN) ' $$log; then \
