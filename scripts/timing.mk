@@ -1,0 +1,74 @@
+include tools/timing.mk
+
+# flat timing of the slice, each bank linked from its own netlist and
+# parasitics
+FLAT_BUILD = build/flat
+FLAT_SLICE ?= final
+FLAT_DIR ?= $(FLAT_BUILD)/$(FLAT_SLICE)
+FLAT_SUMMARY ?= $(FLAT_BUILD)/summary.rpt
+FLAT_SDC ?= $(SLICE_SDC)
+FLAT_THREADS ?= 4
+FLAT_MODES ?= func bist shift
+
+flat_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
+  $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$1_nldm_2*)))))
+FLAT_SRAM_LIBS = $(sort $(BANK_MACRO_LIBS) $(SLICE_MACRO_LIBS))
+FLAT_SLOW_LIBS = $(call flat_cells,SS) $(FLAT_SRAM_LIBS)
+FLAT_FAST_LIBS = $(call flat_cells,FF) $(FLAT_SRAM_LIBS)
+flat_libs = $(if $(filter slow,$1),$(FLAT_SLOW_LIBS),$(FLAT_FAST_LIBS))
+
+FLAT_BANK_NETLIST ?= $(BANK_RESULTS)/6_final.v
+FLAT_BANK_SPEFS ?= $(foreach bank,0 1 2 3,$(BANK_RESULTS)/6_final.spef)
+
+# The placed slice has no clock tree, so its clock stays ideal and its wires
+# are estimated from placement.
+ifeq ($(FLAT_SLICE),placed)
+FLAT_SLICE_NETLIST = $(FLAT_BUILD)/placed/frc_slice.v
+FLAT_SLICE_SPEF = $(FLAT_BUILD)/placed/frc_slice.spef
+FLAT_CLOCK = ideal
+else
+FLAT_SLICE_NETLIST = $(SLICE_RESULTS)/6_final.v
+FLAT_SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
+FLAT_CLOCK = propagated
+endif
+
+FLAT_INPUTS = $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEFS) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC)
+
+# The placed database is read without a make dependency, because naming it
+# would let make rerun the slice's placement. The netlist is replaced only
+# when it changes.
+.PHONY: flat-placed-database
+$(FLAT_BUILD)/placed/frc_slice.v $(FLAT_BUILD)/placed/frc_slice.spef &: flat-placed-database
+	mkdir -p $(FLAT_BUILD)/placed
+	test -s $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+	PLACED_LIBS="$(SLICE_SLOW_LIBS)" PLACED_ODB=$(SLICE_RESULTS)/3_6_place_repair_timing.odb \
+	PLACED_NETLIST=$(FLAT_BUILD)/placed/new.v PLACED_SPEF=$(FLAT_BUILD)/placed/new.spef \
+	  $(TIMING_TOOL) scripts/placed_slice.tcl > $(FLAT_BUILD)/placed/placed.log 2>&1 || { tail -5 $(FLAT_BUILD)/placed/placed.log; exit 1; }
+	for kind in v spef; do \
+	  cmp -s $(FLAT_BUILD)/placed/new.$$kind $(FLAT_BUILD)/placed/frc_slice.$$kind \
+	    || mv $(FLAT_BUILD)/placed/new.$$kind $(FLAT_BUILD)/placed/frc_slice.$$kind; done
+
+# $1 mode, $2 check, $3 corner, $4 libraries
+define flat_session
+$(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	SIGNOFF_MODE=$1 FLAT_CHECK=$2 FLAT_CORNER=$3 FLAT_CLOCK=$(FLAT_CLOCK) FLAT_LIBS="$4" \
+	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEFS="$(FLAT_BANK_SPEFS)" \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$$@ \
+	  $$(TIMING_TOOL) scripts/flat_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	grep '^figures' $$@
+endef
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(mode),setup,slow,$(call flat_libs,slow))))
+$(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(mode),hold,fast,$(call flat_libs,fast))))
+
+FLAT_SESSIONS ?= $(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(mode)_setup.rpt $(FLAT_DIR)/$(mode)_hold.rpt)
+
+# The summary is written after every run, so a session that did not run shows
+# in it instead of an older result.
+.PHONY: flat-timing
+flat-timing:
+	-$(MAKE) --no-print-directory -k $(FLAT_SESSIONS)
+	mkdir -p $(dir $(FLAT_SUMMARY))
+	tclsh scripts/flat_summary.tcl $(FLAT_SUMMARY) "$(FLAT_SLICE) slice, clock $(FLAT_CLOCK), constraints $(FLAT_SDC)" \
+	  $(FLAT_SESSIONS); status=$$?; cat $(FLAT_SUMMARY); exit $$status
