@@ -72,3 +72,24 @@ flat-timing:
 	mkdir -p $(dir $(FLAT_SUMMARY))
 	tclsh scripts/flat_summary.tcl $(FLAT_SUMMARY) "$(FLAT_SLICE) slice, clock $(FLAT_CLOCK), constraints $(FLAT_SDC)" \
 	  $(FLAT_SESSIONS); status=$$?; cat $(FLAT_SUMMARY); exit $$status
+
+# flat timing must fail on tightened constraints, and on a bank whose SPEF
+# holds a single net
+FLAT_BAD = $(FLAT_BUILD)/bad
+FLAT_NO_NETS_SPEF = $(FLAT_BAD)/no_nets.spef
+
+.PHONY: flat-timing-bad
+flat-timing-bad: $(FLAT_INPUTS)
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	if $(MAKE) --no-print-directory flat-timing FLAT_SDC=tests/cases/frc_slice_tight.sdc FLAT_DIR=$(FLAT_BAD)/tight \
+	    FLAT_SUMMARY=$(FLAT_BAD)/tight/summary.rpt FLAT_SESSIONS=$(FLAT_BAD)/tight/func_setup.rpt > $(FLAT_BAD)/tight.log 2>&1; then \
+	  echo "flat timing passed tightened constraints"; exit 1; fi
+	grep -E '^func +slow +setup +-[0-9.]+ +-[0-9.]+ +[1-9][0-9]* .* FAIL' $(FLAT_BAD)/tight/summary.rpt
+	awk '{ print } /^\*END/ { exit }' $(word 2,$(FLAT_BANK_SPEFS)) > $(FLAT_NO_NETS_SPEF)
+	if $(MAKE) --no-print-directory flat-timing FLAT_DIR=$(FLAT_BAD)/no_nets FLAT_SUMMARY=$(FLAT_BAD)/no_nets/summary.rpt \
+	    FLAT_BANK_SPEFS="$(wordlist 1,2,$(FLAT_BANK_SPEFS)) $(FLAT_NO_NETS_SPEF) $(word 4,$(FLAT_BANK_SPEFS))" \
+	    FLAT_SESSIONS=$(FLAT_BAD)/no_nets/func_setup.rpt > $(FLAT_BAD)/no_nets.log 2>&1; then \
+	  echo "flat timing passed a bank without parasitics"; exit 1; fi
+	grep 'no or partial parasitics in bank2' $(FLAT_BAD)/no_nets/func_setup.rpt.log
+	grep -E "^func +- +setup .* did not run" $(FLAT_BAD)/no_nets/summary.rpt
+	echo "flat timing failed on both bad inputs"
