@@ -93,3 +93,33 @@ flat-timing-bad: $(FLAT_INPUTS)
 	grep 'no or partial parasitics in bank2' $(FLAT_BAD)/no_nets/func_setup.rpt.log
 	grep -E "^func +- +setup .* did not run" $(FLAT_BAD)/no_nets/summary.rpt
 	echo "flat timing failed on both bad inputs"
+
+# clock report of each level and flat, at the slow and fast corners, in
+# functional mode
+CLOCK_BUILD = $(FLAT_DIR)/clock
+CLOCK_CORNERS = slow fast
+CLOCK_LEVELS = bank slice flat
+
+# $1 level, $2 corner, $3 libraries, $4 constraints
+define clock_session
+$(CLOCK_BUILD)/$1_$2.rpt: $(FLAT_INPUTS) $4 scripts/clock_report.tcl
+	mkdir -p $$(dir $$@)
+	rm -f $$@
+	SIGNOFF_MODE=func CLOCK_LEVEL=$1 CLOCK_CORNER=$2 CLOCK_LIBS="$3" CLOCK_SDC=$4 \
+	CLOCK_BANK_NETLIST=$(FLAT_BANK_NETLIST) CLOCK_BANK_SPEFS="$(if $(filter bank,$1),$(firstword $(FLAT_BANK_SPEFS)),$(FLAT_BANK_SPEFS))" \
+	CLOCK_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) CLOCK_SLICE_SPEF=$(FLAT_SLICE_SPEF) CLOCK_REPORT=$$@ \
+	  $$(TIMING_TOOL) scripts/clock_report.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,bank,$(corner),$(call flat_libs,$(corner)),$(BANK_SDC))))
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,flat,$(corner),$(call flat_libs,$(corner)),$(FLAT_SDC))))
+
+# The slice level times the banks by their views, which are read without a
+# make dependency for the same reason as the placed database.
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_session,slice,$(corner),$(call flat_libs,$(corner)) $(BANK_ABSTRACT)/frc_bank_$(corner).lib,$(FLAT_SDC))))
+
+CLOCK_SESSIONS = $(foreach level,$(CLOCK_LEVELS),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_BUILD)/$(level)_$(corner).rpt))
+
+.PHONY: clock-report
+clock-report: $(CLOCK_SESSIONS)
+	cat $(CLOCK_SESSIONS) > $(FLAT_DIR)/clock_report.rpt
+	cat $(FLAT_DIR)/clock_report.rpt
