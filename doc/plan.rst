@@ -271,11 +271,21 @@ only in test mode. The read data is controlled through its capture flops,
 which are scan flops like any other.
 
 Ten chains of 600 give each level room for 6,000 scan flops, collar flops
-included. The top's largest flop groups are the descriptor store (16 entries
-of 136 bits), the 256 pending-table valid bits, the result path, the closing
-table, the counters and the configuration registers. The synthesized counts
-of each level are kept in the run records; the top is the level nearest the
-limit.
+included. The bank holds 5,329 and fits. The top holds 6,815, whose largest
+groups are the descriptor store (16 entries of 136 bits), the 256
+pending-table valid bits, the result path, the closing table, the counters and
+the configuration registers. The descriptor store cannot shrink without
+losing throughput, because every accepted descriptor holds an entry for at
+least 8 cycles.
+
+The top's flops are therefore shared out over all 50 chains. Each of the 40
+bank chains starts at the slice's scan input with a segment of top flops,
+which enters the bank at its own ``test_scan_in`` pin, and the top's own 10
+chains take the rest. With 533 flops in the longest bank chain, each segment
+holds 30 flops (the 30 nearest that bank pin, farthest first) and each of the
+top's chains 561 or 562, so the longest chain of the slice holds 563 flops.
+The segment size follows from the flop counts at stitching and balances the
+two kinds of chain.
 
 Memories
 --------

@@ -24,6 +24,64 @@ foreach inst [$block getInsts] {
 }
 set flops [lsort -integer -index 0 $flops]
 
+proc output_net {block inst} {
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_[$inst getName]"]
+    $qn connect $net
+  }
+  return $net
+}
+
+# The slice holds more flops than its own ten chains of 600 can take, so the
+# chains of the banks start with a short segment of top flops, which enters
+# the bank at its scan input. Each segment takes the flops nearest that pin,
+# and its size balances the top's chains against the banks' ones.
+if {[info exists ::env(SCAN_BANK_FLOPS)]} {
+  set bank_chains $::env(SCAN_FIRST_CHAIN)
+  set bank_chain [expr {int(ceil($::env(SCAN_BANK_FLOPS) / double($::env(SCAN_CHAINS))))}]
+  set segment_size [expr {max(0, int(round(([llength $flops] - $::env(SCAN_CHAINS) * $bank_chain) / double($bank_chains + $::env(SCAN_CHAINS)))))}]
+  set taken [dict create]
+  for {set chain 0} {$chain < $bank_chains} {incr chain} {
+    set bank [$block findInst "u_bank[expr {$chain / $::env(SCAN_CHAINS)}]"]
+    if {$bank eq "NULL"} {
+      utl::error FLW 5 "no bank for chain $chain"
+    }
+    set pin [$bank findITerm "test_scan_in\[[expr {$chain % $::env(SCAN_CHAINS)}]\]"]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest {}
+    foreach flop $flops {
+      set name [lindex $flop 2]
+      if {[dict exists $taken $name] || [string match *observe_* $name]} {
+        continue
+      }
+      lassign [[lindex $flop 3] getLocation] x y
+      lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $name [lindex $flop 3]]
+    }
+    set nearest [lrange [lsort -integer -index 0 $nearest] 0 [expr {$segment_size - 1}]]
+
+    # farthest first, so the last flop sits at the bank's pin
+    set net [[$block findBTerm "test_scan_in\[$chain\]"] getNet]
+    $pin disconnect
+    foreach item [lsort -integer -decreasing -index 0 $nearest] {
+      set inst [lindex $item 2]
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+      dict set taken [lindex $item 1] 1
+    }
+    $pin connect $net
+    puts "scan: chain $chain starts with [llength $nearest] top flops"
+  }
+  set remaining {}
+  foreach flop $flops {
+    if {![dict exists $taken [lindex $flop 2]]} {
+      lappend remaining $flop
+    }
+  }
+  set flops $remaining
+}
+
 # the level's own chains: the slice leaves the first 40 scan ports to its banks
 set first $::env(SCAN_FIRST_CHAIN)
 set chains $::env(SCAN_CHAINS)
@@ -34,16 +92,6 @@ for {set chain $first} {$chain < $first + $chains} {incr chain} {
 }
 if {[llength $flops] == 0} {
   utl::error FLW 4 "no scan flops to stitch"
-}
-
-proc output_net {block inst} {
-  set qn [$inst findITerm QN]
-  set net [$qn getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_[$inst getName]"]
-    $qn connect $net
-  }
-  return $net
 }
 
 # sdfh has qn only, so every flop inverts the shifted data

@@ -41,9 +41,24 @@ export SCAN_OUT_EDGE = bottom
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
 
+# slew repair keeps 20% of each limit in hand, as in the bank
+export SLEW_MARGIN = 20
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/frc_slice/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/frc_slice/post_cts.tcl
+
+# From the clock tree on, the stages time all three corners, each with the
+# bank's view of that corner. The SRAMs have a typical view only, which the
+# constraints derate for each corner.
+SLICE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_slow.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_typical.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_fast.lib
+export HOLD_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/frc_slice/final_report.tcl

@@ -58,12 +58,15 @@ set south [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 lassign [size $pending] w h
 place $pending $west_column [expr {floor(($height - $h) / $pin_step) * $pin_step}] MY
 
+# the queue SRAMs stack 2.16 um apart, since abutted ones break M4 spacing
 set top $height
+set stack_gap 0.0
 foreach inst $queue {
   lassign [size $inst] w h
   set x [expr {floor(($east - 3.0 - $w) / $grid) * $grid}]
-  set top [expr {floor(($top - $h) / $pin_step) * $pin_step}]
+  set top [expr {floor(($top - $stack_gap - $h) / $pin_step) * $pin_step}]
   place $inst $x $top R0
+  set stack_gap 2.16
 }
 
 foreach inst $south {

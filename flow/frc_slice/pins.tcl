@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
 }
 set north [expr {floor(($height - $bank_height) / 0.192) * 0.192}]
 set channel [format "%.3f-%.3f" $bank_height $north]
-set spine [format "%.3f-%.3f" $bank_width [expr {$width - $bank_width}]]
+# pins over the spine keep 1 um from the banks, whose edge obstructions their
+# vias would otherwise crowd
+set spine [format "%.3f-%.3f" [expr {$bank_width + 1.0}] [expr {$width - $bank_width - 1.0}]]
 
 set_io_pin_constraint -pin_names [get_ports {hdr_*}] -region left:$channel
 set_io_pin_constraint -pin_names [get_ports {vrd_* rel_*}] -region right:$channel
