@@ -50,12 +50,48 @@ SLICE_SDC ?= constraints/frc_slice.sdc
 SLICE_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram7_64x28.lib
 SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
 SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/frc_slice/base
+SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 
-.PHONY: synth-slice floorplan-slice place-slice report-slice picture-slice check-layout-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice report-slice picture-slice check-layout-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
 place-slice: $(SLICE_RESULTS)/3_6_place_repair_timing.odb
+cts-slice: $(SLICE_RESULTS)/4_cts.odb
+grt-slice: $(SLICE_RESULTS)/5_1_grt.odb
+route-slice: $(SLICE_RESULTS)/5_route.odb
+final-slice: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.gds
+abstract-slice: $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice_typical.lib \
+  $(SLICE_ABSTRACT)/frc_slice_fast.lib $(SLICE_ABSTRACT)/frc_slice.lef
+
+# hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
+# each level under build/LEVEL/views; views/ keeps the committed LEF and
+# Liberty, which sign-off compares with the ones just built
+.PHONY: abstract-slice handoff handoff-bank handoff-slice views
+handoff: handoff-bank handoff-slice
+
+handoff-bank: abstract-bank
+	mkdir -p $(BANK_BUILD)/views
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/views/frc_bank.gds
+	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/views/frc_bank.v
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/views/frc_bank.spef
+	cp $(BANK_SDC) $(BANK_BUILD)/views/frc_bank.sdc
+	cp $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_*.lib $(BANK_BUILD)/views/
+
+handoff-slice: abstract-slice
+	mkdir -p $(SLICE_BUILD)/views
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/views/frc_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/views/frc_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/views/frc_slice.spef
+	cp $(SLICE_SDC) $(SLICE_BUILD)/views/frc_slice.sdc
+	cp $(SLICE_ABSTRACT)/frc_slice.lef $(SLICE_ABSTRACT)/frc_slice_*.lib $(SLICE_BUILD)/views/
+
+views: abstract-bank abstract-slice
+	mkdir -p views/frc_bank views/frc_slice
+	cp $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
+	  $(BANK_ABSTRACT)/frc_bank_fast.lib views/frc_bank/
+	cp $(SLICE_ABSTRACT)/frc_slice.lef $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice_typical.lib \
+	  $(SLICE_ABSTRACT)/frc_slice_fast.lib views/frc_slice/
 report-slice: $(SLICE_BUILD)/report/slack.rpt
 review-slice: $(SLICE_BUILD)/report/review_paths.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
