@@ -54,3 +54,12 @@ hold = { test_mode = 0, test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low."
+
+# the committed LEF and Liberty that the slice and chip integration read
+[[rebuilt]]
+committed = "views/frc_bank/frc_bank.lef"
+built = "build/frc_bank/abstract/frc_bank.lef"
+
+[[rebuilt]]
+committed = "views/frc_bank/frc_bank_*.lib"
+built = "build/frc_bank/abstract/frc_bank_*.lib"

@@ -36,12 +36,20 @@ model = ["models/fakeram7_64x28.sv"]
 
 [[macro]]
 name = "frc_bank"
-lef = "build/frc_bank/abstract/frc_bank.lef"
+lef = "views/frc_bank/frc_bank.lef"
 gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
-lib = { slow = "build/frc_bank/abstract/frc_bank_slow.lib", typical = "build/frc_bank/abstract/frc_bank_typical.lib", fast = "build/frc_bank/abstract/frc_bank_fast.lib" }
+lib = { slow = "views/frc_bank/frc_bank_slow.lib", typical = "views/frc_bank/frc_bank_typical.lib", fast = "views/frc_bank/frc_bank_fast.lib" }
 
 [[inserted]]
 hold = { test_mode = 0, test_scan_en = 0 }
 ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
 reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low."
+
+[[rebuilt]]
+committed = "views/frc_slice/frc_slice.lef"
+built = "build/frc_slice/abstract/frc_slice.lef"
+
+[[rebuilt]]
+committed = "views/frc_slice/frc_slice_*.lib"
+built = "build/frc_slice/abstract/frc_slice_*.lib"
