@@ -18,7 +18,7 @@ bank_place_2   frc_bank   placement      +141.6     0         +12.4      0      
 bank_place_3   frc_bank   placement      +118.4     0         +14.3      5 edges            12,603
 bank_cts_1     frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
 bank_cts_2     frc_bank   clock tree     +81.4      0         +10.0                         13,002
-bank_route_1   frc_bank   routing        +48.5 est. 0         +10.4 est. 0 short         4    13,107
+bank_route_1   frc_bank   routing        +48.5 e.   0         +10.4 e.   0 short         4    13,107
 bank_route_2   frc_bank   6_final        +90.7      0         +3.0       0 short         0    13,126
 bank_route_3   frc_bank   6_final        +66.1      0         +7.2       0 short         0    13,226
 bank_route_4   frc_bank   6_final        +94.3 s/o  0         +16.1 s/o  0 short         0    13,387
@@ -31,6 +31,9 @@ slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 e
 slice_place_3  frc_slice  placement      +66.3      0         +27.7      0 short            4,702 cells beside the banks
 slice_place_4  frc_slice  placement      +68.9      0         +27.4      1 short            4,704 cells beside the banks
 slice_place_5  frc_slice  placement      +35.6      0         +30.3      0 short            4,830 cells beside the banks
+bank_route_9   frc_bank   6_final        +98.4 s/o  0         +12.0 s/o  0 short         0    13,182
+slice_route_1  frc_slice  routing                                        0 short         5
+slice_route_3  frc_slice  6_final        +31.1      0         +12.3      0 short         0    114,194 die
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
@@ -43,6 +46,8 @@ bank RTL (23,979 cells) with the chains restitched towards the pins.
 A second run of the bank floorplan, placement and repair at 8 threads from the
 same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
+
+"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, and its area column gives the die.
 
 bank_cts_1 was timed with the port budgets of the ideal clock, which bank
 clock tree 2 explains. Routing runs 1 to 3 are described in
