@@ -48,8 +48,10 @@ port                      dir    function
 ``test_bist_fail``        out    at least one SRAM failed BIST
 ========================  =====  ===========================================================
 
-Scan chain ``test_scan_in[10*b+9:10*b]`` runs through bank ``b`` (0 to 3) and
-``test_scan_in[49:40]`` through the top level. Until the chains are stitched
+Scan chain ``test_scan_in[10*b+j]`` runs through a short segment of top-level
+flops and then through chain ``j`` of bank ``b`` (``b`` 0 to 3, ``j`` 0 to 9),
+and ``test_scan_in[49:40]`` run through the top level only. No chain holds
+more than 600 flops, and every flop inverts the shifted data once. Until the chains are stitched
 in layout, ``test_scan_out`` is driven low.
 
 Messages
