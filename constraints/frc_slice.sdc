@@ -18,8 +18,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The top's SRAMs have a typical view only, so their own delays get twice the cell derate to cover the slow and fast corners.
-set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeram7_64x28}]
+# The SRAMs have a typical view only, so their own delays get twice the cell derate to cover the slow and fast corners.
+# The banks' result SRAMs are seen only where the banks are timed flat.
+set sram_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32 */fakeram7_64x28}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
