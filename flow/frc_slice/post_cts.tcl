@@ -30,4 +30,17 @@ foreach item $::detached_sram_clocks {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-source [file join [file dirname [info script]] .. post_cts.tcl]
+# port budgets count from the mean clock arrival, so the constraints are read
+# again once the tree exists
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+
+# Test mode is left free so that the collar observe flops get hold repair on
+# their scan links, and the BIST enable so that its register gets hold repair
+# too: shift mode times that input, and the functional constraints hold it.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports test_bist_en]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
