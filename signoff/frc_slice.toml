@@ -37,8 +37,14 @@ model = ["models/fakeram7_64x28.sv"]
 [[macro]]
 name = "frc_bank"
 lef = "views/frc_bank/frc_bank.lef"
+report = "build/signoff/frc_bank/report.json"
 gds = "build/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
 lib = { slow = "views/frc_bank/frc_bank_slow.lib", typical = "views/frc_bank/frc_bank_typical.lib", fast = "views/frc_bank/frc_bank_fast.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[40]", "hdr_data[41]", "hdr_data[42]", "hdr_data[43]", "hdr_data[44]", "hdr_data[45]", "hdr_data[46]", "hdr_data[47]", "hdr_data[48]", "hdr_data[49]", "hdr_data[50]", "hdr_data[51]", "hdr_data[52]", "hdr_data[53]", "hdr_data[54]", "hdr_data[55]"]
+reason = "The descriptor's length field (bits 55:40) is carried on the header port, but no function of the slice uses it (interface specification, section Messages)."
 
 [[inserted]]
 hold = { test_mode = 0, test_scan_en = 0 }
