@@ -68,3 +68,32 @@ path changed. The bench figures were then recorded with
 the 25 checks that it reached, mutants included, and was then stopped when
 the machine ran out of memory while other runs were going, so the bank has
 no whole run with the verdict SIGNOFF PASS yet.
+
+Sign-off of bank routing 9
+--------------------------
+
+Bank routing 9 (``bank_route_9.rst``) changed the outline. Its first whole
+run (bank sign-off 2) failed only record, on the die and core area and the
+wire length, which moved as intended. The run after it, with ``--record``
+(bank sign-off 3, 18 minutes, layout of commit 98c3e09 and RTL of commit
+624d548), signed the bank off:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 220 s
+   PASS  routing      6 of 6 items passed, 503 s
+   PASS  clocks       15 of 15 items passed, 670 s
+   PASS  coverage     3 of 3 items passed, 673 s
+   PASS  gatesim      24 of 24 items passed, 687 s
+   PASS  drc          3 of 3 items passed, 720 s
+   PASS  ir           2 of 2 items passed, 914 s
+   PASS  mutants      2 of 2 items passed, 1009 s
+   PASS  rtl          7 of 7 items passed, 1077 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS frc_bank: 28 passed; not applicable: frozen, antenna, levels, goals, faults, record
+
+Its figures: setup +98.4 ps at SS, hold +12.0 ps at FF (shift), port
+register skew 14.7 ps, clock latency 246.2 ps, clock slew 27.7 ps, static
+drop 0.18%, utilization 56.3%, 23,971 synthesized cells, 42.5 mW on the
+workload, mutants 86.7% and 70% in control logic. The rtl check proved all
+but 121 of 16,354 compare points, which rest on 20,000 random cycles.
