@@ -32,7 +32,7 @@ set_case_analysis $scan_level [get_ports test_scan_en]
 
 if {$mode ne "shift"} {
   # BIST paths are timed in their own mode. Shift leaves test_bist_en free, because the controller's flops shift like any other.
-  set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] [get_ports test_bist_en]
+  set_case_analysis [expr {$mode eq "bist" ? 1 : 0}] [get_ports test_bist_en] ;# low in func, high in bist
 }
 
 # drivers and loads
