@@ -41,6 +41,14 @@ read_sdc $::env(CONSTRAINTS_SDC)
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports test_bist_en]
 
+# The placer's port buffering skipped the BIST enable, which was held by case
+# analysis at the time.
+set pin [[ord::get_db_block] findBTerm test_bist_en]
+lassign [$pin getFirstPinLocation] found pin_x pin_y
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$pin getNet] getName] -buffer_name test_bist_en_buffer \
+  -location [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units) + 1.0}]]
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
