@@ -507,6 +507,29 @@ the first synthesized counts.
 The spine offers about 40 x 225 um, 9,000 um2, for the top's 4,930 um2, and
 the channels take the buffers of the long buses.
 
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze from the synthesized counts and the
+routed bank. The bank's floorplan sizes its core from the scan netlist's cell
+area, grown by 18.3% for the clock tree, hold buffers and repairs (the growth
+that the first routed bank showed), the taps and the SRAMs, at 56%. Its width
+holds a 14 um west strip, three 30 um pin channels and six SRAM columns, and
+its height follows, rounded to the 2.16 um grid of the SRAMs' north edge. The
+slice's height is two banks and a channel of at most 10 um on the row grid,
+and its width is twice that.
+
+=========  ======================  ============  =============================================
+level      outline (um)            die (um2)     as built
+=========  ======================  ============  =============================================
+bank       204.336 x 114.480       23,392.4      56.3% utilization routed
+slice      477.900 x 238.950       114,194.2     channels 9.936 um, spine 69.228 um
+=========  ======================  ============  =============================================
+
+The banks stand flush with the die's edges, so there is no margin, and the
+spine is wider than the 40 um estimate because the bank came out taller than
+estimated while the 2:1 rule fixes the slice's width from its height.
+
 Floorplan
 ---------
 
