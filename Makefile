@@ -52,7 +52,7 @@ SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
 SLICE_RESULTS = $(SLICE_BUILD)/flow/results/asap7/frc_slice/base
 SLICE_ABSTRACT = $(SLICE_BUILD)/abstract
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice report-slice picture-slice check-layout-slice
+.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice report-slice picture-slice picture-slice-final check-layout-slice
 
 synth-slice: $(SLICE_NETLIST)
 floorplan-slice: $(SLICE_RESULTS)/2_floorplan.odb
@@ -95,6 +95,7 @@ views: abstract-bank abstract-slice
 report-slice: $(SLICE_BUILD)/report/slack.rpt
 review-slice: $(SLICE_BUILD)/report/review_paths.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
+picture-slice-final: $(SLICE_BUILD)/report/routed.png
 check-layout-slice: $(SLICE_BUILD)/check/layout.log
 
 # pictures from the open OpenROAD, which reads DEF
@@ -122,6 +123,12 @@ $(SLICE_BUILD)/report/placed.png: $(SLICE_RESULTS)/3_6_place_repair_timing.def f
 	mkdir -p $(dir $@)
 	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$< LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.27 \
 	  QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
+	python3 scripts/shrink_png.py $@.full.png $@
+
+$(SLICE_BUILD)/report/routed.png: $(SLICE_RESULTS)/6_final.odb flow/image.tcl scripts/shrink_png.py
+	mkdir -p $(dir $@)
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$(SLICE_RESULTS)/6_final.def LAYOUT_PNG=$(abspath $@).full.png LAYOUT_RESOLUTION=0.27 \
+	  LAYOUT_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
 	python3 scripts/shrink_png.py $@.full.png $@
 
 # sign-off
@@ -162,8 +169,25 @@ unit:
 bist-fault:
 	bash tests/run_bist_fault.sh
 
-ci: tools-present unit bist-fault signoff-design check-flow-bank equivalence-bank signoff-early-bank signoff-early-slice \
-  check-layout-bank signoff-mutants
+ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
+  signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants
+
+# Whole sign-off: both levels from the committed files to GDS and views, the
+# command at each level (the bank first, since the slice's run reads the
+# bank's verdict), then the project's own checks. The two whole runs take
+# most of the machine's memory, so they never run side by side.
+.PHONY: signoff signoff-bank signoff-slice project-checks
+signoff: signoff-bank signoff-slice project-checks
+
+signoff-bank: final-bank handoff-bank
+	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank
+
+signoff-slice: signoff-bank final-slice handoff-slice
+	signoff run signoff/frc_slice.toml --out build/signoff/frc_slice
+
+project-checks: final-bank final-slice
+	$(MAKE) -k scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
+	  flat-timing flat-timing-bad clock-report
 
 include tools/flow.mk
 -include model/model.mk
