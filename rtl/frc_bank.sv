@@ -494,12 +494,24 @@ module frc_bank #(
     s6_direct_class <= s5_raw ? 8'd0 : search_class;
   end
 
+`ifndef SYNTHESIS
+  // checks start at the bank's first registered reset, since its inputs are
+  // arbitrary before the top's reset pipeline has loaded
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      checking <= 1'b1;
+    end
+  end
+
   // a set never holds one tuple in two valid ways
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n_q && s6_valid && !s6_raw) begin
+    if (checking && rst_n && reset_n_q && s6_valid && !s6_raw) begin
       assert ((s6_match & (s6_match - WAYS'(1))) == '0);
     end
   end
+`endif
 
   // ECC write of the first damaged way
   logic         repair_valid;
@@ -660,11 +672,13 @@ module frc_bank #(
     .ins_wait           (ins_wait)
   );
 
+`ifndef SYNTHESIS
   // the top raises ins_valid only in the cycle after one with ins_ready high
   always_ff @(posedge clk) begin
-    if (rst_n && reset_n_q && ins_valid) begin
+    if (checking && rst_n && reset_n_q && ins_valid) begin
       assert (ins_ready_previous);
     end
   end
+`endif
 
 endmodule

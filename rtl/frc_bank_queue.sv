@@ -136,12 +136,23 @@ module frc_bank_queue (
     end
   end
 
-  // the unregistered reset keeps this check quiet before the first registered reset
+`ifndef SYNTHESIS
+  // checks start at the first registered reset, since the inputs are
+  // arbitrary before it
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && !clear) begin
+    if (clear) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && rst_n && !clear) begin
       assert (4'(count) - 4'(drain) + 4'(repair_accept) + 4'(insert_valid) <= 4'(DEPTH));
     end
   end
+`endif
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic         entry_clk;
