@@ -1,32 +1,62 @@
-# SRAM clocks join the leaf net of the nearest register
+# SRAM clocks join the leaf net of the nearest register on the same branch
+# of the tree: the nearest register may sit behind a clock gate, which the
+# SRAM must not
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 set block [ord::get_db_block]
 set sinks {}
+set roots [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match SDFH* [$master getName]]} {
     set pin [$inst findITerm CLK]
-    if {[$pin getNet] ne "NULL"} {
+    set net [$pin getNet]
+    if {$net ne "NULL"} {
+      if {![dict exists $roots [$net getName]]} {
+        dict set roots [$net getName] [clock_root $net]
+      }
       lassign [$pin getAvgXY] found x y
-      lappend sinks [list $x $y [$pin getNet]]
+      lappend sinks [list $x $y $net [dict get $roots [$net getName]]]
     }
   }
 }
 foreach item $::detached_sram_clocks {
   lassign $item name old_net
+  set root [clock_root [$block findNet $old_net]]
   set pin [[$block findInst $name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
   foreach sink $sinks {
-    lassign $sink x y net
+    lassign $sink x y net sink_root
+    if {$sink_root ne $root} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 6 "no register on the clock branch $root of $name"
+  }
   $pin connect $best
-  puts [format "cts: %s clock on %s, %.1f um from its register" $name [$best getName] \
+  puts [format "cts: %s clock on %s under %s, %.1f um from its register" $name [$best getName] $root \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
