@@ -48,9 +48,9 @@ reason = "The descriptor's length field (bits 55:40) is carried on the header po
 
 [[inserted]]
 hold = { test_mode = 0, test_scan_en = 0 }
-ports = ["test_scan_in*", "test_scan_out*"]
+ports = ["test_scan_in*", "test_scan_out*", "u_bank*/test_scan_in*"]
 stage = "layout"
-reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low."
+reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low. Each bank's scan inputs are rewired in layout to the last flop of a segment of top flops."
 
 [[rebuilt]]
 committed = "views/frc_slice/frc_slice.lef"
@@ -59,3 +59,8 @@ built = "build/frc_slice/abstract/frc_slice.lef"
 [[rebuilt]]
 committed = "views/frc_slice/frc_slice_*.lib"
 built = "build/frc_slice/abstract/frc_slice_*.lib"
+
+# outline frozen at RTL freeze, a 2:1 rectangle with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 114194.3
