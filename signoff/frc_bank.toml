@@ -63,3 +63,8 @@ built = "build/frc_bank/abstract/frc_bank.lef"
 [[rebuilt]]
 committed = "views/frc_bank/frc_bank_*.lib"
 built = "build/frc_bank/abstract/frc_bank_*.lib"
+
+# outline frozen at RTL freeze, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 23392.5
