@@ -194,10 +194,18 @@ module frc_miss_pending_table #(
       .gated_clk  (entry_clk)
     );
 
+    // each entry keeps its own registers, since an array written under
+    // sixteen gated clocks reads as a memory with sixteen write clocks
+    logic [7:0] head;
+    logic [7:0] tail;
+
     always_ff @(posedge entry_clk) begin
-      buffer_head[k] <= write_head;
-      buffer_tail[k] <= write_tail;
+      head <= write_head;
+      tail <= write_tail;
     end
+
+    assign buffer_head[k] = head;
+    assign buffer_tail[k] = tail;
 
     always_ff @(posedge clk) begin
       if (clear || walk_active) begin
