@@ -47,10 +47,10 @@ names = ["hdr_data[40]", "hdr_data[41]", "hdr_data[42]", "hdr_data[43]", "hdr_da
 reason = "The descriptor's length field (bits 55:40) is carried on the header port, but no function of the slice uses it (interface specification, section Messages)."
 
 [[inserted]]
-hold = { test_mode = 0, test_scan_en = 0 }
-ports = ["test_scan_in*", "test_scan_out*", "u_bank*/test_scan_in*"]
+hold = { test_mode = 0, test_scan_en = 0, "u_bank*/test_scan_in*" = 0 }
+ports = ["test_scan_in*", "test_scan_out*"]
 stage = "layout"
-reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low. Each bank's scan inputs are rewired in layout to the last flop of a segment of top flops."
+reason = "Scan flops are swapped in and the chains stitched in layout, and the RTL ties test_scan_out low. Each bank's scan inputs are rewired in layout to the last flop of a segment of top flops; the bank reads them only while test_scan_en is high, so functional mode holds them."
 
 [[rebuilt]]
 committed = "views/frc_slice/frc_slice.lef"
