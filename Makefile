@@ -70,21 +70,18 @@ abstract-slice: $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice
 .PHONY: abstract-slice handoff handoff-bank handoff-slice views
 handoff: handoff-bank handoff-slice
 
-handoff-bank: abstract-bank
-	mkdir -p $(BANK_BUILD)/views
-	cp $(BANK_RESULTS)/6_final.gds $(BANK_BUILD)/views/frc_bank.gds
-	cp $(BANK_RESULTS)/6_final.v $(BANK_BUILD)/views/frc_bank.v
-	cp $(BANK_RESULTS)/6_final.spef $(BANK_BUILD)/views/frc_bank.spef
-	cp $(BANK_SDC) $(BANK_BUILD)/views/frc_bank.sdc
-	cp $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_*.lib $(BANK_BUILD)/views/
-
-handoff-slice: abstract-slice
-	mkdir -p $(SLICE_BUILD)/views
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_BUILD)/views/frc_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_BUILD)/views/frc_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_BUILD)/views/frc_slice.spef
-	cp $(SLICE_SDC) $(SLICE_BUILD)/views/frc_slice.sdc
-	cp $(SLICE_ABSTRACT)/frc_slice.lef $(SLICE_ABSTRACT)/frc_slice_*.lib $(SLICE_BUILD)/views/
+# $1 level, $2 its build folder, $3 its results, $4 its constraints
+define handoff_level
+handoff-$(subst frc_,,$1): abstract-$(subst frc_,,$1)
+	mkdir -p $2/views
+	cp $3/6_final.gds $2/views/$1.gds
+	cp $3/6_final.v $2/views/$1.v
+	cp $3/6_final.spef $2/views/$1.spef
+	cp $4 $2/views/$1.sdc
+	cp $2/abstract/$1.lef $2/abstract/$1_*.lib $2/views/
+endef
+$(eval $(call handoff_level,frc_bank,$(BANK_BUILD),$(BANK_RESULTS),$(BANK_SDC)))
+$(eval $(call handoff_level,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC)))
 
 views: abstract-bank abstract-slice
 	mkdir -p views/frc_bank views/frc_slice
