@@ -74,7 +74,11 @@ foreach inst $south {
   if {$h > 20.0} {
     place $inst [expr {floor(($east - 3.0 - $w) / $grid) * $grid}] 0 R0
   } else {
-    place $inst $west_column 0 MY
+    # The scan detector's SRAM is 6 um tall. On the south edge only one VDD
+    # strap of M6 crossed its lower end, and its M5 straps dropped 3.5%, so
+    # it stands 3.264 um up, where the M6 straps of both supplies cross its
+    # middle.
+    place $inst $west_column 3.264 MY
   }
 }
 

@@ -4,16 +4,19 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# spine and channels: rails and M5/M6 straps as in the bank, then M7 straps
-# over the whole die and an M8/M9 mesh at the bump pitch of 50 um
+# Spine and channels get rails and M5/M6 straps as in the bank, and M7 straps
+# cross the whole die. M8 straps repeat at the M6 pitch and M9 straps at half
+# the bump pitch: with M8 and M9 at 50 um, the cells farthest from an M8
+# strap and the banks' centres dropped 2.1 to 2.8% through the M7 straps, and
+# with M8 at 10.8 um the scan detector's SRAM still dropped 2.6% on VSS.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -45,6 +48,6 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 define_pdn_grid -name sram -macro -cells [lsort -unique $srams] -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

@@ -58,6 +58,13 @@ foreach item $::detached_sram_clocks {
   $pin connect $best
   puts [format "cts: %s clock on %s under %s, %.1f um from its register" $name [$best getName] $root \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # The SRAM's clock pin is about 25 fF, as much as a whole leaf of
+  # registers, so it gets a buffer of its own at the pin. Without it the
+  # free list's leaf went 1.6 ps over the 60 ps clock slew limit at TT.
+  set units [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [get_pins $name/clk] -buffer_name ${name}_clock \
+    -location [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units)}]]
 }
 
 # port budgets count from the mean clock arrival, so the constraints are read
