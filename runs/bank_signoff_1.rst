@@ -97,3 +97,26 @@ register skew 14.7 ps, clock latency 246.2 ps, clock slew 27.7 ps, static
 drop 0.18%, utilization 56.3%, 23,971 synthesized cells, 42.5 mW on the
 workload, mutants 86.7% and 70% in control logic. The rtl check proved all
 but 121 of 16,354 compare points, which rest on 20,000 random cycles.
+
+Bank sign-off 4
+---------------
+
+The slice's first whole run failed its gate-level simulation on a bank
+assertion that fired before reset (``runs/slice_signoff_1.rst``). The
+assertions now start at the bank's first registered reset, in simulation
+only (commit c9158b1). The synthesized bank netlist and every layout file
+after it came out byte for byte the same, so the change touched only the
+RTL, and the bank was signed off again on that RTL with goals on its frozen
+die area (bank sign-off 4, 15.5 minutes):
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS frc_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures equal those of bank sign-off 3, against which its record check
+passed, and its die area of 23,392.4 um2 met the goal of at most
+23,392.5 um2. Coverage was 98.7% of lines (the hash's constant functions,
+which only run at elaboration, are the lines not reached) and 100% of
+branches.

@@ -34,6 +34,7 @@ slice_place_5  frc_slice  placement      +35.6      0         +30.3      0 short
 bank_route_9   frc_bank   6_final        +98.4 s/o  0         +12.0 s/o  0 short         0    13,182
 slice_route_1  frc_slice  routing                                        0 short         5
 slice_route_3  frc_slice  6_final        +31.1      0         +12.3      0 short         0    114,194 die
+slice_route_9  frc_slice  6_final        +29.0 s/o  0         +11.5 s/o  0 short         0    114,194 die
 =============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
@@ -47,7 +48,7 @@ A second run of the bank floorplan, placement and repair at 8 threads from the
 same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
 
-"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, and its area column gives the die.
+"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, slice_route_9 that of the slice sign-off that passed (``slice_signoff_1.rst``), and their area column gives the die.
 
 bank_cts_1 was timed with the port budgets of the ideal clock, which bank
 clock tree 2 explains. Routing runs 1 to 3 are described in
