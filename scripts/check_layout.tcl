@@ -1,6 +1,6 @@
 set targets {
   frc_bank {
-    utilization {0.55 0.62}
+    utilization {0.50 0.55}
     aspect {}
     pin_rules {* left}
     pin_layers {M4 M6}
