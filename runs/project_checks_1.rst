@@ -91,3 +91,14 @@ slice was known from the second edge of reset on (``hdr_ready`` and
 ``res_ready`` from the first), and each bank's ``rsp_valid`` and
 ``ins_ready`` from the third. With the verdict's valid flop stripped of its
 reset the check failed with ``vrd_valid is x after edge 2``.
+
+Clean rebuild
+-------------
+
+``make -k signoff`` in a fresh clone of commit cdbac3b (8 threads, 46
+minutes, exit 0) rebuilt both levels from the committed files, ended both
+whole sign-off runs in SIGNOFF PASS (``rebuilt`` 4 of 4 at each level, so
+the committed LEF and Liberty equal the ones built anew), and ran every
+check above with the same figures. The lock check had nothing to compare in
+that clone, which sits outside the project's usual place, and was not
+applicable there.

@@ -106,9 +106,10 @@ scan shift simulation of every chain on the final netlists, the final layout
 checks (SLVT share, bank utilization, channels), flat timing in func, bist
 and shift at SS and FF, and the clock report. Each of these checks has a
 target that passes only when it fails on a bad input (`scan-shift-bad`,
-`check-final-bad`, `flat-timing-bad`, `reset-x-bad`). On 8 threads the
-layout of both levels takes about 10 minutes and the two sign-off runs about
-45.
+`check-final-bad`, `flat-timing-bad`, `reset-x-bad`). Run from a clean clone of commit cdbac3b on 8 threads, it
+took 46 minutes: both levels ended in SIGNOFF PASS, every project check
+passed with the figures above, and the views it built equalled the
+committed ones (`runs/project_checks_1.rst`).
 
 Other targets: `make bench` (the slice testbench, 12 runs), `make model`
 (the Murphi models, outside CI), `make handoff` (GDS, LEF, Liberty at SS, TT
