@@ -24,10 +24,14 @@ set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # test mode
-# Functional and BIST modes hold the scan inputs low and shift holds them high, so each mode times only its own paths.
-set scan_level [expr {$mode eq "shift" ? 1 : 0}]
-set_case_analysis $scan_level [get_ports test_mode]
-set_case_analysis $scan_level [get_ports test_scan_en]
+# Test mode is high in shift and low in functional and BIST modes.
+set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
+
+# Shift leaves the scan enable free, so that shift, capture and the switch between them are all timed at the shift period.
+# Held high, it would leave the capture paths that test mode enables and the scan enable's own pins timed in no mode.
+if {$mode ne "shift"} {
+  set_case_analysis 0 [get_ports test_scan_en] ;# no scan in functional and BIST operation
+}
 
 # drivers and loads
 # The block's timing views must be written with no driver on clk, because the driver's delay would otherwise be counted into every arc.

@@ -390,8 +390,14 @@ mode    ``clk``     case analysis
 ======  ==========  ==============================================================
 func    943 ps      ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_en`` 0
 bist    943 ps      ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_en`` 1
-shift   5 ns        ``test_mode`` 1, ``test_scan_en`` 1
+shift   5 ns        ``test_mode`` 1, ``test_scan_en`` free
 ======  ==========  ==============================================================
+
+Shift mode leaves ``test_scan_en`` free, so that it times the shift paths,
+the capture paths and the switch between them at 5 ns. Capture includes the
+paths that exist only while ``test_mode`` is high, such as the collar observe
+flops' inputs, which the other two modes never clock. The scan enable's own
+paths to the flops and clock gates are timed there too.
 
 The SRAMs have a typical view only. Their delays are derated by 10%, so
 the access of 218 ps is timed as 240 ps at SS (an estimate). The read path is
@@ -400,9 +406,10 @@ the uncertainty, well inside the period.
 
 Each gated register group (the collars' observe flops, and wide enabled groups
 such as queue entries and the capture flops) uses ``frc_clock_gate`` around the
-kit's ``ICGx1_ASAP7_75t_L``, with its test enable tied to ``test_scan_en``. In
-shift mode all gated flops are therefore clocked. The collar observe flops are
-enabled by ``test_mode``, so they do not toggle in functional mode.
+kit's ``ICGx1_ASAP7_75t_L``, with its test enable tied to ``test_scan_en``.
+While ``test_scan_en`` is high, every gated flop is therefore clocked. The
+collar observe flops are enabled by ``test_mode``, so they do not toggle in
+functional mode.
 
 Budgets
 -------
