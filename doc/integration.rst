@@ -1,0 +1,524 @@
+Lobito-FRC integration notes
+============================
+
+The slice ``frc_slice`` is a hardened block for ASAP7 at 943 ps (1.06 GHz)
+on the single clock ``clk``. Its spine holds the top logic and five SRAMs
+between four placements of the bank partition ``frc_bank`` (``u_bank0`` to
+``u_bank3``), each with eight SRAMs. All ports are synchronous to the rising
+edge of ``clk``. The behaviour at the ports
+is defined in the interface specification, and the outline, grid and budgets
+are derived in the slice specification. These notes give what chip
+integration needs to place, power, clock, time and test the slice.
+
+Each measured figure names the run that produced it.
+The runs are those of the project's run records: the whole sign-off of each
+level (slice sign-off 1, bank sign-off 4), the project's checks on the
+same layouts (project checks 1, with its scan shift, final layout check, flat
+timing, clock report and reset check), and the testbench runs that sign-off
+records (bench workload, bench bist). Figures that involve the SRAMs are
+estimates (see Known limits).
+
+Hand-off set
+------------
+
+``make handoff`` builds the hand-off set of both levels from the routed
+layouts: the slice's under ``build/frc_slice/views`` and the bank's under
+``build/frc_bank/views``. The LEF and Liberty views are also committed under
+``views/``, and sign-off compares them with the views it builds again from
+the layout.
+
+==========================  =====  ==============================================  ==============================
+file                        level  contents                                        used for
+==========================  =====  ==============================================  ==============================
+``frc_LEVEL.lef``           both   outline, signal and supply pins, obstructions   floorplan, placement, routing
+``frc_LEVEL_slow.lib``      both   timing view at SS (0.63 V, 100 C)               chip timing with the level as
+                                                                                   a block
+``frc_LEVEL_typical.lib``   both   timing view at TT (0.70 V, 25 C)                as above
+``frc_LEVEL_fast.lib``      both   timing view at FF (0.77 V, 0 C)                 as above
+``frc_LEVEL.v``             both   final netlist, scan chains stitched             gate-level simulation, flat
+                                                                                   timing, scan patterns
+``frc_LEVEL.spef``          both   parasitics of the routed level                  flat timing
+``frc_LEVEL.gds``           both   routed layout with fill                         layout merge
+``frc_LEVEL.sdc``           both   the level's constraints as committed, with      the project's flows
+                                   the mode chosen by ``SIGNOFF_MODE``
+``frc_LEVEL_MODE.sdc``      both   constraints of one mode (func, bist or shift),  timers without the sign-off
+                                   each value resolved to a number                 helper
+==========================  =====  ==============================================  ==============================
+
+The set also holds a GDS of the slice merged with the bank's layout in each
+``frc_bank`` instance, for the chip's layout merge and physical checks, and
+the summary of the slice's flat timing, which times both levels' netlists
+and parasitics together in each mode.
+
+The Liberty views are written from the routed layout and its parasitics with
+propagated clocks, one corner per session. Their constraints are those of
+functional mode with the driving cells removed, so a view has no driver on
+any input, and ``test_mode``, ``test_scan_en`` and ``test_bist_en`` have no
+arcs. The bist and shift modes are timed at the chip with the netlist, the
+parasitics and the constraints of that mode.
+
+The committed constraints take their port reference from a helper of the
+sign-off command and choose the mode from the environment variable
+``SIGNOFF_MODE``. The files of one mode state the same constraints with the
+reference and each derived value written out, so that a timer without that
+helper can read them.
+
+The SRAMs are cells without layout in both GDS files, because the kit's
+SRAM macros have none.
+
+Outline and pins
+----------------
+
+=========  ======================  ============  ==========================================
+level      outline (um)            area (um2)    placement
+=========  ======================  ============  ==========================================
+slice      477.900 x 238.950       114,194.2     chip
+bank       204.336 x 114.480       23,392.4      four times in the slice, flush with the
+                                                 slice's west, east and south edges
+=========  ======================  ============  ==========================================
+
+==============  ========================  ===========  ==============
+instance        origin in the slice (um)  orientation  bank pins face
+==============  ========================  ===========  ==============
+``u_bank0``     0, 124.416                MY           east
+``u_bank1``     273.564, 124.416          R0           west
+``u_bank2``     0, 0                      MY           east
+``u_bank3``     273.564, 0                R0           west
+==============  ========================  ===========  ==============
+
+The spine runs from x 204.336 to 273.564 um (69.228 um), and the channels
+between the north and south banks run from y 114.480 to 124.416 um
+(9.936 um, final layout check 1 of project checks 1).
+
+Slice pins
+~~~~~~~~~~
+
+Each interface has a window on one edge. Pins on the west and east edges
+sit at the mouths of the channels, and pins on the north and south edges over
+the spine, at least 1 um from the banks. Positions are pin centres, measured
+from the slice's lower left corner in R0.
+
+=================================  =====  =====  ======  =====================
+interface                          pins   edge   layers  span (um)
+=================================  =====  =====  ======  =====================
+header, ``hdr_``                   162    west   M4, M6  y 114.588 to 124.304
+verdict, ``vrd_``                  97     east   M4, M6  y 116.172 to 124.048
+release, ``rel_``                  98     east   M4, M6  y 114.588 to 124.304
+miss, ``mis_``                     130    north  M5, M7  x 218.844 to 250.428
+result, ``res_``                   194    north  M5, M7  x 234.576 to 259.856
+scan chains                        100    south  M5, M7  x 205.356 to 272.556
+test controls                      5      south  M5, M7  x 219.468 to 243.728
+``clk``                            1      south  M7      x 237.776
+``rst_n``                          1      south  M7      x 237.904
+=================================  =====  =====  ======  =====================
+
+The scan chains are ``test_scan_in[49:0]`` and ``test_scan_out[49:0]``, and
+the test controls are ``test_mode``, ``test_scan_en``, ``test_bist_en``,
+``test_bist_done`` and ``test_bist_fail``.
+
+A pin shape is 0.024 um wide and 0.084 um deep on M4 and M5, and 0.032 um
+wide and 0.069 um deep on M6 and M7. Neighbouring pins of a window stand one
+track apart.
+
+The slice's LEF obstructs M1 to M9 over the whole outline. Chip routing
+cannot cross the slice on any metal up to M9, and the only routing
+layer that the LEF leaves free above the slice is the kit's Pad layer. Inside,
+signals are routed on M2 to M7, and M8 and M9 carry power only.
+
+Bank pins
+~~~~~~~~~
+
+The bank's pins are all on one edge, the west edge in R0, which faces the spine in
+the slice. The bank's LEF obstructs M1 to M6 over its outline, so the slice
+routes over a bank on M7 alone. Positions are pin centres from the bank's
+south edge.
+
+============================  =====  ======  ======================
+interface                     pins   layers  span (um)
+============================  =====  ======  ======================
+lookup and response           188    M4, M6  y 4.880 to 113.388
+insert queue                  184    M4, M6  y 8.844 to 113.676
+initialization walk           9      M4, M6  y 70.416 to 113.296
+BIST                          25     M4, M6  y 27.280 to 71.532
+scan (``test_``)              22     M4, M6  y 5.292 to 107.244
+``clk``                       1      M4      y 71.628
+``rst_n``                     1      M6      y 61.712
+============================  =====  ======  ======================
+
+Power
+-----
+
+The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply pins are
+the M9 straps, and the bank's are its M6 straps, which the slice's M7 straps
+join.
+
+=====  ======  =====  ==================================================================
+level  net     layer  pins
+=====  ======  =====  ==================================================================
+slice  VDD     M9     19 straps, 1.6 um wide and full height, x 12.4 + 25 k to
+                      14.0 + 25 k um (k = 0 to 18)
+slice  VSS     M9     19 straps, 1.6 um wide and full height, x 9.2 + 25 k to
+                      10.8 + 25 k um
+bank   VDD     M6     22 straps, 0.288 um wide and full width, y 0.753 + 5.4 k um upwards
+bank   VSS     M6     22 straps, 0.288 um wide and full width, y 0.369 + 5.4 k um upwards
+=====  ======  =====  ==================================================================
+
+The slice's grid is built as follows. Pitches repeat a pair of one ``VDD``
+and one ``VSS`` strap, spacing is the gap between the two straps of a pair,
+and offsets are those given to the grid generator.
+
+=====  ==========  ===============================  ==========  =========  =========  =========
+layer  direction   use                              width (um)  spacing    pitch      offset
+=====  ==========  ===============================  ==========  =========  =========  =========
+M1/M2  rows        rails in the spine and channels  0.018                  0.27
+M5     vertical    straps in the spine and          0.12        0.072      5.4        0.3
+                   channels
+M5     vertical    straps over each spine SRAM      0.12        0.072      1.35       1.0
+M6     horizontal  straps in the spine and          0.288       0.096      5.4        0.513
+                   channels
+M7     vertical    straps over the whole die,       0.544       0.448      10.8       1.0
+                   joined to the banks' M6 pins
+M8     horizontal  straps over the whole die        1.6         1.0        5.4        2.0
+M9     vertical    straps, supply pins              1.6         1.6        25.0       10.0
+=====  ==========  ===============================  ==========  =========  =========  =========
+
+The M8 straps lie at y 1.2 + 5.4 k to 2.8 + 5.4 k um for ``VSS`` and
+3.8 + 5.4 k to 5.4 + 5.4 k um for ``VDD``, 44 of each. Vias from M6 to M7 use
+a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the default
+arrays stand closer than the kit's cut spacing allows.
+
+The chip grid must connect to each M9 strap of both nets, from the Pad layer
+above or with chip straps laid over them. M9 elsewhere over the slice is
+obstructed. The drop figures below were computed with each net fed over its
+whole M9 pins. The LEF also lists short pieces of M1, M2, M5, M6 and M8 at
+the outline as supply pins. They are the cut ends of the slice's rails and
+straps and need no connection.
+
+=====  ============================  ============  =======  ================
+level  power on the workload         static drop   limit    run
+=====  ============================  ============  =======  ================
+bank   42.5 mW                       0.18%         0.6%     bank sign-off 4
+slice  207.0 mW, of which 191.2 mW   2.01% (VDD)   2.4%     slice sign-off 1
+       in the banks and SRAMs
+=====  ============================  ============  =======  ================
+
+The slice's drop includes the drop on its grid down to the banks' M6 pins,
+and a bank's drop adds to it. The two shares make up a limit of 3% of the
+supply, derived in the slice specification, section Static IR drop, which
+also sets the power counted for each SRAM.
+
+Clock
+-----
+
+``clk`` enters on the south edge on M7, over the spine. Its load and
+insertion delay are given by the Liberty views, which tabulate the insertion
+delay as a minimum and a maximum clock tree path against the input transition
+at the pin. The values below are those of a rising edge with an input
+transition of 20 ps, from the views of slice sign-off 1 and bank sign-off 4.
+
+=====  ======  ========  ===================  ===================
+level  corner  pin load  min clock tree path  max clock tree path
+=====  ======  ========  ===================  ===================
+slice  SS      10.98 fF  328.2 ps             415.7 ps
+slice  TT      11.16 fF  246.6 ps             308.3 ps
+slice  FF      11.43 fF  199.6 ps             247.4 ps
+bank   SS      7.99 fF   214.3 ps             252.7 ps
+bank   TT      8.17 fF   158.9 ps             190.4 ps
+bank   FF      8.44 fF   127.2 ps             156.1 ps
+=====  ======  ========  ===================  ===================
+
+The clock report of project checks 1 gives the arrival at the slice's
+registers from the ``clk`` pin, late at SS and early at FF, with derates and
+the slice's parasitics. The port registers are the top registers on paths
+from input ports or to output ports, and they are the reference of the port
+budgets below.
+
+=================================  ======  =========  ======  ======  ======  ======
+registers                          corner  count      min     mean    max     skew
+=================================  ======  =========  ======  ======  ======  ======
+port registers                     SS      820        378.0   393.7   412.0   34.0
+port registers                     FF      820        197.4   205.2   216.8   19.5
+all top registers                  SS      6,687      378.0   394.3   415.3   37.3
+all top registers                  FF      6,687      196.0   205.3   220.1   24.1
+bank registers, flat, four banks   SS      4 x 5,121  378.5           424.9
+bank registers, flat, four banks   FF      4 x 5,121  200.4           228.5
+=================================  ======  =========  ======  ======  ======  ======
+
+All values are in ps. Across the bank boundary the skew from a top register
+to the bank register that it sends to ranged from -14.1 to +29.1 ps at SS
+and from -2.2 to +22.9 ps at FF, and from a bank register to the top
+register from -26.4 to +9.8 ps at SS and from -19.5 to +1.2 ps at FF
+(project checks 1). Slice sign-off 1 read a port register skew of 15.8 ps
+and a clock slew of 31.6 ps at TT.
+
+Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
+sink with the insertion delay of its Liberty view, so that the slice's port
+registers are clocked together with the chip registers that they talk to.
+OpenROAD's tree builder reads that delay from the view unless it is run with
+``-no_insertion_delay``. The slice's tree was built in the same way, with
+the banks' ``clk`` pins as macro sinks and the insertion delay of the bank's
+view, and with a skew bound of 50 ps.
+
+Budgets
+-------
+
+Slice ports
+~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the slice's port
+registers. An input delay is the time that the chip takes before the slice
+pin, and an output delay the time that it takes after it. The slice keeps
+the period less the external delay and the 28 ps of setup uncertainty. The
+same delays apply in func, bist and shift mode. Each input, ``clk``
+included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
+For hold, each input delay and each output delay has a minimum of 0 ps, so an
+input is assumed to change no earlier than the reference edge, and an output
+may change right after it. The budgets are derived in the slice
+specification, section Budgets.
+
+=================================  ===  ==========  ==========  ===========
+ports                              dir  delay, max  delay, min  left to the
+                                                                slice
+=================================  ===  ==========  ==========  ===========
+``hdr_valid``, ``hdr_data``        in   380 ps      0 ps        535 ps
+``hdr_ready``                      out  420 ps      0 ps        495 ps
+``vrd_valid``, ``vrd_data``        out  420 ps      0 ps        495 ps
+``rel_ready``                      in   380 ps      0 ps        535 ps
+``rel_valid``, ``rel_data``        out  420 ps      0 ps        495 ps
+``mis_ready``                      in   510 ps      0 ps        405 ps
+``mis_valid``, ``mis_data``        out  510 ps      0 ps        405 ps
+``res_valid``, ``res_data``        in   510 ps      0 ps        405 ps
+``res_ready``                      out  510 ps      0 ps        405 ps
+test control and scan inputs       in   470 ps      0 ps        445 ps
+test control and scan outputs      out  470 ps      0 ps        445 ps
+``rst_n``                          in   470 ps      0 ps        445 ps
+=================================  ===  ==========  ==========  ===========
+
+The last column is for the period of 943 ps.
+
+The descriptor's length field, ``hdr_data[55:40]``, is carried on the header
+port but read by no logic of the slice, so those 16 pins have no timing arcs.
+
+Bank ports
+~~~~~~~~~~
+
+Each bank port is registered inside the bank near its pin. The slice takes
+60% of the period outside the bank for its register, wire and buffers, and
+the bank keeps 943 - 566 - 28 = 349 ps for each path between a pin and its
+register. In shift mode the fraction is kept, 3,000 ps of the 5 ns period.
+As at the slice, the delays count from the mean clock arrival at the bank's
+port registers, each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+output drives 5 fF.
+
+====================================  ===  ==========  ==========
+ports                                 dir  delay, max  delay, min
+====================================  ===  ==========  ==========
+lookup, ``lkp_*``                     in   566 ps      0 ps
+response, ``rsp_*``                   out  566 ps      0 ps
+insert queue, ``ins_*`` inputs        in   566 ps      0 ps
+``ins_ready``, ``ins_wait``           out  566 ps      0 ps
+initialization walk, ``clr_*``        in   566 ps      0 ps
+BIST, ``bist_*`` inputs               in   566 ps      0 ps
+``bist_fail``                         out  566 ps      0 ps
+scan, ``test_*`` inputs               in   566 ps      0 ps
+``test_scan_out``                     out  566 ps      0 ps
+``rst_n``                             in   566 ps      0 ps
+====================================  ===  ==========  ==========
+
+Timing figures
+~~~~~~~~~~~~~~
+
+Setup is timed at SS and hold at FF, each with 5% OCV, and with 28 ps of
+setup and 8 ps of hold uncertainty in all modes. Sign-off of the slice reads
+the banks through their Liberty views, while flat timing reads both levels'
+netlists and parasitics. In the runs below, shift mode held ``test_scan_en``
+high, so their shift figures cover shift paths and not capture.
+
+==========================  ===============  =============  ======================
+check                       mode             worst slack    run
+==========================  ===============  =============  ======================
+setup, bank                 func, bist       +98.4 ps       bank sign-off 4
+hold, bank                  shift            +12.0 ps       bank sign-off 4
+setup, slice                func, bist       +29.0 ps       slice sign-off 1
+hold, slice                 all modes        +11.5 ps       slice sign-off 1
+setup, flat                 func             +20.1 ps       project checks 1
+setup, flat                 bist             +19.9 ps       project checks 1
+setup, flat                 shift            +4,077.1 ps    project checks 1
+hold, flat                  all modes        +12.1 ps       project checks 1
+==========================  ===============  =============  ======================
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and is timed like data.
+The top registers it once and drives each bank's reset, which the bank
+registers again. A reset of one cycle has the same effect as a longer one.
+After the reset pipeline releases, the initialization walk runs for 256
+cycles, one set per cycle. It clears the tag words, zeroes the filter SRAMs
+and fills the free list. The rules at the ports are given in the interface
+specification, section Reset.
+
+In the table, R is the first edge that samples ``rst_n`` high again. A ready
+is "high after edge n" when it is loaded high at edge n, so that the first
+transfer can take place at edge n + 1. The edges follow from the RTL of the
+reset pipeline, the walk and the ready flops, and they hold for a reset of
+any length. The testbench's reset run checks that neither ready rises within
+256 cycles of the end of reset.
+
+=========  ===========================  ===========================================
+port       ready                        first transfer
+=========  ===========================  ===========================================
+``hdr_``   high after edge R + 258      edge R + 259
+``res_``   high after edge R + 259      edge R + 260
+``vrd_``   none                         ``vrd_valid`` high after edge R + 270 at
+                                        the earliest, 11 cycles after the first
+                                        descriptor
+``mis_``   ``mis_ready`` from the chip  after the first descriptor with verdict
+                                        miss or untracked
+``rel_``   ``rel_ready`` from the chip  after the first result
+=========  ===========================  ===========================================
+
+``hdr_ready`` and ``res_ready`` are cleared from ``rst_n`` itself, so both are
+low after the first edge that samples ``rst_n`` low. The reset check of
+project checks 1 found all valid, ready, done and fail outputs of the slice
+known from the second edge of reset on, starting from unknown flops.
+
+The walk also runs when ``test_bist_en`` falls. With F the first edge that
+samples ``test_bist_en`` low, ``hdr_ready`` is high after edge F + 260 and
+``res_ready`` after edge F + 261.
+
+Test
+----
+
+Modes
+~~~~~
+
+The constraints time three modes, which the test controls select, with
+``clk`` as the only clock in each.
+
+======  ==========  =============  ================  ================  ==================================
+mode    ``clk``     ``test_mode``  ``test_scan_en``  ``test_bist_en``  use
+======  ==========  =============  ================  ================  ==================================
+func    943 ps      0              0                 0                 traffic
+bist    943 ps      0              0                 1                 memory BIST at speed
+shift   5 ns        1              free              free              scan shift and capture
+======  ==========  =============  ================  ================  ==================================
+
+In shift mode ``test_scan_en`` is left free, so that both shift
+(``test_scan_en`` high) and capture (``test_scan_en`` low) are timed at 5 ns.
+Capture at the functional period is not timed. ``test_mode`` must be high
+during shift and capture, because the collars' observe flops are clocked
+only while it is high. Each clock gate has its test enable on
+``test_scan_en``, so all gated registers are clocked during shift.
+
+Scan chains
+~~~~~~~~~~~
+
+The slice has 50 chains of muxed-D scan flops (``SDFHx1`` to ``x3``). The
+flops have ``QN`` only, and each flop inverts the shifted data once. Chain
+*i* runs from ``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 10 *b* + *j*
+(*b* 0 to 3, *j* 0 to 9) starts with a segment of 30 top flops and then runs
+through chain *j* of bank *b*. Chains 40 to 49 hold top flops only.
+
+===========  ======================  ======================  =====================  ==========================
+chains       inputs, x (um)          outputs, x (um)         flops                  contents
+===========  ======================  ======================  =====================  ==========================
+0 to 9       216.272 to 239.436      205.392 to 205.904      562 (chain 0) or 563   30 top, rest ``u_bank0``
+10 to 19     244.880 to 259.856      272.028 to 272.528      562 (chain 10) or 563  30 top, rest ``u_bank1``
+20 to 29     214.608 to 237.520      205.452 to 205.884      562 (chain 20) or 563  30 top, rest ``u_bank2``
+30 to 39     243.852 to 261.776      272.016 to 272.272      562 (chain 30) or 563  30 top, rest ``u_bank3``
+40 to 49     205.356 to 272.556      221.100 to 258.256      561 (even) or 562      top only
+===========  ======================  ======================  =====================  ==========================
+
+The lengths are those of the scan shift of project checks 1, which shifted a
+random sequence through each chain of the final netlists and found all 50
+chains passing, 28,131 flops in all. No chain may hold more than 600 flops.
+Each bank alone has 10 chains of 532 or 533 flops on its
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]``.
+
+Memory BIST
+~~~~~~~~~~~
+
+One controller at the top tests all 37 SRAMs at once with the march of the
+interface specification, section BIST. A BIST run goes as follows:
+
+#. Keep ``clk`` at 943 ps, ``test_scan_en`` low and ``test_mode`` low. Raising
+   ``test_mode`` only clocks the collars' observe flops, which BIST does not
+   need.
+#. Raise ``test_bist_en``. Traffic ends, as the interface specification
+   describes in section BIST.
+#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 1 saw it
+   rise 3,603 cycles after ``test_bist_en`` rose.
+#. Read ``test_bist_fail``, the OR of all fail bits. Both outputs hold until
+   the next BIST or reset.
+#. Lower ``test_bist_en``. The walk runs and traffic resumes (see Reset). The
+   walk keeps the BIST results.
+#. Read the register ``BIST_RESULT`` with a configuration packet to find the
+   failing SRAMs.
+
+A configuration packet is a descriptor on the header port. To read a
+register, it carries:
+
+=====================  ===========================================
+``hdr_data`` bits      value
+=====================  ===========================================
+159:152                ``8'h01`` (read)
+143:128                ``16'h0002`` (``BIST_RESULT``)
+39:24                  ``16'h88B5`` (configuration packet)
+23:0                   handle, echoed in the verdict
+=====================  ===========================================
+
+The verdict carries code ``8'h05`` in ``vrd_data[7:0]`` and the register in
+its result field, so the fail bit of SRAM *i* is ``vrd_data[16 + i]`` and the
+done bit (bit 37) is ``vrd_data[53]``. ``STATUS`` (``16'h0001``) shows the
+done and fail outputs in bits 1 and 2. The registers are defined in the
+interface specification, section Registers.
+
+=============  ==================  =========================================================
+SRAM           memory              instance
+=============  ==================  =========================================================
+8 b + w        bank *b*, tag       ``u_bankB/g_way[W].u_tag_sram.g_256x128.u_macro``
+               way *w*
+8 b + 4 + w    bank *b*, result    ``u_bankB/g_way[W].u_result_sram.g_256x64.u_macro``
+               way *w*
+32             pending table       ``u_miss_handler.u_pending_table.u_sram.g_256x128.u_macro``
+33             node store          ``u_miss_handler.u_node_store.u_sram.g_256x32.u_macro``
+34             free list           ``u_miss_handler.u_free_list.u_sram.g_256x32.u_macro``
+35             rare-port counters  ``u_miss_handler.u_filters.u_rare_sram.g_256x32.u_macro``
+36             scan detector       ``u_miss_handler.u_filters.u_scan_sram.g_64x28.u_macro``
+=============  ==================  =========================================================
+
+Known limits
+------------
+
+The SRAM macros of the kit have a typical timing view only. The constraints
+derate the SRAMs' delays by 10% early and late, which covers the slow and fast
+corners (the access of 218 ps is timed as 240 ps at SS). Timing figures
+that involve an SRAM, and the Liberty arcs that pass one, are estimates. The
+SRAMs have no layout in the GDS.
+
+The lookup rate has little margin. At one lookup per cycle, with misses and
+results each at a quarter of that, the pending table's port is about 75% busy,
+the limit that the slice specification sets in section Occupancy. The bench
+workload of slice sign-off 1 held 1,000 lookups per 1,000 cycles, which is
+the stated rate with no room above it. Beyond the stated rates the slice
+lowers ``hdr_ready`` or ``res_ready`` and drops filter updates, which it
+counts.
+
+These items are known and do not fail any check:
+
+* The top holds 6,815 flops (slice sign-off 1), more than its ten chains of
+  600 take, so each bank chain starts with 30 top flops. The longest chain
+  holds 563 (project checks 1).
+* Scan capture and shift are covered by the static timing of shift mode
+  alone, not by simulation.
+* The spine is 69.2 um wide against the 40 um estimate of the slice
+  specification, since the 2:1 outline fixes the slice's width from the
+  bank, which came out taller than estimated.
+* Flat timing takes the port reference over all registers of the slice,
+  the banks' included, while sign-off of the slice takes it over the top's
+  registers alone. Both pass.
+* The bank's mutants are caught at the limits (26 of 30, 14 of 20 in control
+  logic, bank sign-off 4). At the slice, sign-off's analysis of the
+  surviving mutants did not finish, so the seven survivors of slice sign-off 1
+  are listed without it.
