@@ -63,9 +63,6 @@ sign-off command and choose the mode from the environment variable
 reference and each derived value written out, so that a timer without that
 helper can read them.
 
-The SRAMs are cells without layout in both GDS files, because the kit's
-SRAM macros have none.
-
 Outline and pins
 ----------------
 
@@ -117,8 +114,9 @@ the test controls are ``test_mode``, ``test_scan_en``, ``test_bist_en``,
 ``test_bist_done`` and ``test_bist_fail``.
 
 A pin shape is 0.024 um wide and 0.084 um deep on M4 and M5, and 0.032 um
-wide and 0.069 um deep on M6 and M7. Neighbouring pins of a window stand one
-track apart.
+wide and 0.069 um deep on M6 and M7. Pins on one layer stand at least one
+track apart (0.048 um on M4 and M5, 0.064 um on M6 and M7), and the two layers
+of an edge interleave.
 
 The slice's LEF obstructs M1 to M9 over the whole outline. Chip routing
 cannot cross the slice on any metal up to M9, and the only routing
@@ -495,7 +493,8 @@ The SRAM macros of the kit have a typical timing view only. The constraints
 derate the SRAMs' delays by 10% early and late, which covers the slow and fast
 corners (the access of 218 ps is timed as 240 ps at SS). Timing figures
 that involve an SRAM, and the Liberty arcs that pass one, are estimates. The
-SRAMs have no layout in the GDS.
+SRAMs are cells without layout in the GDS files, because the kit's SRAM
+macros have none.
 
 The lookup rate has little margin. At one lookup per cycle, with misses and
 results each at a quarter of that, the pending table's port is about 75% busy,
