@@ -29,7 +29,7 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports test_mode]
 
 # Shift leaves the scan enable free, so that shift, capture and the switch between them are all timed at the shift period.
-# Held high, it would leave the capture paths that test mode enables and the scan enable's own pins timed in no mode.
+# Held high, it would leave the scan enable's own pins timed in no mode.
 if {$mode ne "shift"} {
   set_case_analysis 0 [get_ports test_scan_en] ;# no scan in functional and BIST operation
 }
