@@ -1,0 +1,66 @@
+# capture timing: which mode times the observe flops, the scan links and the
+# scan enable, setup at the slow corner and hold at the fast one
+REVIEW_BUILD = build/review
+CAPTURE_BUILD ?= $(REVIEW_BUILD)/capture
+CAPTURE_BANK_SDC ?= $(BANK_SDC)
+CAPTURE_SLICE_SDC ?= $(SLICE_SDC)
+CAPTURE_MODES = func bist shift
+HEAVY_LOCK = flock /var/cache/frc/heavy.lock
+
+CAPTURE_BANK_SLOW_LIBS = $(BANK_SLOW_LIBS)
+CAPTURE_BANK_FAST_LIBS = $(BANK_FAST_LIBS)
+CAPTURE_SLICE_SLOW_LIBS = $(SLOW_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_bank_slow.lib
+CAPTURE_SLICE_FAST_LIBS = $(FAST_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_bank_fast.lib
+
+# The layout is named by its netlist and parasitics, which have no rule of
+# their own: naming the database would let make rebuild the level.
+# $1 run folder, $2 level, $3 results, $4 constraints, $5 mode, $6 check,
+# $7 corner libraries, $8 lock or nothing
+define capture_session
+$1/$5_$6.txt: $3/6_final.v $3/6_final.spef $4 scripts/capture_timing.tcl
+	mkdir -p $1
+	test -s $3/6_final.odb
+	rm -f $$@
+	SIGNOFF_MODE=$5 CAPTURE_LEVEL=$2 CAPTURE_CHECK=$6 CAPTURE_LIBS="$7" CAPTURE_ODB=$3/6_final.odb \
+	CAPTURE_SPEF=$3/6_final.spef CAPTURE_SDC=$4 CAPTURE_RESULT=$$@ \
+	  $8 $$(TIMING_TOOL) scripts/capture_timing.tcl > $1/$5_$6.log 2>&1 || { tail -5 $1/$5_$6.log; exit 1; }
+	grep '^capture ' $1/$5_$6.log
+endef
+
+# $1 run folder, $2 level, $3 results, $4 constraints, $5 slow libraries,
+# $6 fast libraries, $7 lock or nothing; a failed summary stays in .tmp
+define capture_level
+$(foreach mode,$(CAPTURE_MODES),$(eval $(call capture_session,$1,$2,$3,$4,$(mode),setup,$5,$7)))
+$(foreach mode,$(CAPTURE_MODES),$(eval $(call capture_session,$1,$2,$3,$4,$(mode),hold,$6,$7)))
+
+$1/summary.rpt: $(foreach mode,$(CAPTURE_MODES),$1/$(mode)_setup.txt $1/$(mode)_hold.txt)
+	CAPTURE_MODES="$(CAPTURE_MODES)" CAPTURE_RESULTS="$$^" CAPTURE_REPORT=$$@.tmp tclsh scripts/capture_timing.tcl
+	mv $$@.tmp $$@
+endef
+
+$(eval $(call capture_level,$(CAPTURE_BUILD)/bank,frc_bank,$(BANK_RESULTS),$(CAPTURE_BANK_SDC),$(CAPTURE_BANK_SLOW_LIBS),$(CAPTURE_BANK_FAST_LIBS),))
+$(eval $(call capture_level,$(CAPTURE_BUILD)/slice,frc_slice,$(SLICE_RESULTS),$(CAPTURE_SLICE_SDC),$(CAPTURE_SLICE_SLOW_LIBS),$(CAPTURE_SLICE_FAST_LIBS),$(HEAVY_LOCK)))
+
+.PHONY: capture-timing capture-timing-bank capture-timing-slice capture-timing-bad
+capture-timing: capture-timing-bank capture-timing-slice
+capture-timing-bank: $(CAPTURE_BUILD)/bank/summary.rpt
+capture-timing-slice: $(CAPTURE_BUILD)/slice/summary.rpt
+
+# The check must fail on bank constraints that hold the scan enable high in
+# shift, which leave its pins timed in no mode, and on constraints that hold
+# both scan inputs low in shift, which leave the observe flops unclocked.
+$(eval $(call capture_level,$(CAPTURE_BUILD)/bad_scan_en,frc_bank,$(BANK_RESULTS),tests/cases/frc_bank_scan_en_held.sdc,$(CAPTURE_BANK_SLOW_LIBS),$(CAPTURE_BANK_FAST_LIBS),))
+$(eval $(call capture_level,$(CAPTURE_BUILD)/bad_test_mode,frc_bank,$(BANK_RESULTS),tests/cases/frc_bank_test_mode_low.sdc,$(CAPTURE_BANK_SLOW_LIBS),$(CAPTURE_BANK_FAST_LIBS),))
+
+capture-timing-bad:
+	mkdir -p $(CAPTURE_BUILD)
+	rm -f $(CAPTURE_BUILD)/bad_*/summary.rpt $(CAPTURE_BUILD)/bad_*/summary.rpt.tmp
+	if $(MAKE) --no-print-directory $(CAPTURE_BUILD)/bad_scan_en/summary.rpt > $(CAPTURE_BUILD)/bad_scan_en.log 2>&1; then \
+	  echo "capture timing passed constraints that hold the scan enable in shift"; exit 1; fi
+	if $(MAKE) --no-print-directory $(CAPTURE_BUILD)/bad_test_mode/summary.rpt > $(CAPTURE_BUILD)/bad_test_mode.log 2>&1; then \
+	  echo "capture timing passed constraints that hold the scan inputs low in shift"; exit 1; fi
+	for check in setup hold; do \
+	  grep -E "^FAIL [0-9]+ of the scan enable pins are timed for $$check in no mode" $(CAPTURE_BUILD)/bad_scan_en/summary.rpt.tmp || exit 1; \
+	  grep -E "^FAIL [0-9]+ of the observe flops, D are timed for $$check in no mode" $(CAPTURE_BUILD)/bad_test_mode/summary.rpt.tmp || exit 1; done
+	grep '^capture timing FAIL' $(CAPTURE_BUILD)/bad_scan_en/summary.rpt.tmp $(CAPTURE_BUILD)/bad_test_mode/summary.rpt.tmp
+	echo "capture timing failed on both bad constraints"

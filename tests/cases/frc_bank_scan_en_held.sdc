@@ -1,0 +1,79 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func bist shift}} {
+  error "frc_bank.sdc: unknown mode $mode"
+}
+
+# clock
+set period [dict get {func 943 bist 943 shift 5000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, so their own delays get twice the cell derate to cover the slow and fast corners.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# test mode
+# Functional and BIST modes hold the scan inputs low and shift holds them high, so each mode times only its own paths.
+set scan_level [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $scan_level [get_ports test_mode]
+set_case_analysis $scan_level [get_ports test_scan_en]
+
+# drivers and loads
+# The block's timing views must be written with no driver on clk, because the driver's delay would otherwise be counted into every arc.
+if {![info exists ::env(FRC_NO_CLOCK_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_inputs] [get_ports clk]]
+set_load 5 [all_outputs]
+
+# port budgets
+# Every port is registered at the pins, and the top takes 60 percent of the period outside the block (566 ps at speed).
+# Shift keeps the fraction (3000 ps). A scan input fed straight from a slice pin arrives at 470 ps and would have under 100 ps to reach the bank.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {round(0.6 * $period)}]
+
+# lookup and response
+set_input_delay {*}$outside -max $budget [get_ports {lkp_*}]
+set_input_delay {*}$outside -min 0 [get_ports {lkp_*}]
+set_output_delay {*}$outside -max $budget [get_ports {rsp_*}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_*}]
+
+# insert queue
+set insert_inputs [get_ports {ins_valid ins_op* ins_set* ins_way* ins_data*}]
+set_input_delay {*}$outside -max $budget $insert_inputs
+set_input_delay {*}$outside -min 0 $insert_inputs
+set_output_delay {*}$outside -max $budget [get_ports {ins_ready ins_wait}]
+set_output_delay {*}$outside -min 0 [get_ports {ins_ready ins_wait}]
+
+# initialization walk
+set_input_delay {*}$outside -max $budget [get_ports {clr_*}]
+set_input_delay {*}$outside -min 0 [get_ports {clr_*}]
+
+# bist
+set bist_inputs [delete_from_list [get_ports {bist_*}] [get_ports {bist_fail*}]]
+set_input_delay {*}$outside -max $budget $bist_inputs
+set_input_delay {*}$outside -min 0 $bist_inputs
+set_output_delay {*}$outside -max $budget [get_ports {bist_fail*}]
+set_output_delay {*}$outside -min 0 [get_ports {bist_fail*}]
+
+# scan
+set_input_delay {*}$outside -max $budget [get_ports {test_mode test_scan_en test_scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {test_mode test_scan_en test_scan_in*}]
+set_output_delay {*}$outside -max $budget [get_ports {test_scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {test_scan_out*}]
+
+# reset from the top's reset pipeline
+set_input_delay {*}$outside -max $budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
