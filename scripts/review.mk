@@ -64,3 +64,36 @@ capture-timing-bad:
 	  grep -E "^FAIL [0-9]+ of the observe flops, D are timed for $$check in no mode" $(CAPTURE_BUILD)/bad_test_mode/summary.rpt.tmp || exit 1; done
 	grep '^capture timing FAIL' $(CAPTURE_BUILD)/bad_scan_en/summary.rpt.tmp $(CAPTURE_BUILD)/bad_test_mode/summary.rpt.tmp
 	echo "capture timing failed on both bad constraints"
+
+# hold buffers of the routed bank and of the slice's top, by cause and by
+# master; sample paths are timed in shift mode, where every flop is clocked
+HOLD_BUILD = $(REVIEW_BUILD)/hold
+HOLD_PREFIX = hold
+
+# $1 name, $2 database, $3 parasitics or nothing, $4 constraints or nothing,
+# $5 libraries, $6 lock or nothing
+define hold_report
+$(HOLD_BUILD)/$1.rpt: $(if $3,$(patsubst %.spef,%.v,$3)) scripts/hold_buffers.tcl $4
+	mkdir -p $(HOLD_BUILD)
+	rm -f $$@
+	test -s $2
+	HOLD_ODB=$2 HOLD_PREFIX=$(HOLD_PREFIX) HOLD_LIBS="$5" HOLD_REPORT=$$@.tmp HOLD_LIST=$(HOLD_BUILD)/$1.list \
+	$(if $3,HOLD_SPEF=$3 HOLD_SDC=$4 HOLD_PATHS=$(HOLD_BUILD)/$1.paths SIGNOFF_MODE=shift) \
+	  $6 $$(TIMING_TOOL) scripts/hold_buffers.tcl > $(HOLD_BUILD)/$1.log 2>&1 || { tail -5 $(HOLD_BUILD)/$1.log; exit 1; }
+	mv $$@.tmp $$@
+	cat $$@
+endef
+$(eval $(call hold_report,bank,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef,$(BANK_SDC),$(BANK_FAST_LIBS),))
+$(eval $(call hold_report,slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_SDC),$(CAPTURE_SLICE_FAST_LIBS),$(HEAVY_LOCK)))
+$(eval $(call hold_report,bad_placed,$(BANK_RESULTS)/3_6_place_repair_timing.odb,,,$(BANK_FAST_LIBS),))
+
+.PHONY: hold-buffers hold-buffers-bad
+hold-buffers: $(HOLD_BUILD)/bank.rpt $(HOLD_BUILD)/slice.rpt
+
+# The placed bank has no hold buffers yet, so the count must fail on it.
+hold-buffers-bad:
+	rm -f $(HOLD_BUILD)/bad_placed.rpt $(HOLD_BUILD)/bad_placed.rpt.tmp
+	if $(MAKE) --no-print-directory $(HOLD_BUILD)/bad_placed.rpt > $(HOLD_BUILD)/bad.log 2>&1; then \
+	  echo "hold buffers passed the placed bank"; exit 1; fi
+	grep '^FAIL no instance is named $(HOLD_PREFIX)<n>' $(HOLD_BUILD)/bad_placed.rpt.tmp
+	echo "hold buffers failed on the placed bank"
