@@ -448,6 +448,13 @@ top uses for its register, wire and buffers to or from the pin. The bank keeps
 943 - 566 - 28 = 349 ps for each path between a pin and its register. Flat
 timing checks the sum across the boundary.
 
+The minimum input delay is 0 from the mean clock arrival at the bank's
+registers, so the bank's hold repair assumes that an input changes no earlier
+than that mean arrival. A driver at the top must therefore launch late enough
+that its own clock arrival, clock-to-output and wire delay together are no
+less than the clock arrival at the bank's clock pin plus the bank's mean
+internal latency.
+
 One path runs from a bank register straight to an SRAM pin at the top. The
 response of cycle 7 enables the pending-table read sampled at edge 8, so the
 top's 566 ps must cover the wire from the bank pin to the SRAM's enable and
