@@ -130,11 +130,35 @@ that holds both scan inputs low in every mode
 ``FAIL 208 of the observe flops, D are timed for setup in no mode`` and the
 same for hold.
 
+Flat timing in shift
+--------------------
+
+Flat timing of shift mode on the same layouts, with the banks linked from
+their netlists and SPEF, read under the changed constraints:
+
+.. code-block:: text
+
+   flock /var/cache/frc/heavy.lock make flat-timing FLAT_DIR=build/review/flat \
+     FLAT_SUMMARY=build/review/flat/summary.rpt \
+     FLAT_SESSIONS="build/review/flat/shift_setup.rpt build/review/flat/shift_hold.rpt"
+
+   shift  slow    setup     2775.3         0.0        0      7  PASS
+   shift  fast    hold       -40.4       -40.4        1      7  FAIL (hold slack)
+       -40.4  test_scan_en -> u_miss_handler.u_filters.scan_capture[20]$_DFF_P_/SE
+         2.7  test_scan_en -> u_miss_handler.u_filters.u_scan_sram.observe_wdata[9]$_DFF_P_/SE
+        47.6  test_scan_en -> u_bank2/bist_expect_q[0]$_DFF_P_/SE   (worst top to bank)
+
+Flat, the port delays count from the mean over every register of the slice,
+and the banks' scan enable comes through the top's buffers, so the two bank
+misses pass with 47.6 ps and only ``scan_capture[20]`` still misses. Both
+levels must still pass on their own, as sign-off times each by itself.
+
 Not checked
 -----------
 
 At the top, four bank pins of each of ``test_scan_in[9]`` and
 ``test_scan_en`` carry no check in the bank's timing views, which are
-written in func mode. They are timed inside the bank by the bank's own run
-and across the boundary only by flat timing. Flat timing in shift was not run
-again after the change.
+written in func mode. Inside the bank they are timed by the bank's own run,
+and across the boundary only by flat timing, which reports one untimed
+register input in each bank. Whether that is the flop behind
+``test_scan_in[9]`` was not checked.
