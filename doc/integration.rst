@@ -41,8 +41,8 @@ file                        level  contents                                     
 ``frc_LEVEL.gds``           both   routed layout with fill                         layout merge
 ``frc_LEVEL.sdc``           both   the level's constraints as committed, with      the project's flows
                                    the mode chosen by ``SIGNOFF_MODE``
-``frc_LEVEL_MODE.sdc``      both   constraints of one mode (func, bist or shift),  timers without the sign-off
-                                   each value resolved to a number                 helper
+``frc_LEVEL_MODE.sdc``      both   constraints of one mode (func, bist or shift),  timing the netlist and
+                                   each value resolved to a number                 parasitics in any timer
 ==========================  =====  ==============================================  ==============================
 
 The set also holds a GDS of the slice merged with the bank's layout in each
@@ -271,8 +271,11 @@ same delays apply in func, bist and shift mode. Each input, ``clk``
 included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
 For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
-may change right after it. The budgets are derived in the slice
-specification, section Budgets.
+may change right after it. A chip register that drives an input must
+therefore launch late enough that its clock arrival, clock-to-output delay
+and wire delay add up to no less than the clock arrival at the slice's
+``clk`` pin plus the slice's mean internal latency to its port registers. The
+budgets are derived in the slice specification, section Budgets.
 
 =================================  ===  ==========  ==========  ===========
 ports                              dir  delay, max  delay, min  left to the
@@ -329,8 +332,10 @@ Timing figures
 Setup is timed at SS and hold at FF, each with 5% OCV, and with 28 ps of
 setup and 8 ps of hold uncertainty in all modes. Sign-off of the slice reads
 the banks through their Liberty views, while flat timing reads both levels'
-netlists and parasitics. In the runs below, shift mode held ``test_scan_en``
-high, so their shift figures cover shift paths and not capture.
+netlists and parasitics. In the sign-off runs and project checks 1, shift
+mode held ``test_scan_en`` high, so their shift figures cover the shift paths
+and not capture. Capture timing 1 timed shift mode with ``test_scan_en``
+free, in the rows marked SE free.
 
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
@@ -343,7 +348,18 @@ setup, flat                 func             +20.1 ps       project checks 1
 setup, flat                 bist             +19.9 ps       project checks 1
 setup, flat                 shift            +4,077.1 ps    project checks 1
 hold, flat                  all modes        +12.1 ps       project checks 1
+setup, bank                 shift, SE free   +789.8 ps      capture timing 1
+hold, bank                  shift, SE free   -29.8 ps       capture timing 1
+setup, slice                shift, SE free   +3,431.2 ps    capture timing 1
+hold, slice                 shift, SE free   -46.2 ps       capture timing 1
+setup, flat                 shift, SE free   +2,775.3 ps    capture timing 1
+hold, flat                  shift, SE free   -40.4 ps       capture timing 1
 ==========================  ===============  =============  ======================
+
+The hold misses with ``test_scan_en`` free are on scan enable pins (SE of
+seven flops, two of them in the bank), which the flow has not yet repaired
+because it repairs hold with ``test_scan_en`` held low. Flat, only
+``u_miss_handler.u_filters.scan_capture[20]`` still misses.
 
 Reset
 -----
@@ -511,6 +527,12 @@ These items are known and do not fail any check:
   holds 563 (project checks 1).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
+* With ``test_scan_en`` free in shift mode, hold at FF misses on scan enable
+  pins of the current layouts (see Timing figures).
+* The bank's Liberty views are written in functional mode, so the
+  ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
+  check in them. Across the bank boundary these pins are timed only by flat
+  timing (capture timing 1).
 * The spine is 69.2 um wide against the 40 um estimate of the slice
   specification, since the 2:1 outline fixes the slice's width from the
   bank, which came out taller than estimated.
