@@ -174,13 +174,17 @@ ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-
 # bank's verdict), then the project's own checks. The two whole runs take
 # most of the machine's memory, so they never run side by side.
 .PHONY: signoff signoff-bank signoff-slice project-checks
+# SIGNOFF_ARGS passes options to both runs, for example --record, or --release
+# for a release.
+SIGNOFF_ARGS ?=
+
 signoff: signoff-bank signoff-slice project-checks
 
 signoff-bank: final-bank handoff-bank
-	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank
+	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank $(SIGNOFF_ARGS)
 
 signoff-slice: signoff-bank final-slice handoff-slice
-	signoff run signoff/frc_slice.toml --out build/signoff/frc_slice
+	signoff run signoff/frc_slice.toml --out build/signoff/frc_slice $(SIGNOFF_ARGS)
 
 project-checks: final-bank final-slice
 	$(MAKE) -k scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \

@@ -29,6 +29,9 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 set untimed {}
 foreach mode $::env(CHECK_MODES) {
   set ::env(SIGNOFF_MODE) $mode
+  foreach port [get_ports -quiet {test_mode test_scan_en test_bist_en}] {
+    unset_case_analysis $port
+  }
   read_sdc $::env(CHECK_SDC)
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
