@@ -73,7 +73,7 @@ module frc_front_config
   localparam logic [15:0] ADDR_RAW_READ2 = 16'h002A;
 
   localparam logic [55:0] ID_VALUE = 56'h00000046524301;
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
 
   logic        raw_busy;
   logic [13:0] raw_addr_early;

@@ -20,6 +20,7 @@ module frc_front_counters (
   input  logic        ev_result,
   input  logic        ev_insert,
   input  logic        ev_reject,
+  input  logic        ev_duplicate,
   input  logic        ev_filter_drop,
 
   // reads, each in the cycle before its group counts
@@ -31,7 +32,7 @@ module frc_front_counters (
   output logic [31:0] verdict_value
 );
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
 
   logic [31:0]         count [COUNTERS];
   logic [COUNTERS-1:0] increment;
@@ -49,6 +50,7 @@ module frc_front_counters (
   assign increment[9] = ecc_corr;
   assign increment[10] = ecc_uncorr;
   assign increment[11] = config_counted;
+  assign increment[12] = ev_duplicate;
 
   // A clear packet clears each counter at the stage where that counter counts, so that exactly the events of
   // descriptors accepted before it are removed.
@@ -83,6 +85,7 @@ module frc_front_counters (
         4'd9: access_value = count[9];
         4'd10: access_value = count[10];
         4'd11: access_value = count[11];
+        4'd12: access_value = count[12];
         default: ;
       endcase
     end

@@ -11,6 +11,7 @@ module frc_miss_closing_table (
   input  logic [7:0]  allocate_status,
   input  logic [7:0]  allocate_head,
   input  logic [7:0]  allocate_tail,
+  input  logic [23:0] allocate_handle,
   output logic        full,
 
   input  logic        park_valid,
@@ -22,6 +23,8 @@ module frc_miss_closing_table (
   output logic        search_young,
   input  logic [7:0]  result_index,
   output logic        result_hit,
+  input  logic [23:0] result_handle,
+  output logic        result_duplicate,
 
   output logic [3:0]  entry_busy,
   output logic [3:0]  entry_done,
@@ -37,10 +40,12 @@ module frc_miss_closing_table (
   input  logic [1:0]  advance_entry,
   input  logic [7:0]  advance_node,
   input  logic        leave_valid,
-  input  logic [1:0]  leave_entry
+  input  logic [1:0]  leave_entry,
+  output logic [23:0] leave_handle
 );
 
-  logic [3:0] age [4];
+  logic [3:0]  age [4];
+  logic [23:0] entry_handle [4];
   logic [1:0] free_entry;
 
   assign full = &entry_busy;
@@ -59,6 +64,7 @@ module frc_miss_closing_table (
     search_hit = 1'b0;
     search_young = 1'b0;
     result_hit = 1'b0;
+    result_duplicate = 1'b0;
     for (int i = 0; i < 4; i++) begin
       if (entry_busy[i] && entry_index[i] == search_index) begin
         search_hit = 1'b1;
@@ -66,12 +72,15 @@ module frc_miss_closing_table (
       end
       if (entry_busy[i] && entry_index[i] == result_index) begin
         result_hit = 1'b1;
+        result_duplicate = entry_handle[i] == result_handle;
       end
       // Done from age 9 on, so that the leave lands at the tenth edge after the decision. The last lookup parked
       // here decides at age 8 and is written at the edge after it, so no park is lost.
       entry_done[i] = age[i] >= 4'd9;
     end
   end
+
+  assign leave_handle = entry_handle[leave_entry];
 
   // entries
   for (genvar i = 0; i < 4; i++) begin : g_entry
@@ -92,9 +101,13 @@ module frc_miss_closing_table (
     logic [55:0] stored_result;
     logic [7:0]  stored_class;
     logic [3:0]  stored_status;
+    // The first packet's handle is kept here to recognize a repeated result, since the walk returns the head
+    // node to the free list long before the flow leaves.
+    logic [23:0] stored_handle;
 
     always_ff @(posedge data_clk) begin
       stored_index <= allocate_index;
+      stored_handle <= allocate_handle;
       stored_result <= allocate_result;
       stored_class <= allocate_class;
       stored_status <= {allocate_status[4], allocate_status[2:0]};
@@ -104,6 +117,7 @@ module frc_miss_closing_table (
     assign entry_result[i] = stored_result;
     assign entry_class[i] = stored_class;
     assign entry_status[i] = {3'b000, stored_status[3], 1'b0, stored_status[2:0]};
+    assign entry_handle[i] = stored_handle;
 
     always_ff @(posedge clk) begin
       if (clear || walk_active) begin

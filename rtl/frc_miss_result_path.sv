@@ -13,6 +13,7 @@ module frc_miss_result_path
   output logic         ev_result,
   output logic         ev_insert,
   output logic         ev_reject,
+  output logic         ev_duplicate,
 
   output logic         pending_request,
   output logic [7:0]   pending_index,
@@ -39,12 +40,17 @@ module frc_miss_result_path
   input  logic         closing_full,
   output logic [7:0]   closing_index,
   input  logic         closing_hit,
+  input  logic         closing_duplicate,
+  input  logic         free_valid,
+  input  logic [7:0]   free_index,
+  input  logic [23:0]  free_handle,
   output logic         closing_allocate,
   output logic [55:0]  closing_result,
   output logic [7:0]   closing_class,
   output logic [7:0]   closing_status,
   output logic [7:0]   closing_head,
   output logic [7:0]   closing_tail,
+  output logic [23:0]  closing_handle,
 
   input  logic [3:0]   ins_ready,
   output logic         insert_load,
@@ -247,6 +253,24 @@ module frc_miss_result_path
     end
   end
 
+  // A flow that leaves the closing table after the search leaves a stale match, so the result stays untracked. It
+  // is a duplicate when the flow's first handle is its own.
+  logic s1_left;
+  logic s1_repeat;
+  logic leave_s1;
+
+  assign leave_s1 = free_valid && s1_hashed && (s1_looked || search_in_s1) && free_index == s1_hash[17:10];
+
+  always_ff @(posedge clk) begin
+    if (res_take) begin
+      s1_left <= 1'b0;
+      s1_repeat <= 1'b0;
+    end else if (leave_s1) begin
+      s1_left <= 1'b1;
+      s1_repeat <= s1_repeat || free_handle == s1_handle;
+    end
+  end
+
   // the flop is cleared from the port reset itself so that no transfer meets a reset
   always_ff @(posedge clk) begin
     if (!port_rst_n || clear) begin
@@ -273,6 +297,9 @@ module frc_miss_result_path
   logic         s2_node_done;
   logic         s2_handle_ok;
   logic [7:0]   s2_status;
+  logic         s2_left;
+  logic         s2_repeat;
+  logic         leave_s2;
   logic         s2_clk;
 
   frc_clock_gate u_s2_gate (
@@ -311,6 +338,7 @@ module frc_miss_result_path
   logic [7:0] filter_status;
   logic       ready_to_decide;
   logic       tracked;
+  logic       duplicate;
   logic       pass;
   logic       send_alone;
   logic       s2_done;
@@ -321,7 +349,8 @@ module frc_miss_result_path
   assign filter_status = done_for_s2 ? lookup_status : s2_status;
   assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching
                            && (!s2_match || ((node_now || s2_node_done) && filter_ready));
-  assign tracked = s2_match && handle_ok && !closing_hit;
+  assign tracked = s2_match && handle_ok && !closing_hit && !s2_left;
+  assign duplicate = s2_match && (closing_duplicate || s2_repeat);
   assign pass = filter_status == STATUS_CACHED;
   assign send_alone = ready_to_decide && !tracked;
   assign insert_load = ready_to_decide && tracked && pass && ins_ready[s2_bank] && !closing_full;
@@ -342,6 +371,8 @@ module frc_miss_result_path
   assign closing_status = filter_status;
   assign closing_head = s2_head;
   assign closing_tail = s2_tail;
+  assign closing_handle = s2_handle;
+  assign leave_s2 = free_valid && s2_valid && !s2_waiting && free_index == s2_index;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -350,6 +381,7 @@ module frc_miss_result_path
       s2_waiting <= 1'b0;
       ev_insert <= 1'b0;
       ev_reject <= 1'b0;
+      ev_duplicate <= 1'b0;
     end else begin
       if (handoff) begin
         s2_valid <= 1'b1;
@@ -360,6 +392,7 @@ module frc_miss_result_path
       s2_searching <= handoff && !s1_looked && s1_in_flight || s2_waiting;
       ev_insert <= insert_load;
       ev_reject <= closing_allocate && !insert_load;
+      ev_duplicate <= send_alone && untracked_taken && duplicate;
     end
 
     if (handoff) begin
@@ -396,6 +429,14 @@ module frc_miss_result_path
       s2_handle_ok <= read2_s1 ? s1_handle_now : s1_handle_ok;
     end else if (node_now) begin
       s2_handle_ok <= handle_ok;
+    end
+
+    if (handoff) begin
+      s2_left <= s1_left || leave_s1;
+      s2_repeat <= s1_repeat || leave_s1 && free_handle == s1_handle;
+    end else if (leave_s2) begin
+      s2_left <= 1'b1;
+      s2_repeat <= s2_repeat || free_handle == s2_handle;
     end
 
     // a packet parked after the search moves the tail

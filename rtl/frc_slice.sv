@@ -124,6 +124,7 @@ module frc_slice
   logic         ev_result;
   logic         ev_insert;
   logic         ev_reject;
+  logic         ev_duplicate;
   logic         ev_filter_drop;
   logic [4:0]   handler_fail;
 
@@ -346,6 +347,7 @@ module frc_slice
     .ev_result        (ev_result),
     .ev_insert        (ev_insert),
     .ev_reject        (ev_reject),
+    .ev_duplicate     (ev_duplicate),
     .ev_filter_drop   (ev_filter_drop),
     .access_read      (access_valid && access_counter_read),
     .access_index     (access_counter_index),
@@ -591,6 +593,7 @@ module frc_slice
     .ev_result     (ev_result),
     .ev_insert     (ev_insert),
     .ev_reject     (ev_reject),
+    .ev_duplicate  (ev_duplicate),
     .ev_filter_drop(ev_filter_drop),
     .bist_en       (bist_en),
     .bist_ce       (bist_ce),
