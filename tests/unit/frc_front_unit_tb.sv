@@ -243,6 +243,7 @@ module frc_front_unit_tb;
     .ev_result        (events[5]),
     .ev_insert        (events[6]),
     .ev_reject        (events[7]),
+    .ev_duplicate     (events[12]),
     .ev_filter_drop   (events[8]),
     .access_read      (1'b1),
     .access_index     (read_index),
@@ -611,7 +612,7 @@ module frc_front_unit_tb;
     expect_error(8'h03, 16'h0003);
     expect_error(8'h00, 16'h0000);
     expect_error(8'h01, 16'h0006);
-    expect_error(8'h01, 16'h001C);
+    expect_error(8'h01, 16'h001D);
     expect_error(8'h01, 16'h001F);
     expect_error(8'h01, 16'h0024);
     expect_error(8'h01, 16'h002B);
@@ -655,6 +656,10 @@ module frc_front_unit_tb;
     config_packet(8'h01, 16'h0015, '0);
     check(counter_read && counter_index == 4'd5 && !config_error && read_data == '0, "counter read decode");
     config_end();
+    config_packet(8'h01, 16'h001C, '0);
+    check(counter_read && counter_index == 4'd12 && !config_error, "CNT_DUPLICATES read decode");
+    config_end();
+    expect_error(8'h02, 16'h001C);
     config_packet(8'h02, 16'h001F, '0);
     check(counter_clear && !config_error, "CNT_CLEAR decode");
     config_end();
@@ -743,13 +748,13 @@ module frc_front_unit_tb;
     end
 
     for (int count = 0; count < 3; count++) begin
-      events = 16'h0FFF;
+      events = 16'h1FFF;
       step();
     end
     events = 16'h0002;
     step();
     events = '0;
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 13; index++) begin
       read_index = 4'(index);
       #1;
       check(read_value == (index == 1 ? 32'd4 : 32'd3), $sformatf("counter %0d reads %0d", index, read_value));
@@ -760,7 +765,7 @@ module frc_front_unit_tb;
     clears = 3'b001;
     step();
     clears = '0;
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 13; index++) begin
       read_index = 4'(index);
       #1;
       check(read_value == (index >= 1 && index <= 4 ? 32'd3 + 32'(index == 1) : 32'd0),
@@ -771,7 +776,7 @@ module frc_front_unit_tb;
     step();
     clears = '0;
     events = '0;
-    for (int index = 0; index < 12; index++) begin
+    for (int index = 0; index < 13; index++) begin
       read_index = 4'(index);
       #1;
       check(read_value == 32'd0, $sformatf("counter %0d reads %0d after all clears", index, read_value));

@@ -42,6 +42,7 @@ module frc_miss_unit_tb;
   logic           ev_result;
   logic           ev_insert;
   logic           ev_reject;
+  logic           ev_duplicate;
   logic           ev_filter_drop;
   logic           bist_en;
   logic           bist_ce;
@@ -180,12 +181,25 @@ module frc_miss_unit_tb;
   int          ev_insert_count = 0;
   int          ev_reject_count = 0;
   int          ev_drop_count = 0;
+  int          ev_duplicate_count = 0;
   int          first_decision = -1;
   int          raw_writes = 0;
   int          longest_result_gap = 0;
   int          shortest_result_gap = 1000;
   int          last_result_edge = -1;
   logic [142:0] raw_expected [$];
+
+  // a repeated result, offered a set number of cycles after the first result of its handle is taken
+  logic         repeat_armed = 1'b0;
+  logic         repeat_offered = 1'b0;
+  logic [103:0] repeat_tuple;
+  logic [23:0]  repeat_handle;
+  int           repeat_gap = 0;
+  int           repeat_base = -1;
+  int           repeat_taken = -1;
+  int           repeats_due [logic [23:0]];
+  int           repeats_outstanding = 0;
+  int           repeat_releases = 0;
 
   function automatic logic bank_hit(input logic [103:0] tuple, input int accepted);
     return inserted.exists(tuple) && accepted >= inserted[tuple] - 1;
@@ -230,6 +244,10 @@ module frc_miss_unit_tb;
     jobs.delete();
     last_released.delete();
     raw_expected.delete();
+    repeat_armed = 1'b0;
+    repeat_offered = 1'b0;
+    repeats_due.delete();
+    repeats_outstanding = 0;
   endfunction
 
   task automatic front_step(input int n);
@@ -332,6 +350,15 @@ module frc_miss_unit_tb;
       res_valid = 1'b0;
       res_transfer_pending = 1'b0;
     end
+    if (repeat_armed && repeat_base < 0 && result_edge.exists(repeat_handle)) begin
+      repeat_base = result_edge[repeat_handle];
+    end
+    if (!res_valid && repeat_armed && repeat_base >= 0 && n + 1 >= repeat_base + repeat_gap) begin
+      res_valid = 1'b1;
+      res_data = {repeat_tuple, result_of(repeat_tuple), class_of(repeat_tuple), repeat_handle};
+      repeat_armed = 1'b0;
+      repeat_offered = 1'b1;
+    end
     if (!res_valid) begin
       for (int i = 0; i < jobs.size(); i++) begin
         if (!jobs[i].held && jobs[i].ready <= n) begin
@@ -341,6 +368,10 @@ module frc_miss_unit_tb;
           break;
         end
       end
+    end
+    if (res_valid && res_ready && repeat_offered) begin
+      repeat_offered = 1'b0;
+      repeat_taken = n + 1;
     end
     if (res_valid && res_ready) begin
       res_transfer_pending = 1'b1;
@@ -376,6 +407,7 @@ module frc_miss_unit_tb;
     if (ev_insert) ev_insert_count++;
     if (ev_reject) ev_reject_count++;
     if (ev_filter_drop) ev_drop_count++;
+    if (ev_duplicate) ev_duplicate_count++;
     if ((ev_insert || ev_reject) && first_decision < 0) begin
       first_decision = n;
     end
@@ -390,6 +422,15 @@ module frc_miss_unit_tb;
 
     {handle, result, class_value, status} = rel_data;
     releases++;
+    if (status == STATUS_UNTRACKED && repeats_due.exists(handle) && repeats_due[handle] > 0) begin
+      repeats_due[handle]--;
+      repeats_outstanding--;
+      repeat_releases++;
+      if (result != result_of(repeat_tuple) || class_value != class_of(repeat_tuple)) begin
+        fail($sformatf("repeated result of handle %0d released with the wrong result", handle));
+      end
+      return;
+    end
     if (!outstanding.exists(handle)) begin
       fail($sformatf("release of unknown or repeated handle %0d", handle));
       return;
@@ -463,7 +504,8 @@ module frc_miss_unit_tb;
     int start;
     start = edge_count;
     while ((request_queue.size() > 0 || in_flight.size() > 0 || outstanding.size() > 0 || jobs.size() > 0
-            || expected_mis.size() > 0 || dut.u_closing_table.entry_busy != 4'b0000)
+            || expected_mis.size() > 0 || dut.u_closing_table.entry_busy != 4'b0000 || repeat_armed
+            || repeat_offered || repeats_outstanding > 0)
            && edge_count - start < limit) begin
       @(negedge clk);
     end
@@ -837,6 +879,132 @@ module frc_miss_unit_tb;
     end
   endtask
 
+  // repeated results: a second result with the same tuple and head handle as a tracked one
+  int repeat_cases = 0;
+  int duplicates_expected = 0;
+
+  task automatic arm_repeat(input logic [103:0] tuple, input logic [23:0] handle, input int gap);
+    repeat_tuple = tuple;
+    repeat_handle = handle;
+    repeat_gap = gap;
+    repeat_base = -1;
+    repeat_taken = -1;
+    repeats_due[handle] = repeats_due.exists(handle) ? repeats_due[handle] + 1 : 1;
+    repeats_outstanding++;
+    repeat_armed = 1'b1;
+  endtask
+
+  // one lookup that misses and one that parks behind it, decided before the first result returns
+  task automatic start_repeat_flow(input logic rejected, output logic [103:0] flow, output logic [23:0] h1,
+                                   output logic [23:0] h2);
+    repeat_cases++;
+    flow = make_tuple(32'h66000001, 32'h0D0D0D0D, 16'd6600 + 16'(repeat_cases), rejected ? 16'd53 : 16'd6601);
+    cores_auto = 1'b0;
+    h1 = send_lookup(flow);
+    h2 = send_lookup(flow);
+    wait_job(h1);
+    while (in_flight.size() > 0 || request_queue.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic check_repeat(input string name, input logic [103:0] flow, input logic [23:0] h1, input logic [23:0] h2,
+                              input logic rejected, input int inserts_start, input int decisions_start,
+                              input int duplicates_start, input int releases_start, input int duplicates);
+    expect_code(h1, CODE_MISS, name);
+    expect_code(h2, CODE_PARKED, name);
+    if (inserts - inserts_start != (rejected ? 0 : 1)) begin
+      fail($sformatf("%s: %0d inserts of the flow", name, inserts - inserts_start));
+    end
+    if (ev_insert_count + ev_reject_count - decisions_start != 1) begin
+      fail($sformatf("%s: %0d closing entries for one flow", name, ev_insert_count + ev_reject_count - decisions_start));
+    end
+    if (repeat_releases - releases_start != 1 || repeats_due[h1] != 0) begin
+      fail($sformatf("%s: repeated result released %0d times untracked", name, repeat_releases - releases_start));
+    end
+    duplicates_expected += duplicates;
+    if (ev_duplicate_count - duplicates_start != duplicates) begin
+      fail($sformatf("%s: %0d duplicates counted, expected %0d", name, ev_duplicate_count - duplicates_start,
+                     duplicates));
+    end
+    $display("%s: taken %0d cycles after the first, %0d duplicates counted", name, repeat_taken - repeat_base,
+             ev_duplicate_count - duplicates_start);
+  endtask
+
+  task automatic test_repeat(input int gap, input logic rejected);
+    logic [103:0] flow;
+    logic [23:0] h1, h2;
+    int inserts_start, decisions_start, duplicates_start, releases_start;
+    string name;
+    name = $sformatf("repeat at a gap of %0d cycles", gap);
+    if (rejected) begin
+      name = {name, ", rejected flow"};
+    end
+    start_repeat_flow(rejected, flow, h1, h2);
+    inserts_start = inserts;
+    decisions_start = ev_insert_count + ev_reject_count;
+    duplicates_start = ev_duplicate_count;
+    releases_start = repeat_releases;
+    arm_repeat(flow, h1, gap);
+    release_job(h1);
+    cores_auto = 1'b1;
+    wait_quiet(400, name);
+    check_repeat(name, flow, h1, h2, rejected, inserts_start, decisions_start, duplicates_start, releases_start, 1);
+  endtask
+
+  // once the pending entry is freed the result finds no entry, and it is not a duplicate
+  task automatic test_repeat_after_free();
+    logic [103:0] flow;
+    logic [23:0] h1, h2;
+    int inserts_start, decisions_start, duplicates_start, releases_start;
+    string name;
+    name = "repeat after the free";
+    start_repeat_flow(1'b0, flow, h1, h2);
+    inserts_start = inserts;
+    decisions_start = ev_insert_count + ev_reject_count;
+    duplicates_start = ev_duplicate_count;
+    releases_start = repeat_releases;
+    release_job(h1);
+    cores_auto = 1'b1;
+    wait_quiet(400, name);
+    if (dut.u_pending_table.entry_valid[crc_of(flow)[17:10]]) begin
+      fail($sformatf("%s: pending entry still valid", name));
+    end
+    arm_repeat(flow, h1, 0);
+    wait_quiet(400, name);
+    check_repeat(name, flow, h1, h2, 1'b0, inserts_start, decisions_start, duplicates_start, releases_start, 0);
+  endtask
+
+  // The release port stops while the repeated result waits to leave alone. One cycle of rel_ready then lets the
+  // flow's packets out, and the flow leaves the closing table while the repeated result still waits.
+  task automatic test_repeat_at_leave();
+    logic [103:0] flow;
+    logic [23:0] h1, h2;
+    int inserts_start, decisions_start, duplicates_start, releases_start;
+    string name;
+    name = "repeat waiting at the leave";
+    start_repeat_flow(1'b0, flow, h1, h2);
+    inserts_start = inserts;
+    decisions_start = ev_insert_count + ev_reject_count;
+    duplicates_start = ev_duplicate_count;
+    releases_start = repeat_releases;
+    arm_repeat(flow, h1, 4);
+    rel_ready_percent = 0;
+    release_job(h1);
+    cores_auto = 1'b1;
+    while ((dut.u_closing_table.entry_busy & dut.u_closing_table.entry_done) == 4'b0000) begin
+      @(negedge clk);
+    end
+    cycles(4);
+    rel_ready_percent = 100;
+    @(negedge clk);
+    rel_ready_percent = 0;
+    cycles(12);
+    rel_ready_percent = 100;
+    wait_quiet(400, name);
+    check_repeat(name, flow, h1, h2, 1'b0, inserts_start, decisions_start, duplicates_start, releases_start, 1);
+  endtask
+
   task automatic test_long_queue();
     logic [103:0] flow;
     logic [23:0] h1;
@@ -1074,6 +1242,46 @@ module frc_miss_unit_tb;
              shortest_result_gap, longest_result_gap);
   endtask
 
+  localparam int REPEAT_CASES = 10;
+  int only_case;
+  int repeat_gaps [7] = '{1, 2, 3, 4, 6, 8, 12};
+
+  task automatic run_repeat_case(input int k);
+    if (k < 7) begin
+      $display("cycle %0d: repeated result at a gap of %0d cycles", edge_count, repeat_gaps[k]);
+      test_repeat(repeat_gaps[k], 1'b0);
+    end else if (k == 7) begin
+      $display("cycle %0d: repeated result of a rejected flow", edge_count);
+      test_repeat(12, 1'b1);
+    end else if (k == 8) begin
+      $display("cycle %0d: repeated result at the leave", edge_count);
+      test_repeat_at_leave();
+    end else begin
+      $display("cycle %0d: repeated result after the free", edge_count);
+      test_repeat_after_free();
+    end
+  endtask
+
+  task automatic finish_run();
+    if (free_nodes != 9'd256) begin
+      fail($sformatf("end: %0d free nodes", free_nodes));
+    end
+    if (ev_duplicate_count != duplicates_expected) begin
+      fail($sformatf("end: %0d duplicates counted, expected %0d", ev_duplicate_count, duplicates_expected));
+    end
+    if (ev_result_count != results_sent) begin
+      fail($sformatf("end: %0d result events for %0d results", ev_result_count, results_sent));
+    end
+    $display("lookups %0d, hits %0d, misses %0d, parked %0d, untracked %0d, results %0d, inserts %0d, releases %0d, filter drops %0d",
+             lookups, hits, misses, parked, untracked, results_sent, inserts, releases, ev_drop_count);
+    if (errors == 0) begin
+      $display("miss handler unit test PASSED");
+    end else begin
+      $display("miss handler unit test FAILED with %0d errors", errors);
+    end
+    $finish;
+  endtask
+
   initial begin
     reset_n = 1'b0;
     port_rst_n = 1'b0;
@@ -1124,6 +1332,12 @@ module frc_miss_unit_tb;
       fail("walk: free list not filled");
     end
 
+    // +repeat_case=K runs repeated-result case K alone
+    if ($value$plusargs("repeat_case=%d", only_case)) begin
+      run_repeat_case(only_case);
+      finish_run();
+    end
+
     $display("cycle %0d: basic", edge_count);
     test_basic();
     $display("cycle %0d: new flow around hit", edge_count);
@@ -1144,6 +1358,9 @@ module frc_miss_unit_tb;
     test_decision_cycle(1'b1);
     $display("cycle %0d: closing window", edge_count);
     test_closing_window();
+    for (int k = 0; k < REPEAT_CASES; k++) begin
+      run_repeat_case(k);
+    end
     $display("cycle %0d: long queue", edge_count);
     test_long_queue();
     $display("cycle %0d: backpressure", edge_count);
@@ -1170,20 +1387,7 @@ module frc_miss_unit_tb;
     rel_ready_percent = 100;
     ins_ready_percent = 100;
 
-    if (free_nodes != 9'd256) begin
-      fail($sformatf("end: %0d free nodes", free_nodes));
-    end
-    if (ev_result_count != results_sent) begin
-      fail($sformatf("end: %0d result events for %0d results", ev_result_count, results_sent));
-    end
-    $display("lookups %0d, hits %0d, misses %0d, parked %0d, untracked %0d, results %0d, inserts %0d, releases %0d, filter drops %0d",
-             lookups, hits, misses, parked, untracked, results_sent, inserts, releases, ev_drop_count);
-    if (errors == 0) begin
-      $display("miss handler unit test PASSED");
-    end else begin
-      $display("miss handler unit test FAILED with %0d errors", errors);
-    end
-    $finish;
+    finish_run();
   end
 
   initial begin

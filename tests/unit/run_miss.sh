@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: tests/unit/run_miss.sh [RTL_DIR]
+# Usage: tests/unit/run_miss.sh [RTL_DIR [PLUSARGS...]]
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
+[ $# -gt 0 ] && shift
 build=$root/build/miss/unit
 mkdir -p "$build"
 
@@ -19,5 +20,5 @@ verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 
-"$build/obj/Vfrc_miss_unit_tb" | tee "$build/run.log"
+"$build/obj/Vfrc_miss_unit_tb" "$@" | tee "$build/run.log"
 grep -q "miss handler unit test PASSED" "$build/run.log"
