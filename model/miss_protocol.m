@@ -4,6 +4,7 @@ const
   NODES: 5;
   CLOSING: 2;
   DEPTH: 2;
+  REPEATS: 1;
 
   -- protective rules at the design's setting, each mutant run clears one
   HEAD_MATCH: true;
@@ -12,6 +13,7 @@ const
   LATE_UNTRACKED: true;
   EMPTY_TAIL: true;
   FREE_AFTER_WINDOW: true;
+  DUPLICATE_UNTRACKED: true;
 
 type
   flow_t: 0..FLOWS-1;
@@ -21,6 +23,7 @@ type
   node_count_t: 0..NODES;
   slot_t: 0..CLOSING-1;
   depth_t: 0..DEPTH;
+  repeat_t: 0..REPEATS;
 
   phase_t: enum { Lookup, AtCores, Answered, Parked, Released };
   verdict_t: enum { Hit, Miss, Park, Untracked };
@@ -54,6 +57,7 @@ type
   closing_t: record
     valid: boolean;
     flow: flow_t;
+    first: handle_t;
     result: flow_t;
     status: status_t;
     decided: boolean;
@@ -74,6 +78,8 @@ var
   closing: array [slot_t] of closing_t;
   cached: array [flow_t] of boolean;
   last_released: array [flow_t] of count_t;
+  repeats: repeat_t;
+  duplicates: repeat_t;
 
 -- free list
 
@@ -172,6 +178,8 @@ begin
     last_released[f] := 0;
   endfor;
   pipe_count := 0;
+  repeats := 0;
+  duplicates := 0;
 
   undefine entry;
   entry.valid := false;
@@ -277,59 +285,87 @@ begin
   end;
 end;
 
--- result from the cores, any order
+-- result from the cores, any order, and a repeat of a result that was already taken
+
+procedure take_result(f: flow_t; i: index_t; pass: boolean; repeated: boolean);
+var tracked: boolean;
+var head_match: boolean;
+var s: slot_t;
+var h: handle_t;
+begin
+  h.flow := f;
+  h.index := i;
+  head_match := entry.valid & queue_filled() & nodes[entry.head].handle.flow = f
+                & nodes[entry.head].handle.index = i;
+  tracked := entry.valid & entry.flow = f & (head_match | !HEAD_MATCH) & (!entry.closing | !DUPLICATE_UNTRACKED);
+
+  if tracked then
+    if entry.closing then
+      error "tracked result for a flow that is already closing";
+    endif;
+    assert !repeated "repeated result tracked";
+    for t: slot_t do
+      if !closing[t].valid then
+        s := t;
+      endif;
+    endfor;
+    closing[s].valid := true;
+    closing[s].flow := f;
+    closing[s].first := h;
+    closing[s].result := f;
+    if pass then
+      insert(f);
+      closing[s].status := Cached;
+      closing[s].decided := true;
+    else
+      closing[s].status := Rejected;
+      closing[s].decided := WINDOW_FROM_REJECT;
+    endif;
+    entry.closing := true;
+    packets[f][i].phase := Answered;
+    if closing[s].decided then
+      for j: 0..DEPTH-1 do
+        if j < pipe_count & pipe[j].flow = f then
+          packets[f][pipe[j].index].early := true;
+        endif;
+      endfor;
+    endif;
+
+  else
+    if pass & !TRACKED_INSERT_ONLY then
+      insert(f);
+    endif;
+    -- a repeat leaves alone and touches no packet; it is a duplicate while its flow closes with this first handle
+    if repeated then
+      if entry.valid & entry.flow = f & entry.closing then
+        if closing[closing_slot(f)].first = h then
+          duplicates := duplicates + 1;
+        endif;
+      endif;
+    else
+      release(h, f, false);
+    endif;
+  endif;
+end;
 
 ruleset f: flow_t; i: index_t; pass: boolean do
   rule "result"
     i < accepted[f] & packets[f][i].phase = AtCores & !closing_full()
   ==>
-  var tracked: boolean;
-  var head_match: boolean;
-  var s: slot_t;
-  var h: handle_t;
   begin
-    head_match := entry.valid & queue_filled() & nodes[entry.head].handle.flow = f
-                  & nodes[entry.head].handle.index = i;
-    tracked := entry.valid & entry.flow = f & (head_match | !HEAD_MATCH);
+    take_result(f, i, pass, false);
+  end;
+end;
 
-    if tracked then
-      if entry.closing then
-        error "tracked result for a flow that is already closing";
-      endif;
-      for t: slot_t do
-        if !closing[t].valid then
-          s := t;
-        endif;
-      endfor;
-      closing[s].valid := true;
-      closing[s].flow := f;
-      closing[s].result := f;
-      if pass then
-        insert(f);
-        closing[s].status := Cached;
-        closing[s].decided := true;
-      else
-        closing[s].status := Rejected;
-        closing[s].decided := WINDOW_FROM_REJECT;
-      endif;
-      entry.closing := true;
-      packets[f][i].phase := Answered;
-      if closing[s].decided then
-        for j: 0..DEPTH-1 do
-          if j < pipe_count & pipe[j].flow = f then
-            packets[f][pipe[j].index].early := true;
-          endif;
-        endfor;
-      endif;
-
-    else
-      if pass & !TRACKED_INSERT_ONLY then
-        insert(f);
-      endif;
-      h.flow := f;
-      h.index := i;
-      release(h, f, false);
-    endif;
+ruleset f: flow_t; i: index_t; pass: boolean do
+  rule "repeated result"
+    repeats < REPEATS & i < accepted[f] & !closing_full()
+    & (packets[f][i].phase = Answered | packets[f][i].phase = Released)
+    & (packets[f][i].verdict = Miss | packets[f][i].verdict = Untracked)
+  ==>
+  begin
+    repeats := repeats + 1;
+    take_result(f, i, pass, true);
   end;
 end;
 
@@ -443,6 +479,9 @@ end;
 
 invariant "at most one tracked miss of a flow"
   forall f: flow_t do tracked_misses(f) <= 1 end;
+
+invariant "only a repeated result counts as a duplicate"
+  duplicates <= repeats;
 
 liveness "every packet released and every entry freed"
   (forall f: flow_t do accepted[f] = PACKETS end)
