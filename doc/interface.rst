@@ -173,9 +173,27 @@ empty set fill ways 0, 2, 1 and 3 in that order.
 Results and release
 -------------------
 
-A result is tracked when its tuple matches a valid pending entry and its
-handle equals the handle of that entry's first packet. Any other result is
-released alone with status untracked and is never inserted.
+A result is tracked when its tuple matches a valid pending entry that is not
+closing, its handle equals the handle of that entry's first packet, and no
+earlier result with the same tuple and handle is still in the result path on
+its way to its decision. Any other result is released alone with status
+untracked. It is never inserted, is not checked by the allocation filters,
+and leaves the pending entry, the closing table and the flow's parked packets
+untouched.
+
+A result is a duplicate when its tuple and handle equal those of a flow that
+is closing, whose first result was already tracked, or those of a tracked
+result still in the result path. A duplicate is handled exactly like any
+other untracked result, and a flow therefore never occupies two ways. It is
+counted in ``CNT_DUPLICATES``, and ``CNT_RESULTS`` counts it as a result
+accepted. A result that arrives after the flow's pending entry has been freed
+matches no valid entry. It is untracked as before and is not a duplicate.
+
+The match is taken when the result reads the pending table. A result accepted
+at edge *e* is a duplicate if its flow leaves the closing table at edge
+*e* + 3 or later, and is never one if the flow left at edge *e* + 2 or
+earlier. A pending-table read delayed by lookups that miss, or by queued
+pending-table writes, moves the first bound later by the delay.
 
 A tracked result is checked by the allocation filters, in this order: DNS,
 deny list, rare destination port, scan detector. If it passes, it is inserted
@@ -228,7 +246,9 @@ park and result on one flow                  a packet accepted before the decisi
                                              the walk, after all packets accepted before it
 result for a flow held by another tuple      released alone, untracked
 result echoing a handle other than the head  released alone, untracked; the pending entry is untouched
-two results of one flow                      only the one echoing the head handle is tracked
+two results of one flow                      only the first one echoing the head handle is tracked; a later one
+                                             with the same tuple and handle is a duplicate, released alone
+                                             untracked and counted, until the flow leaves the closing table
 configuration write among traffic            takes effect for descriptors accepted after the configuration packet;
                                              for results in the result path at that time the order is free
 configuration read of a counter              counts every event of descriptors accepted before the packet; events
@@ -317,6 +337,7 @@ to ``000F``   ``DENY_7``                  bits 15:0 port; reset: destination 143
 ``16'h0019``  ``CNT_ECC_CORR``      R     lookups that corrected a single-bit error
 ``16'h001A``  ``CNT_ECC_UNCORR``    R     lookups that found an uncorrectable error
 ``16'h001B``  ``CNT_CONFIG``        R     configuration packets accepted, this one included
+``16'h001C``  ``CNT_DUPLICATES``    R     duplicate results, released untracked
 ``16'h001F``  ``CNT_CLEAR``         W     any write clears every counter
 ``16'h0020``  ``RAW_ADDR``          RW    bits 7:0 set, bits 10:8 way, bit 11 kind (0 tag, 1 result),
                                           bits 13:12 bank

@@ -173,10 +173,25 @@ pins one edge after the insert and sees it.
 
 A tracked result moves its flow into the closing table, which holds 4 flows
 in flops. Each entry keeps the pending index, the result, the class, the
-release status, the decision cycle, the walk pointer and the queue's tail. A
-packet parked into a closing flow also moves the tail in its entry. The
-result path takes the next result as soon as the closing table has room, and
-``res_ready`` is low while it is full.
+release status, the decision cycle, the walk pointer, the queue's tail and
+the handle of the first packet. A packet parked into a closing flow also
+moves the tail in its entry. The result path takes the next result as soon as
+the closing table has room, and ``res_ready`` is low while it is full.
+
+The result path holds one result in each of its two stages and decides them
+in order, so a second result of a miss always reaches its decision after the
+first one has entered the closing table. The closing-table search at the
+decision then leaves it untracked. The pending word that a stage has searched
+goes stale if the flow leaves the closing table before the decision, which
+can happen when the second result arrives near the leave or waits at the
+release port. Each stage therefore sets a flag when a flow with its index
+leaves after its search, and a flagged result is never tracked. The result is
+a duplicate when its search matched and either a closing entry holds its
+index and handle, or the flow that left had its handle. The first packet's
+handle is kept in the closing entry because the walk returns the head node
+to the free list after the first release, and another flow can then
+overwrite it. The duplicate event is registered as the result is released
+and counts in ``CNT_DUPLICATES``.
 
 The release engine serves the oldest closing flow that has a packet to
 release. The first packet's handle and next pointer come from the head-node
