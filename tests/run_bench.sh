@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/tb/bench
-tests=(workload bist reset bist_entry backpressure collision hot_bank ecc filters config drain lru)
+tests=(workload max_rate bist reset bist_entry backpressure collision hot_bank ecc filters config drain lru)
 mkdir -p "$build"
 
 missing=0
