@@ -257,15 +257,32 @@ Ready and throughput
 * for one cycle when a bank's oldest queued write has waited 8 cycles, so
   that every bank gets a cycle without a read.
 
-With ``mis_ready`` and ``rel_ready`` high, the slice takes a descriptor every
-cycle while misses (parked packets included) and results each run at up to a
-quarter of the lookup rate, spread over the banks by the hash. When every
-lookup and insert goes to one bank through different sets, each insert costs
-one lookup slot.
+With ``mis_ready`` and ``rel_ready`` high and the lookups spread over the
+banks by the hash, the slice takes a descriptor every cycle while no 4
+consecutive descriptors hold more than one lookup that misses in its bank
+(verdict miss, parked or untracked) and no 4 consecutive cycles bring more
+than one result. This holds in any phase of the results against the misses,
+and the pending table's port is then busy 3 cycles in 4. The limit applies to
+every window of 4 and not only to the average, because a miss takes the port
+for its read and again for its write, and a write that waits for the port
+holds its entry of the descriptor store. When every lookup and insert goes to
+one bank through different sets, each insert costs one lookup slot.
+
+A burst of up to 7 misses in a row after a quieter stretch is absorbed. An
+eighth lowers ``hdr_ready`` for 2 cycles at the end of the burst, and each
+further miss adds about one cycle, so a long run of misses is taken at one
+every two cycles. Random misses at an average of a quarter sometimes put 7
+or 8 misses into 12 descriptors, which costs 2 or 3 cycles in the same way.
 
 ``res_ready`` is low during reset, initialization and BIST, while the closing
-table is full and while the result path is busy. It takes at least one result
-every 4 cycles when the SRAMs are not saturated.
+table is full and while the result path is busy. A burst of results waits at
+``res_`` and lowers nothing else. The result path reads the pending table in
+cycles that miss reads and queued writes leave free, so it takes at least one
+result every 4 cycles when the SRAMs are not saturated. Misses that come 6 or
+more at a time take too many of those cycles, even at an average of a
+quarter. Results then fall behind and their flows keep their nodes, and once
+the node reserve runs short ``hdr_ready`` falls until the misses slow to the
+rate at which results are taken. Nothing is lost in any of these cases.
 
 Configuration packets
 ---------------------
