@@ -95,9 +95,14 @@ entries, and ``hdr_ready`` falls at the end of each burst. From groups of 6
 on, the result path loses the port for the miss reads and then for the
 writes that go first once three are queued, and it takes fewer results than
 the misses need. The results wait at the cores with ``res_ready`` low, and
-their flows hold two nodes each until the node reserve runs short. No error
-other than the refused headers was reported in any of these runs, so nothing
-was lost. The interface specification, section Ready and throughput, now
+their flows hold two nodes each until the node reserve runs short. Each run
+from 6 on ended in BENCH FAIL on its refused headers, for 8 with
+
+.. code-block:: text
+
+   ERROR cycle 10877 throughput: hdr_ready low at the maximum rates, first in cycles 896 897 930 931 964 965 ...
+
+and the model reported no other error in any of them, so nothing was lost. The interface specification, section Ready and throughput, now
 states these limits.
 
 Workload seeds
