@@ -512,13 +512,29 @@ that involve an SRAM, and the Liberty arcs that pass one, are estimates. The
 SRAMs are cells without layout in the GDS files, because the kit's SRAM
 macros have none.
 
-The lookup rate has little margin. At one lookup per cycle, with misses and
-results each at a quarter of that, the pending table's port is about 75% busy,
-the limit that the slice specification sets in section Occupancy. The bench
-workload of slice sign-off 1 held 1,000 lookups per 1,000 cycles, which is
-the stated rate with no room above it. Beyond the stated rates the slice
-lowers ``hdr_ready`` or ``res_ready`` and drops filter updates, which it
-counts.
+The lookup rate has little margin. The slice takes a descriptor every cycle
+only while no 4 consecutive descriptors hold more than one lookup that misses
+in its bank and no 4 consecutive cycles bring more than one result, as the
+interface specification states in section Ready and throughput. The pending
+table's port is then busy 3 cycles in 4, the 75% limit that the slice
+specification sets in section Occupancy. Misses grouped more closely at the
+same average lower ``hdr_ready``, and nothing is lost.
+
+==================================================  ======================  ================
+traffic, misses and results at a quarter            lookups per 1000        run
+                                                    cycles
+==================================================  ======================  ================
+misses spaced evenly, results in any phase          1000                    lookup rate 1
+misses at random (bench workload, seeds 1 to 10)    999 (seeds 5, 6) or     lookup rate 1
+                                                    1000
+misses in groups of up to 5                         1000                    lookup rate 1
+misses in groups of 6                               915                     lookup rate 1
+misses in groups of 8                               861                     lookup rate 1
+bench workload                                      1000                    slice sign-off 1
+==================================================  ======================  ================
+
+One item fails on the current layouts. With ``test_scan_en`` free in shift
+mode, hold at FF misses on seven scan enable pins (see Timing figures).
 
 These items are known and do not fail any check:
 
@@ -527,8 +543,6 @@ These items are known and do not fail any check:
   holds 563 (project checks 1).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
-* With ``test_scan_en`` free in shift mode, hold at FF misses on scan enable
-  pins of the current layouts (see Timing figures).
 * The bank's Liberty views are written in functional mode, so the
   ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
   check in them. Across the bank boundary these pins are timed only by flat
