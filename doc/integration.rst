@@ -93,20 +93,21 @@ Slice pins
 Each interface has a window on one edge. Pins on the west and east edges
 sit at the mouths of the channels, and pins on the north and south edges over
 the spine, at least 1 um from the banks. Positions are pin centres, measured
-from the slice's lower left corner in R0.
+from the slice's lower left corner in R0, as the slice's LEF view committed
+at commit 33235d4 places them.
 
 =================================  =====  =====  ======  =====================
 interface                          pins   edge   layers  span (um)
 =================================  =====  =====  ======  =====================
 header, ``hdr_``                   162    west   M4, M6  y 114.588 to 124.304
-verdict, ``vrd_``                  97     east   M4, M6  y 116.172 to 124.048
+verdict, ``vrd_``                  97     east   M4, M6  y 116.172 to 124.284
 release, ``rel_``                  98     east   M4, M6  y 114.588 to 124.304
-miss, ``mis_``                     130    north  M5, M7  x 218.844 to 250.428
-result, ``res_``                   194    north  M5, M7  x 234.576 to 259.856
+miss, ``mis_``                     130    north  M5, M7  x 219.920 to 249.808
+result, ``res_``                   194    north  M5, M7  x 221.840 to 260.048
 scan chains                        100    south  M5, M7  x 205.356 to 272.556
-test controls                      5      south  M5, M7  x 219.468 to 243.728
-``clk``                            1      south  M7      x 237.776
-``rst_n``                          1      south  M7      x 237.904
+test controls                      5      south  M5, M7  x 215.868 to 240.144
+``clk``                            1      south  M5      x 237.228
+``rst_n``                          1      south  M7      x 247.376
 =================================  =====  =====  ======  =====================
 
 The scan chains are ``test_scan_in[49:0]`` and ``test_scan_out[49:0]``, and
@@ -208,21 +209,21 @@ also sets the power counted for each SRAM.
 Clock
 -----
 
-``clk`` enters on the south edge on M7, over the spine. Its load and
-insertion delay are given by the Liberty views, which tabulate the insertion
-delay as a minimum and a maximum clock tree path against the input transition
-at the pin. The values below are those of a rising edge with an input
-transition of 20 ps, from the views of slice sign-off 1 and bank sign-off 4.
+``clk`` enters on the south edge over the spine. Its load and insertion
+delay are given by the Liberty views, which tabulate the insertion delay as a
+minimum and a maximum clock tree path against the input transition at the
+pin. The values below are those of a rising edge with an input transition of
+20 ps, from the Liberty views committed at commit 33235d4.
 
 =====  ======  ========  ===================  ===================
 level  corner  pin load  min clock tree path  max clock tree path
 =====  ======  ========  ===================  ===================
-slice  SS      10.98 fF  328.2 ps             415.7 ps
-slice  TT      11.16 fF  246.6 ps             308.3 ps
-slice  FF      11.43 fF  199.6 ps             247.4 ps
-bank   SS      7.99 fF   214.3 ps             252.7 ps
-bank   TT      8.17 fF   158.9 ps             190.4 ps
-bank   FF      8.44 fF   127.2 ps             156.1 ps
+slice  SS      11.60 fF  322.1 ps             418.1 ps
+slice  TT      11.78 fF  243.5 ps             313.6 ps
+slice  FF      12.06 fF  198.8 ps             254.1 ps
+bank   SS      7.86 fF   213.9 ps             253.4 ps
+bank   TT      8.04 fF   158.6 ps             190.2 ps
+bank   FF      8.31 fF   126.9 ps             156.2 ps
 =====  ======  ========  ===================  ===================
 
 The clock report of project checks 1 gives the arrival at the slice's
@@ -431,24 +432,37 @@ Scan chains
 The slice has 50 chains of muxed-D scan flops (``SDFHx1`` to ``x3``). The
 flops have ``QN`` only, and each flop inverts the shifted data once. Chain
 *i* runs from ``test_scan_in[i]`` to ``test_scan_out[i]``. Chain 10 *b* + *j*
-(*b* 0 to 3, *j* 0 to 9) starts with a segment of 30 top flops and then runs
-through chain *j* of bank *b*. Chains 40 to 49 hold top flops only.
+(*b* 0 to 3, *j* 0 to 9) starts with a segment of top flops and then runs
+through chain *j* of bank *b*. Chains 40 to 49 hold top flops only. The
+segment size follows from the flop counts when the chains are stitched, and
+was 30 flops in project checks 1.
 
-===========  ======================  ======================  =====================  ==========================
-chains       inputs, x (um)          outputs, x (um)         flops                  contents
-===========  ======================  ======================  =====================  ==========================
-0 to 9       216.272 to 239.436      205.392 to 205.904      562 (chain 0) or 563   30 top, rest ``u_bank0``
-10 to 19     244.880 to 259.856      272.028 to 272.528      562 (chain 10) or 563  30 top, rest ``u_bank1``
-20 to 29     214.608 to 237.520      205.452 to 205.884      562 (chain 20) or 563  30 top, rest ``u_bank2``
-30 to 39     243.852 to 261.776      272.016 to 272.272      562 (chain 30) or 563  30 top, rest ``u_bank3``
-40 to 49     205.356 to 272.556      221.100 to 258.256      561 (even) or 562      top only
-===========  ======================  ======================  =====================  ==========================
+===========  ======================  ======================  ==========================
+chains       inputs, x (um)          outputs, x (um)         contents
+===========  ======================  ======================  ==========================
+0 to 9       215.196 to 238.736      205.392 to 205.904      top segment, ``u_bank0``
+10 to 19     246.156 to 261.776      272.028 to 272.528      top segment, ``u_bank1``
+20 to 29     214.864 to 236.316      205.452 to 205.884      top segment, ``u_bank2``
+30 to 39     241.740 to 260.892      272.016 to 272.272      top segment, ``u_bank3``
+40 to 49     205.356 to 272.556      222.108 to 258.492      top only
+===========  ======================  ======================  ==========================
 
-The lengths are those of the scan shift of project checks 1, which shifted a
-random sequence through each chain of the final netlists and found all 50
-chains passing, 28,131 flops in all. No chain may hold more than 600 flops.
+The pin positions are those of the LEF view committed at commit 33235d4. The
+chain lengths below are those of the scan shift of project checks 1, which
+shifted a random sequence through each chain of the final netlists and found
+all 50 chains passing. No chain may hold more than 600 flops.
+
+===========  =================================  ==========  ================
+chains       flops                              total       run
+===========  =================================  ==========  ================
+0 to 39      562 (chains 0, 10, 20 and 30)       22,516      project checks 1
+             or 563
+40 to 49     561 (even chains) or 562            5,615       project checks 1
+all 50       561 to 563                         28,131      project checks 1
+===========  =================================  ==========  ================
+
 Each bank alone has 10 chains of 532 or 533 flops on its
-``test_scan_in[9:0]`` and ``test_scan_out[9:0]``.
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (project checks 1).
 
 Memory BIST
 ~~~~~~~~~~~
