@@ -5,7 +5,9 @@ CAPTURE_BUILD ?= $(REVIEW_BUILD)/capture
 CAPTURE_BANK_SDC ?= $(BANK_SDC)
 CAPTURE_SLICE_SDC ?= $(SLICE_SDC)
 CAPTURE_MODES = func bist shift
-HEAVY_LOCK = flock /var/cache/frc/heavy.lock
+# a command that runs the slice's sessions one at a time on a shared machine,
+# for example a flock; empty by default
+HEAVY_LOCK ?=
 
 CAPTURE_BANK_SLOW_LIBS = $(BANK_SLOW_LIBS)
 CAPTURE_BANK_FAST_LIBS = $(BANK_FAST_LIBS)
