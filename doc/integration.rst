@@ -358,9 +358,9 @@ hold, flat                  shift, SE free   -40.4 ps       capture timing 1
 ==========================  ===============  =============  ======================
 
 The hold misses with ``test_scan_en`` free are on scan enable pins (SE of
-seven flops, two of them in the bank), which the flow has not yet repaired
-because it repairs hold with ``test_scan_en`` held low. Flat, only
-``u_miss_handler.u_filters.scan_capture[20]`` still misses.
+seven flops, two of them in the bank). The flow of those layouts repaired
+hold with ``test_scan_en`` held low, so it had not seen them. Flat, only
+``u_miss_handler.u_filters.scan_capture[20]`` missed.
 
 Reset
 -----
@@ -547,8 +547,8 @@ misses in groups of 8                               861                     look
 bench workload                                      1000                    slice sign-off 1
 ==================================================  ======================  ================
 
-One item fails on the current layouts. With ``test_scan_en`` free in shift
-mode, hold at FF misses on seven scan enable pins (see Timing figures).
+One item failed in capture timing 1. With ``test_scan_en`` free in shift
+mode, hold at FF missed on seven scan enable pins (see Timing figures).
 
 These items are known and do not fail any check:
 
