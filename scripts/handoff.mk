@@ -5,6 +5,7 @@ HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_MODES = func bist shift
 HANDOFF_LOCK = flock /var/cache/frc/heavy.lock
 HANDOFF_TIMER = openroad -no_init -no_splash -threads 4 -exit
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # libraries of every cell flavour at a corner (SS, TT or FF)
 handoff_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
@@ -12,6 +13,7 @@ handoff_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO O
 handoff_corner = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
 HANDOFF_KIT_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+HANDOFF_SRAMS = $(sort $(basename $(notdir $(BANK_MACRO_LIBS) $(SLICE_MACRO_LIBS))))
 
 # $1 level, $2 corner
 handoff_libs = $(call handoff_cells,$(call handoff_corner,$2)) \
@@ -83,6 +85,18 @@ endef
 $(eval $(call handoff_level_set,frc_bank,$(BANK_BUILD),$(BANK_RESULTS)))
 $(eval $(call handoff_level_set,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS)))
 
+# The slice's GDS holds the banks' layout, which the manifest checks against
+# the bank's own GDS.
+HANDOFF_FILES += $(HANDOFF_DIR)/frc_bank/frc_bank.gds $(HANDOFF_DIR)/frc_slice.gds
+
+$(HANDOFF_DIR)/frc_bank/frc_bank.gds: $(BANK_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_DIR)/frc_slice.gds: $(SLICE_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	cp $< $@
+
 # comparison of the hand-off constraints with the project's, each set in a
 # session of its own that reads only files of the set
 HANDOFF_COMPARE = $(HANDOFF_WORK)/compare
@@ -135,5 +149,38 @@ handoff-compare-bad: $(HANDOFF_COMPARE)/frc_bank_func_slow_project.rpt $(HANDOFF
 	grep -E '^frc_bank +func +slow +setup .* FAIL \(.*port paths differ' $(HANDOFF_BAD)/compare/table.rpt
 	echo "the comparison failed on the raised input budget"
 
+# flat timing of the slice with both levels' netlists and parasitics, whose
+# summary is written on every run
+.PHONY: handoff-flat
+handoff-flat:
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_LOCK) $(MAKE) --no-print-directory flat-timing
+	cp $(FLAT_SUMMARY) $(HANDOFF_DIR)/flat_timing.rpt
+
+# whole set and its manifest
+.PHONY: handoff-set
+handoff-set: $(HANDOFF_FILES) handoff-compare handoff-flat scripts/handoff_manifest.py
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/manifest.txt \
+	  --black-box "$(HANDOFF_SRAMS)" $(HANDOFF_FILES) $(HANDOFF_DIR)/sdc_comparison.rpt $(HANDOFF_DIR)/flat_timing.rpt
+
+# the manifest must fail on a missing file, on a bank layout that differs from
+# the one in the slice, and on empty cells that the list of SRAMs does not name
+.PHONY: handoff-manifest-bad
+handoff-manifest-bad: $(HANDOFF_DIR)/frc_bank/frc_bank.gds $(HANDOFF_DIR)/frc_slice.gds scripts/handoff_manifest.py
+	rm -rf $(HANDOFF_BAD)/manifest && mkdir -p $(HANDOFF_BAD)/manifest
+	$(HANDOFF_PYTHON) tests/cases/handoff_gds_damage.py $(HANDOFF_DIR)/frc_bank/frc_bank.gds $(HANDOFF_BAD)/manifest/frc_bank.gds
+	if $(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_BAD) $(HANDOFF_BAD)/manifest/manifest.txt --black-box "$(HANDOFF_SRAMS)" \
+	    $(HANDOFF_BAD)/manifest/frc_bank.gds $(HANDOFF_DIR)/frc_slice.gds $(HANDOFF_BAD)/manifest/frc_bank.v \
+	    > $(HANDOFF_BAD)/manifest/run.log 2>&1; then \
+	  echo "the manifest passed a changed bank layout and a missing file"; exit 1; fi
+	grep -E '^FAIL .*frc_bank.v: missing' $(HANDOFF_BAD)/manifest/run.log
+	grep -E '^FAIL .*frc_slice.gds: cell frc_bank differs' $(HANDOFF_BAD)/manifest/run.log
+	test ! -e $(HANDOFF_BAD)/manifest/manifest.txt
+	if $(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_BAD)/manifest/manifest.txt $(HANDOFF_DIR)/frc_slice.gds \
+	    > $(HANDOFF_BAD)/manifest/no_black_box.log 2>&1; then \
+	  echo "the manifest passed SRAM cells without layout that no list allows"; exit 1; fi
+	grep -E '^FAIL .*frc_slice.gds: cell fakeram.* is referenced and empty' $(HANDOFF_BAD)/manifest/no_black_box.log
+	echo "the manifest failed on all three bad inputs"
+
 .PHONY: handoff-bad
-handoff-bad: handoff-sdc-bad handoff-compare-bad
+handoff-bad: handoff-sdc-bad handoff-compare-bad handoff-manifest-bad
