@@ -14,6 +14,10 @@ Liberty files equal those committed in ``views/``.
    make handoff-set     25 min 16 s, exit 0
    make handoff-bad     handoff-sdc-bad, handoff-compare-bad, handoff-manifest-bad, exit 0
 
+Every slice session of these runs waited for the machine's lock on heavy
+jobs, which the include now takes from the caller, as in ``make handoff-set
+HEAVY_LOCK="flock /var/cache/frc/heavy.lock"``.
+
 Constraints of one mode
 -----------------------
 

@@ -3,7 +3,9 @@ HANDOFF_DIR = build/handoff
 HANDOFF_WORK = build/handoff_work
 HANDOFF_BAD = $(HANDOFF_WORK)/bad
 HANDOFF_MODES = func bist shift
-HANDOFF_LOCK = flock /var/cache/frc/heavy.lock
+# a command that runs the slice's sessions one at a time on a shared machine,
+# for example a flock; empty by default
+HEAVY_LOCK ?=
 HANDOFF_TIMER = openroad -no_init -no_splash -threads 4 -exit
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -40,7 +42,7 @@ $2/views/$1_$5.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl $(call handoff_lib
 	grep '^handoff_sdc: ' $(HANDOFF_WORK)/sdc/$1_$5.log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_bank,$(BANK_BUILD),$(BANK_RESULTS),$(BANK_SDC),$(mode),)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC),$(mode),$(HANDOFF_LOCK))))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC),$(mode),$(HEAVY_LOCK))))
 
 .PHONY: handoff-sdc handoff-sdc-bad
 handoff-sdc: $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES),build/$(level)/views/$(level)_$(mode).sdc))
@@ -127,7 +129,7 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast, \
   $(eval $(call handoff_compare_pair,frc_bank,$(mode),$(corner),$(BANK_SDC),))))
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast, \
-  $(eval $(call handoff_compare_pair,frc_slice,$(mode),$(corner),$(SLICE_SDC),$(HANDOFF_LOCK)))))
+  $(eval $(call handoff_compare_pair,frc_slice,$(mode),$(corner),$(SLICE_SDC),$(HEAVY_LOCK)))))
 
 HANDOFF_COMPARE_SESSIONS = $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES), \
   $(foreach corner,slow fast,$(foreach set,project handoff,$(HANDOFF_COMPARE)/$(level)_$(mode)_$(corner)_$(set).rpt))))
@@ -154,7 +156,7 @@ handoff-compare-bad: $(HANDOFF_COMPARE)/frc_bank_func_slow_project.rpt $(HANDOFF
 .PHONY: handoff-flat
 handoff-flat:
 	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_LOCK) $(MAKE) --no-print-directory flat-timing
+	$(HEAVY_LOCK) $(MAKE) --no-print-directory flat-timing
 	cp $(FLAT_SUMMARY) $(HANDOFF_DIR)/flat_timing.rpt
 
 # whole set and its manifest
