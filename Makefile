@@ -66,9 +66,11 @@ abstract-slice: $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice
 
 # hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
 # each level under build/LEVEL/views; views/ keeps the committed LEF and
-# Liberty, which sign-off compares with the ones just built
+# Liberty, which sign-off compares with the ones just built. The complete set
+# for chip integration, with resolved constraints per mode, is handoff-set
+# under build/handoff.
 .PHONY: abstract-slice handoff handoff-bank handoff-slice views
-handoff: handoff-bank handoff-slice
+handoff: handoff-bank handoff-slice handoff-set
 
 # $1 level, $2 its build folder, $3 its results, $4 its constraints
 define handoff_level
@@ -171,14 +173,15 @@ ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
-# bank's verdict), then the project's own checks. The two whole runs take
-# most of the machine's memory, so they never run side by side.
+# bank's verdict), the project's own checks, then the hand-off set. The two
+# whole runs take most of the machine's memory, so they never run side by
+# side.
 .PHONY: signoff signoff-bank signoff-slice project-checks
 # SIGNOFF_ARGS passes options to both runs, for example --record, or --release
 # for a release.
 SIGNOFF_ARGS ?=
 
-signoff: signoff-bank signoff-slice project-checks
+signoff: signoff-bank signoff-slice project-checks handoff
 
 signoff-bank: final-bank handoff-bank
 	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank $(SIGNOFF_ARGS)
@@ -188,7 +191,7 @@ signoff-slice: signoff-bank final-slice handoff-slice
 
 project-checks: final-bank final-slice
 	$(MAKE) -k scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
-	  flat-timing flat-timing-bad clock-report
+	  flat-timing flat-timing-bad clock-report capture-timing capture-timing-bad hold-buffers hold-buffers-bad
 
 include tools/flow.mk
 -include model/model.mk
