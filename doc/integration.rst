@@ -21,47 +21,80 @@ estimates (see Known limits).
 Hand-off set
 ------------
 
-``make handoff`` builds the hand-off set of both levels from the routed
-layouts: the slice's under ``build/frc_slice/views`` and the bank's under
-``build/frc_bank/views``. The LEF and Liberty views are also committed under
-``views/``, and sign-off compares them with the views it builds again from
-the layout.
+``make handoff`` builds the complete hand-off set of both levels under
+``build/handoff``, from the routed layouts and the committed constraints, and
+``make signoff`` ends with it. Each level has a folder, and the slice's
+merged GDS and three reports lie beside them. In the file names, LEVEL is
+``frc_bank`` or ``frc_slice`` and MODE is ``func``, ``bist`` or ``shift``.
 
-==========================  =====  ==============================================  ==============================
-file                        level  contents                                        used for
-==========================  =====  ==============================================  ==============================
-``frc_LEVEL.lef``           both   outline, signal and supply pins, obstructions   floorplan, placement, routing
-``frc_LEVEL_slow.lib``      both   timing view at SS (0.63 V, 100 C)               chip timing with the level as
-                                                                                   a block
-``frc_LEVEL_typical.lib``   both   timing view at TT (0.70 V, 25 C)                as above
-``frc_LEVEL_fast.lib``      both   timing view at FF (0.77 V, 0 C)                 as above
-``frc_LEVEL.v``             both   final netlist, scan chains stitched             gate-level simulation, flat
-                                                                                   timing, scan patterns
-``frc_LEVEL.spef``          both   parasitics of the routed level                  flat timing
-``frc_LEVEL.gds``           both   routed layout with fill                         layout merge
-``frc_LEVEL.sdc``           both   the level's constraints as committed, with      the project's flows
-                                   the mode chosen by ``SIGNOFF_MODE``
-``frc_LEVEL_MODE.sdc``      both   constraints of one mode (func, bist or shift),  timing the netlist and
-                                   each value resolved to a number                 parasitics in any timer
-==========================  =====  ==============================================  ==============================
+=============================  ================================================  ==============================
+file                           contents                                          used for
+=============================  ================================================  ==============================
+``LEVEL/LEVEL.lef``            outline, signal and supply pins, obstructions     floorplan, placement, routing
+``LEVEL/LEVEL_slow.lib``       timing view at SS (0.63 V, 100 C)                 chip timing with the level as
+                                                                                 a block
+``LEVEL/LEVEL_typical.lib``    timing view at TT (0.70 V, 25 C)                  as above
+``LEVEL/LEVEL_fast.lib``       timing view at FF (0.77 V, 0 C)                   as above
+``LEVEL/LEVEL.v``              final netlist, scan chains stitched               gate-level simulation, flat
+                                                                                 timing, scan patterns
+``LEVEL/LEVEL.spef``           parasitics of the routed level                    flat timing
+``LEVEL/LEVEL_MODE.sdc``       constraints of one mode, each value resolved to   timing the netlist and
+                               a number                                          parasitics
+``frc_bank/frc_bank.gds``      routed bank with fill                             layout of the bank alone
+``frc_slice.gds``              routed slice with fill, with the bank's layout    chip layout merge and
+                               in each ``frc_bank`` instance                     physical checks
+``sdc_comparison.rpt``         each level timed in each mode at SS and FF with   evidence that the per-mode
+                               the committed and with the per-mode constraints   constraints time the same
+``flat_timing.rpt``            flat timing of the slice with both levels'        timing across the bank
+                               netlists and parasitics, setup at SS and hold at  boundary
+                               FF in each mode
+``manifest.txt``               size and SHA-256 checksum of each file            checking a copy of the set
+=============================  ================================================  ==============================
 
-The set also holds a GDS of the slice merged with the bank's layout in each
-``frc_bank`` instance, for the chip's layout merge and physical checks, and
-the summary of the slice's flat timing, which times both levels' netlists
-and parasitics together in each mode.
+The target stops when the comparison or flat timing fails. The comparison
+times the files of the set alone, each set of constraints in a session of
+its own, and fails on a difference of more than 1 ps in the worst slack or in
+the worst port path, or on a differing count of failing or timed endpoints.
+The manifest is written last, and only when each file is present and not
+empty, no cell of a GDS is empty other than the SRAMs, and the ``frc_bank``
+cell of the slice's GDS equals the bank's own GDS.
+
+==========================================  ============================  ==========
+check                                       result                        run
+==========================================  ============================  ==========
+per-mode against committed constraints      within 0.58 ps, equal         hand-off 1
+                                            endpoint counts
+flat timing, worst setup                    +14.7 ps (bist, SS)           hand-off 1
+flat timing, worst hold                     +12.1 ps (shift, FF)          hand-off 1
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 1
+files in the manifest                       22                            hand-off 1
+==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
 propagated clocks, one corner per session. Their constraints are those of
 functional mode with the driving cells removed, so a view has no driver on
 any input, and ``test_mode``, ``test_scan_en`` and ``test_bist_en`` have no
 arcs. The bist and shift modes are timed at the chip with the netlist, the
-parasitics and the constraints of that mode.
+parasitics and the constraints of that mode. The LEF and Liberty views are
+also committed under ``views/``, and sign-off compares them with the views
+that it builds again from the layout.
 
 The committed constraints take their port reference from a helper of the
 sign-off command and choose the mode from the environment variable
-``SIGNOFF_MODE``. The files of one mode state the same constraints with the
-reference and each derived value written out, so that a timer without that
-helper can read them.
+``SIGNOFF_MODE``. The constraints of one mode are written out by the timer
+after it has read the committed ones on the routed layout with its clock
+tree. Each port delay then refers to the clock pin of the register nearest
+the mean clock arrival (``-reference_pin``), so these files serve for timing
+the level's netlist and parasitics, and the timer must accept a reference
+pin on a port delay. Only the open OpenROAD has read them (hand-off 1).
+They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE.sdc``, beside
+the other files of each level that ``make handoff-bank`` and ``make
+handoff-slice`` write there, and are then gathered into the set.
+
+The slice's GDS is the one that the flow writes, with the bank's GDS merged
+into it. The merge adds the shapes of cells of the same name into one cell,
+so the cells that both levels use (109 standard cells and vias in hand-off 1)
+hold each of their shapes twice. The copies are identical.
 
 Outline and pins
 ----------------
@@ -272,7 +305,9 @@ same delays apply in func, bist and shift mode. Each input, ``clk``
 included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
 For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
-may change right after it. A chip register that drives an input must
+may change right after it. The reference register's clock arrives at the
+mean of the port registers, 375.0 ps after the ``clk`` pin at SS and 226.5 ps
+at FF in the layouts of hand-off 1. A chip register that drives an input must
 therefore launch late enough that its clock arrival, clock-to-output delay
 and wire delay add up to no less than the clock arrival at the slice's
 ``clk`` pin plus the slice's mean internal latency to its port registers. The
@@ -309,8 +344,10 @@ Each bank port is registered inside the bank near its pin. The slice takes
 the bank keeps 943 - 566 - 28 = 349 ps for each path between a pin and its
 register. In shift mode the fraction is kept, 3,000 ps of the 5 ns period.
 As at the slice, the delays count from the mean clock arrival at the bank's
-port registers, each input is driven by ``BUFx4_ASAP7_75t_L`` and each
-output drives 5 fF.
+port registers (245.7 ps after the bank's ``clk`` pin at SS and 145.8 ps at
+FF in hand-off 1), each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+output drives 5 fF. The minimum delays of 0 ps ask of the slice's drivers
+what the slice's own budgets ask of the chip's.
 
 ====================================  ===  ==========  ==========
 ports                                 dir  delay, max  delay, min
@@ -548,7 +585,9 @@ bench workload                                      1000                    slic
 ==================================================  ======================  ================
 
 One item failed in capture timing 1. With ``test_scan_en`` free in shift
-mode, hold at FF missed on seven scan enable pins (see Timing figures).
+mode, hold at FF missed on seven scan enable pins (see Timing figures). Flat
+timing of the later layouts in hand-off 1 passed shift mode at FF with
++12.1 ps.
 
 These items are known and do not fail any check:
 
