@@ -5,18 +5,19 @@ The slice ``frc_slice`` is a hardened block for ASAP7 at 943 ps (1.06 GHz)
 on the single clock ``clk``. Its spine holds the top logic and five SRAMs
 between four placements of the bank partition ``frc_bank`` (``u_bank0`` to
 ``u_bank3``), each with eight SRAMs. All ports are synchronous to the rising
-edge of ``clk``. The behaviour at the ports
-is defined in the interface specification, and the outline, grid and budgets
-are derived in the slice specification. These notes give what chip
-integration needs to place, power, clock, time and test the slice.
+edge of ``clk``. The behaviour at the ports is defined in the interface
+specification, and the outline, grid and budgets are derived in the slice
+specification. These notes give what chip integration needs to place,
+power, clock, time and test the slice.
 
-Each measured figure names the run that produced it.
-The runs are those of the project's run records: the whole sign-off of each
-level (slice sign-off 1, bank sign-off 4), the project's checks on the
-same layouts (project checks 1, with its scan shift, final layout check, flat
-timing, clock report and reset check), and the testbench runs that sign-off
-records (bench workload, bench bist). Figures that involve the SRAMs are
-estimates (see Known limits).
+Each measured figure names the run that produced it, as the project's run
+records name them: the whole sign-off of each level (slice sign-off 1, bank
+sign-off 4), the project's checks on the same layouts (project checks 1,
+with its scan shift, final layout check, flat timing, clock report and reset
+check), the testbench runs that sign-off records (bench workload, bench
+bist), and the later runs lookup rate 1, capture timing 1 and hand-off 1.
+Figures read from the committed views name the commit that holds them.
+Figures that involve the SRAMs are estimates (see Known limits).
 
 Hand-off set
 ------------
@@ -153,16 +154,16 @@ track apart (0.048 um on M4 and M5, 0.064 um on M6 and M7), and the two layers
 of an edge interleave.
 
 The slice's LEF obstructs M1 to M9 over the whole outline. Chip routing
-cannot cross the slice on any metal up to M9, and the only routing
-layer that the LEF leaves free above the slice is the kit's Pad layer. Inside,
+cannot cross the slice on any metal up to M9, and the only routing layer
+that the LEF leaves free above the slice is the kit's Pad layer. Inside,
 signals are routed on M2 to M7, and M8 and M9 carry power only.
 
 Bank pins
 ~~~~~~~~~
 
-The bank's pins are all on one edge, the west edge in R0, which faces the spine in
-the slice. The bank's LEF obstructs M1 to M6 over its outline, so the slice
-routes over a bank on M7 alone. Positions are pin centres from the bank's
+The bank's pins are all on one edge, the west edge in R0, which faces the
+spine in the slice. The bank's LEF obstructs M1 to M6 over its outline, so
+the slice routes over a bank on M7 alone. Positions are pin centres from the bank's
 south edge.
 
 ============================  =====  ======  ======================
@@ -180,9 +181,9 @@ scan (``test_``)              22     M4, M6  y 5.292 to 107.244
 Power
 -----
 
-The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply pins are
-the M9 straps, and the bank's are its M6 straps, which the slice's M7 straps
-join.
+The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply
+pins are the M9 straps, and the bank's are its M6 straps, which the slice's
+M7 straps join.
 
 =====  ======  =====  ==================================================================
 level  net     layer  pins
@@ -346,8 +347,10 @@ register. In shift mode the fraction is kept, 3,000 ps of the 5 ns period.
 As at the slice, the delays count from the mean clock arrival at the bank's
 port registers (245.7 ps after the bank's ``clk`` pin at SS and 145.8 ps at
 FF in hand-off 1), each input is driven by ``BUFx4_ASAP7_75t_L`` and each
-output drives 5 fF. The minimum delays of 0 ps ask of the slice's drivers
-what the slice's own budgets ask of the chip's.
+output drives 5 fF. With minimum delays of 0 ps, a top register that drives
+a bank input must launch late enough that its data reaches the pin no earlier
+than the bank's mean internal latency after the clock reaches the bank's
+``clk`` pin, as the slice specification states in section Bank budgets.
 
 ====================================  ===  ==========  ==========
 ports                                 dir  delay, max  delay, min
