@@ -80,8 +80,8 @@ parasitics and the constraints of that mode. The LEF and Liberty views are
 also committed under ``views/``, and sign-off compares them with the views
 that it builds again from the layout.
 
-The committed constraints take their port reference from a helper of the
-sign-off command and choose the mode from the environment variable
+The committed constraints take their port reference from a Tcl procedure
+that the sign-off command provides, and choose the mode from the environment variable
 ``SIGNOFF_MODE``. The constraints of one mode are written out by the timer
 after it has read the committed ones on the routed layout with its clock
 tree. Each port delay then refers to the clock pin of the register nearest
