@@ -144,6 +144,40 @@ bank's hold buffers and 1,881 of the top's, although the dont-use pattern
 ``*xp*_ASAP7*`` matches them. The flow's repair steps placed them all the
 same.
 
+Final layouts
+-------------
+
+The same count on the layouts rebuilt after the flow began repairing the
+scan enable's pins in shift mode (commit 4d28d5c for the bank, merge b4a0106
+for the slice's RTL, views in commit 33235d4):
+
+==============  ======  =====  ======  =====
+cause           bank    share  top     share
+==============  ======  =====  ======  =====
+port registers  862     14.5%  139     2.3%
+scan links      3,481   58.5%  4,484   75.6%
+SRAM pins       275     4.6%   963     16.2%
+bank pins       0       0.0%   3       0.1%
+other           1,333   22.4%  339     5.7%
+total           5,951          5,928
+==============  ======  =====  ======  =====
+
+=======================  =====  =====
+master                   bank   top
+=======================  =====  =====
+``BUFx2_ASAP7_75t_L``    1,810  2,760
+``HB1xp67_ASAP7_75t_L``  1,581  1,388
+``HB2xp67_ASAP7_75t_L``  1,489  618
+``BUFx4_ASAP7_75t_L``    1,067  1,161
+``BUFx3_ASAP7_75t_L``    4      1
+=======================  =====  =====
+
+The slice now carries 4 x 5,951 + 5,928 = 29,732 hold buffers. The bank's
+extra 58 sit mostly on the scan enable's nets. The top's count fell by 1,100
+with its new netlist (133 more registers of the duplicate-result fix) and
+placement, 676 of them on scan links and 261 behind ports. The slack table keeps its shape: no
+buffer below 10 ps, most between 20 and 50 ps.
+
 Not checked
 -----------
 
