@@ -54,12 +54,12 @@
       "+test=bist_entry",
       "+test=backpressure",
       "+test=collision",
-      "+test=hot_bank",
+      "+test=hot_bank,queue_timing",
       "+test=ecc",
       "+test=filters",
       "+test=config",
       "+test=drain",
-      "+test=lru"
+      "+test=lru,lru_timing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/tb/bench
-tests=(workload bist reset bist_entry backpressure collision hot_bank ecc filters config drain lru)
+tests=(workload bist reset bist_entry backpressure collision hot_bank,queue_timing ecc filters config drain lru,lru_timing)
 mkdir -p "$build"
 
 missing=0
@@ -48,7 +48,7 @@ for test in "${tests[@]}"; do
     failed=$((failed + 1))
   fi
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
-  printf '%-13s %-4s %6.1f s  %s\n' "$test" "$result" "$seconds" "$figures"
+  printf '%-24s %-4s %6.1f s  %s\n' "$test" "$result" "$seconds" "$figures"
   if [ $result = FAIL ]; then
     grep -e '^ERROR' -e '%Error' -e 'Assertion' "$log" | head -5 | sed 's/^/    /'
   fi
