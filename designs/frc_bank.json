@@ -53,7 +53,7 @@
       "+test=reset",
       "+test=bist_entry",
       "+test=backpressure",
-      "+test=collision",
+      "+test=collision,duplicate",
       "+test=hot_bank,queue_timing",
       "+test=ecc",
       "+test=filters",

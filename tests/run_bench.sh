@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 build=build/tb/bench
-tests=(workload bist reset bist_entry backpressure collision hot_bank,queue_timing ecc filters config drain lru,lru_timing)
+tests=(workload bist reset bist_entry backpressure collision,duplicate hot_bank,queue_timing ecc filters config drain lru,lru_timing)
 mkdir -p "$build"
 
 missing=0
