@@ -51,14 +51,14 @@
       "+test=bist",
       "+test=reset",
       "+test=bist_entry",
-      "+test=backpressure",
-      "+test=collision",
-      "+test=hot_bank",
+      "+test=backpressure,max_rate",
+      "+test=collision,duplicate",
+      "+test=hot_bank,queue_timing",
       "+test=ecc",
       "+test=filters",
       "+test=config",
       "+test=drain",
-      "+test=lru"
+      "+test=lru,lru_timing"
     ]
   },
   "spec": "doc/plan.rst",
