@@ -1,6 +1,6 @@
 POPPY ?= poppy
 BENCH_FILELIST ?= tb/frc_slice_tb.f
-BENCH_RUNS ?= workload bist reset bist_entry backpressure collision hot_bank ecc filters config drain lru
+BENCH_RUNS ?= workload bist reset bist_entry backpressure,max_rate collision,duplicate hot_bank,queue_timing ecc filters config drain lru,lru_timing
 BENCH_SEED ?= 1
 BENCH_PERIOD_NS ?= 0.943
 POPPY_BUILD = build/tb/poppy
