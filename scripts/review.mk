@@ -87,7 +87,7 @@ $(HOLD_BUILD)/$1.rpt: $(if $3,$(patsubst %.spef,%.v,$3)) scripts/hold_buffers.tc
 endef
 $(eval $(call hold_report,bank,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef,$(BANK_SDC),$(BANK_FAST_LIBS),))
 $(eval $(call hold_report,slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_SDC),$(CAPTURE_SLICE_FAST_LIBS),$(HEAVY_LOCK)))
-$(eval $(call hold_report,bad_placed,$(BANK_RESULTS)/3_6_place_repair_timing.odb,,,$(BANK_FAST_LIBS),))
+$(eval $(call hold_report,bad_placed,$(BANK_RESULTS)/3_place.odb,,,$(BANK_FAST_LIBS),))
 
 .PHONY: hold-buffers hold-buffers-bad
 hold-buffers: $(HOLD_BUILD)/bank.rpt $(HOLD_BUILD)/slice.rpt
