@@ -12,12 +12,14 @@ power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
 records name them: the whole sign-off of each level (slice sign-off 1, bank
-sign-off 4), the project's checks on the same layouts (project checks 1,
-with its scan shift, final layout check, flat timing, clock report and reset
-check), the testbench runs that sign-off records (bench workload, bench
-bist), and the later runs lookup rate 1, capture timing 1 and hand-off 1.
-Figures read from the committed views name the commit that holds them.
-Figures that involve the SRAMs are estimates (see Known limits).
+sign-off 4), the project's checks on a clean build of commit 76ab576
+(project checks 2, with its scan shift, final layout check, flat timing,
+clock report, capture timing and hold buffer count), the testbench runs that
+sign-off records (bench workload, bench bist), and the runs lookup rate 1,
+capture timing 2 and hand-off 2. The reset check is that of project
+checks 1. Figures read from the committed views name the commit that holds
+them, and hand-off 2 built views equal to them. Figures that involve the
+SRAMs are estimates (see Known limits).
 
 Hand-off set
 ------------
@@ -63,12 +65,12 @@ cell of the slice's GDS equals the bank's own GDS.
 ==========================================  ============================  ==========
 check                                       result                        run
 ==========================================  ============================  ==========
-per-mode against committed constraints      within 0.58 ps, equal         hand-off 1
+per-mode against committed constraints      within 0.58 ps, equal         hand-off 2
                                             endpoint counts
-flat timing, worst setup                    +14.7 ps (bist, SS)           hand-off 1
-flat timing, worst hold                     +12.1 ps (shift, FF)          hand-off 1
-``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 1
-files in the manifest                       22                            hand-off 1
+flat timing, worst setup                    +14.7 ps (bist, SS)           hand-off 2
+flat timing, worst hold                     +12.1 ps (shift, FF)          hand-off 2
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 2
+files in the manifest                       22                            hand-off 2
 ==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
@@ -87,7 +89,8 @@ after it has read the committed ones on the routed layout with its clock
 tree. Each port delay then refers to the clock pin of the register nearest
 the mean clock arrival (``-reference_pin``), so these files serve for timing
 the level's netlist and parasitics, and the timer must accept a reference
-pin on a port delay. Only the open OpenROAD has read them (hand-off 1).
+pin on a port delay. Only the open OpenROAD has read them (hand-off 1 and
+hand-off 2).
 They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE.sdc``, beside
 the other files of each level that ``make handoff-bank`` and ``make
 handoff-slice`` write there, and are then gathered into the set.
@@ -119,7 +122,7 @@ instance        origin in the slice (um)  orientation  bank pins face
 
 The spine runs from x 204.336 to 273.564 um (69.228 um), and the channels
 between the north and south banks run from y 114.480 to 124.416 um
-(9.936 um, final layout check 1 of project checks 1).
+(9.936 um, final layout check of project checks 2).
 
 Slice pins
 ~~~~~~~~~~
@@ -260,29 +263,30 @@ bank   TT      8.04 fF   158.6 ps             190.2 ps
 bank   FF      8.31 fF   126.9 ps             156.2 ps
 =====  ======  ========  ===================  ===================
 
-The clock report of project checks 1 gives the arrival at the slice's
+The clock report of project checks 2 gives the arrival at the slice's
 registers from the ``clk`` pin, late at SS and early at FF, with derates and
 the slice's parasitics. The port registers are the top registers on paths
 from input ports or to output ports, and they are the reference of the port
-budgets below.
+budgets below. The top's 128 observe flops are clocked only in test mode
+and are not counted.
 
 =================================  ======  =========  ======  ======  ======  ======
 registers                          corner  count      min     mean    max     skew
 =================================  ======  =========  ======  ======  ======  ======
-port registers                     SS      820        378.0   393.7   412.0   34.0
-port registers                     FF      820        197.4   205.2   216.8   19.5
-all top registers                  SS      6,687      378.0   394.3   415.3   37.3
-all top registers                  FF      6,687      196.0   205.3   220.1   24.1
-bank registers, flat, four banks   SS      4 x 5,121  378.5           424.9
-bank registers, flat, four banks   FF      4 x 5,121  200.4           228.5
+port registers                     SS      824        389.9   400.3   419.4   29.5
+port registers                     FF      824        202.5   208.6   222.8   20.3
+all top registers                  SS      6,820      388.7   402.7   425.1   36.3
+all top registers                  FF      6,820      202.5   210.5   229.6   27.1
+bank registers, flat, four banks   SS      4 x 5,121  373.3           434.0
+bank registers, flat, four banks   FF      4 x 5,121  195.3           230.4
 =================================  ======  =========  ======  ======  ======  ======
 
 All values are in ps. Across the bank boundary the skew from a top register
-to the bank register that it sends to ranged from -14.1 to +29.1 ps at SS
-and from -2.2 to +22.9 ps at FF, and from a bank register to the top
-register from -26.4 to +9.8 ps at SS and from -19.5 to +1.2 ps at FF
-(project checks 1). Slice sign-off 1 read a port register skew of 15.8 ps
-and a clock slew of 31.6 ps at TT.
+to the bank register that it sends to ranged from -27.4 to +34.0 ps at SS
+and from -12.3 to +22.3 ps at FF, and from a bank register to the top
+register from -25.3 to +21.5 ps at SS and from -15.9 to +8.2 ps at FF, over
+the four banks (project checks 2). Slice sign-off 1 read a port register
+skew of 15.8 ps and a clock slew of 31.6 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
 sink with the insertion delay of its Liberty view, so that the slice's port
@@ -308,7 +312,7 @@ For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
 may change right after it. The reference register's clock arrives at the
 mean of the port registers, 375.0 ps after the ``clk`` pin at SS and 226.5 ps
-at FF in the layouts of hand-off 1. A chip register that drives an input must
+at FF in the layouts of hand-off 2. A chip register that drives an input must
 therefore launch late enough that its clock arrival, clock-to-output delay
 and wire delay add up to no less than the clock arrival at the slice's
 ``clk`` pin plus the slice's mean internal latency to its port registers. The
@@ -346,7 +350,7 @@ the bank keeps 943 - 566 - 28 = 349 ps for each path between a pin and its
 register. In shift mode the fraction is kept, 3,000 ps of the 5 ns period.
 As at the slice, the delays count from the mean clock arrival at the bank's
 port registers (245.7 ps after the bank's ``clk`` pin at SS and 145.8 ps at
-FF in hand-off 1), each input is driven by ``BUFx4_ASAP7_75t_L`` and each
+FF in hand-off 2), each input is driven by ``BUFx4_ASAP7_75t_L`` and each
 output drives 5 fF. With minimum delays of 0 ps, a top register that drives
 a bank input must launch late enough that its data reaches the pin no earlier
 than the bank's mean internal latency after the clock reaches the bank's
@@ -373,10 +377,8 @@ Timing figures
 Setup is timed at SS and hold at FF, each with 5% OCV, and with 28 ps of
 setup and 8 ps of hold uncertainty in all modes. Sign-off of the slice reads
 the banks through their Liberty views, while flat timing reads both levels'
-netlists and parasitics. In the sign-off runs and project checks 1, shift
-mode held ``test_scan_en`` high, so their shift figures cover the shift paths
-and not capture. Capture timing 1 timed shift mode with ``test_scan_en``
-free, in the rows marked SE free.
+netlists and parasitics. Shift mode leaves ``test_scan_en`` free, so its
+figures cover shift, capture and the scan enable's own paths.
 
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
@@ -385,22 +387,20 @@ setup, bank                 func, bist       +98.4 ps       bank sign-off 4
 hold, bank                  shift            +12.0 ps       bank sign-off 4
 setup, slice                func, bist       +29.0 ps       slice sign-off 1
 hold, slice                 all modes        +11.5 ps       slice sign-off 1
-setup, flat                 func             +20.1 ps       project checks 1
-setup, flat                 bist             +19.9 ps       project checks 1
-setup, flat                 shift            +4,077.1 ps    project checks 1
-hold, flat                  all modes        +12.1 ps       project checks 1
-setup, bank                 shift, SE free   +789.8 ps      capture timing 1
-hold, bank                  shift, SE free   -29.8 ps       capture timing 1
-setup, slice                shift, SE free   +3,431.2 ps    capture timing 1
-hold, slice                 shift, SE free   -46.2 ps       capture timing 1
-setup, flat                 shift, SE free   +2,775.3 ps    capture timing 1
-hold, flat                  shift, SE free   -40.4 ps       capture timing 1
+setup, flat                 func             +14.8 ps       project checks 2
+setup, flat                 bist             +14.7 ps       project checks 2
+setup, flat                 shift            +2,257.8 ps    project checks 2
+hold, flat                  all modes        +12.1 ps       project checks 2
+setup, bank                 shift            +694.5 ps      capture timing 2
+hold, bank                  shift            +12.1 ps       capture timing 2
+setup, slice                shift            +3,305.0 ps    capture timing 2
+hold, slice                 shift            +11.7 ps       capture timing 2
 ==========================  ===============  =============  ======================
 
-The hold misses with ``test_scan_en`` free are on scan enable pins (SE of
-seven flops, two of them in the bank). The flow of those layouts repaired
-hold with ``test_scan_en`` held low, so it had not seen them. Flat, only
-``u_miss_handler.u_filters.scan_capture[20]`` missed.
+The flow repairs hold in shift mode with ``test_scan_en`` free, after the
+clock tree of each level (commit 4d28d5c). Capture timing 2 found no
+endpoint missing setup or hold in any mode at either level, among them the
+scan enable pins, the scan links and the collars' observe flops.
 
 Reset
 -----
@@ -475,7 +475,7 @@ flops have ``QN`` only, and each flop inverts the shifted data once. Chain
 (*b* 0 to 3, *j* 0 to 9) starts with a segment of top flops and then runs
 through chain *j* of bank *b*. Chains 40 to 49 hold top flops only. The
 segment size follows from the flop counts when the chains are stitched, and
-was 30 flops in project checks 1.
+was 32 flops in project checks 2.
 
 ===========  ======================  ======================  ==========================
 chains       inputs, x (um)          outputs, x (um)         contents
@@ -488,21 +488,21 @@ chains       inputs, x (um)          outputs, x (um)         contents
 ===========  ======================  ======================  ==========================
 
 The pin positions are those of the LEF view committed at commit 33235d4. The
-chain lengths below are those of the scan shift of project checks 1, which
+chain lengths below are those of the scan shift of project checks 2, which
 shifted a random sequence through each chain of the final netlists and found
 all 50 chains passing. No chain may hold more than 600 flops.
 
 ===========  =================================  ==========  ================
 chains       flops                              total       run
 ===========  =================================  ==========  ================
-0 to 39      562 (chains 0, 10, 20 and 30)       22,516      project checks 1
-             or 563
-40 to 49     561 (even chains) or 562            5,615       project checks 1
-all 50       561 to 563                         28,131      project checks 1
+0 to 39      564 (chains 0, 10, 20 and 30)      22,596      project checks 2
+             or 565
+40 to 49     566 (chains 40 and 45) or 567      5,668       project checks 2
+all 50       564 to 567                         28,264      project checks 2
 ===========  =================================  ==========  ================
 
 Each bank alone has 10 chains of 532 or 533 flops on its
-``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (project checks 1).
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (project checks 2).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -587,22 +587,17 @@ misses in groups of 8                               861                     look
 bench workload                                      1000                    slice sign-off 1
 ==================================================  ======================  ================
 
-One item failed in capture timing 1. With ``test_scan_en`` free in shift
-mode, hold at FF missed on seven scan enable pins (see Timing figures). Flat
-timing of the later layouts in hand-off 1 passed shift mode at FF with
-+12.1 ps.
-
 These items are known and do not fail any check:
 
-* The top holds 6,815 flops (slice sign-off 1), more than its ten chains of
-  600 take, so each bank chain starts with 30 top flops. The longest chain
-  holds 563 (project checks 1).
+* The top holds 6,948 flops (project checks 2), more than its ten chains of
+  600 take, so each bank chain starts with 32 top flops. The longest chain
+  holds 567 (project checks 2).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
 * The bank's Liberty views are written in functional mode, so the
   ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
   check in them. Across the bank boundary these pins are timed only by flat
-  timing (capture timing 1).
+  timing, which passes shift mode at FF with +12.1 ps (project checks 2).
 * The spine is 69.2 um wide against the 40 um estimate of the slice
   specification, since the 2:1 outline fixes the slice's width from the
   bank, which came out taller than estimated.
