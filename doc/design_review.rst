@@ -3,8 +3,10 @@ Lobito-FRC design review
 
 Each row is a fault found in the plan, with its failing case, its severity,
 the fix that the specification now carries and the test or run that covers
-it. Rows DR-1 to DR-15 come from the design review of the plan, and rows R2-1
-to R2-4 from a second reading of the fixed plan. Testbench runs are named as
+it. Rows DR-1 to DR-15 come from the design review of the plan, rows R2-1
+to R2-4 from a second reading of the fixed plan, and rows R3-1 to R3-5 from a
+reading of the first signed-off design (RTL, constraints, flow and run
+records). Testbench runs are named as
 they are selected on the simulator's command line, and the Murphi models by
 their names under ``model/``. Results are kept in the run records.
 
@@ -174,3 +176,77 @@ their names under ``model/``. Results are kept in the run records.
      - Both ready flops stay low while any reset stage is active and until
        the walk ends.
      - ``reset`` run
+   * - R3-1
+     - serious
+     - Func and bist held ``test_mode`` low and shift held ``test_scan_en``
+       high, so no mode timed the scan enable's own pins (5,367 in a bank,
+       6,870 at the top). With it free in shift, seven of them missed hold
+       at FF by up to 46 ps, which would fail every capture. The observe
+       flops' D pins were already timed in shift.
+     - Shift leaves ``test_scan_en`` free, so shift, capture and the scan
+       enable are all timed at 5 ns. The flow repairs hold on those pins in
+       shift mode after the clock tree. Shift hold at FF is now +12.1 ps in
+       the bank and +11.7 ps at the top.
+     - capture timing 1 and 2 (``make capture-timing``, which fails on two
+       bad constraint sets), flat timing in shift, sign-off's timing in
+       every mode
+   * - R3-2
+     - moderate
+     - The bank's testbench caught its mutants exactly at the bars. Named
+       survivors: the queue's ECC write admission and wait counter, one
+       pseudo-LRU set compare, the release engine's clear and the result
+       path's hash-valid flag.
+     - No design change. New runs ``lru_timing`` (a hit 4 edges before to 4
+       edges after an insert's choice of way in one set, and in sets one bit
+       apart, every way read back) and ``queue_timing`` (inserts held 7, 8
+       and 20 cycles against ``hdr_ready``, ECC write-backs beside an insert
+       of their set against ``CNT_ECC_CORR``), and register traffic during a
+       pending raw write in ``config``. They kill the touch compare, the
+       admission that ignores a conflict, the wait counter and the
+       searchable flag. The release engine's clear is equivalent
+       (``node_request`` already holds ``!clear``, shown by an equivalence
+       proof) and so, by reasoning only, is the hash-valid flag, since
+       ``res_ready`` is low while stage 1 holds a result; a formal attempt
+       did not close. Still a survivor: the set compare of the admission for
+       the fourth queue entry, which needs four queued writes with a
+       write-back among them. Four other bank survivors are equivalent in
+       legal use (a clear compare that the initialization walk makes
+       harmless, two BIST enables, a tag bit of an empty queue entry).
+     - bank sign-off 5 (93.3% of all mutants, 85% in control logic, from
+       86.7% and 70%), slice sign-off 2, and each named survivor applied by
+       hand to a copy of the RTL and run on every run
+   * - R3-3
+     - moderate
+     - One workload seed gave 999 lookups per 1000 cycles while the pending
+       table's port is 75% busy, and the specification stated the miss and
+       result rates only as averages.
+     - The interface specification states the limit over every window of 4
+       descriptors and 4 cycles and what a burst above it does. The 999
+       comes from the descriptor store's reserve after 7 or 8 bank misses
+       among 12 descriptors, which is above that limit. No RTL change.
+     - ``max_rate`` run at exactly the limit in every phase: 1000 lookups,
+       250 misses and 250 inserts per 1000 cycles over 10,000 cycles (lookup
+       rate 1)
+   * - R3-4
+     - serious
+     - A second result for one miss could be tracked again when the flow
+       left the closing table between the result's pending-table read and
+       its decision. The flow was then inserted into a second way, and the
+       AND-OR way select ORed both words into every later verdict.
+     - A result that matches a closing flow, or a flow that leaves after its
+       read, is a duplicate: released alone as untracked, never inserted, and
+       counted in ``CNT_DUPLICATES``. Each closing entry keeps its first
+       handle for the compare.
+     - miss handler unit test (second results 1 to 12 cycles apart, across
+       the leave, after the entry is freed), ``duplicate`` run,
+       ``miss_protocol`` model
+   * - R3-5
+     - minor
+     - Hold repair fills about a fifth of each bank: 5,951 buffers in a
+       bank, 59% of them on scan links and 15% behind the ports, whose
+       minimum input delay of 0 is taken against the mean clock arrival.
+     - No outline change here. The specification states the earliest
+       arrival that the bank's inputs assume; recovery is left to a later
+       floorplan.
+     - ``make hold-buffers`` on the final layouts (bank hold buffers 1)
+
