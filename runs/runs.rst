@@ -9,33 +9,35 @@ only, so every slack that involves them is an estimate. Routed runs are timed
 on their extracted wires, and their DRC column counts the faults that
 detailed routing left. Bank areas count cells, taps and SRAMs.
 
-=============  =========  =============  =========  ========  =========  ============  ===  ============================
-run            level      stage reached  WNS (ps)   TNS (ps)  hold (ps)  overflow      DRC  area (um2)
-=============  =========  =============  =========  ========  =========  ============  ===  ============================
-bank_synth_1   frc_bank   synthesis      +5 est.                                            3,462 cells, 8,256 SRAMs
-bank_place_1   frc_bank   placement      +105.5     0         +10.0      231 edges          12,618
-bank_place_2   frc_bank   placement      +141.6     0         +12.4      0                  12,618
-bank_place_3   frc_bank   placement      +118.4     0         +14.3      5 edges            12,603
-bank_cts_1     frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
-bank_cts_2     frc_bank   clock tree     +81.4      0         +10.0                         13,002
-bank_route_1   frc_bank   routing        +48.5 e.   0         +10.4 e.   0 short         4    13,107
-bank_route_2   frc_bank   6_final        +90.7      0         +3.0       0 short         0    13,126
-bank_route_3   frc_bank   6_final        +66.1      0         +7.2       0 short         0    13,226
-bank_route_4   frc_bank   6_final        +94.3 s/o  0         +16.1 s/o  0 short         0    13,387
-bank_route_5   frc_bank   6_final        +91.3      0         -0.7 TT    0 short         0    13,378
-bank_route_7   frc_bank   6_final        +92.3      0         +18.2      0 short         0    13,382
-bank_route_8   frc_bank   6_final        +87.0      0         +12.3      0 short         0    13,219
-slice_synth_1  frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
-slice_place_1  frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
-slice_place_2  frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
-slice_place_3  frc_slice  placement      +66.3      0         +27.7      0 short            4,702 cells beside the banks
-slice_place_4  frc_slice  placement      +68.9      0         +27.4      1 short            4,704 cells beside the banks
-slice_place_5  frc_slice  placement      +35.6      0         +30.3      0 short            4,830 cells beside the banks
-bank_route_9   frc_bank   6_final        +98.4 s/o  0         +12.0 s/o  0 short         0    13,182
-slice_route_1  frc_slice  routing                                        0 short         5
-slice_route_3  frc_slice  6_final        +31.1      0         +12.3      0 short         0    114,194 die
-slice_route_9  frc_slice  6_final        +29.0 s/o  0         +11.5 s/o  0 short         0    114,194 die
-=============  =========  =============  =========  ========  =========  ============  ===  ============================
+==============  =========  =============  =========  ========  =========  ============  ===  ============================
+run             level      stage reached  WNS (ps)   TNS (ps)  hold (ps)  overflow      DRC  area (um2)
+==============  =========  =============  =========  ========  =========  ============  ===  ============================
+bank_synth_1    frc_bank   synthesis      +5 est.                                            3,462 cells, 8,256 SRAMs
+bank_place_1    frc_bank   placement      +105.5     0         +10.0      231 edges          12,618
+bank_place_2    frc_bank   placement      +141.6     0         +12.4      0                  12,618
+bank_place_3    frc_bank   placement      +118.4     0         +14.3      5 edges            12,603
+bank_cts_1      frc_bank   clock tree     -162.5     -5,407    -274.1                        12,746
+bank_cts_2      frc_bank   clock tree     +81.4      0         +10.0                         13,002
+bank_route_1    frc_bank   routing        +48.5 e.   0         +10.4 e.   0 short         4    13,107
+bank_route_2    frc_bank   6_final        +90.7      0         +3.0       0 short         0    13,126
+bank_route_3    frc_bank   6_final        +66.1      0         +7.2       0 short         0    13,226
+bank_route_4    frc_bank   6_final        +94.3 s/o  0         +16.1 s/o  0 short         0    13,387
+bank_route_5    frc_bank   6_final        +91.3      0         -0.7 TT    0 short         0    13,378
+bank_route_7    frc_bank   6_final        +92.3      0         +18.2      0 short         0    13,382
+bank_route_8    frc_bank   6_final        +87.0      0         +12.3      0 short         0    13,219
+slice_synth_1   frc_slice  synthesis      -538 est.                                          4,982 cells, 2,483 SRAMs
+slice_place_1   frc_slice  placement      -427.1     -27,570   +12.6      3,173 gcells       6,072 cells beside the banks
+slice_place_2   frc_slice  placement      +40.1      0         +12.8      2,164 edges        5,832 cells beside the banks
+slice_place_3   frc_slice  placement      +66.3      0         +27.7      0 short            4,702 cells beside the banks
+slice_place_4   frc_slice  placement      +68.9      0         +27.4      1 short            4,704 cells beside the banks
+slice_place_5   frc_slice  placement      +35.6      0         +30.3      0 short            4,830 cells beside the banks
+bank_route_9    frc_bank   6_final        +98.4 s/o  0         +12.0 s/o  0 short         0    13,182
+slice_route_1   frc_slice  routing                                        0 short         5
+slice_route_3   frc_slice  6_final        +31.1      0         +12.3      0 short         0    114,194 die
+slice_route_9   frc_slice  6_final        +29.0 s/o  0         +11.5 s/o  0 short         0    114,194 die
+bank_route_10   frc_bank   6_final        +98.7 s/o  0         +12.0 s/o  0 short         0    13,081
+slice_route_10  frc_slice  6_final        +27.3 s/o  0         +11.5 s/o  0 short         0    114,194 die
+==============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
 found above their adjusted capacity, or "0 short" where some were above it
@@ -48,7 +50,7 @@ A second run of the bank floorplan, placement and repair at 8 threads from the
 same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
 
-"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, slice_route_9 that of the slice sign-off that passed (``slice_signoff_1.rst``), and their area column gives the die.
+"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, slice_route_9 that of the slice sign-off that passed (``slice_signoff_1.rst``), and their area column gives the die. bank_route_10 and slice_route_10 are the layouts of the closure review, built from a clean clone of commit 76ab576 and signed off in bank sign-off 5 and slice sign-off 2 (``signoff_2.rst``); the bank's area there is its cells and SRAMs as sign-off counts them. The closure runs' other records are ``capture_timing_1.rst`` and ``capture_timing_2.rst`` (scan capture and the scan enable in shift), ``bank_hold_buffers_1.rst``, ``lookup_rate_1.rst``, ``project_checks_2.rst``, ``handoff_1.rst`` and ``handoff_2.rst``.
 
 bank_cts_1 was timed with the port budgets of the ideal clock, which bank
 clock tree 2 explains. Routing runs 1 to 3 are described in

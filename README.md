@@ -28,61 +28,97 @@ commit. The outlines are frozen with it and stand as sign-off goals on the
 die area: the bank is 204.336 x 114.480 um (23,392.4 um2) and the slice
 477.900 x 238.950 um (114,194.2 um2).
 
-**Both levels are signed off.** The bank's whole sign-off run (bank sign-off
-4, every mode, layout as built since commit 98c3e09, RTL of commit c474135) and the
-slice's (slice sign-off 1, every mode, layout and RTL of commit 56f4d30)
-each end in SIGNOFF PASS, with nothing in `signoff/pending`. The records are
-`runs/bank_signoff_1.rst`, `runs/slice_signoff_1.rst` and
-`runs/project_checks_1.rst`.
+**Both levels are signed off again after the closure review** (rows R3-1 to
+R3-5 of the design review). The review's changes are: a duplicate result of
+one miss is released untracked and counted in `CNT_DUPLICATES` (RTL change
+for R3-4), shift mode leaves `test_scan_en` free and the flow repairs hold on
+its pins (R3-1), and the testbench has runs for the lookup rate at its
+stated maxima, for duplicate results and for the mutant survivors (R3-2,
+R3-3). A clean clone of commit 76ab576 built both levels from synthesis to
+GDS and views, and its whole sign-off runs with `--record` gave bank
+sign-off 5 (SIGNOFF PASS) and slice sign-off 2 (SIGNOFF PASS), with nothing in
+`signoff/pending`. The same clone ran the project's checks (project checks
+2) and built the hand-off set (hand-off 2). The records are
+`runs/signoff_2.rst`, `runs/project_checks_2.rst` and `runs/handoff_2.rst`.
 
-The figures below come from those two runs and from the project's own
-checks on the same layouts (`make project-checks`), as named in the last
-column. Figures that involve the SRAMs rest on their typical-only timing
+**Release 1.0 is not made yet.** Sign-off does not take `--record` and
+`--release` in one run, so the release run (`make -k signoff
+SIGNOFF_ARGS=--release` from a fresh clone of the commit that holds this
+record) is the next step.
+
+The figures below come from those runs, as named in the last column.
+Figures that involve the SRAMs rest on their typical-only timing
 views with a 10% derate and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +98.4 ps (SS), hold +12.0 ps (FF, shift) | bank sign-off 4 |
-| clock, slice | as above, bank by its views | setup +29.0 ps (SS), hold +11.5 ps (FF), every mode | slice sign-off 1 |
-| clock, flat | as above, both netlists with their parasitics | setup +20.1 ps (func), +19.9 ps (bist); hold +12.1 ps in every mode | flat timing 1 |
+| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +98.7 ps (SS), hold +12.0 ps (FF, shift) | bank sign-off 5 |
+| clock, slice | as above, bank by its views | setup +27.3 ps (SS), hold +11.5 ps (FF), every mode | slice sign-off 2 |
+| clock, flat | as above, both netlists with their parasitics | setup +14.8 ps (func), +14.7 ps (bist); hold +12.6 ps (func, bist), +12.1 ps (shift) | project checks 2 |
+| scan capture | shift timed with `test_scan_en` free | no miss; shift hold +12.1 ps (bank), +11.7 ps (top) | capture timing 2 |
 | verdict latency | 14 cycles at most | 11 | bench workload |
-| lookups | 1000 per 1000 cycles | 1000 | bench workload |
-| misses, parked included | at least 240 per 1000 cycles | 246 | bench workload |
-| inserts | at least 240 per 1000 cycles | 251 | bench workload |
+| lookups | 1000 per 1000 cycles | 1000 (workload), 1000 at the stated maxima over 10,000 cycles | bench workload, bench max_rate |
+| misses, parked included | at least 240 per 1000 cycles | 246 (workload), 250 (max_rate) | bench workload, bench max_rate |
+| inserts | at least 240 per 1000 cycles | 251 (workload), 250 (max_rate) | bench workload, bench max_rate |
 | BIST | under 5,000 cycles, 37 SRAMs | 3,603 cycles | bench bist |
-| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 33,379 placed | bank sign-off 4 |
-| top size | 17,000 cells planned, 34,000 ceiling | 23,944 synthesized, 6,815 of them flops; 119,773 cells placed in all | slice sign-off 1 |
-| scan chains | at most 600 flops | 50 chains of 561 to 563, all shift | scan shift 1 |
-| bank utilization | 56% | 56.3% routed | bank sign-off 4 |
-| channels | at most 10 um | 9.936 um | final layout check 1 |
-| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | bank sign-off 4, slice sign-off 1 |
-| SLVT share | at most 32% per level | 0% at both (LVT only) | final layout check 1 |
-| coverage | 90% of lines and branches | bank 98.7% and 100%, slice 100% and 100% | bank sign-off 4, slice sign-off 1 |
-| mutants | 85% caught, 70% in control logic | bank 86.7% and 70%, slice 93.3% and 75% | bank sign-off 4, slice sign-off 1 |
+| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 33,437 placed | bank sign-off 5 |
+| top size | 17,000 cells planned, 34,000 ceiling | 24,570 synthesized, 6,948 of them registers | slice sign-off 2 |
+| scan chains | at most 600 flops | 50 chains, all shift, longest 567 | project checks 2 |
+| bank utilization | 56% | 56.4% routed | bank sign-off 5 |
+| channels | at most 10 um | 9.936 um | project checks 2 |
+| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | bank sign-off 5, slice sign-off 2 |
+| SLVT share | at most 32% per level | 0% at both (LVT only) | project checks 2 |
+| coverage | 90% of lines and branches | bank 98.6% and 99.8%, slice 99.8% and 99.8% | bank sign-off 5, slice sign-off 2 |
+| mutants | 85% caught, 70% in control logic | bank 93.3% and 85%, slice 96.7% and 90% | bank sign-off 5, slice sign-off 2 |
+| hold buffers | none specified | 5,951 in a bank, 5,928 at the top | bank hold buffers 1 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
 
 ## Open items
 
 Nothing stands in `signoff/pending`. These are known and not failing:
 
-- The top holds 6,815 flops, more than its own ten chains of 600 take, so
+- Release 1.0 (the release run of both levels from a fresh clone) is not
+  made yet.
+- One mutant survivor named by the closure review is not killed: the set
+  compare of the bank queue's ECC write-back admission for its fourth entry
+  (`entry_set[k] == repair_set` stuck at 0), which needs four queued writes
+  with a write-back among them, a state the testbench does not reach. The
+  new runs `lru_timing` and `queue_timing` kill the other named bank
+  survivors, and the bank's kill rate rose from 86.7% and 70% to 93.3% and
+  85% (bank sign-off 5). Four other bank survivors are equivalent in legal
+  use, and at the top the release engine's clear is equivalent by an
+  equivalence proof, the result path's hash-valid flag by reasoning only
+  (a formal attempt did not close). See the design review, row R3-2.
+- At the slice, the three survivors of slice sign-off 2 are the release
+  engine's clear, the hash-valid flag and the node store's capture enable,
+  each equivalent in legal use as row R3-2 gives. Sign-off's own follow-up
+  on survivors did not finish there (a proof was killed with exit -9 and a
+  search ran past its time-out), so it states none of them equivalent.
+- The top holds 6,948 flops, more than its own ten chains of 600 take, so
   each bank chain starts with 30 top flops (the interface specification,
   section Ports, and the specification, section Scan). The longest chain
-  holds 563 flops.
-- At a quarter of misses the pending table's port is about 75% busy, so the
-  lookup rate holds 1000 per 1000 cycles with little margin (999 with one of
-  five seeds in earlier runs).
-- The bank's mutants are caught at exactly the bars (26 of 30, 14 of 20 in
-  control logic). At the slice, sign-off's analysis of the surviving mutants
-  did not finish (a proof timed out and a search was killed), so the
-  survivors are listed without it.
+  holds 567 flops.
+- The lookup rate holds 1000 per 1000 cycles at the stated maxima, which the
+  interface specification now states over every window of 4 descriptors and
+  4 cycles (lookup rate 1). Random misses above that limit, 7 or 8 bank
+  misses among 12 descriptors, cost 2 or 3 cycles, which is the 999 of two
+  workload seeds out of ten.
+- Hold repair fills about a fifth of each bank (5,951 buffers, 59% of them on
+  scan links and 15% behind the ports, bank hold buffers 1). The outline was
+  sized with them; recovery needs a later floorplan.
+- The banks' timing views are written in func mode, so at the slice level
+  the banks' `test_scan_en` and `test_scan_in[9]` pins carry no check in
+  shift. Flat timing in shift covers them (hold +12.1 ps, project checks 2).
+- The hand-off constraints were read by the open OpenROAD only, and
+  compared at SS (setup) and FF (hold) only (hand-off 2).
 - The spine is 69.2 um wide against the plan's 40 um estimate, since the
   2:1 rule fixes the slice's width from the taller bank.
 - Flat timing takes its port reference over all registers of the slice, the
   banks' included, while the slice's sign-off takes it over the top's
   registers alone; both pass.
-- Capture mode of scan and the timing of shift are covered only by the shift
-  mode's static timing, not by simulation.
+- Capture mode of scan and the timing of shift are covered by static timing
+  (capture timing 2) and the shift simulation of every chain, not by a
+  simulation of capture.
 - Figures that involve the SRAMs rest on their typical-only timing views
   with a 10% derate and are estimates.
 
@@ -101,19 +137,28 @@ both levels and both levels' mutants.
 
 `make -k signoff` rebuilds both levels from the committed files to GDS and
 their hand-off views, runs the whole `signoff run` of the bank and then of
-the slice, and then the project's own checks (`make project-checks`): the
-scan shift simulation of every chain on the final netlists, the final layout
-checks (SLVT share, bank utilization, channels), flat timing in func, bist
-and shift at SS and FF, and the clock report. Each of these checks has a
+the slice (`SIGNOFF_ARGS` passes `--record` or `--release`), then the
+project's own checks (`make project-checks`): the scan shift simulation of
+every chain on the final netlists, the final layout checks (SLVT share, bank
+utilization, channels), flat timing in func, bist and shift at SS and FF,
+the clock report, capture timing of every mode and the hold buffer count.
+It ends with the hand-off set (`make handoff`). Each of these checks has a
 target that passes only when it fails on a bad input (`scan-shift-bad`,
-`check-final-bad`, `flat-timing-bad`, `reset-x-bad`). Run from a clean clone of commit cdbac3b on 8 threads, it
-took 46 minutes: both levels ended in SIGNOFF PASS, every project check
-passed with the figures above, and the views it built equalled the
-committed ones (`runs/project_checks_1.rst`).
+`check-final-bad`, `flat-timing-bad`, `capture-timing-bad`,
+`hold-buffers-bad`, `handoff-bad`, `reset-x-bad`). From a clean clone of
+commit 76ab576 on 8 threads, the build, both whole runs with `--record`, the
+project checks and the hand-off set passed (`runs/signoff_2.rst`,
+`runs/project_checks_2.rst`, `runs/handoff_2.rst`), except the hold buffer
+count's bad input, whose rule named a database that a clean build does not
+make. Commit 4354231 fixed the rule, and the target then passed in the same
+clone.
 
-Other targets: `make bench` (the slice testbench, 12 runs), `make model`
-(the Murphi models, outside CI), `make handoff` (GDS, LEF, Liberty at SS, TT
-and FF, netlist, SPEF and SDC of each level under `build/LEVEL/views`),
+Other targets: `make bench` (the slice testbench, 12 runs of 16 tests),
+`make model` (the Murphi models, outside CI), `make handoff` (the hand-off
+set under `build/handoff`: GDS of the slice with its banks, LEF, Liberty at
+SS, TT and FF, netlists, SPEF, one resolved SDC per level and mode, the
+constraint comparison, flat timing and a manifest; `doc/integration.rst`
+describes it),
 `make views` (the committed LEF and Liberty in `views/`), and the stage
 targets `synth-`, `place-`, `cts-`, `grt-`, `route-`, `final-` and
 `abstract-` with the suffix `bank` or `slice`.
