@@ -11,8 +11,8 @@ specification. These notes give what chip integration needs to place,
 power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
-records name them: the whole sign-off of each level (slice sign-off 1, bank
-sign-off 4), the project's checks on a clean build of commit 76ab576
+records name them: the whole sign-off of each level (slice sign-off 2, bank
+sign-off 5), the project's checks on a clean build of commit 76ab576
 (project checks 2, with its scan shift, final layout check, flat timing,
 clock report, capture timing and hold buffer count), the testbench runs that
 sign-off records (bench workload, bench bist), and the runs lookup rate 1,
@@ -233,8 +233,8 @@ straps and need no connection.
 =====  ============================  ============  =======  ================
 level  power on the workload         static drop   limit    run
 =====  ============================  ============  =======  ================
-bank   42.5 mW                       0.18%         0.6%     bank sign-off 4
-slice  207.0 mW, of which 191.2 mW   2.01% (VDD)   2.4%     slice sign-off 1
+bank   42.6 mW                       0.18%         0.6%     bank sign-off 5
+slice  206.8 mW, of which 191.2 mW   2.01% (VDD)   2.4%     slice sign-off 2
        in the banks and SRAMs
 =====  ============================  ============  =======  ================
 
@@ -285,8 +285,10 @@ All values are in ps. Across the bank boundary the skew from a top register
 to the bank register that it sends to ranged from -27.4 to +34.0 ps at SS
 and from -12.3 to +22.3 ps at FF, and from a bank register to the top
 register from -25.3 to +21.5 ps at SS and from -15.9 to +8.2 ps at FF, over
-the four banks (project checks 2). Slice sign-off 1 read a port register
-skew of 15.8 ps and a clock slew of 31.6 ps at TT.
+the four banks (project checks 2). Slice sign-off 2 read a port register
+skew of 15.8 ps with a mean latency of 375.5 ps at SS, and a clock slew of
+31.8 ps at TT. Bank sign-off 5 read a port register skew of 14.2 ps with a
+mean latency of 245.1 ps at SS, and a clock slew of 27.7 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
 sink with the insertion delay of its Liberty view, so that the slice's port
@@ -383,10 +385,10 @@ figures cover shift, capture and the scan enable's own paths.
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
 ==========================  ===============  =============  ======================
-setup, bank                 func, bist       +98.4 ps       bank sign-off 4
-hold, bank                  shift            +12.0 ps       bank sign-off 4
-setup, slice                func, bist       +29.0 ps       slice sign-off 1
-hold, slice                 all modes        +11.5 ps       slice sign-off 1
+setup, bank                 func, bist       +98.7 ps       bank sign-off 5
+hold, bank                  shift            +12.0 ps       bank sign-off 5
+setup, slice                func, bist       +27.3 ps       slice sign-off 2
+hold, slice                 all modes        +11.5 ps       slice sign-off 2
 setup, flat                 func             +14.8 ps       project checks 2
 setup, flat                 bist             +14.7 ps       project checks 2
 setup, flat                 shift            +2,257.8 ps    project checks 2
@@ -515,7 +517,7 @@ interface specification, section BIST. A BIST run goes as follows:
    need.
 #. Raise ``test_bist_en``. Traffic ends, as the interface specification
    describes in section BIST.
-#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 1 saw it
+#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 2 saw it
    rise 3,603 cycles after ``test_bist_en`` rose.
 #. Read ``test_bist_fail``, the OR of all fail bits. Both outputs hold until
    the next BIST or reset.
@@ -584,14 +586,14 @@ misses at random (bench workload, seeds 1 to 10)    999 (seeds 5, 6) or     look
 misses in groups of up to 5                         1000                    lookup rate 1
 misses in groups of 6                               915                     lookup rate 1
 misses in groups of 8                               861                     lookup rate 1
-bench workload                                      1000                    slice sign-off 1
+bench workload                                      1000                    slice sign-off 2
 ==================================================  ======================  ================
 
 These items are known and do not fail any check:
 
-* The top holds 6,948 flops (project checks 2), more than its ten chains of
-  600 take, so each bank chain starts with 32 top flops. The longest chain
-  holds 567 (project checks 2).
+* The top holds 6,948 flops of its 24,570 synthesized cells (slice sign-off
+  2), more than its ten chains of 600 take, so each bank chain starts with 32
+  top flops. The longest chain holds 567 (project checks 2).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
 * The bank's Liberty views are written in functional mode, so the
@@ -604,7 +606,7 @@ These items are known and do not fail any check:
 * Flat timing takes the port reference over all registers of the slice,
   the banks' included, while sign-off of the slice takes it over the top's
   registers alone. Both pass.
-* The bank's mutants are caught at the limits (26 of 30, 14 of 20 in control
-  logic, bank sign-off 4). At the slice, sign-off's analysis of the
-  surviving mutants did not finish, so the seven survivors of slice sign-off 1
-  are listed without it.
+* Bank sign-off 5 caught 28 of the bank's 30 mutants and 17 of its 20
+  mutants in control logic, and slice sign-off 2 caught 29 of 30 and 18 of
+  20 at the top. At the slice, sign-off's analysis of the surviving mutants
+  did not finish, so its three survivors are listed without it.
