@@ -1,26 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "capture_timing: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "capture_timing: missing input $path"
-  }
-  return $path
-}
-
-proc capture {args} {
-  sta::redirect_string_begin
-  set failed [catch {uplevel 1 $args} message]
-  set text [sta::redirect_string_end]
-  if {$failed} {
-    error $message
-  }
-  return $text
-}
+set script_name capture_timing
+source [file join [file dirname [info script]] session.tcl]
 
 set groups {observe test_mode scan_link scan_enable}
 set group_titles {

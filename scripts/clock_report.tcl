@@ -1,16 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "clock_report: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "clock_report: missing input $path"
-  }
-  return $path
-}
+set script_name clock_report
+source [file join [file dirname [info script]] session.tcl]
 
 set level [setting CLOCK_LEVEL]
 set corner [setting CLOCK_CORNER]

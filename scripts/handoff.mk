@@ -30,7 +30,7 @@ handoff_lefs = $(HANDOFF_KIT_LEFS) $(patsubst %.lib,$(KIT_LEF)/%.lef,$(notdir \
 # routed database with the clock tree in place
 # $1 level, $2 build folder, $3 results, $4 project constraints, $5 mode, $6 lock or nothing
 define handoff_sdc
-$2/views/$1_$5.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl $(call handoff_libs,$1,slow) \
+$2/views/$1_$5.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl scripts/session.tcl $(call handoff_libs,$1,slow) \
     $(call handoff_libs,$1,typical) $(call handoff_libs,$1,fast)
 	mkdir -p $2/views $(HANDOFF_WORK)/sdc
 	test -s $3/6_final.spef
@@ -48,7 +48,7 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_slice,$(SLICE_BUIL
 handoff-sdc: $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES),build/$(level)/views/$(level)_$(mode).sdc))
 
 # the writer must refuse port budgets that count from the ideal clock edge
-handoff-sdc-bad: $(BANK_RESULTS)/6_final.odb scripts/handoff_sdc.tcl
+handoff-sdc-bad: $(BANK_RESULTS)/6_final.odb scripts/handoff_sdc.tcl scripts/session.tcl
 	rm -rf $(HANDOFF_BAD)/sdc && mkdir -p $(HANDOFF_BAD)/sdc
 	if HANDOFF_LEVEL=frc_bank SIGNOFF_MODE=func HANDOFF_PROJECT_SDC=tests/cases/frc_bank_ideal_budgets.sdc \
 	    HANDOFF_SDC=$(HANDOFF_BAD)/sdc/frc_bank_func.sdc HANDOFF_ODB=$(BANK_RESULTS)/6_final.odb \
@@ -117,12 +117,12 @@ endef
 # $1 level, $2 mode, $3 corner, $4 project constraints, $5 lock or nothing
 define handoff_compare_pair
 $(HANDOFF_COMPARE)/$1_$2_$3_project.rpt: $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef $4 \
-    $(call handoff_set_libs,$1,$3) $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef) scripts/handoff_compare.tcl
+    $(call handoff_set_libs,$1,$3) $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef) scripts/handoff_compare.tcl scripts/session.tcl
 	mkdir -p $(HANDOFF_COMPARE)
 	$(call handoff_compare_session,$1,$2,$3,project,$4,$$@,$5)
 
 $(HANDOFF_COMPARE)/$1_$2_$3_handoff.rpt: $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef $(HANDOFF_DIR)/$1/$1_$2.sdc \
-    $(call handoff_set_libs,$1,$3) $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef) scripts/handoff_compare.tcl
+    $(call handoff_set_libs,$1,$3) $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef) scripts/handoff_compare.tcl scripts/session.tcl
 	mkdir -p $(HANDOFF_COMPARE)
 	$(call handoff_compare_session,$1,$2,$3,handoff,$(HANDOFF_DIR)/$1/$1_$2.sdc,$$@,$5)
 endef

@@ -1,16 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "handoff_compare: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "handoff_compare: missing input $path"
-  }
-  return $path
-}
+set script_name handoff_compare
+source [file join [file dirname [info script]] session.tcl]
 
 proc in_ps {seconds} {
   format %.2f [sta::time_sta_ui $seconds]

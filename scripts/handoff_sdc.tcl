@@ -1,16 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "handoff_sdc: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "handoff_sdc: missing input $path"
-  }
-  return $path
-}
+set script_name handoff_sdc
+source [file join [file dirname [info script]] session.tcl]
 
 set level [setting HANDOFF_LEVEL]
 set mode [setting SIGNOFF_MODE]

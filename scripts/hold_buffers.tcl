@@ -1,16 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "hold_buffers: $name is not set"
-  }
-  return $::env($name)
-}
-
-proc input_file {path} {
-  if {![file isfile $path] || [file size $path] == 0} {
-    error "hold_buffers: missing input $path"
-  }
-  return $path
-}
+set script_name hold_buffers
+source [file join [file dirname [info script]] session.tcl]
 
 set odb [input_file [setting HOLD_ODB]]
 set prefix [setting HOLD_PREFIX]

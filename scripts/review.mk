@@ -19,7 +19,7 @@ CAPTURE_SLICE_FAST_LIBS = $(FAST_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_
 # $1 run folder, $2 level, $3 results, $4 constraints, $5 mode, $6 check,
 # $7 corner libraries, $8 lock or nothing
 define capture_session
-$1/$5_$6.txt: $3/6_final.v $3/6_final.spef $4 scripts/capture_timing.tcl
+$1/$5_$6.txt: $3/6_final.v $3/6_final.spef $4 scripts/capture_timing.tcl scripts/session.tcl
 	mkdir -p $1
 	test -s $3/6_final.odb
 	rm -f $$@
@@ -75,7 +75,7 @@ HOLD_PREFIX = hold
 # $1 name, $2 database, $3 parasitics or nothing, $4 constraints or nothing,
 # $5 libraries, $6 lock or nothing
 define hold_report
-$(HOLD_BUILD)/$1.rpt: $(if $3,$(patsubst %.spef,%.v,$3)) scripts/hold_buffers.tcl $4
+$(HOLD_BUILD)/$1.rpt: $(if $3,$(patsubst %.spef,%.v,$3)) scripts/hold_buffers.tcl scripts/session.tcl $4
 	mkdir -p $(HOLD_BUILD)
 	rm -f $$@
 	test -s $2

@@ -50,7 +50,7 @@ $(FLAT_BUILD)/placed/frc_slice.v $(FLAT_BUILD)/placed/frc_slice.spef &: flat-pla
 
 # $1 mode, $2 check, $3 corner, $4 libraries
 define flat_session
-$(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+$(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/session.tcl
 	mkdir -p $$(dir $$@)
 	rm -f $$@
 	SIGNOFF_MODE=$1 FLAT_CHECK=$2 FLAT_CORNER=$3 FLAT_CLOCK=$(FLAT_CLOCK) FLAT_LIBS="$4" \
@@ -102,7 +102,7 @@ CLOCK_LEVELS = bank slice flat
 
 # $1 level, $2 corner, $3 libraries, $4 constraints
 define clock_session
-$(CLOCK_BUILD)/$1_$2.rpt: $(FLAT_INPUTS) $4 scripts/clock_report.tcl
+$(CLOCK_BUILD)/$1_$2.rpt: $(FLAT_INPUTS) $4 scripts/clock_report.tcl scripts/session.tcl
 	mkdir -p $$(dir $$@)
 	rm -f $$@
 	SIGNOFF_MODE=func CLOCK_LEVEL=$1 CLOCK_CORNER=$2 CLOCK_LIBS="$3" CLOCK_SDC=$4 \
