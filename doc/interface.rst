@@ -173,9 +173,27 @@ empty set fill ways 0, 2, 1 and 3 in that order.
 Results and release
 -------------------
 
-A result is tracked when its tuple matches a valid pending entry and its
-handle equals the handle of that entry's first packet. Any other result is
-released alone with status untracked and is never inserted.
+A result is tracked when its tuple matches a valid pending entry that is not
+closing, its handle equals the handle of that entry's first packet, and no
+earlier result with the same tuple and handle is still in the result path on
+its way to its decision. Any other result is released alone with status
+untracked. It is never inserted, is not checked by the allocation filters,
+and leaves the pending entry, the closing table and the flow's parked packets
+untouched.
+
+A result is a duplicate when its tuple and handle equal those of a flow that
+is closing, whose first result was already tracked, or those of a tracked
+result still in the result path. A duplicate is handled exactly like any
+other untracked result, and a flow therefore never occupies two ways. It is
+counted in ``CNT_DUPLICATES``, and ``CNT_RESULTS`` counts it as a result
+accepted. A result that arrives after the flow's pending entry has been freed
+matches no valid entry. It is untracked as before and is not a duplicate.
+
+The match is taken when the result reads the pending table. A result accepted
+at edge *e* is a duplicate if its flow leaves the closing table at edge
+*e* + 3 or later, and is never one if the flow left at edge *e* + 2 or
+earlier. A pending-table read delayed by lookups that miss, or by queued
+pending-table writes, moves the first bound later by the delay.
 
 A tracked result is checked by the allocation filters, in this order: DNS,
 deny list, rare destination port, scan detector. If it passes, it is inserted
@@ -228,7 +246,9 @@ park and result on one flow                  a packet accepted before the decisi
                                              the walk, after all packets accepted before it
 result for a flow held by another tuple      released alone, untracked
 result echoing a handle other than the head  released alone, untracked; the pending entry is untouched
-two results of one flow                      only the one echoing the head handle is tracked
+two results of one flow                      only the first one echoing the head handle is tracked; a later one
+                                             with the same tuple and handle is a duplicate, released alone
+                                             untracked and counted, until the flow leaves the closing table
 configuration write among traffic            takes effect for descriptors accepted after the configuration packet;
                                              for results in the result path at that time the order is free
 configuration read of a counter              counts every event of descriptors accepted before the packet; events
@@ -257,15 +277,32 @@ Ready and throughput
 * for one cycle when a bank's oldest queued write has waited 8 cycles, so
   that every bank gets a cycle without a read.
 
-With ``mis_ready`` and ``rel_ready`` high, the slice takes a descriptor every
-cycle while misses (parked packets included) and results each run at up to a
-quarter of the lookup rate, spread over the banks by the hash. When every
-lookup and insert goes to one bank through different sets, each insert costs
-one lookup slot.
+With ``mis_ready`` and ``rel_ready`` high and the lookups spread over the
+banks by the hash, the slice takes a descriptor every cycle while no 4
+consecutive descriptors hold more than one lookup that misses in its bank
+(verdict miss, parked or untracked) and no 4 consecutive cycles bring more
+than one result. This holds in any phase of the results against the misses,
+and the pending table's port is then busy 3 cycles in 4. The limit applies to
+every window of 4 and not only to the average, because a miss takes the port
+for its read and again for its write, and a write that waits for the port
+holds its entry of the descriptor store. When every lookup and insert goes to
+one bank through different sets, each insert costs one lookup slot.
+
+A burst of up to 7 misses in a row after a quieter stretch is absorbed. An
+eighth lowers ``hdr_ready`` for 2 cycles at the end of the burst, and each
+further miss adds about one cycle, so a long run of misses is taken at one
+every two cycles. Random misses at an average of a quarter sometimes put 7
+or 8 misses into 12 descriptors, which costs 2 or 3 cycles in the same way.
 
 ``res_ready`` is low during reset, initialization and BIST, while the closing
-table is full and while the result path is busy. It takes at least one result
-every 4 cycles when the SRAMs are not saturated.
+table is full and while the result path is busy. A burst of results waits at
+``res_`` and lowers nothing else. The result path reads the pending table in
+cycles that miss reads and queued writes leave free, so it takes at least one
+result every 4 cycles when the SRAMs are not saturated. Misses that come 6 or
+more at a time take too many of those cycles, even at an average of a
+quarter. Results then fall behind and their flows keep their nodes, and once
+the node reserve runs short ``hdr_ready`` falls until the misses slow to the
+rate at which results are taken. Nothing is lost in any of these cases.
 
 Configuration packets
 ---------------------
@@ -317,6 +354,7 @@ to ``000F``   ``DENY_7``                  bits 15:0 port; reset: destination 143
 ``16'h0019``  ``CNT_ECC_CORR``      R     lookups that corrected a single-bit error
 ``16'h001A``  ``CNT_ECC_UNCORR``    R     lookups that found an uncorrectable error
 ``16'h001B``  ``CNT_CONFIG``        R     configuration packets accepted, this one included
+``16'h001C``  ``CNT_DUPLICATES``    R     duplicate results, released untracked
 ``16'h001F``  ``CNT_CLEAR``         W     any write clears every counter
 ``16'h0020``  ``RAW_ADDR``          RW    bits 7:0 set, bits 10:8 way, bit 11 kind (0 tag, 1 result),
                                           bits 13:12 bank

@@ -173,10 +173,25 @@ pins one edge after the insert and sees it.
 
 A tracked result moves its flow into the closing table, which holds 4 flows
 in flops. Each entry keeps the pending index, the result, the class, the
-release status, the decision cycle, the walk pointer and the queue's tail. A
-packet parked into a closing flow also moves the tail in its entry. The
-result path takes the next result as soon as the closing table has room, and
-``res_ready`` is low while it is full.
+release status, the decision cycle, the walk pointer, the queue's tail and
+the handle of the first packet. A packet parked into a closing flow also
+moves the tail in its entry. The result path takes the next result as soon as
+the closing table has room, and ``res_ready`` is low while it is full.
+
+The result path holds one result in each of its two stages and decides them
+in order, so a second result of a miss always reaches its decision after the
+first one has entered the closing table. The closing-table search at the
+decision then leaves it untracked. The pending word that a stage has searched
+goes stale if the flow leaves the closing table before the decision, which
+can happen when the second result arrives near the leave or waits at the
+release port. Each stage therefore sets a flag when a flow with its index
+leaves after its search, and a flagged result is never tracked. The result is
+a duplicate when its search matched and either a closing entry holds its
+index and handle, or the flow that left had its handle. The first packet's
+handle is kept in the closing entry because the walk returns the head node
+to the free list after the first release, and another flow can then
+overwrite it. The duplicate event is registered as the result is released
+and counts in ``CNT_DUPLICATES``.
 
 The release engine serves the oldest closing flow that has a packet to
 release. The first packet's handle and next pointer come from the head-node
@@ -390,8 +405,14 @@ mode    ``clk``     case analysis
 ======  ==========  ==============================================================
 func    943 ps      ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_en`` 0
 bist    943 ps      ``test_mode`` 0, ``test_scan_en`` 0, ``test_bist_en`` 1
-shift   5 ns        ``test_mode`` 1, ``test_scan_en`` 1
+shift   5 ns        ``test_mode`` 1, ``test_scan_en`` free
 ======  ==========  ==============================================================
+
+Shift mode leaves ``test_scan_en`` free, so that it times the shift paths,
+the capture paths and the switch between them at 5 ns. Capture includes the
+paths that exist only while ``test_mode`` is high, such as the collar observe
+flops' inputs, which the other two modes never clock. The scan enable's own
+paths to the flops and clock gates are timed there too.
 
 The SRAMs have a typical view only. Their delays are derated by 10%, so
 the access of 218 ps is timed as 240 ps at SS (an estimate). The read path is
@@ -400,9 +421,10 @@ the uncertainty, well inside the period.
 
 Each gated register group (the collars' observe flops, and wide enabled groups
 such as queue entries and the capture flops) uses ``frc_clock_gate`` around the
-kit's ``ICGx1_ASAP7_75t_L``, with its test enable tied to ``test_scan_en``. In
-shift mode all gated flops are therefore clocked. The collar observe flops are
-enabled by ``test_mode``, so they do not toggle in functional mode.
+kit's ``ICGx1_ASAP7_75t_L``, with its test enable tied to ``test_scan_en``.
+While ``test_scan_en`` is high, every gated flop is therefore clocked. The
+collar observe flops are enabled by ``test_mode``, so they do not toggle in
+functional mode.
 
 Budgets
 -------
@@ -440,6 +462,13 @@ The bank's input and output delays are 60% of the period, 566 ps, which the
 top uses for its register, wire and buffers to or from the pin. The bank keeps
 943 - 566 - 28 = 349 ps for each path between a pin and its register. Flat
 timing checks the sum across the boundary.
+
+The minimum input delay is 0 from the mean clock arrival at the bank's
+registers, so the bank's hold repair assumes that an input changes no earlier
+than that mean arrival. A driver at the top must therefore launch late enough
+that its own clock arrival, clock-to-output and wire delay together are no
+less than the clock arrival at the bank's clock pin plus the bank's mean
+internal latency.
 
 One path runs from a bank register straight to an SRAM pin at the top. The
 response of cycle 7 enables the pending-table read sampled at edge 8, so the
