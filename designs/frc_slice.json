@@ -51,7 +51,7 @@
       "+test=bist",
       "+test=reset",
       "+test=bist_entry",
-      "+test=backpressure",
+      "+test=backpressure,max_rate",
       "+test=collision,duplicate",
       "+test=hot_bank,queue_timing",
       "+test=ecc",
