@@ -1,0 +1,4 @@
+module formal_clock (
+  output logic clk
+);
+endmodule
