@@ -8,8 +8,9 @@ SBY ?= sby
 # that exactly one line changed, and runs a miter of tests/formal in that folder, whose proof files name their
 # inputs relative to it. A run counts only by the last line of its log, so a time-out, an error or an unknown
 # ending fails the target.
-# $1 proof file, $2 task, $3 module, $4 mutation, $5 ending wanted: PASS, FAIL, or CEX for a bounded search
-# whose counterexample is reported as a finding and fails the target like any other ending
+# $1 proof file, $2 task, $3 module, $4 mutation, $5 ending wanted: PASS, FAIL, STEP for the inductive step of
+# a k-induction alone, or CEX for a bounded search whose counterexample is reported as a finding and fails the
+# target like any other ending
 define mutant_run
 	@mkdir -p $(MUTANT_BUILD)
 	@copy=$(MUTANT_BUILD)/$4.sv; \
@@ -30,6 +31,10 @@ define mutant_run
 	  "CEX:2:DONE (FAIL, rc=2)") \
 	    echo "$1 $2 NOT EQUIVALENT ($$seconds s, trace $(MUTANT_BUILD)/$1_$2/engine_0/trace.vcd)"; \
 	    grep -m 1 'failed assertion' $$log; exit 1;; \
+	  "STEP:4:DONE (UNKNOWN, rc=4)") \
+	    if grep -q 'returned pass for induction' $(MUTANT_BUILD)/$1_$2/logfile.txt; then \
+	      echo "$1 $2 induction step PASS ($$seconds s)"; \
+	    else echo "$1 $2: no induction result"; exit 1; fi;; \
 	  "CEX:0:DONE (PASS, rc=0)") echo "$1 $2 found no difference within its bound, which proves nothing"; exit 1;; \
 	  *) echo "$1 $2 wanted $5, got exit $$status and '$$last' after $$seconds s (see $$log)"; \
 	    grep -m 3 'failed assertion\|ERROR' $$log; exit 1;; \
@@ -37,18 +42,22 @@ define mutant_run
 endef
 
 # the surviving mutants of the slice; every proof must end in PASS, and each cover run shows that the clock
-# runs and the assumptions leave room for traffic
+# runs and the assumptions leave room for traffic. The capture proof is a k-induction in two runs: no
+# difference in the first 8 solver steps, and 4 good steps always followed by a good one.
 mutant-proofs:
 	$(call mutant_run,release,m102,frc_miss_release,frc_miss_release_102,PASS)
 	$(call mutant_run,release,m102_reach,frc_miss_release,frc_miss_release_102,PASS)
 	$(call mutant_run,node_store,m28_window,frc_miss_node_store,frc_miss_node_store_28,PASS)
 	$(call mutant_run,node_store,m28_reach,frc_miss_node_store,frc_miss_node_store_28,PASS)
+	$(call mutant_run,capture,m28_base,frc_miss_node_store,frc_miss_node_store_28,PASS)
+	$(call mutant_run,capture,m28_step,frc_miss_node_store,frc_miss_node_store_28,STEP)
 	$(call mutant_run,result_path,m104,frc_miss_result_path,frc_miss_result_path_104,CEX)
 
 # mutants that the bench catches; each miter must find the difference
 mutant-proofs-bad:
 	$(call mutant_run,release,bad16,frc_miss_release,frc_miss_release_bad16,FAIL)
 	$(call mutant_run,result_path,bad95,frc_miss_result_path,frc_miss_result_path_bad95,FAIL)
+	$(call mutant_run,capture,bad_stuck0_base,frc_miss_node_store,frc_miss_node_store_bad_stuck0,FAIL)
 
 # mutant 28 at the node store's ports without the capture window
 mutant-counterexample-28:
