@@ -273,11 +273,41 @@ module result_path_miter (
     end
   end
 
+  // The pending table returns the word of a granted result read two edges after the grant, through two flags
+  // that its clear resets.
+  logic result_read_d1 = 1'b0;
+  logic result_read_d2 = 1'b0;
+
+  always_ff @(posedge clk) begin
+    result_read_d1 <= original_out.pending_request && pending_grant && !clear;
+    result_read_d2 <= result_read_d1 && !clear;
+  end
+
+  always_comb begin
+    if (reset_done) begin
+      assume (read_is_result == result_read_d2);
+    end
+  end
+
   // the pending-table word returns only to a stage that waits for it, as the result path's own checks state
   always_comb begin
     assume (!(read_is_result && !original.s1_valid && !original.s2_searching));
     assume (!(original.s2_searching && !read_is_result));
     assume (!(original.s2_waiting && read_is_result));
+  end
+
+  // Grants answer requests: the node store's result grant and the pending table's result grant are their
+  // requests gated by other users, and the filters grant a lookup from its start until the grant.
+  logic lookup_waiting = 1'b0;
+
+  always_ff @(posedge clk) begin
+    lookup_waiting <= (original_out.lookup_start || lookup_waiting) && !lookup_grant && !clear;
+  end
+
+  always_comb begin
+    assume (!node_grant || original_out.node_request);
+    assume (!pending_grant || original_out.pending_request);
+    assume (!lookup_grant || original_out.lookup_start || lookup_waiting);
   end
 
   // Data outputs are compared while their valid is high, because the neighbours take them only then. The closing
