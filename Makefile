@@ -169,7 +169,8 @@ bist-fault:
 	bash tests/run_bist_fault.sh
 
 ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
-  signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants
+  signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants mutant-proofs mutant-proofs-bad \
+  mutant-counterexample-104
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
