@@ -6,7 +6,7 @@ SDC_READ_DIR ?= /opt/signoff
 
 .PHONY: tools-present
 tools-present:
-	@for tool in $(GATESYN) $(EQCHECK) laypnr signoff verilator openroad; do \
+	@for tool in $(GATESYN) $(EQCHECK) laypnr signoff verilator openroad sby yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
