@@ -203,18 +203,24 @@ their names under ``model/``. Results are kept in the run records.
        of their set against ``CNT_ECC_CORR``), and register traffic during a
        pending raw write in ``config``. They kill the touch compare, the
        admission that ignores a conflict, the wait counter and the
-       searchable flag. The release engine's clear is equivalent
-       (``node_request`` already holds ``!clear``, shown by an equivalence
-       proof) and so, by reasoning only, is the hash-valid flag, since
-       ``res_ready`` is low while stage 1 holds a result; a formal attempt
-       did not close. Still a survivor: the set compare of the admission for
-       the fourth queue entry, which needs four queued writes with a
-       write-back among them. Four other bank survivors are equivalent in
+       searchable flag. ``queue_timing`` also puts an ECC write-back behind
+       three queued write-backs and an insert of its own set as the fourth
+       entry, which kills the admission's set compare for that entry.
+       Model-checked miters of the slice's survivors (mutant proofs 1)
+       prove the release engine's clear equivalent at its module's ports and
+       the node store's capture enable harmless at every reader of its word.
+       They show the hash-valid flag not equivalent: a duplicate result
+       whose table read returns as its flow leaves the closing table, or
+       that waits in stage 1 while it leaves, is tracked by the mutant. The
+       ``duplicate`` run now repeats results over every edge of a window
+       around the leave and kills it. Four bank survivors are equivalent in
        legal use (a clear compare that the initialization walk makes
        harmless, two BIST enables, a tag bit of an empty queue entry).
      - bank sign-off 5 (93.3% of all mutants, 85% in control logic, from
-       86.7% and 70%), slice sign-off 2, and each named survivor applied by
-       hand to a copy of the RTL and run on every run
+       86.7% and 70%), slice sign-off 2, mutant proofs 1 (``make
+       mutant-proofs``, ``mutant-proofs-bad`` and
+       ``mutant-counterexample-104`` in CI), each killed survivor applied by
+       hand to a copy of the RTL and run on every run, and release 1
    * - R3-3
      - moderate
      - One workload seed gave 999 lookups per 1000 cycles while the pending

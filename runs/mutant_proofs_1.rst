@@ -190,8 +190,13 @@ that the flow at its index leaves the closing table, or that stays in stage
 1 after its search while the flow leaves. The design releases it untracked
 and counts a duplicate when the leaving flow's handle is its own, while the
 mutant tracks it. No bench run met this timing in the sign-off, so the
-mutant survived. The trace is at the result path's ports and was not
-replayed in the slice bench.
+mutant survived. The testbench's ``duplicate`` run now repeats results over
+a window of edges around the flow's leave, alone, behind another flow's
+result and behind a held release. With the sed script applied, the run
+stops at the free list's assertion (a handle released twice), and without
+the RTL's assertions the bench reports ``rule 2: release of handle ...
+released twice``. Each of the two timings fails the mutant on its own.
+``make mutant-counterexample-104`` keeps the miter's difference as a check.
 
 PDR did not decide an earlier version of this miter, without the
 neighbours' conditions, within the 600 s time-out (exit 124). The
@@ -233,6 +238,4 @@ Not proved
 ----------
 
 * The conditions marked "read, not proved" above.
-* Mutant 104 in the slice: the trace has not been replayed there, and no
-  test for it exists yet.
 * Mutant 28 in scan capture, and its power.
