@@ -79,23 +79,22 @@ Nothing stands in `signoff/pending`. These are known and not failing:
 
 - Release 1.0 (the release run of both levels from a fresh clone) is not
   made yet.
-- One mutant survivor named by the closure review is not killed: the set
-  compare of the bank queue's ECC write-back admission for its fourth entry
-  (`entry_set[k] == repair_set` stuck at 0), which needs four queued writes
-  with a write-back among them, a state the testbench does not reach. The
-  new runs `lru_timing` and `queue_timing` kill the other named bank
-  survivors, and the bank's kill rate rose from 86.7% and 70% to 93.3% and
-  85% (bank sign-off 5). Four other bank survivors are equivalent in legal
-  use, and at the top the release engine's clear is equivalent by an
-  equivalence proof, the result path's hash-valid flag by reasoning only
-  (a formal attempt did not close). See the design review, row R3-2.
-- At the slice, the three survivors of slice sign-off 2 are the release
-  engine's clear, the hash-valid flag and the node store's capture enable,
-  each equivalent in legal use as row R3-2 gives. Sign-off's own follow-up
-  on survivors did not finish there (a proof was killed with exit -9 and a
-  search ran past its time-out), so it states none of them equivalent.
+- Every mutant survivor that the closure review named is killed or proved
+  equivalent. `queue_timing` kills the set compare of the bank queue's ECC
+  write-back admission for its fourth entry, and `duplicate` kills the
+  result path's hash-valid flag, which the mutant proofs showed not to be
+  equivalent. Both kills were shown by applying the mutant by hand; the
+  last sign-off runs with a mutant check, bank sign-off 5 and slice
+  sign-off 2, predate them. The mutant proofs (`runs/mutant_proofs_1.rst`)
+  prove the release engine's clear equivalent and the node store's capture
+  enable harmless where its word is read, under conditions on the
+  neighbouring modules that were read from the RTL and not proved. Four
+  bank survivors are equivalent in legal use by reasoning (design review,
+  row R3-2). Sign-off's own follow-up on survivors did not finish at the
+  slice (a proof was killed with exit -9 and a search ran past its
+  time-out), so it states none of them equivalent.
 - The top holds 6,948 flops, more than its own ten chains of 600 take, so
-  each bank chain starts with 30 top flops (the interface specification,
+  each bank chain starts with 32 top flops (the interface specification,
   section Ports, and the specification, section Scan). The longest chain
   holds 567 flops.
 - The lookup rate holds 1000 per 1000 cycles at the stated maxima, which the
@@ -133,7 +132,9 @@ check, the four-state reset check and its bad input, `signoff run --only
 lock,design,bench` at both levels, the flow through global placement of the
 bank with its flow gate and layout check, equivalence of that netlist with
 the RTL, `signoff run --early` at both levels, sign-off's coverage check at
-both levels and both levels' mutants.
+both levels, both levels' mutants, and the mutant proofs of the slice's
+surviving mutants with their bad inputs (`make mutant-proofs`,
+`mutant-proofs-bad`, `mutant-counterexample-104`; `runs/mutant_proofs_1.rst`).
 
 `make -k signoff` rebuilds both levels from the committed files to GDS and
 their hand-off views, runs the whole `signoff run` of the bank and then of
@@ -167,7 +168,8 @@ The project needs these tools on the machine: the `signoff` command (the
 project's sign-off; only its SIGNOFF PASS signs a level off), the synthesis,
 layout, simulation and equivalence tools listed with their versions in
 `tools/README.rst`, Verilator, OpenROAD with OpenROAD-flow-scripts and the
-ASAP7 platform, KLayout, and the Debian package `rumur` for `make model`
+ASAP7 platform, KLayout, SymbiYosys with Yosys for the mutant proofs, and
+the Debian package `rumur` for `make model`
 (installed on first use).
 
 ## Contents
