@@ -606,7 +606,9 @@ These items are known and do not fail any check:
 * Flat timing takes the port reference over all registers of the slice,
   the banks' included, while sign-off of the slice takes it over the top's
   registers alone. Both pass.
-* Bank sign-off 5 caught 28 of the bank's 30 mutants and 17 of its 20
-  mutants in control logic, and slice sign-off 2 caught 29 of 30 and 18 of
-  20 at the top. At the slice, sign-off's analysis of the surviving mutants
-  did not finish, so its three survivors are listed without it.
+* Release 1 caught 28 of the bank's 30 mutants and 18 of its 20 mutants in
+  control logic, and 29 of 30 and 19 of 20 at the top. The slice's two
+  survivors, the release engine's clear and the node store's capture
+  enable, are proved equivalent where their outputs are read (mutant
+  proofs 1). At the slice, sign-off's own analysis of the survivors did not
+  finish, so it lists them without a verdict.

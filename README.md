@@ -41,12 +41,18 @@ sign-off 5 (SIGNOFF PASS) and slice sign-off 2 (SIGNOFF PASS), with nothing in
 2) and built the hand-off set (hand-off 2). The records are
 `runs/signoff_2.rst`, `runs/project_checks_2.rst` and `runs/handoff_2.rst`.
 
-**Release 1.0 is not made yet.** Sign-off does not take `--record` and
-`--release` in one run, so the release run (`make -k signoff
-SIGNOFF_ARGS=--release` from a fresh clone of the commit that holds this
-record) is the next step.
+**Release 1.0 is commit 24ee442** (tag `release-1.0`). A fresh clone of
+it built both levels from the committed files and ran `make -k signoff
+SIGNOFF_ARGS=--release`: bank and slice both ended in SIGNOFF PASS with the
+release bars, every figure within the record of bank sign-off 5 and slice
+sign-off 2, and the project's checks and the hand-off set passed (make
+exit 0; `runs/release_1.rst`). The release adds to the closure round only
+testbench traffic, the mutant proofs and documents, and its slack, power,
+wire length and cell counts equal the record's. Its mutant checks caught 28 of 30 bank
+mutants (18 of 20 in control logic) and 29 of 30 at the slice (19 of 20).
 
-The figures below come from those runs, as named in the last column.
+The figures below come from those runs and release 1, as named in the last
+column.
 Figures that involve the SRAMs rest on their typical-only timing
 views with a 10% derate and are estimates.
 
@@ -68,8 +74,8 @@ views with a 10% derate and are estimates.
 | channels | at most 10 um | 9.936 um | project checks 2 |
 | static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | bank sign-off 5, slice sign-off 2 |
 | SLVT share | at most 32% per level | 0% at both (LVT only) | project checks 2 |
-| coverage | 90% of lines and branches | bank 98.6% and 99.8%, slice 99.8% and 99.8% | bank sign-off 5, slice sign-off 2 |
-| mutants | 85% caught, 70% in control logic | bank 93.3% and 85%, slice 96.7% and 90% | bank sign-off 5, slice sign-off 2 |
+| coverage | 90% of lines and branches | bank 98.7% and 100%, slice 100% and 100% | release 1 |
+| mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | release 1 |
 | hold buffers | none specified | 5,951 in a bank, 5,928 at the top | bank hold buffers 1 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
 
@@ -77,17 +83,15 @@ views with a 10% derate and are estimates.
 
 Nothing stands in `signoff/pending`. These are known and not failing:
 
-- Release 1.0 (the release run of both levels from a fresh clone) is not
-  made yet.
 - Every mutant survivor that the closure review named is killed or proved
   equivalent. `queue_timing` kills the set compare of the bank queue's ECC
   write-back admission for its fourth entry, and `duplicate` kills the
   result path's hash-valid flag, which the mutant proofs showed not to be
-  equivalent. Both kills were shown by applying the mutant by hand; the
-  last sign-off runs with a mutant check, bank sign-off 5 and slice
-  sign-off 2, predate them. The mutant proofs (`runs/mutant_proofs_1.rst`)
-  prove the release engine's clear equivalent and the node store's capture
-  enable harmless where its word is read, under conditions on the
+  equivalent. Release 1's mutant checks catch both (runs `hot_bank,
+  queue_timing` and `collision,duplicate`). The mutant proofs
+  (`runs/mutant_proofs_1.rst`) prove the release engine's clear equivalent
+  and the node store's capture enable harmless where its word is read,
+  under conditions on the
   neighbouring modules that were read from the RTL and not proved. Four
   bank survivors are equivalent in legal use by reasoning (design review,
   row R3-2). Sign-off's own follow-up on survivors did not finish at the
