@@ -12,7 +12,8 @@ power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
 records name them: the whole sign-off of each level (slice sign-off 2, bank
-sign-off 5), the project's checks on a clean build of commit 76ab576
+sign-off 5, and release 1, the release run of commit 24ee442, whose layouts
+gave the same figures), the project's checks on a clean build of commit 76ab576
 (project checks 2, with its scan shift, final layout check, flat timing,
 clock report, capture timing and hold buffer count), the testbench runs that
 sign-off records (bench workload, bench bist), and the runs lookup rate 1,
