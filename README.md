@@ -41,15 +41,7 @@ sign-off 5 (SIGNOFF PASS) and slice sign-off 2 (SIGNOFF PASS), with nothing in
 2) and built the hand-off set (hand-off 2). The records are
 `runs/signoff_2.rst`, `runs/project_checks_2.rst` and `runs/handoff_2.rst`.
 
-**Release 1.0 is commit 24ee442** (tag `release-1.0`). A fresh clone of
-it built both levels from the committed files and ran `make -k signoff
-SIGNOFF_ARGS=--release`: bank and slice both ended in SIGNOFF PASS with the
-release bars, every figure within the record of bank sign-off 5 and slice
-sign-off 2, and the project's checks and the hand-off set passed (make
-exit 0; `runs/release_1.rst`). The release adds to the closure round only
-testbench traffic, the mutant proofs and documents, and its slack, power,
-wire length and cell counts equal the record's. Its mutant checks caught 28 of 30 bank
-mutants (18 of 20 in control logic) and 29 of 30 at the slice (19 of 20).
+**Release 1.0 is made** at commit 24ee442 (section Release 1.0 below).
 
 The figures below come from those runs and release 1, as named in the last
 column.
@@ -78,6 +70,42 @@ views with a 10% derate and are estimates.
 | mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | release 1 |
 | hold buffers | none specified | 5,951 in a bank, 5,928 at the top | bank hold buffers 1 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
+
+## Release 1.0
+
+Release 1.0 is commit 24ee442 (tag `release-1.0`). A fresh clone of it
+built both levels from the committed files and ran `make -k signoff
+SIGNOFF_ARGS=--release`, which took 69 minutes on 8 threads and ended with
+exit 0 (`runs/release_1.rst`):
+
+- `frc_bank`: SIGNOFF PASS with the release bars, 30 checks passed.
+- `frc_slice`: SIGNOFF PASS with the release bars, 31 checks passed, the
+  four banks by their views.
+- Each level's figures lay within the record of bank sign-off 5 and slice
+  sign-off 2, and nothing stands in `signoff/pending`.
+- The project's checks (scan shift of the bank's 10 and the slice's 50
+  chains, final layout checks, flat timing, clock report, capture timing,
+  hold buffer count) and the hand-off set under `build/handoff` (22 files) passed, each bad
+  input failing as it must.
+
+| figure | frc_bank | frc_slice |
+|---|---|---|
+| setup slack, SS, every mode | +98.7 ps | +27.3 ps |
+| hold slack, FF, every mode | +12.0 ps | +11.5 ps |
+| flat timing, setup and hold | | +14.7 ps and +12.1 ps, worst of the three modes |
+| port register skew | 15.6 ps | 22.6 ps |
+| clock slew | 27.7 ps | 31.8 ps |
+| workload power | 42.5 mW | 206.7 mW, banks included |
+| static drop | 0.18% | 2.01% |
+| utilization | 56.4% | 89.2% with the banks' outlines |
+| synthesized cells | 23,971 | 24,570 at the top |
+| scan chains | 10, longest 533 | 50, longest 567 |
+| coverage, lines and branches | 98.7% and 100% | 100% and 100% |
+| mutants caught, all and control | 93.3% and 90% | 96.7% and 95% |
+
+What stays open is listed under Open items. The release differs from the
+closure round's signed-off record only in testbench traffic, the mutant
+proofs, the report scripts' shared setup file and documents.
 
 ## Open items
 
