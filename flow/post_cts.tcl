@@ -8,18 +8,10 @@ read_sdc $::env(CONSTRAINTS_SDC)
 # chains would otherwise get no hold repair.
 unset_case_analysis [get_ports test_mode]
 
-estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [info script]] scan_order.tcl]
 
-# The scan enable is held low in func, so its pins get hold repair only in
-# shift, where it is free and the 5 ns period leaves setup room. The
-# functional constraints are read back afterwards for the later stages.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports test_scan_en]
-repair_timing_helper -hold
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports test_mode]
+# setup only: hold is repaired once, on the extracted routes
+estimate_parasitics -placement
+repair_timing_helper -setup
 
 detailed_placement

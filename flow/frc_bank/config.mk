@@ -49,4 +49,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired once, on the extracted routes after detailed routing,
+# where the flow's extraction reads hold as sign-off does. The earlier
+# stages leave it alone, which a negative margin asks of them.
+export HOLD_SLACK_MARGIN = -1000
+export ROUTED_HOLD_MARGIN = 3
+export ROUTED_FREE_PORTS = test_mode

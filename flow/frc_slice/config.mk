@@ -58,7 +58,13 @@ SLICE_SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_slow.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_typical.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_fast.lib
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired once, on the extracted routes after detailed routing,
+# where the flow's extraction reads hold as sign-off does. The earlier
+# stages leave it alone, which a negative margin asks of them.
+export HOLD_SLACK_MARGIN = -1000
+export ROUTED_HOLD_MARGIN = 3
+export ROUTED_FREE_PORTS = test_mode test_bist_en
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/frc_slice/final_report.tcl

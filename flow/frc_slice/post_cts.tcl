@@ -86,19 +86,10 @@ set units [[ord::get_db_block] getDbUnitsPerMicron]
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [[$pin getNet] getName] -buffer_name test_bist_en_buffer \
   -location [list [expr {$pin_x / double($units)}] [expr {$pin_y / double($units) + 1.0}]]
 
-estimate_parasitics -placement
-repair_timing_helper
+source [file join [file dirname [file dirname [info script]]] scan_order.tcl]
 
-# The scan enable is held low in func, so its pins get hold repair only in
-# shift, where it is free and the 5 ns period leaves setup room. The
-# functional constraints are read back afterwards for the later stages.
-set ::env(SIGNOFF_MODE) shift
-read_sdc $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports test_scan_en]
-repair_timing_helper -hold
-set ::env(SIGNOFF_MODE) func
-read_sdc $::env(CONSTRAINTS_SDC)
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports test_bist_en]
+# setup only: hold is repaired once, on the extracted routes
+estimate_parasitics -placement
+repair_timing_helper -setup
 
 detailed_placement
