@@ -63,7 +63,7 @@ endef
 # timing repair spends its skew on data paths
 BANK_LATE_ORFS = $(BANK_ORFS) CORNERS="slow typical fast"
 
-$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/post_cts.tcl
+$(BANK_RESULTS)/4_cts.odb: $(BANK_RESULTS)/3_place.odb flow/post_cts.tcl flow/scan_order.tcl
 	$(BANK_LATE_ORFS) CTS_ARGS="-max_skew 50" do-cts
 
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_RESULTS)/4_cts.odb
@@ -123,7 +123,7 @@ $(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
 # that corner
 SLICE_LATE_ORFS = $(SLICE_ORFS) CORNERS="slow typical fast"
 
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/post_cts.tcl flow/frc_slice/pre_cts.tcl flow/frc_slice/post_cts.tcl \
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb flow/post_cts.tcl flow/scan_order.tcl flow/frc_slice/pre_cts.tcl flow/frc_slice/post_cts.tcl \
     $(BANK_ABSTRACT)/frc_bank_typical.lib $(BANK_ABSTRACT)/frc_bank_fast.lib
 	$(SLICE_LATE_ORFS) CTS_ARGS="-max_skew 50" do-cts
 
