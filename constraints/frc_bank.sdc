@@ -48,36 +48,41 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.6 * $period)}]
 
+# The earliest input comes from a top register at FF, 28 ps or more after
+# the bank's mean clock. Each group's minimum delay keeps 13 ps of that in
+# hand for the top's clock and placement to move.
+set min_input {lookup 15 insert 15 clear 15 bist 15 test 15 reset 15}
+
 # lookup and response
 set_input_delay {*}$outside -max $budget [get_ports {lkp_*}]
-set_input_delay {*}$outside -min 0 [get_ports {lkp_*}]
+set_input_delay {*}$outside -min [dict get $min_input lookup] [get_ports {lkp_*}]
 set_output_delay {*}$outside -max $budget [get_ports {rsp_*}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_*}]
 
 # insert queue
 set insert_inputs [get_ports {ins_valid ins_op* ins_set* ins_way* ins_data*}]
 set_input_delay {*}$outside -max $budget $insert_inputs
-set_input_delay {*}$outside -min 0 $insert_inputs
+set_input_delay {*}$outside -min [dict get $min_input insert] $insert_inputs
 set_output_delay {*}$outside -max $budget [get_ports {ins_ready ins_wait}]
 set_output_delay {*}$outside -min 0 [get_ports {ins_ready ins_wait}]
 
 # initialization walk
 set_input_delay {*}$outside -max $budget [get_ports {clr_*}]
-set_input_delay {*}$outside -min 0 [get_ports {clr_*}]
+set_input_delay {*}$outside -min [dict get $min_input clear] [get_ports {clr_*}]
 
 # bist
 set bist_inputs [delete_from_list [get_ports {bist_*}] [get_ports {bist_fail*}]]
 set_input_delay {*}$outside -max $budget $bist_inputs
-set_input_delay {*}$outside -min 0 $bist_inputs
+set_input_delay {*}$outside -min [dict get $min_input bist] $bist_inputs
 set_output_delay {*}$outside -max $budget [get_ports {bist_fail*}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_fail*}]
 
 # scan
 set_input_delay {*}$outside -max $budget [get_ports {test_mode test_scan_en test_scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {test_mode test_scan_en test_scan_in*}]
+set_input_delay {*}$outside -min [dict get $min_input test] [get_ports {test_mode test_scan_en test_scan_in*}]
 set_output_delay {*}$outside -max $budget [get_ports {test_scan_out*}]
 set_output_delay {*}$outside -min 0 [get_ports {test_scan_out*}]
 
 # reset from the top's reset pipeline
 set_input_delay {*}$outside -max $budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min [dict get $min_input reset] [get_ports rst_n]

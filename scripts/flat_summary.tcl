@@ -21,7 +21,7 @@ foreach report $sessions {
     set result FAIL
     continue
   }
-  foreach key {mode corner check wns tns failing derate_faults seconds result} {
+  foreach key {mode corner check wns tns failing derate_faults budget_faults seconds result} {
     if {![dict exists $figures $key]} {
       error "flat_summary: $report gives no $key"
     }
@@ -37,6 +37,9 @@ foreach report $sessions {
   }
   if {[dict get $figures derate_faults] > 0} {
     lappend reasons "SRAM derate missing"
+  }
+  if {[dict get $figures budget_faults] > 0} {
+    lappend reasons "bank input budget missed"
   }
   set verdict [dict get $figures result]
   if {[llength $reasons]} {

@@ -348,10 +348,103 @@ foreach {direction pins} [list "top to bank" $bank_inputs "bank to top" $bank_ou
     -format full_clock -fields {slew cap} -digits 1]
 }
 
-set verdict [expr {$worst < 0 || $derate_faults ? "FAIL" : "PASS"}]
+# Bank input budgets: in hold sessions the earliest arrival of each input
+# group at the banks' pins, counted from the mean clock arrival at each
+# bank's registers as the bank's constraints count it, must not come before
+# the bank's minimum input delay.
+set budget_faults 0
+if {$check eq "hold"} {
+  set bank_sdc [input_file [setting FLAT_BANK_SDC]]
+  set file [open $bank_sdc]
+  set budgets ""
+  foreach entry [split [read $file] \n] {
+    if {[regexp {^set min_input \{([^\}]*)\}} $entry -> budgets]} {
+      break
+    }
+  }
+  close $file
+  if {$budgets eq "" || [llength $budgets] % 2} {
+    error "flat_timing: no minimum input budgets in $bank_sdc"
+  }
+  set groups {
+    lookup {lkp_*}
+    insert {ins_valid ins_op* ins_set* ins_way* ins_data*}
+    clear {clr_*}
+    bist {bist_ce bist_we bist_addr* bist_pattern* bist_check bist_expect* bist_clear bist_en}
+    test {test_mode test_scan_en test_scan_in*}
+    reset {rst_n}
+  }
+  if {[lsort [dict keys $budgets]] ne [lsort [dict keys $groups]]} {
+    error "flat_timing: budget groups [dict keys $budgets] differ from [dict keys $groups]"
+  }
+  line "bank input budgets (earliest arrival after the bank's mean register clock, ps):"
+  set earliest_paths {}
+  foreach bank $banks {
+    set clocks {}
+    foreach pin [all_registers -clock_pins] {
+      set name [get_full_name $pin]
+      if {[string first $bank/ $name] == 0} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+        if {$path ne "NULL" && $path ne ""} {
+          lappend clocks [sta::time_sta_ui [$path arrival]]
+        }
+      }
+    }
+    if {![llength $clocks]} {
+      error "flat_timing: no clocked register in $bank"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+    dict for {group patterns} $groups {
+      set earliest ""
+      set first ""
+      foreach pattern $patterns {
+        foreach pin [get_pins -quiet $bank/$pattern] {
+          if {[get_property $pin direction] ne "input"} {
+            continue
+          }
+          foreach load [get_fanout -from $pin -pin_levels 1 -flat] {
+            if {[get_property $load direction] ne "input" || [get_property $load is_hierarchical]} {
+              continue
+            }
+            foreach edge {rise fall} {
+              set path [sta::vertex_worst_arrival_path_rf [lindex [$load vertices] 0] $edge min]
+              if {$path eq "NULL" || $path eq ""} {
+                continue
+              }
+              set arrival [expr {[sta::time_sta_ui [$path arrival]] - $mean}]
+              if {abs($arrival) < 1e6 && ($earliest eq "" || $arrival < $earliest)} {
+                set earliest $arrival
+                set first [get_full_name $load]
+              }
+            }
+          }
+        }
+      }
+      set budget [dict get $budgets $group]
+      if {$earliest eq ""} {
+        line [format "  %s %-7s untimed in mode %s, budget %s" $bank $group $mode $budget]
+        continue
+      }
+      set result [expr {$earliest >= $budget ? "ok" : "FAIL"}]
+      if {$result eq "FAIL"} {
+        incr budget_faults
+      }
+      line [format "  %s %-7s earliest %6.1f at %s, budget %s, %s" $bank $group $earliest $first $budget $result]
+      if {![dict exists $earliest_paths $group] || $earliest < [lindex [dict get $earliest_paths $group] 0]} {
+        dict set earliest_paths $group [list $earliest $first]
+      }
+    }
+  }
+  dict for {group item} $earliest_paths {
+    line "earliest $group path:"
+    line [capture report_checks -path_delay min -through [get_pins [lindex $item 1]] -format full_clock -digits 1]
+  }
+}
+
+set verdict [expr {$worst < 0 || $derate_faults || $budget_faults ? "FAIL" : "PASS"}]
 set seconds [expr {round(([clock milliseconds] - $started) / 1000.0)}]
-line [format "figures mode %s corner %s check %s wns %s tns %s failing %d derate_faults %d top_to_bank %.1f bank_to_top %.1f seconds %d result %s" \
-  $mode $corner $check [in_ps $worst] [in_ps $total] $failing $derate_faults \
+line [format "figures mode %s corner %s check %s wns %s tns %s failing %d derate_faults %d budget_faults %d top_to_bank %.1f bank_to_top %.1f seconds %d result %s" \
+  $mode $corner $check [in_ps $worst] [in_ps $total] $failing $derate_faults $budget_faults \
   [lindex $crossings 1] [lindex $crossings 3] $seconds $verdict]
 close $out
 file rename -force [setting FLAT_REPORT].tmp [setting FLAT_REPORT]

@@ -32,7 +32,7 @@ FLAT_SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
 FLAT_CLOCK = propagated
 endif
 
-FLAT_INPUTS = $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEFS) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC)
+FLAT_INPUTS = $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEFS) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC) $(BANK_SDC)
 
 # The placed database is read without a make dependency, because naming it
 # would let make rerun the slice's placement. The netlist is replaced only
@@ -55,7 +55,7 @@ $(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/session.tc
 	rm -f $$@
 	SIGNOFF_MODE=$1 FLAT_CHECK=$2 FLAT_CORNER=$3 FLAT_CLOCK=$(FLAT_CLOCK) FLAT_LIBS="$4" \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEFS="$(FLAT_BANK_SPEFS)" \
-	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$$@ \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(BANK_SDC) FLAT_REPORT=$$@ \
 	  $$(TIMING_TOOL) scripts/flat_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	grep '^figures' $$@
 endef

@@ -35,11 +35,20 @@ model = ["models/fakeram7_256x32.sv"]
 name = "fakeram7_64x28"
 model = ["models/fakeram7_64x28.sv"]
 
-# bank budgets, 60% of the period outside the block
+# bank budgets, 60% of the period outside the block, and inputs no earlier
+# than 15 ps after the mean clock
 [[timing.port]]
 name = ["lkp_*", "rsp_*", "ins_*", "clr_*", "bist_*", "test_*", "rst_n"]
-modes = ["func", "bist", "shift"]
-input_pct = [0.0, 60.0]
+modes = ["func", "bist"]
+input_ns = [0.015, 0.566]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["lkp_*", "rsp_*", "ins_*", "clr_*", "bist_*", "test_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.015, 3.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
