@@ -73,10 +73,18 @@ views with a 10% derate and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit 24ee442 (tag `release-1.0`). A fresh clone of it
-built both levels from the committed files and ran `make -k signoff
-SIGNOFF_ARGS=--release`, which took 69 minutes on 8 threads and ended with
-exit 0 (`runs/release_1.rst`):
+Release 1.0 is commit 24ee442. Releases are named by commit, and the
+repository carries no tags. Release 1.0 is built from a fresh clone:
+
+```
+git clone <repository> frc && cd frc
+git checkout 24ee442
+make -k signoff SIGNOFF_ARGS=--release
+```
+
+Such a clone built both levels from the committed files and ran that
+command, which took 69 minutes on 8 threads and ended with exit 0
+(`runs/release_1.rst`):
 
 - `frc_bank`: SIGNOFF PASS with the release bars, 30 checks passed.
 - `frc_slice`: SIGNOFF PASS with the release bars, 31 checks passed, the
