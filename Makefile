@@ -165,8 +165,11 @@ unit:
 	bash tests/unit/run_front.sh
 	bash tests/unit/run_miss.sh
 
+# BIST_MUTANT names a bank mutant of tests/cases/mutants to run on the way 0 result SRAM case
+BIST_MUTANT ?=
+
 bist-fault:
-	bash tests/run_bist_fault.sh
+	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
 ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
   signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants mutant-proofs mutant-proofs-bad \
