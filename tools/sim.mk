@@ -24,3 +24,40 @@ $(addprefix sim-,$(BENCH_RUNS)): sim-%:
 	    grep -E '^(ERROR|BENCH FAIL)' $(POPPY_BUILD)/$*.log | head -5; \
 	    exit 1; \
 	  fi
+
+# four-state runs of the BIST fault check, with the fault model in place of the four SRAM models; a
+# case passes when it plants its fault in the number of macros listed and ends as listed
+BIST_FAULT_CASES ?= tests/cases/bist_faults.txt
+POPPY_FAULT_BUILD = build/tb/poppy_fault
+
+.PHONY: sim-bist-fault
+sim-bist-fault:
+	@mkdir -p $(POPPY_FAULT_BUILD)
+	@if [ "$$(grep -c '^models/fakeram' $(BENCH_FILELIST))" -ne 4 ]; then \
+	  echo "sim-bist-fault FAIL: $(BENCH_FILELIST) does not name the four SRAM models"; exit 1; fi
+	@grep -v '^models/fakeram' $(BENCH_FILELIST) > $(POPPY_FAULT_BUILD)/files.f
+	@echo tests/cases/fakeram_fault.sv >> $(POPPY_FAULT_BUILD)/files.f
+	@grep -v '^#' $(BIST_FAULT_CASES) > $(POPPY_FAULT_BUILD)/cases.txt; \
+	if ! grep -q ' fail$$' $(POPPY_FAULT_BUILD)/cases.txt; then \
+	  echo "sim-bist-fault FAIL: no case in $(BIST_FAULT_CASES) must fail"; exit 1; fi; \
+	failed=0; \
+	while read -r name target planted expected ending; do \
+	  log=$(POPPY_FAULT_BUILD)/$$name.log; \
+	  timeout 300 $(POPPY) sim -j 4 -f $(POPPY_FAULT_BUILD)/files.f --top frc_slice_tb --seed $(BENCH_SEED) \
+	    --cache $(POPPY_FAULT_BUILD)/cache +test=bist +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS) \
+	    +bist_expect=$$expected "+sram_fault=$$target" > $$log 2>&1; \
+	  status=$$?; \
+	  last=$$(grep -v -e '^poppy: ' -e '^fault ' $$log | tail -n 1); \
+	  count=$$(grep -c '^fault planted: ' $$log); \
+	  if [ "$$count" = "$$planted" ] && [ $$ending = pass ] && [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "$$name pass, fail bits $$expected"; \
+	  elif [ "$$count" = "$$planted" ] && [ $$ending = fail ] && [ $$status -ne 124 ] && [ "$$last" = "BENCH FAIL" ]; then \
+	    echo "$$name fails as it must, fail bits $$expected"; \
+	    grep -m 1 '^ERROR' $$log; \
+	  else \
+	    echo "$$name FAIL (wanted $$ending, exit $$status, fault in $$count macros, see $$log)"; \
+	    grep -E '^(ERROR|BENCH FAIL)|: error' $$log | head -5; \
+	    failed=1; \
+	  fi; \
+	done < $(POPPY_FAULT_BUILD)/cases.txt; \
+	exit $$failed
