@@ -171,7 +171,7 @@ BIST_MUTANT ?=
 bist-fault:
 	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
-ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
+ci: tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
   signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants mutant-proofs mutant-proofs-bad \
   mutant-counterexample-104
 
@@ -199,4 +199,4 @@ project-checks: final-bank final-slice
 
 include tools/flow.mk
 -include model/model.mk
--include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk)
+-include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk)
