@@ -167,8 +167,8 @@ their names under ``model/``. Results are kept in the run records.
        value, so a short between two bits of one word passed BIST.
      - Two more passes with alternating backgrounds A and B, 14 x 256 cycles
        in all.
-     - ``bist`` run, and a BIST fault check with two shorted bits in the
-       node store
+     - ``bist`` run, and the BIST fault check with two shorted bits in one
+       macro of each SRAM type (BIST faults 1)
    * - R2-4
      - serious
      - After a reset of one cycle the ready flops rose again before the

@@ -122,7 +122,9 @@ Nothing stands in `signoff/pending`. These are known and not failing:
   under conditions on the
   neighbouring modules that were read from the RTL and not proved. Four
   bank survivors are equivalent in legal use by reasoning (design review,
-  row R3-2). Sign-off's own follow-up on survivors did not finish at the
+  row R3-2). One of them, mutant 103, which makes every BIST access of way
+  0's result SRAM write, also survives the BIST fault check with a short
+  planted in that SRAM (BIST faults 1). Sign-off's own follow-up on survivors did not finish at the
   slice (a proof was killed with exit -9 and a search ran past its
   time-out), so it states none of them equivalent.
 - The top holds 6,948 flops, more than its own ten chains of 600 take, so
@@ -160,7 +162,8 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the unit tests of the bank, front and miss handler, the BIST fault
-check, the four-state reset check and its bad input, `signoff run --only
+check in the two-state and four-state simulators (a short in one macro of
+each SRAM type, run record BIST faults 1), the four-state reset check and its bad input, `signoff run --only
 lock,design,bench` at both levels, the flow through global placement of the
 bank with its flow gate and layout check, equivalence of that netlist with
 the RTL, `signoff run --early` at both levels, sign-off's coverage check at
