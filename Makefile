@@ -165,10 +165,13 @@ unit:
 	bash tests/unit/run_front.sh
 	bash tests/unit/run_miss.sh
 
-bist-fault:
-	bash tests/run_bist_fault.sh
+# BIST_MUTANT names a bank mutant of tests/cases/mutants to run on the way 0 result SRAM case
+BIST_MUTANT ?=
 
-ci: tools-present unit bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
+bist-fault:
+	bash tests/run_bist_fault.sh $(BIST_MUTANT)
+
+ci: tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
   signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants mutant-proofs mutant-proofs-bad \
   mutant-counterexample-104
 
@@ -196,4 +199,4 @@ project-checks: final-bank final-slice
 
 include tools/flow.mk
 -include model/model.mk
--include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk)
+-include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk)
