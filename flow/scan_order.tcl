@@ -1,7 +1,7 @@
 # Chains keep the flops that the placement stitch gave them, but once the
 # tree is built each segment is ordered again by clock arrival at FF, latest
 # first, so that a link never captures on a later edge than it launches.
-# Among registers within SCAN_ORDER_WINDOW of the latest one left, the
+# Among registers within SCAN_ORDER_WINDOW of the next one in that order, the
 # nearest comes next, which keeps the flops of one leaf together and the
 # links short.
 set block [ord::get_db_block]
@@ -159,39 +159,38 @@ foreach start [lsort -integer -index 0 $starts] {
     lappend items [list [$inst getName] $inst [clock_arrival $inst] $x $y]
   }
 
-  # latest arrival first, nearest within the window
-  lassign [place_of $port] at_x at_y
+  # Built from the chain's end back to its start, earliest arrival first.
+  # The last flop is the one nearest the scan output or the bank's scan
+  # input, whose port budgets time that link, whatever its clock. An observe
+  # flop is clocked only in test mode, so none may end a chain.
+  lassign [place_of $end] at_x at_y
   set order {}
   while {[llength $items] > 0} {
-    set latest [tcl::mathfunc::max {*}[lmap item $items {lindex $item 2}]]
-    set best -1
+    set candidates $items
+    set earliest [tcl::mathfunc::min {*}[lmap item $candidates {lindex $item 2}]]
+    if {[llength $order] == 0} {
+      set candidates [lsearch -all -inline -not -glob $items *observe_*]
+      if {[llength $candidates] == 0} {
+        set candidates $items
+      }
+      set earliest 1e9
+    }
+    set best ""
     set best_distance 0
-    set position 0
-    foreach item $items {
-      if {[lindex $item 2] >= $latest - $window} {
+    foreach item $candidates {
+      if {[lindex $item 2] <= $earliest + $window} {
         set distance [expr {abs([lindex $item 3] - $at_x) + abs([lindex $item 4] - $at_y)}]
-        if {$best < 0 || $distance < $best_distance} {
-          set best $position
+        if {$best eq "" || $distance < $best_distance} {
+          set best $item
           set best_distance $distance
         }
       }
-      incr position
     }
-    set chosen [lindex $items $best]
-    set items [lreplace $items $best $best]
-    lappend order $chosen
-    lassign [lrange $chosen 3 4] at_x at_y
+    set items [lsearch -all -inline -not -exact $items $best]
+    lappend order $best
+    lassign [lrange $best 3 4] at_x at_y
   }
-
-  # an observe flop is clocked only in test mode, so none may end a chain
-  for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-    if {![string match *observe_* [lindex $order $tail 0]]} {
-      break
-    }
-  }
-  if {$tail >= 0} {
-    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
-  }
+  set order [lreverse $order]
 
   # restitch, the end's entry taken off the old last flop's output
   set old_nets [list [$end getNet]]

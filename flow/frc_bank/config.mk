@@ -55,4 +55,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # stages leave it alone, which a negative margin asks of them.
 export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = 3
+# The bank's BIST mode has the functional constraints, so it needs no round
+# of its own.
+export ROUTED_MODES = func shift
 export ROUTED_FREE_PORTS = test_mode
