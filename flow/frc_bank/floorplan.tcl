@@ -37,10 +37,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock tree, hold buffers and repair grew the cells from 3,854.6 um2 in the
-# scan netlist to 4,560.0 um2 routed (run bank_route_8), so the outline allows
-# for that growth and the routed bank lands at the planned utilization.
-set growth 1.183
+# Clock tree, hold buffers and repair grew the cells from 3,855.0 um2 in the
+# scan netlist to 4,236.9 um2 routed once hold was repaired only on the
+# extracted routes (run hold recovery 1), so the outline allows for that
+# growth and the routed bank lands at the planned utilization.
+set growth 1.099
 
 # the width holds the west strip and three pin channels of 30 um between the
 # SRAM columns, and the height follows from the utilization
