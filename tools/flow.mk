@@ -180,6 +180,19 @@ $(BANK_BUILD)/check/layout_bad.log: $(BANK_RESULTS)/3_6_place_repair_timing.odb 
 	  grep -q "$$rule" $@.tmp || { echo "check_layout missed: $$rule"; exit 1; }; done
 	mv $@.tmp $@
 
+# the slice's check must fail on a copy with a segment cut from its bank
+$(SLICE_BUILD)/check/layout_bad.log: $(SLICE_RESULTS)/3_6_place_repair_timing.odb scripts/check_layout.tcl tests/cases/slice_layout_damage.tcl
+	mkdir -p $(dir $@)
+	LAYOUT_ODB=$< LAYOUT_DAMAGED=$(SLICE_BUILD)/check/damaged.odb \
+	  $(LAYPNR) -exit tests/cases/slice_layout_damage.tcl > $@.tmp 2>&1
+	if LAYOUT_ODB=$(SLICE_BUILD)/check/damaged.odb LAYOUT_CONFIG=flow/frc_slice/config.mk \
+	    $(LAYPNR) -exit scripts/check_layout.tcl >> $@.tmp 2>&1; then \
+	  echo "check_layout passed a damaged slice"; exit 1; fi
+	grep -E '^FAIL' $@.tmp
+	for rule in 'FAIL segment 0 does not reach u_bank0/test_scan_in\[0\]' 'scan flops are on a chain'; do \
+	  grep -q "$$rule" $@.tmp || { echo "check_layout missed: $$rule"; exit 1; }; done
+	mv $@.tmp $@
+
 # equivalence of the placed netlist with the RTL; eqcheck takes no path
 # through a link and no input in its own folder
 $(BANK_EQ)/run.log: $(BANK_RESULTS)/3_place.odb $(BANK_NETLIST) flow/write_netlist.tcl
