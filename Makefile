@@ -95,7 +95,7 @@ report-slice: $(SLICE_BUILD)/report/slack.rpt
 review-slice: $(SLICE_BUILD)/report/review_paths.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
 picture-slice-final: $(SLICE_BUILD)/report/routed.png
-check-layout-slice: $(SLICE_BUILD)/check/layout.log
+check-layout-slice: $(SLICE_BUILD)/check/layout.log $(SLICE_BUILD)/check/layout_bad.log
 
 # pictures from the open OpenROAD, which reads DEF
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef

@@ -14,6 +14,8 @@ set targets {
     first_chain 0
     chains 10
     chain_max 600
+    segments 0
+    segment_max 0
   }
   frc_slice {
     utilization {}
@@ -30,6 +32,8 @@ set targets {
     first_chain 40
     chains 10
     chain_max 600
+    segments 40
+    segment_max 67
   }
 }
 
@@ -258,6 +262,7 @@ if {$misplaced == 0} {
 proc fanout {net} {
   set sinks {}
   set ports {}
+  set block_pins {}
   set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
@@ -272,6 +277,8 @@ proc fanout {net} {
       set cell [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend sinks $inst
+      } elseif {[[$inst getMaster] isBlock]} {
+        lappend block_pins "[$inst getName]/[[$iterm getMTerm] getName]"
       } elseif {[regexp {^(BUF|INV|HB)} $cell]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -281,7 +288,7 @@ proc fanout {net} {
       }
     }
   }
-  return [list $sinks $ports]
+  return [list $sinks $ports $block_pins]
 }
 
 set scan_flops 0
@@ -332,6 +339,50 @@ for {set chain $first} {$chain < $first + [dict get $target chains]} {incr chain
   }
   incr chained $length
 }
+# The slice's first chains carry a segment of top flops from the slice's
+# scan input to a bank's scan input, 600 less the bank's longest chain of 533
+# at most.
+for {set chain 0} {$chain < [dict get $target segments]} {incr chain} {
+  set scan_in [$block findBTerm "test_scan_in\[$chain\]"]
+  set bank_pin "u_bank[expr {$chain / 10}]/test_scan_in\[[expr {$chain % 10}]\]"
+  if {$scan_in eq "NULL"} {
+    fail "chain $chain has no scan input"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set ends 0
+  set problem ""
+  while {$problem eq ""} {
+    lassign [fanout $net] sinks ports block_pins
+    if {[llength $sinks] == 0} {
+      set ends [expr {[lsearch -exact [string map {\\ ""} $block_pins] $bank_pin] >= 0}]
+      break
+    }
+    if {[llength $sinks] > 1} {
+      set problem "forks"
+    } elseif {$length > $scan_flops} {
+      set problem "loops"
+    } else {
+      incr length
+      set net [[[lindex $sinks 0] findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set problem "has an open QN"
+      }
+    }
+  }
+  if {$problem ne ""} {
+    fail "segment $chain $problem after $length flops"
+  } elseif {!$ends} {
+    fail "segment $chain does not reach $bank_pin after $length flops"
+  } elseif {$length > [dict get $target segment_max]} {
+    fail "segment $chain has $length flops, over [dict get $target segment_max]"
+  } else {
+    pass "segment $chain has $length flops into $bank_pin"
+  }
+  incr chained $length
+}
+
 if {$chained != $scan_flops} {
   fail "$chained of $scan_flops scan flops are on a chain"
 } else {

@@ -9,6 +9,7 @@ FLAT_SUMMARY ?= $(FLAT_BUILD)/summary.rpt
 FLAT_SDC ?= $(SLICE_SDC)
 FLAT_THREADS ?= 4
 FLAT_MODES ?= func bist shift
+FLAT_BANK_SDC ?= $(BANK_SDC)
 
 flat_cells = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA, \
   $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$1_nldm_2*)))))
@@ -32,7 +33,7 @@ FLAT_SLICE_SPEF = $(SLICE_RESULTS)/6_final.spef
 FLAT_CLOCK = propagated
 endif
 
-FLAT_INPUTS = $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEFS) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC) $(BANK_SDC)
+FLAT_INPUTS = $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEFS) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(FLAT_SDC) $(FLAT_BANK_SDC)
 
 # The placed database is read without a make dependency, because naming it
 # would let make rerun the slice's placement. The netlist is replaced only
@@ -55,7 +56,7 @@ $(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/session.tc
 	rm -f $$@
 	SIGNOFF_MODE=$1 FLAT_CHECK=$2 FLAT_CORNER=$3 FLAT_CLOCK=$(FLAT_CLOCK) FLAT_LIBS="$4" \
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEFS="$(FLAT_BANK_SPEFS)" \
-	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(BANK_SDC) FLAT_REPORT=$$@ \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(FLAT_BANK_SDC) FLAT_REPORT=$$@ \
 	  $$(TIMING_TOOL) scripts/flat_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	grep '^figures' $$@
 endef
@@ -92,7 +93,15 @@ flat-timing-bad: $(FLAT_INPUTS)
 	  echo "flat timing passed a bank without parasitics"; exit 1; fi
 	grep 'no or partial parasitics in bank2' $(FLAT_BAD)/no_nets/func_setup.rpt.log
 	grep -E "^func +- +setup .* did not run" $(FLAT_BAD)/no_nets/summary.rpt
-	echo "flat timing failed on both bad inputs"
+	sed -E 's/^set min_input \{.*\}/set min_input {lookup 60 insert 60 clear 60 bist 60 test 60 reset 60}/' $(BANK_SDC) \
+	  > $(FLAT_BAD)/late_inputs.sdc
+	grep -q '^set min_input {lookup 60' $(FLAT_BAD)/late_inputs.sdc
+	if $(MAKE) --no-print-directory flat-timing FLAT_BANK_SDC=$(FLAT_BAD)/late_inputs.sdc FLAT_DIR=$(FLAT_BAD)/late_inputs \
+	    FLAT_SUMMARY=$(FLAT_BAD)/late_inputs/summary.rpt FLAT_SESSIONS=$(FLAT_BAD)/late_inputs/func_hold.rpt \
+	    > $(FLAT_BAD)/late_inputs.log 2>&1; then \
+	  echo "flat timing passed bank input budgets above the arrivals"; exit 1; fi
+	grep -E '^func +fast +hold .* FAIL \(bank input budget missed\)' $(FLAT_BAD)/late_inputs/summary.rpt
+	echo "flat timing failed on the three bad inputs"
 
 # clock report of each level and flat, at the slow and fast corners, in
 # functional mode
