@@ -160,24 +160,18 @@ foreach start [lsort -integer -index 0 $starts] {
   }
 
   # Built from the chain's end back to its start, earliest arrival first.
-  # The last flop is the one nearest the scan output or the bank's scan
-  # input, whose port budgets time that link, whatever its clock. An observe
-  # flop is clocked only in test mode, so none may end a chain.
-  lassign [place_of $end] at_x at_y
-  set order {}
+  # The stitch's last flop stays last: it sits near the scan output or the
+  # bank's scan input, and its output may also feed logic through the
+  # buffers that lead to that pin, which must not move.
+  set last [lindex $items end]
+  set items [lrange $items 0 end-1]
+  set order [list $last]
+  lassign [lrange $last 3 4] at_x at_y
   while {[llength $items] > 0} {
-    set candidates $items
-    set earliest [tcl::mathfunc::min {*}[lmap item $candidates {lindex $item 2}]]
-    if {[llength $order] == 0} {
-      set candidates [lsearch -all -inline -not -glob $items *observe_*]
-      if {[llength $candidates] == 0} {
-        set candidates $items
-      }
-      set earliest 1e9
-    }
+    set earliest [tcl::mathfunc::min {*}[lmap item $items {lindex $item 2}]]
     set best ""
     set best_distance 0
-    foreach item $candidates {
+    foreach item $items {
       if {[lindex $item 2] <= $earliest + $window} {
         set distance [expr {abs([lindex $item 3] - $at_x) + abs([lindex $item 4] - $at_y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -192,8 +186,8 @@ foreach start [lsort -integer -index 0 $starts] {
   }
   set order [lreverse $order]
 
-  # restitch, the end's entry taken off the old last flop's output
-  set old_nets [list [$end getNet]]
+  # restitch; the end stays on the last flop's output
+  set old_nets {}
   foreach inst $flops {
     lappend old_nets [[$inst findITerm SI] getNet]
   }
@@ -202,12 +196,6 @@ foreach start [lsort -integer -index 0 $starts] {
     [[lindex $item 1] findITerm SI] connect $net
     set net [[[lindex $item 1] findITerm QN] getNet]
     incr links
-  }
-  if {[$end getNet] ne $net} {
-    if {[string match *dbBTerm* $end]} {
-      $end disconnect
-    }
-    $end connect $net
   }
   incr removed [remove_dangling [lsort -unique $old_nets]]
   puts [format "scan order: chain %d, %d flops, arrival %.1f to %.1f ps" $index [llength $order] \
