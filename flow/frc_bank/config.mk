@@ -50,11 +50,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Hold is repaired once, on the extracted routes after detailed routing,
-# where the flow's extraction reads hold as sign-off does. The earlier
-# stages leave it alone, which a negative margin asks of them.
+# Hold is repaired once, on the extracted routes after detailed routing, and
+# the earlier stages leave it alone, which a negative margin asks of them.
+# Sign-off's extraction read the hold ends up to 4.9 ps worse than the
+# flow's, so the repair keeps 5 ps in hand.
 export HOLD_SLACK_MARGIN = -1000
-export ROUTED_HOLD_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 5
 # The bank's BIST mode has the functional constraints, so it needs no round
 # of its own.
 export ROUTED_MODES = func shift

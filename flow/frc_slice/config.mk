@@ -27,6 +27,10 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/frc_slice/macros.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/frc_bank/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/frc_slice/pdn.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/frc_slice/pins.tcl
+# The platform's 10 um macro halo took 20 um of the 60.6 um spine beside the
+# banks, and the placer packed the top's cells at 0.81 where the spine had
+# room for them at 0.6. The halo is the layout check's 2 um keep-out.
+export MACRO_PLACE_HALO = 2 2
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
@@ -59,12 +63,18 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/fr
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_typical.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/frc_bank_fast.lib
 
-# Hold is repaired once, on the extracted routes after detailed routing,
-# where the flow's extraction reads hold as sign-off does. The earlier
-# stages leave it alone, which a negative margin asks of them.
+# Hold is repaired once, on the extracted routes after detailed routing, and
+# the earlier stages leave it alone, which a negative margin asks of them.
+# Sign-off's extraction read the recovered bank's hold ends up to 4.9 ps
+# worse than the flow's, so the repair keeps 5 ps in hand.
 export HOLD_SLACK_MARGIN = -1000
-export ROUTED_HOLD_MARGIN = 3
+export ROUTED_HOLD_MARGIN = 5
+export ROUTED_MODES = func bist shift
 export ROUTED_FREE_PORTS = test_mode test_bist_en
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/frc_slice/final_report.tcl
+
+# Setup read up to 80 ps worse on global routes than after the clock tree,
+# where the spine is crowded, so the repairs before routing aim 40 ps beyond.
+export SETUP_SLACK_MARGIN = 40
