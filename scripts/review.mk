@@ -99,3 +99,19 @@ hold-buffers-bad:
 	  echo "hold buffers passed the placed bank"; exit 1; fi
 	grep '^FAIL no instance is named $(HOLD_PREFIX)<n>' $(HOLD_BUILD)/bad_placed.rpt.tmp
 	echo "hold buffers failed on the placed bank"
+
+# hold slack of the routed bank end by end, in the flow's extraction and in
+# sign-off's, at FF in func; needs a finished bank sign-off
+SPREAD_BUILD = $(REVIEW_BUILD)/spread
+SPREAD_SIGNOFF_SPEF = build/signoff/frc_bank/parasitics/FF.spef
+
+.PHONY: hold-spread
+hold-spread: scripts/hold_spread.tcl scripts/hold_spread.py scripts/session.tcl
+	mkdir -p $(SPREAD_BUILD)
+	test -s $(SPREAD_SIGNOFF_SPEF)
+	for source in flow signoff; do \
+	  spef=$(BANK_RESULTS)/6_final.spef; [ $$source = signoff ] && spef=$(SPREAD_SIGNOFF_SPEF); \
+	  SIGNOFF_MODE=func SPREAD_LIBS="$(BANK_FAST_LIBS)" SPREAD_ODB=$(BANK_RESULTS)/6_final.odb SPREAD_SDC=$(BANK_SDC) \
+	  SPREAD_SPEF=$$spef SPREAD_REPORT=$(SPREAD_BUILD)/$$source.txt \
+	    $(TIMING_TOOL) scripts/hold_spread.tcl > $(SPREAD_BUILD)/$$source.log 2>&1 || { tail -5 $(SPREAD_BUILD)/$$source.log; exit 1; }; done
+	python3 scripts/hold_spread.py $(SPREAD_BUILD)/flow.txt $(SPREAD_BUILD)/signoff.txt 20 | tee $(SPREAD_BUILD)/summary.rpt
