@@ -153,10 +153,56 @@ if {[llength $missing]} {
 }
 
 # constraints
+# The slice's budgets count from the mean clock arrival at its own registers,
+# which the slice's timing reads with the banks as views. A flat session
+# would take the banks' registers into that mean too, so a copy of the
+# constraints takes the reference register from the top's registers alone,
+# by the same rule: the one nearest their mean, midway between early and
+# late arrival.
+proc top_mean_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match u_bank* [get_full_name $pin]] || [get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set times {}
+    foreach kind {min max} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $kind]
+      if {$path ne "NULL" && $path ne ""} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    if {[llength $times] == 2} {
+      lappend arrivals [list [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] $pin]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "flat_timing: no clocked top register for the port reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+  set nearest [lindex [lsort -real -index 0 [lmap item $arrivals {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+  list -clock $clock -reference_pin $nearest
+}
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc
+set file [open $sdc]
+set text [read $file]
+close $file
+set uses [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_mean_arrival \1]} text]
+if {$uses == 0} {
+  error "flat_timing: $sdc takes no port reference from at_mean_arrival"
+}
+set top_sdc [file rootname [setting FLAT_REPORT]]_top.sdc
+set file [open $top_sdc w]
+puts -nonewline $file $text
+close $file
+line "port reference: $uses uses of the mean clock arrival in $sdc taken over the top's registers ($top_sdc)"
+read_sdc $top_sdc
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
