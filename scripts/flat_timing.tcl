@@ -190,17 +190,32 @@ proc top_mean_arrival {clock} {
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
-set file [open $sdc]
-set text [read $file]
-close $file
-set uses [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_mean_arrival \1]} text]
+# the project's own files that a constraints file sources are copied too
+proc top_reference_copy {path copy} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set uses [regsub -all {\[at_mean_arrival (\w+)\]} $text {[top_mean_arrival \1]} text]
+  set index 0
+  set lines {}
+  foreach entry [split $text \n] {
+    if {[regexp {^(\s*)source\s+(\S+)\s*$} $entry -> indent sourced] && [file pathtype $sourced] eq "relative"} {
+      set inner [file rootname $copy]_[incr index].sdc
+      incr uses [top_reference_copy $sourced $inner]
+      set entry "${indent}source $inner"
+    }
+    lappend lines $entry
+  }
+  set file [open $copy w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  return $uses
+}
+set top_sdc [file rootname [setting FLAT_REPORT]]_top.sdc
+set uses [top_reference_copy $sdc $top_sdc]
 if {$uses == 0} {
   error "flat_timing: $sdc takes no port reference from at_mean_arrival"
 }
-set top_sdc [file rootname [setting FLAT_REPORT]]_top.sdc
-set file [open $top_sdc w]
-puts -nonewline $file $text
-close $file
 line "port reference: $uses uses of the mean clock arrival in $sdc taken over the top's registers ($top_sdc)"
 read_sdc $top_sdc
 if {$clocking eq "propagated"} {
