@@ -385,6 +385,14 @@ foreach path_end [lrange $ends 0 4] {
   line [one_line $path_end]
 }
 
+# the three worst paths in full, for the run records
+set paths [open [file rootname [setting FLAT_REPORT]].paths w]
+foreach path_end [lrange $ends 0 2] {
+  puts $paths [capture report_checks -path_delay $delay -from [get_property $path_end startpoint] \
+    -to [get_property $path_end endpoint] -format full_clock -digits 1]
+}
+close $paths
+
 # bank boundary
 set bank_inputs {}
 set bank_outputs {}
