@@ -4,18 +4,18 @@ frc_bank,bench_inserts_per_kcycle,251
 frc_bank,bench_lookups_per_kcycle,1000
 frc_bank,bench_misses_per_kcycle,246
 frc_bank,bench_verdict_latency_cycles,11
-frc_bank,cell_area_um2,4653.67
-frc_bank,core_area_um2,23392.4
-frc_bank,die_area_um2,23392.4
+frc_bank,cell_area_um2,4229.28
+frc_bank,core_area_um2,22951
+frc_bank,die_area_um2,22951
 frc_bank,excepted_endpoints,0
 frc_bank,exceptions,2
-frc_bank,hold_slack_ns,0.012032
+frc_bank,hold_slack_ns,0.00322
 frc_bank,period_ns,0.943
-frc_bank,power_mw,42.5562
-frc_bank,setup_slack_ns,0.098746
+frc_bank,power_mw,42.1744
+frc_bank,setup_slack_ns,0.075819
 frc_bank,synth_cells,23971
-frc_bank,timed_endpoints,39290
-frc_bank,wire_length_um,368348
+frc_bank,timed_endpoints,39346
+frc_bank,wire_length_um,368988
 frc_slice,bench_bist_cycles,3603
 frc_slice,bench_inserts_per_kcycle,251
 frc_slice,bench_lookups_per_kcycle,1000
