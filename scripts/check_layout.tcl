@@ -297,6 +297,29 @@ foreach inst $cells {
     incr scan_flops
   }
 }
+# follows a chain from a scan input to where it leaves the level: the
+# length, a problem or nothing, and the ports and block pins it ends on
+proc follow {net scan_flops} {
+  set length 0
+  while 1 {
+    lassign [fanout $net] sinks ports block_pins
+    if {[llength $sinks] == 0} {
+      return [list $length "" $ports [string map {\\ ""} $block_pins]]
+    }
+    if {[llength $sinks] > 1} {
+      return [list $length forks]
+    }
+    if {$length > $scan_flops} {
+      return [list $length loops]
+    }
+    incr length
+    set net [[[lindex $sinks 0] findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return [list $length "has an open QN"]
+    }
+  }
+}
+
 set chained 0
 set first [dict get $target first_chain]
 for {set chain $first} {$chain < $first + [dict get $target chains]} {incr chain} {
@@ -306,31 +329,10 @@ for {set chain $first} {$chain < $first + [dict get $target chains]} {incr chain
     fail "chain $chain has no scan ports"
     continue
   }
-  set net [$scan_in getNet]
-  set length 0
-  set ends 0
-  set problem ""
-  while {$problem eq ""} {
-    lassign [fanout $net] sinks ports
-    if {[llength $sinks] == 0} {
-      set ends [expr {[lsearch $ports $scan_out] >= 0}]
-      break
-    }
-    if {[llength $sinks] > 1} {
-      set problem "forks"
-    } elseif {$length > $scan_flops} {
-      set problem "loops"
-    } else {
-      incr length
-      set net [[[lindex $sinks 0] findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        set problem "has an open QN"
-      }
-    }
-  }
+  lassign [follow [$scan_in getNet] $scan_flops] length problem ports
   if {$problem ne ""} {
     fail "chain $chain $problem after $length flops"
-  } elseif {!$ends} {
+  } elseif {[lsearch $ports $scan_out] < 0} {
     fail "chain $chain does not reach test_scan_out\[$chain\] after $length flops"
   } elseif {$length > [dict get $target chain_max]} {
     fail "chain $chain has $length flops, over [dict get $target chain_max]"
@@ -339,6 +341,7 @@ for {set chain $first} {$chain < $first + [dict get $target chains]} {incr chain
   }
   incr chained $length
 }
+
 # The slice's first chains carry a segment of top flops from the slice's
 # scan input to a bank's scan input, 600 less the bank's longest chain of 533
 # at most.
@@ -349,31 +352,10 @@ for {set chain 0} {$chain < [dict get $target segments]} {incr chain} {
     fail "chain $chain has no scan input"
     continue
   }
-  set net [$scan_in getNet]
-  set length 0
-  set ends 0
-  set problem ""
-  while {$problem eq ""} {
-    lassign [fanout $net] sinks ports block_pins
-    if {[llength $sinks] == 0} {
-      set ends [expr {[lsearch -exact [string map {\\ ""} $block_pins] $bank_pin] >= 0}]
-      break
-    }
-    if {[llength $sinks] > 1} {
-      set problem "forks"
-    } elseif {$length > $scan_flops} {
-      set problem "loops"
-    } else {
-      incr length
-      set net [[[lindex $sinks 0] findITerm QN] getNet]
-      if {$net eq "NULL"} {
-        set problem "has an open QN"
-      }
-    }
-  }
+  lassign [follow [$scan_in getNet] $scan_flops] length problem ports block_pins
   if {$problem ne ""} {
     fail "segment $chain $problem after $length flops"
-  } elseif {!$ends} {
+  } elseif {[lsearch -exact $block_pins $bank_pin] < 0} {
     fail "segment $chain does not reach $bank_pin after $length flops"
   } elseif {$length > [dict get $target segment_max]} {
     fail "segment $chain has $length flops, over [dict get $target segment_max]"
