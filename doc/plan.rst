@@ -296,11 +296,23 @@ least 8 cycles.
 The top's flops are therefore shared out over all 50 chains. Each of the 40
 bank chains starts at the slice's scan input with a segment of top flops,
 which enters the bank at its own ``test_scan_in`` pin, and the top's own 10
-chains take the rest. With 533 flops in the longest bank chain, each segment
-holds 30 flops (the 30 nearest that bank pin, farthest first) and each of the
-top's chains 561 or 562, so the longest chain of the slice holds 563 flops.
-The segment size follows from the flop counts at stitching and balances the
-two kinds of chain.
+chains take the rest. The segment size follows from the flop counts at
+stitching and balances the two kinds of chain. With 6,948 top flops and 533
+flops in the longest bank chain, each segment holds 32 flops (the 32 nearest
+that bank pin) and each of the top's chains 566 or 567, so the longest chain
+of the slice holds 567 flops and a bank chain 565.
+
+The placement stitch fixes which flops form each chain or segment. Once the
+clock tree is built, each chain and segment is linked again in the order of
+its flops' clock arrival at FF, latest first, so that a link launches no
+earlier than it captures. Among the flops within 2 ps of the latest one left,
+the nearest to the last one linked comes next, which keeps the flops of one
+clock leaf together and the links short. A link may therefore capture up to
+2 ps after it launches, which the scan flop's own clock to output of about
+34 ps at FF covers. A collar observe flop never ends a chain. The first flop
+of a chain is its latest, so the link from the scan input pin is the
+hardest hold path of the chain, and the repair on the routed database pads
+it.
 
 Memories
 --------
@@ -463,12 +475,30 @@ top uses for its register, wire and buffers to or from the pin. The bank keeps
 943 - 566 - 28 = 349 ps for each path between a pin and its register. Flat
 timing checks the sum across the boundary.
 
-The minimum input delay is 0 from the mean clock arrival at the bank's
-registers, so the bank's hold repair assumes that an input changes no earlier
-than that mean arrival. A driver at the top must therefore launch late enough
-that its own clock arrival, clock-to-output and wire delay together are no
-less than the clock arrival at the bank's clock pin plus the bank's mean
-internal latency.
+Every input group of the bank has a minimum input delay of 15 ps from the
+mean clock arrival at the bank's registers, in every mode. The bank's hold
+repair therefore assumes that an input changes no earlier than 15 ps after
+that mean arrival, and the top must deliver it no earlier. Flat timing of
+release 1.0 at FF gave the earliest arrival of each group at the bank pins:
+
+==========  ========  ===========================================
+group       earliest  path
+==========  ========  ===========================================
+bist        27.7 ps   top BIST register, inverter, bank input buffer
+lookup      28.2 ps   pair lookup register, inverter, bank input buffer
+test        31.7 ps   scan enable buffer tree
+insert      32.6 ps   top insert register
+clear       39.4 ps   top initialization register
+reset       84.9 ps   top reset pipeline
+==========  ========  ===========================================
+
+The earliest of these paths holds no hold buffer at the top. Its launching
+register is clocked about 14 ps before the bank's mean, its clock to output is
+about 34 ps at FF and an inverter and the wire add about 8 ps. The budget of
+15 ps keeps 12.7 ps of that earliest arrival in hand for the top's clock
+tree and placement to move. Flat timing reports the earliest arrival of each
+group at each bank in every hold session and fails where one comes before
+15 ps.
 
 One path runs from a bank register straight to an SRAM pin at the top. The
 response of cycle 7 enables the pending-table read sampled at edge 8, so the
@@ -479,6 +509,28 @@ The hash reaches the banks through one register for each pair of banks. The
 lookup pins sit at the middle of each bank's edge, so a pair register at the
 spine's edge between the two banks of a side reaches both with about 60 um of
 wire. One register for all four banks would drive a net of at least 200 um.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, on the extracted routes after detailed routing, with
+the slow, typical and fast corners loaded, in one round for each mode (func,
+bist and shift at the slice, func and shift in the bank, whose BIST
+constraints are its functional ones). The stages before leave hold alone.
+Only ends whose hold slack is under a margin of 5 ps get cells, and only up
+to that margin, on top of the 8 ps hold uncertainty that the constraints
+carry. Release 1.0 repaired after the clock tree, after global routing and
+after detailed routing, each time to 10 ps and padding every end that met
+hold narrowly, so most repaired paths ended 20 to 50 ps above the required
+time.
+
+The margin covers the difference between the router's extraction, on which
+the repair times hold, and sign-off's. On the bank of the run hold recovery
+1 (run 9, repaired to 3 ps), the two read the 3,851 functional ends under
+20 ps at FF between 4.86 ps worse and 3.92 ps better at sign-off, 0.48 ps
+worse on average, and one end in a thousand was more than 4.12 ps worse.
+Sign-off read the worst end at +0.47 ps. The margin of 5 ps covers the
+worst of these differences.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -540,20 +592,24 @@ Frozen outline
 ~~~~~~~~~~~~~~
 
 The outline was fixed at RTL freeze from the synthesized counts and the
-routed bank. The bank's floorplan sizes its core from the scan netlist's cell
-area, grown by 18.3% for the clock tree, hold buffers and repairs (the growth
-that the first routed bank showed), the taps and the SRAMs, at 56%. Its width
-holds a 14 um west strip, three 30 um pin channels and six SRAM columns, and
-its height follows, rounded to the 2.16 um grid of the SRAMs' north edge. The
-slice's height is two banks and a channel of at most 10 um on the row grid,
-and its width is twice that.
+routed bank, and sized again for release 1.1 once hold was repaired only on
+the extracted routes. The bank's floorplan sizes its core from the scan
+netlist's cell area, grown by 9.9% for the clock tree, hold buffers and
+repairs (3,855.0 um2 in the scan netlist, 4,236.9 um2 routed in the run hold
+recovery 1; release 1.0 grew by 18.3%), the taps and the SRAMs, at 56%. Its
+width holds a 14 um west strip, three 30 um pin channels and six SRAM
+columns, and its height follows, rounded to the 2.16 um grid of the SRAMs'
+north edge. The slice's height is two banks and a channel of at most 10 um
+on the row grid, and its width is twice that.
 
-=========  ======================  ============  =============================================
-level      outline (um)            die (um2)     as built
-=========  ======================  ============  =============================================
-bank       204.336 x 114.480       23,392.4      56.3% utilization routed
-slice      477.900 x 238.950       114,194.2     channels 9.936 um, spine 69.228 um
-=========  ======================  ============  =============================================
+=========  ========  ======================  ============  ===============================
+level      release   outline (um)            die (um2)     channels and spine
+=========  ========  ======================  ============  ===============================
+bank       1.0       204.336 x 114.480       23,392.4
+bank       1.1       204.336 x 112.320       22,951.0
+slice      1.0       477.900 x 238.950       114,194.2     channels 9.936 um, spine 69.228 um
+slice      1.1       469.260 x 234.630       110,102.5     channels 9.984 um, spine 60.588 um
+=========  ========  ======================  ============  ===============================
 
 The banks stand flush with the die's edges, so there is no margin, and the
 spine is wider than the 40 um estimate because the bank came out taller than
@@ -587,10 +643,12 @@ a bank from west to east.
 Pins are planned at a spacing of two tracks, 0.096 um on M4 and M5 and
 0.128 um on M6 and M7. The 10 um mouth of a channel then offers 182 places on
 M4 and M6. That is enough for the 162 header pins but not for the 195 verdict
-and release pins, so both groups take a window of 20 um of their edge,
-centred on the channel. The pins beside a bank reach the channel through the 5 um margin. The
-324 core port pins over the spine have 728 places on M5 and M7, and a bank's
-430 pins have about 1,970 places along its 108 um edge.
+and release pins. The slice's pins are therefore placed one track apart, 0.048 um on
+M4 and 0.064 um on M6, and the 9.984 um mouth of release 1.1 offers 208 places
+on M4 and 156 on M6 for the 195 verdict and release pins. The
+324 core port pins over the spine have about 1,100 places on M5 and M7 at
+two tracks, and a bank's 430 pins have 2,047 places on M4 and M6 along its
+112.32 um edge.
 
 Inside a bank (shown in R0, pins on the west edge), the SRAMs are placed R0 or
 MY flush with the north edge. A macro's pins are on its left edge on M4, and
