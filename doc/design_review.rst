@@ -6,7 +6,10 @@ the fix that the specification now carries and the test or run that covers
 it. Rows DR-1 to DR-15 come from the design review of the plan, rows R2-1
 to R2-4 from a second reading of the fixed plan, and rows R3-1 to R3-5 from a
 reading of the first signed-off design (RTL, constraints, flow and run
-records). Testbench runs are named as
+records), rows R4-1 to R4-3 from a reading of release 1.0, and rows R5-1 to
+R5-10 from the review of the hold recovery and new outline of release 1.1,
+held on the requirements, the specification and a one-page description of
+the change, and row R5-11 from the recovery runs. Testbench runs are named as
 they are selected on the simulator's command line, and the Murphi models by
 their names under ``model/``. Results are kept in the run records.
 
@@ -255,4 +258,142 @@ their names under ``model/``. Results are kept in the run records.
        arrival that the bank's inputs assume; recovery is left to a later
        floorplan.
      - ``make hold-buffers`` on the final layouts (bank hold buffers 1)
-
+   * - R4-1
+     - moderate
+     - No run record showed a path of the signed-off layouts, so what binds
+       either level or flat timing could not be seen. The bank's worst setup
+       path in release 1.0 ran from ``test_scan_in[7]`` to an SI pin through
+       an ``HB1xp67`` hold cell that drove 13 fF with a 248 ps slew.
+     - The recovery record and the release 1.1 record give the three worst
+       setup paths at SS in func and the three worst hold paths at FF of
+       each level and of flat timing. The hold cell on the long scan wire
+       was a product of the repair after the clock tree, which chose it on
+       placement estimates before the wire was routed. Hold is now repaired
+       only on the extracted routes, where each cell is chosen for the
+       routed load.
+     - hold recovery 1, release 2
+   * - R4-2
+     - moderate
+     - The BIST fault check shorted two bits in the 256x32 SRAMs only, so
+       nothing showed that BIST flags a faulty bank tag or result SRAM, the
+       pending table or the scan detector at its own fail bit. Bank mutant
+       103 (every BIST access of way 0's result SRAM writes) was called
+       equivalent in legal use by reasoning only.
+     - The fault check plants the short in one macro of each SRAM type
+       (bank 1 tag way 2, bank 2 result way 0, pending table, node store,
+       scan detector), each expecting exactly its own fail bit. Mutant 103
+       applied by hand still lets BIST flag the short in way 0's result
+       SRAM, so the check does not catch it. The SRAM model returns the word
+       from before a write, so a march that also writes on its reads reads
+       the same data. Row R3-2 stands.
+     - BIST faults 1 (``make bist-fault``, ``sim-bist-fault`` in CI;
+       ``make bist-fault BIST_MUTANT=frc_bank_103`` shows the survivor)
+   * - R4-3
+     - minor
+     - The README named a tag ``release-1.0``, but a clone carries no tags.
+     - Releases are named by commit. The README gives the commands that
+       build release 1.0 from commit 24ee442.
+     - README, section Release 1.0
+   * - R5-1
+     - serious
+     - Hold was repaired and reported at FF only, while sign-off checks hold
+       at SS and TT as well, where skew and OCV on the clock are larger.
+     - The routed repair runs with the slow, typical and fast corners
+       loaded, so every corner is repaired to the margin, and the final
+       stage reports cover all three.
+     - hold recovery 1, sign-off's slack check at every corner
+   * - R5-2
+     - serious
+     - The 195 verdict and release pins do not fit the 9.984 um mouth of
+       the eastern channel at two tracks (182 places), and the specification
+       let the outer pins reach the channel through a 5 um margin that the
+       flush banks do not leave.
+     - The slice's pins are placed one track apart (0.048 um on M4,
+       0.064 um on M6), 364 places for 195 pins. The specification now says
+       so.
+     - layout check of the slice (every pin on its edge and layer)
+   * - R5-3
+     - moderate
+     - The margin of 13 ps under the earliest bank input was not bounded,
+       and the top repairs hold against the bank's views, not against the
+       15 ps budget.
+     - Flat timing reports the earliest arrival of each input group at
+       each bank in every hold session, and fails below 15 ps. On the
+       recovered layouts the earliest are 20.0 ps (test) and 25.0 ps
+       (lookup).
+     - flat timing in func, bist and shift (hold recovery 1), and its bad
+       case with budgets of 60 ps
+   * - R5-4
+     - moderate
+     - Ordered by clock alone, a chain could end on a flop far from its
+       scan output or from the bank's scan input, and the segment's last
+       flop on an early clock. At the slice ``test_scan_out[9]`` missed setup
+       by 73.5 ps after the clock tree, and moving a chain's end pin to
+       another flop changed the function where the end's buffers also fed
+       logic.
+     - Each chain keeps the first and last flops of the placement stitch,
+       and only SI pins move. The links between them are built from the end,
+       earliest clock first within 2 ps, nearest first.
+     - hold recovery 1 (runs 4 to 9), sign-off's equivalence and workload
+       checks on the final netlists, scan shift of all 50 chains
+   * - R5-5
+     - moderate
+     - BIST mode was not repaired, and the top's paths that exist only in
+       BIST (collar inputs of the pending table) missed hold by 7.2 ps in
+       flat timing.
+     - The routed repair runs one round for each mode: func, bist and shift
+       at the slice, func and shift in the bank, whose BIST constraints are
+       its functional ones.
+     - flat timing in bist (hold +5.1 ps, hold recovery 1)
+   * - R5-6
+     - moderate
+     - The 3 ps repair margin was guessed. With it, sign-off read the
+       bank's worst hold end at +0.47 ps, where the router had left
+       +3.09 ps.
+     - End by end, sign-off's extraction read hold between 4.86 ps worse
+       and 3.92 ps better than the router's. The margin is 5 ps, which the
+       specification derives from that spread.
+     - ``make hold-spread`` (hold recovery 1)
+   * - R5-7
+     - minor
+     - The specification gave segments of 30 flops and chains of 563 at
+       most, where the layouts hold segments of 32 and chains of 567.
+     - The specification takes the chain lengths from the stitched netlist.
+       The layout check of the slice traces the 40 segments into their
+       banks as well as the top's chains, where it had counted the segments'
+       1,280 flops as unchained.
+     - ``make check-layout-slice`` and its bad case
+   * - R5-8
+     - minor
+     - The SLVT share of each level rises as buffers are removed, against a
+       limit of 32%.
+     - Synthesis and the repairs use LVT cells only, and the final layout
+       checks count the share.
+     - final layout checks of both levels (project checks)
+   * - R5-9
+     - minor
+     - Placed utilization of the smaller bank lies close to the top of the
+       layout check's window of 50 to 55%.
+     - No change. The bank's floorplan utilization is 54.0% and its placed
+       utilization 54.8%.
+     - layout check of the bank
+   * - R5-10
+     - serious
+     - The top's results on the smaller outline were not stated. With a
+       spine of 60.6 um, the platform's 10 um macro halo left the top's
+       cells about 40 um, the placer packed them at 0.81, global routing
+       first overflowed on up to 70,814 tracks and the slice missed setup by
+       up to 43 ps.
+     - The slice's macro halo is the layout check's 2 um, and its repairs
+       before routing aim 40 ps beyond the 80 ps that global routing lost.
+     - hold recovery 1 (run 11: setup +15.5 ps, first overflow 45,675
+       tracks), slice sign-off
+   * - R5-11
+     - moderate
+     - Flat timing took the slice's port reference over every register of
+       the slice, banks included, where the slice's timing and the
+       integration notes count the budgets from the top's registers. On the
+       new layouts that read ``rst_n`` to ``hdr_ready`` at -3.0 ps.
+     - Flat timing takes the reference over the top's registers, by the
+       same rule as the constraints (+15.9 ps on that path).
+     - flat timing (hold recovery 1) and its three bad cases
