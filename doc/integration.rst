@@ -11,16 +11,18 @@ specification. These notes give what chip integration needs to place,
 power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
-records name them: the whole sign-off of each level (slice sign-off 2, bank
-sign-off 5, and release 1, the release run of commit 24ee442, whose layouts
-gave the same figures), the project's checks on a clean build of commit 76ab576
-(project checks 2, with its scan shift, final layout check, flat timing,
-clock report, capture timing and hold buffer count), the testbench runs that
-sign-off records (bench workload, bench bist), and the runs lookup rate 1,
-capture timing 2 and hand-off 2. The reset check is that of project
-checks 1. Figures read from the committed views name the commit that holds
-them, and hand-off 2 built views equal to them. Figures that involve the
-SRAMs are estimates (see Known limits).
+records name them. The layouts described here are those of hold recovery 1
+(commit f9ec860), whose flat timing and clock report give the figures across
+the bank boundary, and bank sign-off 6 signed off the bank on them. Slice
+sign-off 2, release 1 (the release run of commit 24ee442, whose layouts gave
+the same figures), the project's checks on a clean build of commit 76ab576
+(project checks 2, with its scan shift and capture timing), capture timing 2
+and hand-off 2 read the layouts of release 1.0. The other runs cited are the
+testbench runs that sign-off records (bench workload, bench bist), lookup
+rate 1, and the reset check of project checks 1. Figures read from the
+committed views name the commit that holds them, and bank sign-off 6 found
+the bank's committed views equal to those it built again from its layout.
+Figures that involve the SRAMs are estimates (see Known limits).
 
 Hand-off set
 ------------
@@ -107,23 +109,23 @@ Outline and pins
 =========  ======================  ============  ==========================================
 level      outline (um)            area (um2)    placement
 =========  ======================  ============  ==========================================
-slice      477.900 x 238.950       114,194.2     chip
-bank       204.336 x 114.480       23,392.4      four times in the slice, flush with the
+slice      469.260 x 234.630       110,102.5     chip
+bank       204.336 x 112.320       22,951.0      four times in the slice, flush with the
                                                  slice's west, east and south edges
 =========  ======================  ============  ==========================================
 
 ==============  ========================  ===========  ==============
 instance        origin in the slice (um)  orientation  bank pins face
 ==============  ========================  ===========  ==============
-``u_bank0``     0, 124.416                MY           east
-``u_bank1``     273.564, 124.416          R0           west
+``u_bank0``     0, 122.304                MY           east
+``u_bank1``     264.924, 122.304          R0           west
 ``u_bank2``     0, 0                      MY           east
-``u_bank3``     273.564, 0                R0           west
+``u_bank3``     264.924, 0                R0           west
 ==============  ========================  ===========  ==============
 
-The spine runs from x 204.336 to 273.564 um (69.228 um), and the channels
-between the north and south banks run from y 114.480 to 124.416 um
-(9.936 um, final layout check of project checks 2).
+The spine runs from x 204.336 to 264.924 um (60.588 um), and the channels
+between the north and south banks run from y 112.320 to 122.304 um
+(9.984 um, hold recovery 1).
 
 Slice pins
 ~~~~~~~~~~
@@ -132,20 +134,20 @@ Each interface has a window on one edge. Pins on the west and east edges
 sit at the mouths of the channels, and pins on the north and south edges over
 the spine, at least 1 um from the banks. Positions are pin centres, measured
 from the slice's lower left corner in R0, as the slice's LEF view committed
-at commit 33235d4 places them.
+at commit 5b22d31 places them.
 
 =================================  =====  =====  ======  =====================
 interface                          pins   edge   layers  span (um)
 =================================  =====  =====  ======  =====================
-header, ``hdr_``                   162    west   M4, M6  y 114.588 to 124.304
-verdict, ``vrd_``                  97     east   M4, M6  y 116.172 to 124.284
-release, ``rel_``                  98     east   M4, M6  y 114.588 to 124.304
-miss, ``mis_``                     130    north  M5, M7  x 219.920 to 249.808
-result, ``res_``                   194    north  M5, M7  x 221.840 to 260.048
-scan chains                        100    south  M5, M7  x 205.356 to 272.556
-test controls                      5      south  M5, M7  x 215.868 to 240.144
-``clk``                            1      south  M5      x 237.228
-``rst_n``                          1      south  M7      x 247.376
+header, ``hdr_``                   162    west   M4, M6  y 112.428 to 122.192
+verdict, ``vrd_``                  97     east   M4, M6  y 113.868 to 122.028
+release, ``rel_``                  98     east   M4, M6  y 112.428 to 122.192
+miss, ``mis_``                     130    north  M5, M7  x 209.676 to 241.980
+result, ``res_``                   194    north  M5, M7  x 239.292 to 259.116
+scan chains                        100    south  M5, M7  x 205.356 to 263.916
+test controls                      5      south  M7      x 216.144 to 246.288
+``clk``                            1      south  M7      x 237.008
+``rst_n``                          1      south  M5      x 242.940
 =================================  =====  =====  ======  =====================
 
 The scan chains are ``test_scan_in[49:0]`` and ``test_scan_out[49:0]``, and
@@ -173,13 +175,13 @@ south edge.
 ============================  =====  ======  ======================
 interface                     pins   layers  span (um)
 ============================  =====  ======  ======================
-lookup and response           188    M4, M6  y 4.880 to 113.388
-insert queue                  184    M4, M6  y 8.844 to 113.676
-initialization walk           9      M4, M6  y 70.416 to 113.296
-BIST                          25     M4, M6  y 27.280 to 71.532
-scan (``test_``)              22     M4, M6  y 5.292 to 107.244
-``clk``                       1      M4      y 71.628
-``rst_n``                     1      M6      y 61.712
+lookup and response           188    M4, M6  y 3.372 to 111.276
+insert queue                  184    M4, M6  y 9.132 to 111.468
+initialization walk           9      M4, M6  y 60.396 to 108.048
+BIST                          25     M4, M6  y 23.056 to 69.228
+scan (``test_``)              22     M4, M6  y 4.496 to 110.796
+``clk``                       1      M6      y 70.416
+``rst_n``                     1      M4      y 60.492
 ============================  =====  ======  ======================
 
 Power
@@ -187,7 +189,8 @@ Power
 
 The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply
 pins are the M9 straps, and the bank's are its M6 straps, which the slice's
-M7 straps join.
+M7 straps join. The pins below and the M8 straps are those of the LEF views
+committed at commit 5b22d31.
 
 =====  ======  =====  ==================================================================
 level  net     layer  pins
@@ -196,8 +199,9 @@ slice  VDD     M9     19 straps, 1.6 um wide and full height, x 12.4 + 25 k to
                       14.0 + 25 k um (k = 0 to 18)
 slice  VSS     M9     19 straps, 1.6 um wide and full height, x 9.2 + 25 k to
                       10.8 + 25 k um
-bank   VDD     M6     22 straps, 0.288 um wide and full width, y 0.753 + 5.4 k um upwards
-bank   VSS     M6     22 straps, 0.288 um wide and full width, y 0.369 + 5.4 k um upwards
+bank   VDD     M6     21 straps, 0.288 um wide and full width, y 0.753 + 5.4 k um
+                      (k = 0 to 20)
+bank   VSS     M6     21 straps, 0.288 um wide and full width, y 0.369 + 5.4 k um
 =====  ======  =====  ==================================================================
 
 The slice's grid is built as follows. Pitches repeat a pair of one ``VDD``
@@ -220,9 +224,9 @@ M9     vertical    straps, supply pins              1.6         1.6        25.0 
 =====  ==========  ===============================  ==========  =========  =========  =========
 
 The M8 straps lie at y 1.2 + 5.4 k to 2.8 + 5.4 k um for ``VSS`` and
-3.8 + 5.4 k to 5.4 + 5.4 k um for ``VDD``, 44 of each. Vias from M6 to M7 use
-a cut pitch of 0.078 um and those from M8 to M9 0.114 um, because the default
-arrays stand closer than the kit's cut spacing allows.
+3.8 + 5.4 k to 5.4 + 5.4 k um for ``VDD`` (k = 0 to 42), 43 of each. Vias
+from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um,
+because the default arrays stand closer than the kit's cut spacing allows.
 
 The chip grid must connect to each M9 strap of both nets, from the Pad layer
 above or with chip straps laid over them. M9 elsewhere over the slice is
@@ -234,7 +238,7 @@ straps and need no connection.
 =====  ============================  ============  =======  ================
 level  power on the workload         static drop   limit    run
 =====  ============================  ============  =======  ================
-bank   42.6 mW                       0.18%         0.6%     bank sign-off 5
+bank   42.2 mW                       0.18%         0.6%     bank sign-off 6
 slice  206.8 mW, of which 191.2 mW   2.01% (VDD)   2.4%     slice sign-off 2
        in the banks and SRAMs
 =====  ============================  ============  =======  ================
@@ -251,20 +255,20 @@ Clock
 delay are given by the Liberty views, which tabulate the insertion delay as a
 minimum and a maximum clock tree path against the input transition at the
 pin. The values below are those of a rising edge with an input transition of
-20 ps, from the Liberty views committed at commit 33235d4.
+20 ps, from the Liberty views committed at commit 5b22d31.
 
 =====  ======  ========  ===================  ===================
 level  corner  pin load  min clock tree path  max clock tree path
 =====  ======  ========  ===================  ===================
-slice  SS      11.60 fF  322.1 ps             418.1 ps
-slice  TT      11.78 fF  243.5 ps             313.6 ps
-slice  FF      12.06 fF  198.8 ps             254.1 ps
-bank   SS      7.86 fF   213.9 ps             253.4 ps
-bank   TT      8.04 fF   158.6 ps             190.2 ps
-bank   FF      8.31 fF   126.9 ps             156.2 ps
+slice  SS      2.35 fF   312.2 ps             397.5 ps
+slice  TT      2.53 fF   235.7 ps             296.6 ps
+slice  FF      2.81 fF   190.7 ps             238.6 ps
+bank   SS      7.12 fF   216.5 ps             255.0 ps
+bank   TT      7.21 fF   157.4 ps             189.8 ps
+bank   FF      7.35 fF   123.5 ps             153.5 ps
 =====  ======  ========  ===================  ===================
 
-The clock report of project checks 2 gives the arrival at the slice's
+The clock report of hold recovery 1 gives the arrival at the slice's
 registers from the ``clk`` pin, late at SS and early at FF, with derates and
 the slice's parasitics. The port registers are the top registers on paths
 from input ports or to output ports, and they are the reference of the port
@@ -274,22 +278,22 @@ and are not counted.
 =================================  ======  =========  ======  ======  ======  ======
 registers                          corner  count      min     mean    max     skew
 =================================  ======  =========  ======  ======  ======  ======
-port registers                     SS      824        389.9   400.3   419.4   29.5
-port registers                     FF      824        202.5   208.6   222.8   20.3
-all top registers                  SS      6,820      388.7   402.7   425.1   36.3
-all top registers                  FF      6,820      202.5   210.5   229.6   27.1
-bank registers, flat, four banks   SS      4 x 5,121  373.3           434.0
-bank registers, flat, four banks   FF      4 x 5,121  195.3           230.4
+port registers                     SS      829        347.4   359.2   373.3   25.9
+port registers                     FF      829        180.9   187.4   194.4   13.5
+all top registers                  SS      6,820      347.4   359.0   376.3   29.0
+all top registers                  FF      6,820      180.9   187.9   202.6   21.7
+bank registers, flat, four banks   SS      4 x 5,121  363.4           403.5
+bank registers, flat, four banks   FF      4 x 5,121  188.8           212.4
 =================================  ======  =========  ======  ======  ======  ======
 
 All values are in ps. Across the bank boundary the skew from a top register
-to the bank register that it sends to ranged from -27.4 to +34.0 ps at SS
-and from -12.3 to +22.3 ps at FF, and from a bank register to the top
-register from -25.3 to +21.5 ps at SS and from -15.9 to +8.2 ps at FF, over
-the four banks (project checks 2). Slice sign-off 2 read a port register
+to the bank register that it sends to ranged from +3.4 to +46.9 ps at SS
+and from +2.2 to +26.6 ps at FF, and from a bank register to the top
+register from -45.0 to -5.6 ps at SS and from -21.9 to -3.2 ps at FF, over
+the four banks (hold recovery 1). Slice sign-off 2 read a port register
 skew of 15.8 ps with a mean latency of 375.5 ps at SS, and a clock slew of
-31.8 ps at TT. Bank sign-off 5 read a port register skew of 14.2 ps with a
-mean latency of 245.1 ps at SS, and a clock slew of 27.7 ps at TT.
+31.8 ps at TT. Bank sign-off 6 read a port register skew of 15.2 ps with a
+mean latency of 247.8 ps at SS, and a clock slew of 27.9 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
 sink with the insertion delay of its Liberty view, so that the slice's port
@@ -352,27 +356,44 @@ Each bank port is registered inside the bank near its pin. The slice takes
 the bank keeps 943 - 566 - 28 = 349 ps for each path between a pin and its
 register. In shift mode the fraction is kept, 3,000 ps of the 5 ns period.
 As at the slice, the delays count from the mean clock arrival at the bank's
-port registers (245.7 ps after the bank's ``clk`` pin at SS and 145.8 ps at
-FF in hand-off 2), each input is driven by ``BUFx4_ASAP7_75t_L`` and each
-output drives 5 fF. With minimum delays of 0 ps, a top register that drives
-a bank input must launch late enough that its data reaches the pin no earlier
-than the bank's mean internal latency after the clock reaches the bank's
-``clk`` pin, as the slice specification states in section Bank budgets.
+port registers (247.8 ps after the bank's ``clk`` pin at SS and 144.6 ps at
+FF in bank sign-off 6), each input is driven by ``BUFx4_ASAP7_75t_L`` and
+each output drives 5 fF. Each input has a minimum delay of 15 ps in every
+mode, and each output one of 0 ps. A top register that drives a bank input
+must therefore deliver it no earlier than 15 ps after the bank's mean
+register clock, as the slice specification derives in section Bank budgets.
 
 ====================================  ===  ==========  ==========
 ports                                 dir  delay, max  delay, min
 ====================================  ===  ==========  ==========
-lookup, ``lkp_*``                     in   566 ps      0 ps
+lookup, ``lkp_*``                     in   566 ps      15 ps
 response, ``rsp_*``                   out  566 ps      0 ps
-insert queue, ``ins_*`` inputs        in   566 ps      0 ps
+insert queue, ``ins_*`` inputs        in   566 ps      15 ps
 ``ins_ready``, ``ins_wait``           out  566 ps      0 ps
-initialization walk, ``clr_*``        in   566 ps      0 ps
-BIST, ``bist_*`` inputs               in   566 ps      0 ps
+initialization walk, ``clr_*``        in   566 ps      15 ps
+BIST, ``bist_*`` inputs               in   566 ps      15 ps
 ``bist_fail``                         out  566 ps      0 ps
-scan, ``test_*`` inputs               in   566 ps      0 ps
+scan, ``test_*`` inputs               in   566 ps      15 ps
 ``test_scan_out``                     out  566 ps      0 ps
-``rst_n``                             in   566 ps      0 ps
+``rst_n``                             in   566 ps      15 ps
 ====================================  ===  ==========  ==========
+
+Flat timing checks the minimum input delay at each bank in every hold
+session. The table gives the earliest arrival of each input group after the
+bank's mean register clock, over the four banks at FF in func mode (hold
+recovery 1). Bist mode gave the same arrivals, and shift mode each one
+0.2 ps later.
+
+==============================  ================
+inputs                          earliest arrival
+==============================  ================
+lookup, ``lkp_*``               25.0 ps
+insert queue, ``ins_*``         40.3 ps
+initialization walk, ``clr_*``  48.9 ps
+BIST, ``bist_*``                28.4 ps
+scan, ``test_*``                20.0 ps
+``rst_n``                       88.4 ps
+==============================  ================
 
 Timing figures
 ~~~~~~~~~~~~~~
@@ -386,24 +407,25 @@ figures cover shift, capture and the scan enable's own paths.
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
 ==========================  ===============  =============  ======================
-setup, bank                 func, bist       +98.7 ps       bank sign-off 5
-hold, bank                  shift            +12.0 ps       bank sign-off 5
+setup, bank                 func, bist       +75.8 ps       bank sign-off 6
+hold, bank                  all modes        +3.2 ps        bank sign-off 6
 setup, slice                func, bist       +27.3 ps       slice sign-off 2
 hold, slice                 all modes        +11.5 ps       slice sign-off 2
-setup, flat                 func             +14.8 ps       project checks 2
-setup, flat                 bist             +14.7 ps       project checks 2
-setup, flat                 shift            +2,257.8 ps    project checks 2
-hold, flat                  all modes        +12.1 ps       project checks 2
+setup, flat                 func             +15.9 ps       hold recovery 1
+setup, flat                 bist             +15.8 ps       hold recovery 1
+setup, flat                 shift            +2,751.4 ps    hold recovery 1
+hold, flat                  all modes        +5.1 ps        hold recovery 1
 setup, bank                 shift            +694.5 ps      capture timing 2
 hold, bank                  shift            +12.1 ps       capture timing 2
 setup, slice                shift            +3,305.0 ps    capture timing 2
 hold, slice                 shift            +11.7 ps       capture timing 2
 ==========================  ===============  =============  ======================
 
-The flow repairs hold in shift mode with ``test_scan_en`` free, after the
-clock tree of each level (commit 4d28d5c). Capture timing 2 found no
-endpoint missing setup or hold in any mode at either level, among them the
-scan enable pins, the scan links and the collars' observe flops.
+The flow repairs hold once, on the extracted routes after detailed routing,
+in one round for each mode, so the shift round has ``test_scan_en`` free
+(hold recovery 1). Capture timing 2 found no endpoint missing setup or hold
+in any mode at either level, among them the scan enable pins, the scan links
+and the collars' observe flops.
 
 Reset
 -----
@@ -483,14 +505,14 @@ was 32 flops in project checks 2.
 ===========  ======================  ======================  ==========================
 chains       inputs, x (um)          outputs, x (um)         contents
 ===========  ======================  ======================  ==========================
-0 to 9       215.196 to 238.736      205.392 to 205.904      top segment, ``u_bank0``
-10 to 19     246.156 to 261.776      272.028 to 272.528      top segment, ``u_bank1``
-20 to 29     214.864 to 236.316      205.452 to 205.884      top segment, ``u_bank2``
-30 to 39     241.740 to 260.892      272.016 to 272.272      top segment, ``u_bank3``
-40 to 49     205.356 to 272.556      222.108 to 258.492      top only
+0 to 9       205.356 to 233.100      205.456 to 205.904      top segment, ``u_bank0``
+10 to 19     240.912 to 263.888      263.532 to 263.868      top segment, ``u_bank1``
+20 to 29     208.208 to 245.840      205.392 to 205.776      top segment, ``u_bank2``
+30 to 39     240.588 to 262.092      263.340 to 263.772      top segment, ``u_bank3``
+40 to 49     216.336 to 263.916      217.232 to 253.072      top only
 ===========  ======================  ======================  ==========================
 
-The pin positions are those of the LEF view committed at commit 33235d4. The
+The pin positions are those of the LEF view committed at commit 5b22d31. The
 chain lengths below are those of the scan shift of project checks 2, which
 shifted a random sequence through each chain of the final netlists and found
 all 50 chains passing. No chain may hold more than 600 flops.
@@ -600,13 +622,10 @@ These items are known and do not fail any check:
 * The bank's Liberty views are written in functional mode, so the
   ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
   check in them. Across the bank boundary these pins are timed only by flat
-  timing, which passes shift mode at FF with +12.1 ps (project checks 2).
-* The spine is 69.2 um wide against the 40 um estimate of the slice
+  timing, which passes shift mode at FF with +5.1 ps (hold recovery 1).
+* The spine is 60.6 um wide against the 40 um estimate of the slice
   specification, since the 2:1 outline fixes the slice's width from the
   bank, which came out taller than estimated.
-* Flat timing takes the port reference over all registers of the slice,
-  the banks' included, while sign-off of the slice takes it over the top's
-  registers alone. Both pass.
 * Release 1 caught 28 of the bank's 30 mutants and 18 of its 20 mutants in
   control logic, and 29 of 30 and 19 of 20 at the top. The slice's two
   survivors, the release engine's clear and the node store's capture
