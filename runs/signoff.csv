@@ -21,15 +21,15 @@ frc_slice,bench_inserts_per_kcycle,251
 frc_slice,bench_lookups_per_kcycle,1000
 frc_slice,bench_misses_per_kcycle,246
 frc_slice,bench_verdict_latency_cycles,11
-frc_slice,cell_area_um2,5680.41
-frc_slice,core_area_um2,114194
-frc_slice,die_area_um2,114194
+frc_slice,cell_area_um2,5402.46
+frc_slice,core_area_um2,110102
+frc_slice,die_area_um2,110102
 frc_slice,excepted_endpoints,0
 frc_slice,exceptions,3
-frc_slice,hold_slack_ns,0.01146
+frc_slice,hold_slack_ns,0.003694
 frc_slice,period_ns,0.943
-frc_slice,power_mw,206.797
-frc_slice,setup_slack_ns,0.027304
-frc_slice,synth_cells,24570
-frc_slice,timed_endpoints,54293
-frc_slice,wire_length_um,502800
+frc_slice,power_mw,205.261
+frc_slice,setup_slack_ns,0.019129
+frc_slice,synth_cells,24648
+frc_slice,timed_endpoints,54339
+frc_slice,wire_length_um,492794
