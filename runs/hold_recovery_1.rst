@@ -187,3 +187,37 @@ wires, and the routed repair chooses its cells on the routed loads. Hold
 binds on scan links that carry no hold cell, which the router read at
 +5 ps or more and sign-off 1.8 ps lower, within the spread of ``make
 hold-spread``.
+
+From slice sign-off 3 (the slice of run 11, banks by their views) and from
+flat timing of run 11:
+
+.. code-block:: text
+
+   slice, setup, func, SS
+   +19.1  rst_n to u_header.hdr_ready, 8 stages; AND3x2 74.2, AO32x2 59.1, HB4xp67 58.6
+   +22.1  rel_ready to u_miss_handler.u_result_path.s2_tail[1], 12 stages; OA331x2 58.4, AO222x2 54.2, OA332x2 49.9
+   +25.9  rel_ready to u_miss_handler.u_result_path.s2_tail[5], 14 stages; OA331x2 50.8, AO332x1 47.2, BUFx12f 44.9
+   slice, hold, FF (func, bist and shift alike)
+   +3.7   u_miss_handler.u_decision.node_write_valid to the node store SRAM, 5 stages; SDFHx1 28.9, OR2x4 26.9, BUFx2 17.2
+   +4.0   u_miss_handler.u_decision.store_tuple[1112] to store_tuple[449] SI, QN straight to SI
+   +4.0   u_miss_handler.u_decision.store_tuple[1501] to store_tuple[1085] SI, QN straight to SI
+   flat, setup, func, SS
+   +15.9  rst_n to u_header.hdr_ready, 8 stages; AND3x2 75.1, AO32x2 60.6, HB4xp67 59.2
+   +20.9  u_bank0/reset_n_q to test_scan_out[7], 10 stages; SDFHx1 78.5, INVx1 58.6, BUFx2 43.6
+   +21.8  rst_n to u_miss_handler.u_fifo.mis_valid, 7 stages; HB4xp67 77.4, OA211x2 71.4, BUFx3 56.2
+   flat, hold, FF (func, bist and shift alike)
+   +5.1   u_bank2/u_queue.g_history[1].tuple_q[94] to g_history[0].tuple_q[93] SI, QN straight to SI
+   +5.1   the same link in u_bank0
+   +5.1   the same link in u_bank1
+
+The slice's setup binds on the reset input to the header's ready flop, whose
+path holds an ``HB4xp67`` of 59 ps. That hold cell serves the port's minimum
+delay of 0 ps, and a minimum input delay for ``rst_n`` derived as the bank's
+were, or a reset register nearer the west edge, would move it. The next
+paths run from ``rel_ready`` into the result path's stage 2, which bound the
+placed slice before. Release 1.0's slice bound at +27.3 ps on the decision's
+slot pointer to ``u_slots.response_result``, which now lies beyond the three
+worst. Hold at both levels and flat binds on unbuffered scan links, and at
+the top on the node store's write enable, within the 5 ps margin less the
+extraction spread.
+
