@@ -139,6 +139,15 @@ over the top's registers as the slice's own timing takes it:
    shift  slow    setup     2751.4         0.0        0     11  PASS
    shift  fast    hold         5.1         0.0        0     13  PASS
 
+The project's other checks on run 11 passed (``make project-checks``
+without the hand-off set): the scan shift simulation of the bank's 10 chains
+(532 or 533 flops) and the slice's 50 (564 to 567), the final layout checks
+(SLVT share 0.00% at both levels, bank utilization 55.61%, channels 9.984 um,
+banks flush with the die edges), capture timing of every mode (shift hold
++5.1 ps at both levels) and the hold buffer count, each with its bad input
+failing as it must. The layout check of the placed slice now also traces the
+40 segments into their banks.
+
 The earliest arrival of each bank input group, after the bank's mean
 register clock, at FF in func (bist alike, shift 0.2 ps later), against the
 budget of 15 ps: bist 28.4, clear 48.9, insert 40.3, lookup 25.0, reset

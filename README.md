@@ -24,51 +24,52 @@ controller and five SRAMs.
 Both levels are routed to GDS, and their hand-off views are built by make.
 **RTL freeze is declared** at commit c474135: from there on an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The outlines are frozen with it and stand as sign-off goals on the
-die area: the bank is 204.336 x 114.480 um (23,392.4 um2) and the slice
-477.900 x 238.950 um (114,194.2 um2).
-
-**Both levels are signed off again after the closure review** (rows R3-1 to
-R3-5 of the design review). The review's changes are: a duplicate result of
-one miss is released untracked and counted in `CNT_DUPLICATES` (RTL change
-for R3-4), shift mode leaves `test_scan_en` free and the flow repairs hold on
-its pins (R3-1), and the testbench has runs for the lookup rate at its
-stated maxima, for duplicate results and for the mutant survivors (R3-2,
-R3-3). A clean clone of commit 76ab576 built both levels from synthesis to
-GDS and views, and its whole sign-off runs with `--record` gave bank
-sign-off 5 (SIGNOFF PASS) and slice sign-off 2 (SIGNOFF PASS), with nothing in
-`signoff/pending`. The same clone ran the project's checks (project checks
-2) and built the hand-off set (hand-off 2). The records are
-`runs/signoff_2.rst`, `runs/project_checks_2.rst` and `runs/handoff_2.rst`.
+commit. The outlines were frozen with it at 204.336 x 114.480 um for the bank
+and 477.900 x 238.950 um for the slice, and the die area of each stands as a
+sign-off goal.
 
 **Release 1.0 is made** at commit 24ee442 (section Release 1.0 below).
 
-The figures below come from those runs and release 1, as named in the last
+**Hold is recovered and both levels are re-outlined.** Hold is now repaired
+once, on the extracted routes, to a margin of 5 ps, the scan chains are
+linked by clock arrival after the tree, and the bank's inputs have a minimum
+delay of 15 ps (rows R5-1 to R5-11 of the design review, run record
+`runs/hold_recovery_1.rst`). A bank holds 544 hold buffers instead of 5,951
+and the top 749 instead of 5,928. The bank is 204.336 x 112.320 um
+(22,951.0 um2) and the slice 469.260 x 234.630 um (110,102.5 um2), both
+below their frozen goals. Whole sign-off runs with `--record` gave bank
+sign-off 6 and slice sign-off 3, both SIGNOFF PASS, with nothing in
+`signoff/pending`. Release 1.1 is to be made from these layouts.
+
+The figures below come from those runs, flat timing and the project's checks
+of the recovery (hold recovery 1) and release 1, as named in the last
 column.
 Figures that involve the SRAMs rest on their typical-only timing
 views with a 10% derate and are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +98.7 ps (SS), hold +12.0 ps (FF, shift) | bank sign-off 5 |
-| clock, slice | as above, bank by its views | setup +27.3 ps (SS), hold +11.5 ps (FF), every mode | slice sign-off 2 |
-| clock, flat | as above, both netlists with their parasitics | setup +14.8 ps (func), +14.7 ps (bist); hold +12.6 ps (func, bist), +12.1 ps (shift) | project checks 2 |
-| scan capture | shift timed with `test_scan_en` free | no miss; shift hold +12.1 ps (bank), +11.7 ps (top) | capture timing 2 |
+| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +75.8 ps (SS), hold +3.2 ps (FF) | bank sign-off 6 |
+| clock, slice | as above, bank by its views | setup +19.1 ps (SS), hold +3.7 ps (FF), every mode | slice sign-off 3 |
+| clock, flat | as above, both netlists with their parasitics | setup +15.9 ps (func), +15.8 ps (bist); hold +5.1 ps in every mode | hold recovery 1 |
+| bank input budgets | no input earlier than 15 ps after the bank's mean clock | earliest 20.0 ps (test), 25.0 ps (lookup) at FF | hold recovery 1 |
+| scan capture | shift timed with `test_scan_en` free | no miss; shift hold +5.1 ps at both levels | hold recovery 1 |
 | verdict latency | 14 cycles at most | 11 | bench workload |
 | lookups | 1000 per 1000 cycles | 1000 (workload), 1000 at the stated maxima over 10,000 cycles | bench workload, bench max_rate |
 | misses, parked included | at least 240 per 1000 cycles | 246 (workload), 250 (max_rate) | bench workload, bench max_rate |
 | inserts | at least 240 per 1000 cycles | 251 (workload), 250 (max_rate) | bench workload, bench max_rate |
 | BIST | under 5,000 cycles, 37 SRAMs | 3,603 cycles | bench bist |
-| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 33,437 placed | bank sign-off 5 |
-| top size | 17,000 cells planned, 34,000 ceiling | 24,570 synthesized, 6,948 of them registers | slice sign-off 2 |
-| scan chains | at most 600 flops | 50 chains, all shift, longest 567 | project checks 2 |
-| bank utilization | 56% | 56.4% routed | bank sign-off 5 |
-| channels | at most 10 um | 9.936 um | project checks 2 |
-| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | bank sign-off 5, slice sign-off 2 |
-| SLVT share | at most 32% per level | 0% at both (LVT only) | project checks 2 |
-| coverage | 90% of lines and branches | bank 98.7% and 100%, slice 100% and 100% | release 1 |
-| mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | release 1 |
-| hold buffers | none specified | 5,951 in a bank, 5,928 at the top | bank hold buffers 1 |
+| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 28,257 placed | bank sign-off 6 |
+| top size | 17,000 cells planned, 34,000 ceiling | 24,648 synthesized, 6,948 of them registers | slice sign-off 3 |
+| scan chains | at most 600 flops | 50 chains, all shift, longest 567 | hold recovery 1 |
+| bank utilization | 56% | 55.6% routed | bank sign-off 6 |
+| channels | at most 10 um | 9.984 um | hold recovery 1 |
+| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | bank sign-off 6, slice sign-off 3 |
+| workload power | none specified | bank 42.2 mW, slice 205.3 mW with its banks | bank sign-off 6, slice sign-off 3 |
+| SLVT share | at most 32% per level | 0% at both (LVT only) | hold recovery 1 |
+| coverage | 90% of lines and branches | bank 98.7% and 100%, slice 100% and 100% | bank sign-off 6, slice sign-off 3 |
+| mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | bank sign-off 6, slice sign-off 3 |
+| hold buffers | at most 2,000 in a bank and 2,000 at the top | 544 in a bank, 749 at the top | hold recovery 1 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
 
 ## Release 1.0
@@ -144,19 +145,21 @@ Nothing stands in `signoff/pending`. These are known and not failing:
   4 cycles (lookup rate 1). Random misses above that limit, 7 or 8 bank
   misses among 12 descriptors, cost 2 or 3 cycles, which is the 999 of two
   workload seeds out of ten.
-- Hold repair fills about a fifth of each bank (5,951 buffers, 59% of them on
-  scan links and 15% behind the ports, bank hold buffers 1). The outline was
-  sized with them; recovery needs a later floorplan.
+- Hold repair leaves 544 buffers in a bank and 749 at the top (hold
+  recovery 1). Of the top's, 281 sit at SRAM inputs, whose typical-only view
+  asks about 50 ps of hold at FF. The slice's worst setup path holds a hold
+  cell of 59 ps behind `rst_n`, whose minimum input delay is 0 ps.
 - The banks' timing views are written in func mode, so at the slice level
   the banks' `test_scan_en` and `test_scan_in[9]` pins carry no check in
-  shift. Flat timing in shift covers them (hold +12.1 ps, project checks 2).
+  shift. Flat timing in shift covers them (hold +5.1 ps, hold recovery 1).
 - The hand-off constraints were read by the open OpenROAD only, and
   compared at SS (setup) and FF (hold) only (hand-off 2).
-- The spine is 69.2 um wide against the plan's 40 um estimate, since the
-  2:1 rule fixes the slice's width from the taller bank.
-- Flat timing takes its port reference over all registers of the slice, the
-  banks' included, while the slice's sign-off takes it over the top's
-  registers alone; both pass.
+- The spine is 60.6 um wide against the plan's 40 um estimate, since the
+  2:1 rule fixes the slice's width from the taller bank. The slice's repairs
+  before routing aim 40 ps beyond zero, because global routing there read
+  setup up to 80 ps worse than the estimates after the tree.
+- The repair margin of 5 ps rests on one measured spread between the flow's
+  extraction and sign-off's, on one bank layout at FF in func.
 - Capture mode of scan and the timing of shift are covered by static timing
   (capture timing 2) and the shift simulation of every chain, not by a
   simulation of capture.
