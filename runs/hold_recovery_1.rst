@@ -120,6 +120,16 @@ master                   bank run 11                     top run 11
 ``BUFx4_ASAP7_75t_L``    11                              9
 =======================  ==============================  ==============================
 
+What remains has these causes. In the bank, 390 buffers sit on scan links
+between flops of different clock leaves, where the 2 ps window of the order
+lets a link capture later than it launches, and on the first link of each
+chain, from the scan input port to the chain's latest flop. 110 sit behind
+input ports, whose 15 ps budget is still short of the registers' hold time
+and the 5 ps margin at some pins, and 39 on D pins driven by logic. At the
+top, 281 sit at SRAM inputs, 328 on scan links (the same two kinds as in the
+bank), and 134 behind the top's own ports, whose minimum input delays are
+0 ps. Skew across the bank boundary needed one buffer, on the scan enable.
+
 Release 1.0's were mostly ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``BUFx4``
 (1,810, 1,581, 1,489 and 1,067 in the bank). At the top the SRAM pins keep
 281 buffers, whose inputs need about 50 ps of hold at FF on the SRAMs'
@@ -164,10 +174,16 @@ slice outline (um)                     477.900 x 238.950    469.260 x 234.630
 slice die area (um2)                   114,194.2            110,102.5
 spine, channels (um)                   69.228, 9.936        60.588, 9.984
 top cells, routed                      42,072               34,425
+bank setup at SS, hold at FF (ps)      +98.7, +12.0         +75.8, +3.2
+slice setup at SS, hold at FF (ps)     +27.3, +11.5         +19.1, +3.7
+bank, slice workload power (mW)        42.5, 206.7          42.2, 205.3
+bank, slice static drop                0.18%, 2.01%         0.18%, 2.01%
 =====================================  ===================  ===================
 
 The release 1.0 column for cells and the bank's floorplan utilization comes
-from the rebuild of release 1.0 on this machine.
+from the rebuild of release 1.0 on this machine, its slack, power and drop
+from release 1, and the run 11 column's slack, power and drop from bank
+sign-off 6 and slice sign-off 3.
 
 Worst paths
 -----------
