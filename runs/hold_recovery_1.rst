@@ -120,10 +120,12 @@ master                   bank run 11                     top run 11
 ``BUFx4_ASAP7_75t_L``    11                              9
 =======================  ==============================  ==============================
 
-What remains has these causes. In the bank, 390 buffers sit on scan links
-between flops of different clock leaves, where the 2 ps window of the order
-lets a link capture later than it launches, and on the first link of each
-chain, from the scan input port to the chain's latest flop. 110 sit behind
+What remains has these causes. In the bank, 390 buffers sit on scan links.
+375 of them are on links between flops of different clock leaves, where
+the 2 ps window of the order lets a link capture later than it launches,
+and none is on a link between two flops of one leaf. The other 15 sit on the
+first link of six chains, from the scan input port to the chain's latest
+flop. 110 sit behind
 input ports, whose 15 ps budget is still short of the registers' hold time
 and the 5 ps margin at some pins, and 39 on D pins driven by logic. At the
 top, 281 sit at SRAM inputs, 328 on scan links (the same two kinds as in the
