@@ -130,7 +130,8 @@ input ports, whose 15 ps budget is still short of the registers' hold time
 and the 5 ps margin at some pins, and 39 on D pins driven by logic. At the
 top, 281 sit at SRAM inputs, 328 on scan links (the same two kinds as in the
 bank), and 134 behind the top's own ports, whose minimum input delays are
-0 ps. Skew across the bank boundary needed one buffer, on the scan enable.
+0 ps. One buffer, on the scan enable's tree, counts under bank pins, so skew
+across the bank boundary is no longer a cause.
 
 Release 1.0's were mostly ``BUFx2``, ``HB1xp67``, ``HB2xp67`` and ``BUFx4``
 (1,810, 1,581, 1,489 and 1,067 in the bank). At the top the SRAM pins keep
