@@ -13,11 +13,11 @@ power, clock, time and test the slice.
 Each measured figure names the run that produced it, as the project's run
 records name them. The layouts described here are those of hold recovery 1
 (commit f9ec860), whose flat timing and clock report give the figures across
-the bank boundary, and bank sign-off 6 signed off the bank on them. Slice
-sign-off 2, release 1 (the release run of commit 24ee442, whose layouts gave
-the same figures), the project's checks on a clean build of commit 76ab576
-(project checks 2, with its scan shift and capture timing), capture timing 2
-and hand-off 2 read the layouts of release 1.0. The other runs cited are the
+the bank boundary, and bank sign-off 6 and slice sign-off 3 signed off the two levels on them,
+which also gave the project's checks (scan shift, capture timing, final
+layout checks) of hold recovery 1. Release 1 (the release run of commit
+24ee442), the project's checks on a clean build of commit 76ab576 (project
+checks 2) and hand-off 2 read the layouts of release 1.0. The other runs cited are the
 testbench runs that sign-off records (bench workload, bench bist), lookup
 rate 1, and the reset check of project checks 1. Figures read from the
 committed views name the commit that holds them, and bank sign-off 6 found
@@ -239,7 +239,7 @@ straps and need no connection.
 level  power on the workload         static drop   limit    run
 =====  ============================  ============  =======  ================
 bank   42.2 mW                       0.18%         0.6%     bank sign-off 6
-slice  206.8 mW, of which 191.2 mW   2.01% (VDD)   2.4%     slice sign-off 2
+slice  205.3 mW, of which 189.8 mW   2.01% (VDD)   2.4%     slice sign-off 3
        in the banks and SRAMs
 =====  ============================  ============  =======  ================
 
@@ -290,9 +290,9 @@ All values are in ps. Across the bank boundary the skew from a top register
 to the bank register that it sends to ranged from +3.4 to +46.9 ps at SS
 and from +2.2 to +26.6 ps at FF, and from a bank register to the top
 register from -45.0 to -5.6 ps at SS and from -21.9 to -3.2 ps at FF, over
-the four banks (hold recovery 1). Slice sign-off 2 read a port register
-skew of 15.8 ps with a mean latency of 375.5 ps at SS, and a clock slew of
-31.8 ps at TT. Bank sign-off 6 read a port register skew of 15.2 ps with a
+the four banks (hold recovery 1). Slice sign-off 3 read a port register
+skew of 17.3 ps with a mean latency of 336.7 ps at SS, and a clock slew of
+28.2 ps at TT. Bank sign-off 6 read a port register skew of 15.2 ps with a
 mean latency of 247.8 ps at SS, and a clock slew of 27.9 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
@@ -409,16 +409,16 @@ check                       mode             worst slack    run
 ==========================  ===============  =============  ======================
 setup, bank                 func, bist       +75.8 ps       bank sign-off 6
 hold, bank                  all modes        +3.2 ps        bank sign-off 6
-setup, slice                func, bist       +27.3 ps       slice sign-off 2
-hold, slice                 all modes        +11.5 ps       slice sign-off 2
+setup, slice                func, bist       +19.1 ps       slice sign-off 3
+hold, slice                 all modes        +3.7 ps        slice sign-off 3
 setup, flat                 func             +15.9 ps       hold recovery 1
 setup, flat                 bist             +15.8 ps       hold recovery 1
 setup, flat                 shift            +2,751.4 ps    hold recovery 1
 hold, flat                  all modes        +5.1 ps        hold recovery 1
-setup, bank                 shift            +694.5 ps      capture timing 2
-hold, bank                  shift            +12.1 ps       capture timing 2
-setup, slice                shift            +3,305.0 ps    capture timing 2
-hold, slice                 shift            +11.7 ps       capture timing 2
+setup, bank                 shift            +902.2 ps      hold recovery 1
+hold, bank                  shift            +5.1 ps        hold recovery 1
+setup, slice                shift            +3,317.8 ps    hold recovery 1
+hold, slice                 shift            +5.1 ps        hold recovery 1
 ==========================  ===============  =============  ======================
 
 The flow repairs hold once, on the extracted routes after detailed routing,
@@ -500,7 +500,7 @@ flops have ``QN`` only, and each flop inverts the shifted data once. Chain
 (*b* 0 to 3, *j* 0 to 9) starts with a segment of top flops and then runs
 through chain *j* of bank *b*. Chains 40 to 49 hold top flops only. The
 segment size follows from the flop counts when the chains are stitched, and
-was 32 flops in project checks 2.
+was 32 flops in hold recovery 1.
 
 ===========  ======================  ======================  ==========================
 chains       inputs, x (um)          outputs, x (um)         contents
@@ -513,21 +513,21 @@ chains       inputs, x (um)          outputs, x (um)         contents
 ===========  ======================  ======================  ==========================
 
 The pin positions are those of the LEF view committed at commit 5b22d31. The
-chain lengths below are those of the scan shift of project checks 2, which
+chain lengths below are those of the scan shift of hold recovery 1, which
 shifted a random sequence through each chain of the final netlists and found
 all 50 chains passing. No chain may hold more than 600 flops.
 
 ===========  =================================  ==========  ================
 chains       flops                              total       run
 ===========  =================================  ==========  ================
-0 to 39      564 (chains 0, 10, 20 and 30)      22,596      project checks 2
+0 to 39      564 (chains 0, 10, 20 and 30)      22,596      hold recovery 1
              or 565
-40 to 49     566 (chains 40 and 45) or 567      5,668       project checks 2
-all 50       564 to 567                         28,264      project checks 2
+40 to 49     566 (chains 40 and 45) or 567      5,668       hold recovery 1
+all 50       564 to 567                         28,264      hold recovery 1
 ===========  =================================  ==========  ================
 
 Each bank alone has 10 chains of 532 or 533 flops on its
-``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (project checks 2).
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (hold recovery 1).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -540,7 +540,7 @@ interface specification, section BIST. A BIST run goes as follows:
    need.
 #. Raise ``test_bist_en``. Traffic ends, as the interface specification
    describes in section BIST.
-#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 2 saw it
+#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 3 saw it
    rise 3,603 cycles after ``test_bist_en`` rose.
 #. Read ``test_bist_fail``, the OR of all fail bits. Both outputs hold until
    the next BIST or reset.
@@ -609,14 +609,14 @@ misses at random (bench workload, seeds 1 to 10)    999 (seeds 5, 6) or     look
 misses in groups of up to 5                         1000                    lookup rate 1
 misses in groups of 6                               915                     lookup rate 1
 misses in groups of 8                               861                     lookup rate 1
-bench workload                                      1000                    slice sign-off 2
+bench workload                                      1000                    slice sign-off 3
 ==================================================  ======================  ================
 
 These items are known and do not fail any check:
 
-* The top holds 6,948 flops of its 24,570 synthesized cells (slice sign-off
-  2), more than its ten chains of 600 take, so each bank chain starts with 32
-  top flops. The longest chain holds 567 (project checks 2).
+* The top holds 6,948 flops of its 24,648 synthesized cells (slice sign-off
+  3), more than its ten chains of 600 take, so each bank chain starts with 32
+  top flops. The longest chain holds 567 (hold recovery 1).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
 * The bank's Liberty views are written in functional mode, so the
