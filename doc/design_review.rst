@@ -256,8 +256,10 @@ their names under ``model/``. Results are kept in the run records.
        minimum input delay of 0 is taken against the mean clock arrival.
      - No outline change here. The specification states the earliest
        arrival that the bank's inputs assume; recovery is left to a later
-       floorplan.
-     - ``make hold-buffers`` on the final layouts (bank hold buffers 1)
+       floorplan. That recovery is rows R5-1 to R5-11: 544 buffers in a bank
+       and 749 at the top, on a smaller outline.
+     - ``make hold-buffers`` on the final layouts (bank hold buffers 1,
+       hold recovery 1)
    * - R4-1
      - moderate
      - No run record showed a path of the signed-off layouts, so what binds
