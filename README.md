@@ -38,8 +38,11 @@ delay of 15 ps (rows R5-1 to R5-11 of the design review, run record
 and the top 749 instead of 5,928. The bank is 204.336 x 112.320 um
 (22,951.0 um2) and the slice 469.260 x 234.630 um (110,102.5 um2), both
 below their frozen goals. Whole sign-off runs with `--record` gave bank
-sign-off 6 and slice sign-off 3, both SIGNOFF PASS, with nothing in
-`signoff/pending`. Release 1.1 is to be made from these layouts.
+sign-off 6 and slice sign-off 3, both SIGNOFF PASS. A release run of commit
+c5d8af5 from a fresh clone passed both levels' sign-off with the release
+bars and the project's checks, but the hand-off set failed its constraint
+comparison on the slice's port paths (`runs/release_2.rst`), so release 1.1
+is not made yet, and that miss stands in `signoff/pending`.
 
 The figures below come from those runs, flat timing and the project's checks
 of the recovery (hold recovery 1) and release 1, as named in the last
@@ -118,7 +121,12 @@ proofs, the report scripts' shared setup file and documents.
 
 ## Open items
 
-Nothing stands in `signoff/pending`. These are known and not failing:
+`signoff/pending` holds one row of the project's own:
+`handoff:sdc_comparison:frc_slice`. The slice's hand-off constraints read
+its input paths 1.27 ps (2.15 ps in shift) worse at SS than the project's
+constraints do, above the comparison's bound of 1.0 ps, because their one
+reference pin and the timer's own pick differ in late arrival while both sit
+at the mean (release run 2). These are known and not failing:
 
 - Every mutant survivor that the closure review named is killed or proved
   equivalent. `queue_timing` kills the set compare of the bank queue's ECC
