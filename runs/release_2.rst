@@ -152,13 +152,13 @@ chosen in the router's session with the three corners loaded
 (``u_miss_handler.u_decision.store_tuple[931]``). The comparison's own
 session reads the project constraints in the open timer at one corner, and
 picks ``u_miss_handler.u_pending_table.entry_valid[139]``. At SS both pins
-lie within 0.02 ps of the mean arrival taken midway between early and late
-(333.70 ps, the hand-off pin at 307.50 early and 359.85 late, read in the
-open timer on the hand-off files). Input paths count from the reference
-pin's late arrival, which was not printed for the timer's own pin, so the
-1.27 ps (2.15 ps in shift) by which the slice's input paths read worse with
-the hand-off constraints is taken to be the difference of the two pins'
-late arrivals. Release 1.0 read 0.58 ps at most. Hold and the bank's comparisons stay within 0.76 ps. A rule that
+lie within 0.03 ps of the mean arrival taken midway between early and late
+(333.70 ps), read in the open timer on the hand-off files at SS: the
+hand-off pin arrives at 307.50 ps early and 359.85 ps late, the timer's own
+pick at 308.84 and 358.57 ps. Input paths count from the reference pin's
+late arrival, so they read 1.28 ps worse with the hand-off constraints,
+which is the difference that the comparison found (2.15 ps in shift, whose
+own pick was not read). Release 1.0 read 0.58 ps at most. Hold and the bank's comparisons stay within 0.76 ps. A rule that
 picks the reference by its late arrival at SS and its early arrival at FF,
 or one hand-off constraint file for each corner, would close the gap; neither
 was tried in this run.
