@@ -160,5 +160,5 @@ late arrival, so they read 1.28 ps worse with the hand-off constraints,
 which is the difference that the comparison found (2.15 ps in shift, whose
 own pick was not read). Release 1.0 read 0.58 ps at most. Hold and the bank's comparisons stay within 0.76 ps. A rule that
 picks the reference by its late arrival at SS and its early arrival at FF,
-or one hand-off constraint file for each corner, would close the gap; neither
+or one hand-off constraint file for each corner, may close the gap; neither
 was tried in this run.
