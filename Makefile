@@ -67,8 +67,8 @@ abstract-slice: $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice
 # hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of
 # each level under build/LEVEL/views; views/ keeps the committed LEF and
 # Liberty, which sign-off compares with the ones just built. The complete set
-# for chip integration, with resolved constraints per mode, is handoff-set
-# under build/handoff.
+# for chip integration, with resolved constraints per mode and corner, is
+# handoff-set under build/handoff.
 .PHONY: abstract-slice handoff handoff-bank handoff-slice views
 handoff: handoff-bank handoff-slice handoff-set
 

@@ -31,31 +31,33 @@ Hand-off set
 ``build/handoff``, from the routed layouts and the committed constraints, and
 ``make signoff`` ends with it. Each level has a folder, and the slice's
 merged GDS and three reports lie beside them. In the file names, LEVEL is
-``frc_bank`` or ``frc_slice`` and MODE is ``func``, ``bist`` or ``shift``.
+``frc_bank`` or ``frc_slice``, MODE is ``func``, ``bist`` or ``shift``, and
+CORNER is ``slow``, ``typical`` or ``fast``.
 
-=============================  ================================================  ==============================
-file                           contents                                          used for
-=============================  ================================================  ==============================
-``LEVEL/LEVEL.lef``            outline, signal and supply pins, obstructions     floorplan, placement, routing
-``LEVEL/LEVEL_slow.lib``       timing view at SS (0.63 V, 100 C)                 chip timing with the level as
-                                                                                 a block
-``LEVEL/LEVEL_typical.lib``    timing view at TT (0.70 V, 25 C)                  as above
-``LEVEL/LEVEL_fast.lib``       timing view at FF (0.77 V, 0 C)                   as above
-``LEVEL/LEVEL.v``              final netlist, scan chains stitched               gate-level simulation, flat
-                                                                                 timing, scan patterns
-``LEVEL/LEVEL.spef``           parasitics of the routed level                    flat timing
-``LEVEL/LEVEL_MODE.sdc``       constraints of one mode, each value resolved to   timing the netlist and
-                               a number                                          parasitics
-``frc_bank/frc_bank.gds``      routed bank with fill                             layout of the bank alone
-``frc_slice.gds``              routed slice with fill, with the bank's layout    chip layout merge and
-                               in each ``frc_bank`` instance                     physical checks
-``sdc_comparison.rpt``         each level timed in each mode at SS and FF with   evidence that the per-mode
-                               the committed and with the per-mode constraints   constraints time the same
-``flat_timing.rpt``            flat timing of the slice with both levels'        timing across the bank
-                               netlists and parasitics, setup at SS and hold at  boundary
-                               FF in each mode
-``manifest.txt``               size and SHA-256 checksum of each file            checking a copy of the set
-=============================  ================================================  ==============================
+=================================  ================================================  ==============================
+file                               contents                                          used for
+=================================  ================================================  ==============================
+``LEVEL/LEVEL.lef``                outline, signal and supply pins, obstructions     floorplan, placement, routing
+``LEVEL/LEVEL_slow.lib``           timing view at SS (0.63 V, 100 C)                 chip timing with the level as
+                                                                                     a block
+``LEVEL/LEVEL_typical.lib``        timing view at TT (0.70 V, 25 C)                  as above
+``LEVEL/LEVEL_fast.lib``           timing view at FF (0.77 V, 0 C)                   as above
+``LEVEL/LEVEL.v``                  final netlist, scan chains stitched               gate-level simulation, flat
+                                                                                     timing, scan patterns
+``LEVEL/LEVEL.spef``               parasitics of the routed level                    flat timing
+``LEVEL/LEVEL_MODE_CORNER.sdc``    constraints of one mode for one corner (slow,     timing the netlist and
+                                   typical, fast), each value resolved to a number   parasitics at that corner
+``frc_bank/frc_bank.gds``          routed bank with fill                             layout of the bank alone
+``frc_slice.gds``                  routed slice with fill, with the bank's layout    chip layout merge and
+                                   in each ``frc_bank`` instance                     physical checks
+``sdc_comparison.rpt``             each level timed in each mode at SS and FF with   evidence that the resolved
+                                   the committed and with the resolved constraints   constraints time the same
+                                   of that corner
+``flat_timing.rpt``                flat timing of the slice with both levels'        timing across the bank
+                                   netlists and parasitics, setup at SS and hold at  boundary
+                                   FF in each mode
+``manifest.txt``                   size and SHA-256 checksum of each file            checking a copy of the set
+=================================  ================================================  ==============================
 
 The target stops when the comparison or flat timing fails. The comparison
 times the files of the set alone, each set of constraints in a session of
@@ -68,12 +70,12 @@ cell of the slice's GDS equals the bank's own GDS.
 ==========================================  ============================  ==========
 check                                       result                        run
 ==========================================  ============================  ==========
-per-mode against committed constraints      within 0.58 ps, equal         hand-off 2
+resolved against committed constraints      within 0.83 ps, equal         hand-off 3
                                             endpoint counts
-flat timing, worst setup                    +14.7 ps (bist, SS)           hand-off 2
-flat timing, worst hold                     +12.1 ps (shift, FF)          hand-off 2
-``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 2
-files in the manifest                       22                            hand-off 2
+flat timing, worst setup                    +15.8 ps (bist, SS)           hand-off 3
+flat timing, worst hold                     +5.1 ps (every mode, FF)      hand-off 3
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 3
+files in the manifest                       34                            hand-off 3
 ==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
@@ -86,15 +88,21 @@ also committed under ``views/``, and sign-off compares them with the views
 that it builds again from the layout.
 
 The committed constraints take their port reference from a Tcl procedure
-that the sign-off command provides, and choose the mode from the environment variable
-``SIGNOFF_MODE``. The constraints of one mode are written out by the timer
-after it has read the committed ones on the routed layout with its clock
-tree. Each port delay then refers to the clock pin of the register nearest
-the mean clock arrival (``-reference_pin``), so these files serve for timing
-the level's netlist and parasitics, and the timer must accept a reference
-pin on a port delay. Only the open OpenROAD has read them (hand-off 1 and
-hand-off 2).
-They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE.sdc``, beside
+that the sign-off command provides, and choose the mode from the environment
+variable ``SIGNOFF_MODE``. The constraints of one mode and corner are written
+out by the timer after it has read the committed ones on the routed layout
+with its clock tree, with only that corner's libraries loaded. Each port
+delay then refers to the clock pin of the register nearest the mean clock
+arrival at that corner (``-reference_pin``), the register that the timer
+picks from the committed constraints at that corner alone. The register
+differs from corner to corner, and two registers equally near the mean can
+differ by more than 1 ps in their late arrival, so a single file for all
+corners (hand-off 1 and 2, written in a session of three corners) timed the
+slice's port paths at SS up to 2.15 ps off the committed constraints (release
+run 2). These files serve for timing the level's netlist and parasitics at
+their corner, and the timer must accept a reference pin on a port delay. Only
+the open OpenROAD has read them (hand-off 1 to 3).
+They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE_CORNER.sdc``, beside
 the other files of each level that ``make handoff-bank`` and ``make
 handoff-slice`` write there, and are then gathered into the set.
 

@@ -26,45 +26,48 @@ handoff_lefs = $(HANDOFF_KIT_LEFS) $(patsubst %.lib,$(KIT_LEF)/%.lef,$(notdir \
   $(if $(filter frc_bank,$1),$(BANK_MACRO_LIBS),$(SLICE_MACRO_LIBS)))) \
   $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef)
 
-# constraints with every value resolved, one file a mode, written from the
-# routed database with the clock tree in place
-# $1 level, $2 build folder, $3 results, $4 project constraints, $5 mode, $6 lock or nothing
+# constraints with every value resolved, one file a mode and corner, written
+# from the routed database with the clock tree in place in a session of that
+# corner alone
+HANDOFF_CORNERS = slow typical fast
+# $1 level, $2 build folder, $3 results, $4 project constraints, $5 mode, $6 corner, $7 lock or nothing
 define handoff_sdc
-$2/views/$1_$5.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl scripts/session.tcl $(call handoff_libs,$1,slow) \
-    $(call handoff_libs,$1,typical) $(call handoff_libs,$1,fast)
+$2/views/$1_$5_$6.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl scripts/session.tcl $(call handoff_libs,$1,$6)
 	mkdir -p $2/views $(HANDOFF_WORK)/sdc
 	test -s $3/6_final.spef
-	HANDOFF_LEVEL=$1 SIGNOFF_MODE=$5 HANDOFF_PROJECT_SDC=$4 HANDOFF_SDC=$$@ \
-	HANDOFF_ODB=$3/6_final.odb HANDOFF_SPEF=$3/6_final.spef HANDOFF_SLOW_LIBS="$(call handoff_libs,$1,slow)" \
-	HANDOFF_TYPICAL_LIBS="$(call handoff_libs,$1,typical)" HANDOFF_FAST_LIBS="$(call handoff_libs,$1,fast)" \
-	  $6 $$(TIMING_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$1_$5.log 2>&1 \
-	  || { tail -5 $(HANDOFF_WORK)/sdc/$1_$5.log; exit 1; }
-	grep '^handoff_sdc: ' $(HANDOFF_WORK)/sdc/$1_$5.log
+	HANDOFF_LEVEL=$1 SIGNOFF_MODE=$5 HANDOFF_CORNER=$6 HANDOFF_PROJECT_SDC=$4 HANDOFF_SDC=$$@ \
+	HANDOFF_ODB=$3/6_final.odb HANDOFF_SPEF=$3/6_final.spef HANDOFF_LIBS="$(call handoff_libs,$1,$6)" \
+	  $7 $$(TIMING_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$1_$5_$6.log 2>&1 \
+	  || { tail -5 $(HANDOFF_WORK)/sdc/$1_$5_$6.log; exit 1; }
+	grep '^handoff_sdc: ' $(HANDOFF_WORK)/sdc/$1_$5_$6.log
 endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_bank,$(BANK_BUILD),$(BANK_RESULTS),$(BANK_SDC),$(mode),)))
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC),$(mode),$(HEAVY_LOCK))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,frc_bank,$(BANK_BUILD),$(BANK_RESULTS),$(BANK_SDC),$(mode),$(corner),))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(eval $(call handoff_sdc,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC),$(mode),$(corner),$(HEAVY_LOCK)))))
 
 .PHONY: handoff-sdc handoff-sdc-bad
-handoff-sdc: $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES),build/$(level)/views/$(level)_$(mode).sdc))
+handoff-sdc: $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  build/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
 
 # the writer must refuse port budgets that count from the ideal clock edge
 handoff-sdc-bad: $(BANK_RESULTS)/6_final.odb scripts/handoff_sdc.tcl scripts/session.tcl
 	rm -rf $(HANDOFF_BAD)/sdc && mkdir -p $(HANDOFF_BAD)/sdc
-	if HANDOFF_LEVEL=frc_bank SIGNOFF_MODE=func HANDOFF_PROJECT_SDC=tests/cases/frc_bank_ideal_budgets.sdc \
-	    HANDOFF_SDC=$(HANDOFF_BAD)/sdc/frc_bank_func.sdc HANDOFF_ODB=$(BANK_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(BANK_RESULTS)/6_final.spef HANDOFF_SLOW_LIBS="$(call handoff_libs,frc_bank,slow)" \
-	    HANDOFF_TYPICAL_LIBS="$(call handoff_libs,frc_bank,typical)" HANDOFF_FAST_LIBS="$(call handoff_libs,frc_bank,fast)" \
+	if HANDOFF_LEVEL=frc_bank SIGNOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_PROJECT_SDC=tests/cases/frc_bank_ideal_budgets.sdc \
+	    HANDOFF_SDC=$(HANDOFF_BAD)/sdc/frc_bank_func_slow.sdc HANDOFF_ODB=$(BANK_RESULTS)/6_final.odb \
+	    HANDOFF_SPEF=$(BANK_RESULTS)/6_final.spef HANDOFF_LIBS="$(call handoff_libs,frc_bank,slow)" \
 	    $(TIMING_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sdc/run.log 2>&1; then \
 	  echo "the writer passed budgets without a reference pin"; exit 1; fi
 	grep 'port delay without a reference pin' $(HANDOFF_BAD)/sdc/run.log
-	test ! -e $(HANDOFF_BAD)/sdc/frc_bank_func.sdc
+	test ! -e $(HANDOFF_BAD)/sdc/frc_bank_func_slow.sdc
 	echo "the writer failed on budgets from the ideal clock edge"
 
 # files of each level's set
 # $1 level, $2 build folder, $3 results
 define handoff_level_set
 HANDOFF_FILES += $(foreach corner,slow typical fast,$(HANDOFF_DIR)/$1/$1_$(corner).lib) $(HANDOFF_DIR)/$1/$1.lef \
-  $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$1/$1_$(mode).sdc)
+  $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$1/$1_$(mode)_$(corner).sdc))
 
 $(HANDOFF_DIR)/$1/$1_%.lib: $2/abstract/$1_%.lib
 	mkdir -p $$(dir $$@)
@@ -121,10 +124,10 @@ $(HANDOFF_COMPARE)/$1_$2_$3_project.rpt: $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$
 	mkdir -p $(HANDOFF_COMPARE)
 	$(call handoff_compare_session,$1,$2,$3,project,$4,$$@,$5)
 
-$(HANDOFF_COMPARE)/$1_$2_$3_handoff.rpt: $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef $(HANDOFF_DIR)/$1/$1_$2.sdc \
+$(HANDOFF_COMPARE)/$1_$2_$3_handoff.rpt: $(HANDOFF_DIR)/$1/$1.v $(HANDOFF_DIR)/$1/$1.spef $(HANDOFF_DIR)/$1/$1_$2_$3.sdc \
     $(call handoff_set_libs,$1,$3) $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef) scripts/handoff_compare.tcl scripts/session.tcl
 	mkdir -p $(HANDOFF_COMPARE)
-	$(call handoff_compare_session,$1,$2,$3,handoff,$(HANDOFF_DIR)/$1/$1_$2.sdc,$$@,$5)
+	$(call handoff_compare_session,$1,$2,$3,handoff,$(HANDOFF_DIR)/$1/$1_$2_$3.sdc,$$@,$5)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast, \
   $(eval $(call handoff_compare_pair,frc_bank,$(mode),$(corner),$(BANK_SDC),))))
@@ -142,10 +145,10 @@ handoff-compare: $(HANDOFF_COMPARE_SESSIONS)
 # the comparison must fail on the bank's functional constraints with the input
 # budget raised
 .PHONY: handoff-compare-bad
-handoff-compare-bad: $(HANDOFF_COMPARE)/frc_bank_func_slow_project.rpt $(HANDOFF_DIR)/frc_bank/frc_bank_func.sdc
+handoff-compare-bad: $(HANDOFF_COMPARE)/frc_bank_func_slow_project.rpt $(HANDOFF_DIR)/frc_bank/frc_bank_func_slow.sdc
 	rm -rf $(HANDOFF_BAD)/compare && mkdir -p $(HANDOFF_BAD)/compare
-	tclsh tests/cases/handoff_raise_input_budget.tcl 60 $(HANDOFF_DIR)/frc_bank/frc_bank_func.sdc $(HANDOFF_BAD)/compare/frc_bank_func.sdc
-	$(call handoff_compare_session,frc_bank,func,slow,handoff,$(HANDOFF_BAD)/compare/frc_bank_func.sdc,$(HANDOFF_BAD)/compare/frc_bank_func_slow_handoff.rpt,)
+	tclsh tests/cases/handoff_raise_input_budget.tcl 60 $(HANDOFF_DIR)/frc_bank/frc_bank_func_slow.sdc $(HANDOFF_BAD)/compare/frc_bank_func_slow.sdc
+	$(call handoff_compare_session,frc_bank,func,slow,handoff,$(HANDOFF_BAD)/compare/frc_bank_func_slow.sdc,$(HANDOFF_BAD)/compare/frc_bank_func_slow_handoff.rpt,)
 	if tclsh scripts/handoff_compare.tcl $(HANDOFF_BAD)/compare/table.rpt $< $(HANDOFF_BAD)/compare/frc_bank_func_slow_handoff.rpt; then \
 	  echo "the comparison passed a raised input budget"; exit 1; fi
 	grep -E '^frc_bank +func +slow +setup .* FAIL \(.*port paths differ' $(HANDOFF_BAD)/compare/table.rpt

@@ -11,13 +11,16 @@ set spef [input_file [setting HANDOFF_SPEF]]
 # The budgets are handed off as sign-off times them, with the clock driver on clk.
 unset -nocomplain ::env(FRC_NO_CLOCK_DRIVER)
 
-# design at three corners
-set corners {slow typical fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib [setting HANDOFF_[string toupper $corner]_LIBS] {
-    read_liberty -corner $corner [input_file $lib]
-  }
+# Design at one corner. Each port delay refers to the register nearest the
+# mean clock arrival at that corner, which is the one that the timer picks
+# from the project constraints in a session of that corner alone, so each
+# corner gets a file of its own.
+set corner [setting HANDOFF_CORNER]
+if {$corner ni {slow typical fast}} {
+  error "handoff_sdc: unknown corner $corner"
+}
+foreach lib [setting HANDOFF_LIBS] {
+  read_liberty [input_file $lib]
 }
 read_db $odb
 if {[current_design] ne $level} {
@@ -77,9 +80,9 @@ set file [open $written]
 set lines [split [string trimright [read $file] \n] \n]
 close $file
 
-# The stamp names the libraries of the writing session. The driving cells name
-# the slow library, which a session at another corner does not have, so the
-# library is left to the timer. Derates on SRAM masters come once a corner.
+# The stamp names the libraries of the writing session, and the driving cells
+# name the library of its corner, which is left to the timer. A line that the
+# writer gives twice is kept once.
 set kept {}
 set seen {}
 foreach text $lines {
@@ -170,19 +173,17 @@ foreach text $kept {
 }
 
 set out [open $output.tmp w]
-puts $out "# written by make from the routed $level in mode $mode; do not edit"
+puts $out "# written by make from the routed $level in mode $mode for corner $corner; do not edit"
 puts $out [join $kept \n]
 close $out
 file rename -force $output.tmp $output
 file delete $written
 
-puts "handoff_sdc: $level mode $mode: [llength $kept] lines, $delays port delays"
+puts "handoff_sdc: $level mode $mode corner $corner: [llength $kept] lines, $delays port delays"
 dict for {pin count} $references {
   puts "handoff_sdc: reference pin $pin for $count port delays"
 }
 foreach text $added {
   puts "handoff_sdc: added $text"
 }
-foreach corner $corners {
-  puts [format "handoff_sdc: mean clock arrival at %s %.2f ps" $corner [mean_clock_arrival clk $corner]]
-}
+puts [format "handoff_sdc: mean clock arrival at %s %.2f ps" $corner [mean_clock_arrival clk]]
