@@ -529,8 +529,11 @@ the repair times hold, and sign-off's. On the bank of the run hold recovery
 1 (run 9, repaired to 3 ps), the two read the 3,851 functional ends under
 20 ps at FF between 4.86 ps worse and 3.92 ps better at sign-off, 0.48 ps
 worse on average, and one end in a thousand was more than 4.12 ps worse.
-Sign-off read the worst end at +0.47 ps. The margin of 5 ps covers the
-worst of these differences.
+Sign-off read the worst end at +0.47 ps. On the slice of run 11, the two
+read the 5,033 functional ends under 20 ps (register, SRAM and bank inputs)
+between 4.10 ps worse and 4.15 ps better at sign-off, 0.51 ps worse on
+average, the SRAM inputs worst (slice hold spread 1). The margin of 5 ps
+covers the worst of these differences at both levels.
 
 Static IR drop
 ~~~~~~~~~~~~~~

@@ -13,13 +13,21 @@ if {[setting SIGNOFF_MODE] eq "shift"} {
 set_propagated_clock [all_clocks]
 read_spef [input_file [setting SPREAD_SPEF]]
 
-# hold slack of every register and macro input that is timed
+# hold slack of every register, SRAM and bank input that is timed
 set out [open [setting SPREAD_REPORT] w]
 set count 0
-foreach pin [concat [all_registers -data_pins] [get_pins -quiet -hierarchical -filter "direction == input" */u_macro/*]] {
+set macro_pins [concat [get_pins -quiet -hierarchical -filter "direction == input" */u_macro/*] \
+  [get_pins -quiet -filter "direction == input" u_bank*/*]]
+set seen {}
+foreach pin [concat [all_registers -data_pins] $macro_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $seen $name]} {
+    continue
+  }
+  dict set seen $name 1
   set slack [get_property $pin slack_min]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
-    puts $out "[get_full_name $pin] [format %.2f $slack]"
+    puts $out "$name [format %.2f $slack]"
     incr count
   }
 }

@@ -100,18 +100,22 @@ hold-buffers-bad:
 	grep '^FAIL no instance is named $(HOLD_PREFIX)<n>' $(HOLD_BUILD)/bad_placed.rpt.tmp
 	echo "hold buffers failed on the placed bank"
 
-# hold slack of the routed bank end by end, in the flow's extraction and in
-# sign-off's, at FF in func; needs a finished bank sign-off
+# hold slack of a routed level end by end, in the flow's extraction and in
+# sign-off's, at FF in func; needs a finished sign-off of that level
 SPREAD_BUILD = $(REVIEW_BUILD)/spread
-SPREAD_SIGNOFF_SPEF = build/signoff/frc_bank/parasitics/FF.spef
 
-.PHONY: hold-spread
-hold-spread: scripts/hold_spread.tcl scripts/hold_spread.py scripts/session.tcl
-	mkdir -p $(SPREAD_BUILD)
-	test -s $(SPREAD_SIGNOFF_SPEF)
+# $1 target, $2 level, $3 results, $4 libraries, $5 constraints, $6 report folder
+define hold_spread
+.PHONY: $1
+$1: scripts/hold_spread.tcl scripts/hold_spread.py scripts/session.tcl
+	mkdir -p $6
+	test -s build/signoff/$2/parasitics/FF.spef
 	for source in flow signoff; do \
-	  spef=$(BANK_RESULTS)/6_final.spef; [ $$source = signoff ] && spef=$(SPREAD_SIGNOFF_SPEF); \
-	  SIGNOFF_MODE=func SPREAD_LIBS="$(BANK_FAST_LIBS)" SPREAD_ODB=$(BANK_RESULTS)/6_final.odb SPREAD_SDC=$(BANK_SDC) \
-	  SPREAD_SPEF=$$spef SPREAD_REPORT=$(SPREAD_BUILD)/$$source.txt \
-	    $(TIMING_TOOL) scripts/hold_spread.tcl > $(SPREAD_BUILD)/$$source.log 2>&1 || { tail -5 $(SPREAD_BUILD)/$$source.log; exit 1; }; done
-	python3 scripts/hold_spread.py $(SPREAD_BUILD)/flow.txt $(SPREAD_BUILD)/signoff.txt 20 | tee $(SPREAD_BUILD)/summary.rpt
+	  spef=$3/6_final.spef; [ $$$$source = signoff ] && spef=build/signoff/$2/parasitics/FF.spef; \
+	  SIGNOFF_MODE=func SPREAD_LIBS="$4" SPREAD_ODB=$3/6_final.odb SPREAD_SDC=$5 \
+	  SPREAD_SPEF=$$$$spef SPREAD_REPORT=$6/$$$$source.txt \
+	    $$(TIMING_TOOL) scripts/hold_spread.tcl > $6/$$$$source.log 2>&1 || { tail -5 $6/$$$$source.log; exit 1; }; done
+	python3 scripts/hold_spread.py $6/flow.txt $6/signoff.txt 20 | tee $6/summary.rpt
+endef
+$(eval $(call hold_spread,hold-spread,frc_bank,$(BANK_RESULTS),$(BANK_FAST_LIBS),$(BANK_SDC),$(SPREAD_BUILD)))
+$(eval $(call hold_spread,hold-spread-slice,frc_slice,$(SLICE_RESULTS),$(CAPTURE_SLICE_FAST_LIBS),$(SLICE_SDC),$(SPREAD_BUILD)/slice))
