@@ -161,13 +161,21 @@ at the mean (release run 2). These are known and not failing:
   the banks' `test_scan_en` and `test_scan_in[9]` pins carry no check in
   shift. Flat timing in shift covers them (hold +5.1 ps, hold recovery 1).
 - The hand-off constraints were read by the open OpenROAD only, and
-  compared at SS (setup) and FF (hold) only (hand-off 2).
+  compared at SS (setup) and FF (hold) only (hand-off 3). Each file refers
+  its port delays to the register that the writing session finds nearest
+  the mean clock arrival at its corner, and the open timer, which measures
+  the arrivals its own way, picks another register from the committed
+  constraints at SS in func, so the
+  slice's port paths read up to 0.83 ps apart at SS, against the
+  comparison's bound of 1.0 ps (hand-off 3).
 - The spine is 60.6 um wide against the plan's 40 um estimate, since the
   2:1 rule fixes the slice's width from the taller bank. The slice's repairs
   before routing aim 40 ps beyond zero, because global routing there read
   setup up to 80 ps worse than the estimates after the tree.
-- The repair margin of 5 ps rests on one measured spread between the flow's
-  extraction and sign-off's, on one bank layout at FF in func.
+- The repair margin of 5 ps rests on the spread between the flow's
+  extraction and sign-off's measured on one layout of each level at FF in
+  func: up to 4.86 ps worse at sign-off in the bank (hold recovery 1, run
+  9) and 4.10 ps at the slice (slice hold spread 1).
 - Capture mode of scan and the timing of shift are covered by static timing
   (capture timing 2) and the shift simulation of every chain, not by a
   simulation of capture.
@@ -211,8 +219,8 @@ clone.
 Other targets: `make bench` (the slice testbench, 12 runs of 16 tests),
 `make model` (the Murphi models, outside CI), `make handoff` (the hand-off
 set under `build/handoff`: GDS of the slice with its banks, LEF, Liberty at
-SS, TT and FF, netlists, SPEF, one resolved SDC per level and mode, the
-constraint comparison, flat timing and a manifest; `doc/integration.rst`
+SS, TT and FF, netlists, SPEF, one resolved SDC per level, mode and corner,
+the constraint comparison, flat timing and a manifest; `doc/integration.rst`
 describes it),
 `make views` (the committed LEF and Liberty in `views/`), and the stage
 targets `synth-`, `place-`, `cts-`, `grt-`, `route-`, `final-` and
