@@ -274,7 +274,8 @@ their names under ``model/``. Results are kept in the run records.
        only on the extracted routes, where each cell is chosen for the
        routed load.
      - hold recovery 1 (sign-off reports of bank sign-off 6 and slice
-       sign-off 3, flat timing); the release 1.1 record is still to come
+       sign-off 3, flat timing) and release run 3 (the release 1.1 record,
+       from that run's sign-off reports and flat timing)
    * - R4-2
      - moderate
      - The BIST fault check shorted two bits in the 256x32 SRAMs only, so

@@ -17,7 +17,9 @@ the bank boundary, and bank sign-off 6 and slice sign-off 3 signed off the two l
 which also gave the project's checks (scan shift, capture timing, final
 layout checks) of hold recovery 1. Release 1 (the release run of commit
 24ee442), the project's checks on a clean build of commit 76ab576 (project
-checks 2) and hand-off 2 read the layouts of release 1.0. The other runs cited are the
+checks 2) and hand-off 2 read the layouts of release 1.0. Hand-off 3 and
+release run 3 (commit e5db735, which made release 1.1) read the layouts of
+hold recovery 1 again, built anew in release run 3 with equal figures. The other runs cited are the
 testbench runs that sign-off records (bench workload, bench bist), lookup
 rate 1, and the reset check of project checks 1. Figures read from the
 committed views name the commit that holds them, and bank sign-off 6 found
@@ -317,7 +319,7 @@ Budgets
 Slice ports
 ~~~~~~~~~~~
 
-The port budgets count from the mean clock arrival at the slice's port
+The port budgets count from the mean clock arrival at the slice's
 registers. An input delay is the time that the chip takes before the slice
 pin, and an output delay the time that it takes after it. The slice keeps
 the period less the external delay and the 28 ps of setup uncertainty. The
@@ -326,11 +328,12 @@ included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
 For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
 may change right after it. The reference register's clock arrives at the
-mean of the port registers, 375.0 ps after the ``clk`` pin at SS and 226.5 ps
-at FF in the layouts of hand-off 2. A chip register that drives an input must
+mean of the registers, 333.7 ps after the ``clk`` pin at SS and 202.5 ps at
+FF in func in the layouts of hand-off 3 (the constraint writer's log; 375.0
+and 226.5 ps in release 1.0's layouts, hand-off 2). A chip register that drives an input must
 therefore launch late enough that its clock arrival, clock-to-output delay
 and wire delay add up to no less than the clock arrival at the slice's
-``clk`` pin plus the slice's mean internal latency to its port registers. The
+``clk`` pin plus the slice's mean internal latency to its registers. The
 budgets are derived in the slice specification, section Budgets.
 
 =================================  ===  ==========  ==========  ===========

@@ -28,7 +28,8 @@ commit. The outlines were frozen with it at 204.336 x 114.480 um for the bank
 and 477.900 x 238.950 um for the slice, and the die area of each stands as a
 sign-off goal.
 
-**Release 1.0 is made** at commit 24ee442 (section Release 1.0 below).
+**Release 1.1 is made** at commit e5db735 (section Release 1.1 below), and
+**release 1.0** at commit 24ee442 (section Release 1.0).
 
 **Hold is recovered and both levels are re-outlined.** Hold is now repaired
 once, on the extracted routes, to a margin of 5 ps, the scan chains are
@@ -37,16 +38,17 @@ delay of 15 ps (rows R5-1 to R5-11 of the design review, run record
 `runs/hold_recovery_1.rst`). A bank holds 544 hold buffers instead of 5,951
 and the top 749 instead of 5,928. The bank is 204.336 x 112.320 um
 (22,951.0 um2) and the slice 469.260 x 234.630 um (110,102.5 um2), both
-below their frozen goals. Whole sign-off runs with `--record` gave bank
-sign-off 6 and slice sign-off 3, both SIGNOFF PASS. A release run of commit
-c5d8af5 from a fresh clone passed both levels' sign-off with the release
-bars and the project's checks, but the hand-off set failed its constraint
-comparison on the slice's port paths (`runs/release_2.rst`), so release 1.1
-is not made yet, and that miss stands in `signoff/pending`.
+below their frozen goals, and these outlines are frozen with release 1.1.
+Whole sign-off runs with `--record` gave bank sign-off 6 and slice sign-off
+3, both SIGNOFF PASS. A first release run (commit c5d8af5) failed the
+hand-off constraint comparison at the slice by 2.15 ps; with one hand-off
+constraint file per corner the comparison reads 0.83 ps at most (hand-off
+3), and the release run of commit e5db735 passed both levels' sign-off with
+the release bars, the project's checks and the hand-off set (release run 3).
 
 The figures below come from those runs, flat timing and the project's checks
-of the recovery (hold recovery 1) and release 1, as named in the last
-column.
+of the recovery (hold recovery 1), as named in the last column; release
+run 3 gave the same figures from a fresh clone.
 Figures that involve the SRAMs rest on their typical-only timing
 views with a 10% derate and are estimates.
 
@@ -74,6 +76,53 @@ views with a 10% derate and are estimates.
 | mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | bank sign-off 6, slice sign-off 3 |
 | hold buffers | at most 2,000 in a bank and 2,000 at the top | 544 in a bank, 749 at the top | hold recovery 1 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
+
+## Release 1.1
+
+Release 1.1 is commit e5db735. It is built from a fresh clone:
+
+```
+git clone <repository> frc && cd frc
+git checkout e5db735
+make -k signoff SIGNOFF_ARGS=--release
+```
+
+Such a clone built both levels from the committed files and ran that
+command, which took 96 minutes on 8 threads and ended with exit 0
+(`runs/release_3.rst`):
+
+- `frc_bank`: SIGNOFF PASS with the release bars, 30 checks passed.
+- `frc_slice`: SIGNOFF PASS with the release bars, 31 checks passed, the
+  four banks by their views.
+- Each level's figures equalled the record of bank sign-off 6 and slice
+  sign-off 3, and nothing stood in `signoff/pending`.
+- The project's checks (scan shift of the bank's 10 and the slice's 50
+  chains, final layout checks, flat timing, clock report, capture timing,
+  hold buffer count) and the hand-off set under `build/handoff` (34 files,
+  the constraint comparison within 0.83 ps) passed, each bad input failing
+  as it must.
+
+| figure | frc_bank | frc_slice |
+|---|---|---|
+| die | 204.336 x 112.320 um (22,951.0 um2) | 469.260 x 234.630 um (110,102.5 um2) |
+| setup slack, SS, every mode | +75.8 ps | +19.1 ps |
+| hold slack, FF, every mode | +3.2 ps | +3.7 ps |
+| flat timing, setup and hold | | +15.8 ps and +5.1 ps, worst of the three modes |
+| port register skew | 15.2 ps | 17.3 ps |
+| clock slew | 27.9 ps | 28.2 ps |
+| workload power | 42.2 mW | 205.3 mW, banks included |
+| static drop | 0.18% | 2.01% |
+| utilization | 55.6% | 90.7% with the banks' outlines |
+| synthesized cells | 23,971 | 24,648 at the top |
+| hold buffers | 544 | 749 at the top |
+| scan chains | 10, longest 533 | 50, longest 567 |
+| coverage, lines and branches | 98.7% and 100% | 100% and 100% |
+| mutants caught, all and control | 93.3% and 90% | 96.7% and 95% |
+
+The release differs from commit 5b22d31, on which bank sign-off 6 and slice
+sign-off 3 ran, in flat timing's path files for the run records, the
+hand-off constraint files (one per level, mode and corner) and documents.
+What stays open is listed under Open items.
 
 ## Release 1.0
 
@@ -121,12 +170,9 @@ proofs, the report scripts' shared setup file and documents.
 
 ## Open items
 
-`signoff/pending` holds one row of the project's own:
-`handoff:sdc_comparison:frc_slice`. The slice's hand-off constraints read
-its input paths 1.27 ps (2.15 ps in shift) worse at SS than the project's
-constraints do, above the comparison's bound of 1.0 ps, because their one
-reference pin and the timer's own pick differ in late arrival while both sit
-at the mean (release run 2). These are known and not failing:
+`signoff/pending` is empty: the slice's hand-off constraint comparison,
+which failed in release run 2, passes with one constraint file per corner
+(hand-off 3). These are known and not failing:
 
 - Every mutant survivor that the closure review named is killed or proved
   equivalent. `queue_timing` kills the set compare of the bank queue's ECC
