@@ -111,16 +111,18 @@ acceptance order with the other misses. Parked and hit descriptors never do.
 Release status
 ~~~~~~~~~~~~~~
 
-=========  =================  ==========================================================
-status     name               meaning
-=========  =================  ==========================================================
-``8'h01``  cached             tracked flow; the result was inserted into its bank
-``8'h02``  untracked          a result that matched no tracked flow, released alone
-``8'h11``  rejected, DNS      tracked flow; not inserted, source or destination port 53
-``8'h12``  rejected, deny     tracked flow; not inserted, a deny-list entry matched
-``8'h13``  rejected, rare     tracked flow; not inserted, rare destination port
-``8'h14``  rejected, scan     tracked flow; not inserted, source flagged as a scanner
-=========  =================  ==========================================================
+=========  =========================  ==========================================================
+status     name                       meaning
+=========  =========================  ==========================================================
+``8'h01``  cached                     tracked flow; the result was inserted into its bank
+``8'h02``  untracked                  a result that matched no tracked flow, released alone
+``8'h11``  rejected, name resolution  tracked flow; not inserted, source or destination port 53,
+                                      5353 or 5355 (DNS filter; ports 5353 and 5355 from
+                                      release 1.2 on)
+``8'h12``  rejected, deny             tracked flow; not inserted, a deny-list entry matched
+``8'h13``  rejected, rare             tracked flow; not inserted, rare destination port
+``8'h14``  rejected, scan             tracked flow; not inserted, source flagged as a scanner
+=========  =========================  ==========================================================
 
 Every released packet carries the result and class of the result that
 released it.
@@ -334,7 +336,7 @@ address       name                  use   contents and reset value
 ``16'h0001``  ``STATUS``            R     bit 0 walk done, bit 1 BIST done, bit 2 BIST fail, bits 24:16
                                           free nodes not reserved
 ``16'h0002``  ``BIST_RESULT``       R     bit *i* is 1 when SRAM *i* failed; bit 37 done; reset 0
-``16'h0003``  ``FILTER_CTRL``       RW    bit 0 DNS, bit 1 deny list, bit 2 rare port, bit 3 scan
+``16'h0003``  ``FILTER_CTRL``       RW    bit 0 DNS (ports 53, 5353, 5355), bit 1 deny list, bit 2 rare port, bit 3 scan
                                           detector enable; reset ``4'b0011``
 ``16'h0004``  ``RARE_CFG``          RW    bits 15:0 window length in misses (reset 512), bits 27:16
                                           threshold (reset 2)
@@ -409,12 +411,19 @@ Allocation filters
 =================  ======================================================================================
 filter             rejects a tracked result when
 =================  ======================================================================================
-DNS                its source or destination port is 53
+DNS                its source or destination port is one of the name-resolution ports: 53 (DNS),
+                   5353 (multicast DNS) or 5355 (LLMNR)
 deny list          a valid entry matches its source or destination port, as the entry's kind says
 rare port          its destination port group counted fewer than the threshold misses in the last
                    complete window
 scan detector      its source group saw the threshold or more distinct destination groups in this window
 =================  ======================================================================================
+
+Release 1.1 and earlier reject on port 53 alone. From release 1.2 on, the DNS
+filter rejects all three name-resolution ports; ``FILTER_CTRL`` bit 0 enables
+it for all three, with its reset value unchanged, and the status stays
+``8'h11``. The order of the filters, the counters and the register map are
+unchanged.
 
 The rare-port and scan-detector state is updated for each verdict miss or
 untracked, through a queue of 4 updates; an update that finds the queue full
