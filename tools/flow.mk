@@ -21,11 +21,13 @@ $(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) tools/synth.tcl
 	  > $(BANK_BUILD)/synth/synth.log 2>&1 || { tail -20 $(BANK_BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-040' $(BANK_BUILD)/synth/synth.log
 
-# slice synthesis, each bank a black box with the placed bank's slow view
-# once it exists
-SLICE_BANK_VIEW = $(firstword $(wildcard $(BANK_ABSTRACT)/frc_bank_slow.lib) -)
+# Slice synthesis, each bank a black box with the committed slow view of the
+# routed bank, which sign-off holds equal to the view just built. A netlist
+# made before the bank's views existed had each bank without timing and
+# 192 more cells, which changed the layout that followed.
+SLICE_BANK_VIEW = views/frc_bank/frc_bank_slow.lib
 
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(wildcard $(BANK_ABSTRACT)/frc_bank_slow.lib)
+$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl $(SLICE_BANK_VIEW)
 	mkdir -p $(SLICE_BUILD)/synth
 	printf '%s\n' $(SLICE_RTL) > $(SLICE_BUILD)/synth/files.f
 	SYNTH_VT="$(SYNTH_VT)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" SDC_READ_DIR=$(SDC_READ_DIR) \
