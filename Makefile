@@ -143,9 +143,11 @@ signoff-design-bank signoff-design-slice: signoff-design-%:
 signoff-mutants:
 	$(MAKE) -j 2 -k signoff-mutants-bank signoff-mutants-slice
 
+MUTANT_CORES ?= 6
 signoff-mutants-bank signoff-mutants-slice: signoff-mutants-%:
 	mkdir -p build
-	signoff run signoff/frc_$*.toml --only mutants --out build/signoff/frc_$*-mutants > build/signoff-mutants-$*.log 2>&1; \
+	signoff run signoff/frc_$*.toml --only mutants -j $(MUTANT_CORES) --out build/signoff/frc_$*-mutants \
+	  > build/signoff-mutants-$*.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |fail |SIGNOFF' build/signoff-mutants-$*.log; exit $$status
 
 signoff-early-bank: $(BANK_RESULTS)/3_6_place_repair_timing.def
@@ -171,21 +173,41 @@ BIST_MUTANT ?=
 bist-fault:
 	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
-ci: tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank equivalence-bank signoff-early-bank \
-  signoff-early-slice check-layout-bank coverage-bank coverage-slice signoff-mutants mutant-proofs mutant-proofs-bad \
-  mutant-counterexample-104
+# CI runs three groups side by side, each with its own build folders and a
+# fixed share of the cores: the slice's mutants, the bank's mutants with the
+# ECO's sources, and every other suite in turn with the flow on eight threads.
+CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
+  equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
+  mutant-proofs-bad mutant-counterexample-104
+CI_ECO = eco1-design eco1-hand-mutants eco1-hand-mutants-bad
+.PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice
+
+ci:
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites
+
+ci-mutants-slice:
+	$(MAKE) --no-print-directory signoff-mutants-slice MUTANT_CORES=5
+
+ci-mutants-bank:
+	$(MAKE) --no-print-directory -k signoff-mutants-bank $(CI_ECO) MUTANT_CORES=2
+
+ci-suites:
+	$(MAKE) --no-print-directory -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
-# bank's verdict), the project's own checks, then the hand-off set. The two
-# whole runs take most of the machine's memory, so they never run side by
-# side.
-.PHONY: signoff signoff-bank signoff-slice project-checks
-# SIGNOFF_ARGS passes options to both runs, for example --record, or --release
-# for a release.
+# bank's verdict), then the ECO made on the routed slice and its own
+# sign-off, the project's own checks and the hand-off set of the release,
+# which is the ECO's slice with the bank. The whole runs take most of the
+# machine's memory, so they never run side by side.
+.PHONY: signoff signoff-bank signoff-slice signoff-eco1 project-checks handoff-release
+# SIGNOFF_ARGS passes options to every run, for example --record, or
+# --release for a release.
 SIGNOFF_ARGS ?=
+PROJECT_CHECKS = scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
+  flat-timing flat-timing-bad clock-report capture-timing capture-timing-bad hold-buffers hold-buffers-bad
 
-signoff: signoff-bank signoff-slice project-checks handoff
+signoff: signoff-bank signoff-slice signoff-eco1 project-checks handoff-release
 
 signoff-bank: final-bank handoff-bank
 	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank $(SIGNOFF_ARGS)
@@ -193,10 +215,21 @@ signoff-bank: final-bank handoff-bank
 signoff-slice: signoff-bank final-slice handoff-slice
 	signoff run signoff/frc_slice.toml --out build/signoff/frc_slice $(SIGNOFF_ARGS)
 
-project-checks: final-bank final-slice
-	$(MAKE) -k scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
-	  flat-timing flat-timing-bad clock-report capture-timing capture-timing-bad hold-buffers hold-buffers-bad
+signoff-eco1: signoff-slice eco1-slice eco1-views
+	signoff run signoff/frc_slice_eco1.toml --out build/signoff/frc_slice_eco1 $(SIGNOFF_ARGS)
+
+# the checks on the release's layouts, the reset check on the patched RTL
+project-checks: final-bank eco1-slice
+	$(ECO1_MAKE) -k $(PROJECT_CHECKS) reset-x
+
+handoff-release: final-bank eco1-slice
+	$(ECO1_MAKE) handoff-bank handoff-slice handoff-set
+
+# the same checks on the frozen slice of release 1.1
+.PHONY: project-checks-frozen
+project-checks-frozen: final-bank final-slice
+	$(MAKE) -k $(PROJECT_CHECKS)
 
 include tools/flow.mk
 -include model/model.mk
--include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk)
+-include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk tools/eco.mk tools/eco_sim.mk)
