@@ -62,3 +62,9 @@ eco1-start-bad:
 	if sha256sum --check --strict $(ECO1_BUILD)/bad/start.sha256 > $(ECO1_BUILD)/bad/start.log 2>&1; then \
 	  echo "the start check passed a changed checksum"; exit 1; fi
 	grep FAILED $(ECO1_BUILD)/bad/start.log
+
+# the committed Liberty views of release 1.2; its LEF is release 1.1's
+.PHONY: views-eco1
+views-eco1: eco1-views
+	mkdir -p views/frc_slice_eco1
+	cp $(addprefix $(ECO1_BUILD)/abstract/frc_slice_,slow.lib typical.lib fast.lib) views/frc_slice_eco1/

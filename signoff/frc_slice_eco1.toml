@@ -56,8 +56,12 @@ reason = "Scan flops are swapped in and the chains stitched in layout, and the R
 committed = "views/frc_slice/frc_slice.lef"
 built = "build/eco1/abstract/frc_slice.lef"
 
+# The LEF is release 1.1's. The Liberty views of release 1.2 differ from
+# release 1.1's in the four constraint tables of test_scan_in[19], by up to
+# 3.5 ps at SS. That port's path was not rerouted, but the net behind its
+# first buffer reads 0.9 fF less in the ECO's extraction.
 [[rebuilt]]
-committed = "views/frc_slice/frc_slice_*.lib"
+committed = "views/frc_slice_eco1/frc_slice_*.lib"
 built = "build/eco1/abstract/frc_slice_*.lib"
 
 # outline frozen at RTL freeze, a 2:1 rectangle with channels of at most 10 um
