@@ -33,3 +33,20 @@ frc_slice,setup_slack_ns,0.019129
 frc_slice,synth_cells,24648
 frc_slice,timed_endpoints,54339
 frc_slice,wire_length_um,492794
+frc_slice_eco1,bench_bist_cycles,3603
+frc_slice_eco1,bench_inserts_per_kcycle,251
+frc_slice_eco1,bench_lookups_per_kcycle,1000
+frc_slice_eco1,bench_misses_per_kcycle,246
+frc_slice_eco1,bench_verdict_latency_cycles,11
+frc_slice_eco1,cell_area_um2,5404.24
+frc_slice_eco1,core_area_um2,110102
+frc_slice_eco1,die_area_um2,110102
+frc_slice_eco1,excepted_endpoints,0
+frc_slice_eco1,exceptions,3
+frc_slice_eco1,hold_slack_ns,0.003694
+frc_slice_eco1,period_ns,0.943
+frc_slice_eco1,power_mw,205.265
+frc_slice_eco1,setup_slack_ns,0.021413
+frc_slice_eco1,synth_cells,24614
+frc_slice_eco1,timed_endpoints,54339
+frc_slice_eco1,wire_length_um,493097
