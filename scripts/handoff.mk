@@ -26,18 +26,25 @@ handoff_lefs = $(HANDOFF_KIT_LEFS) $(patsubst %.lib,$(KIT_LEF)/%.lef,$(notdir \
   $(if $(filter frc_bank,$1),$(BANK_MACRO_LIBS),$(SLICE_MACRO_LIBS)))) \
   $(if $(filter frc_slice,$1),$(HANDOFF_DIR)/frc_bank/frc_bank.lef)
 
-# constraints with every value resolved, one file a mode and corner, written
-# from the routed database with the clock tree in place in a session of that
-# corner alone
+# Constraints with every value resolved, one file a mode and corner, written
+# from the routed layout with the clock tree in place in a session of that
+# corner alone. The open timer writes them, as it reads them in the
+# comparison and in sign-off: the router's timer put the slice's mean clock
+# 0.03 ps later at SS, picked another reference register, and the ECO's
+# port paths then compared 1.14 ps apart.
 HANDOFF_CORNERS = slow typical fast
+handoff_writer_lefs = $(HANDOFF_KIT_LEFS) $(patsubst %.lib,$(KIT_LEF)/%.lef,$(notdir \
+  $(if $(filter frc_bank,$1),$(BANK_MACRO_LIBS),$(SLICE_MACRO_LIBS)))) \
+  $(if $(filter frc_slice,$1),$(BANK_ABSTRACT)/frc_bank.lef)
 # $1 level, $2 build folder, $3 results, $4 project constraints, $5 mode, $6 corner, $7 lock or nothing
 define handoff_sdc
-$2/views/$1_$5_$6.sdc: $3/6_final.odb $4 scripts/handoff_sdc.tcl scripts/session.tcl $(call handoff_libs,$1,$6)
+$2/views/$1_$5_$6.sdc: $3/6_final.def $4 scripts/handoff_sdc.tcl scripts/session.tcl $(call handoff_libs,$1,$6)
 	mkdir -p $2/views $(HANDOFF_WORK)/sdc
 	test -s $3/6_final.spef
 	HANDOFF_LEVEL=$1 SIGNOFF_MODE=$5 HANDOFF_CORNER=$6 HANDOFF_PROJECT_SDC=$4 HANDOFF_SDC=$$@ \
-	HANDOFF_ODB=$3/6_final.odb HANDOFF_SPEF=$3/6_final.spef HANDOFF_LIBS="$(call handoff_libs,$1,$6)" \
-	  $7 $$(TIMING_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$1_$5_$6.log 2>&1 \
+	HANDOFF_DEF=$3/6_final.def HANDOFF_LEFS="$(call handoff_writer_lefs,$1)" HANDOFF_SPEF=$3/6_final.spef \
+	HANDOFF_LIBS="$(call handoff_libs,$1,$6)" \
+	  $7 $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc/$1_$5_$6.log 2>&1 \
 	  || { tail -5 $(HANDOFF_WORK)/sdc/$1_$5_$6.log; exit 1; }
 	grep '^handoff_sdc: ' $(HANDOFF_WORK)/sdc/$1_$5_$6.log
 endef
@@ -48,15 +55,16 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
 
 .PHONY: handoff-sdc handoff-sdc-bad
 handoff-sdc: $(foreach level,frc_bank frc_slice,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  build/$(level)/views/$(level)_$(mode)_$(corner).sdc)))
+  $(if $(filter frc_bank,$(level)),$(BANK_BUILD),$(SLICE_BUILD))/views/$(level)_$(mode)_$(corner).sdc)))
 
 # the writer must refuse port budgets that count from the ideal clock edge
-handoff-sdc-bad: $(BANK_RESULTS)/6_final.odb scripts/handoff_sdc.tcl scripts/session.tcl
+handoff-sdc-bad: $(BANK_RESULTS)/6_final.def scripts/handoff_sdc.tcl scripts/session.tcl
 	rm -rf $(HANDOFF_BAD)/sdc && mkdir -p $(HANDOFF_BAD)/sdc
 	if HANDOFF_LEVEL=frc_bank SIGNOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_PROJECT_SDC=tests/cases/frc_bank_ideal_budgets.sdc \
-	    HANDOFF_SDC=$(HANDOFF_BAD)/sdc/frc_bank_func_slow.sdc HANDOFF_ODB=$(BANK_RESULTS)/6_final.odb \
-	    HANDOFF_SPEF=$(BANK_RESULTS)/6_final.spef HANDOFF_LIBS="$(call handoff_libs,frc_bank,slow)" \
-	    $(TIMING_TOOL) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sdc/run.log 2>&1; then \
+	    HANDOFF_SDC=$(HANDOFF_BAD)/sdc/frc_bank_func_slow.sdc HANDOFF_DEF=$(BANK_RESULTS)/6_final.def \
+	    HANDOFF_LEFS="$(call handoff_writer_lefs,frc_bank)" HANDOFF_SPEF=$(BANK_RESULTS)/6_final.spef \
+	    HANDOFF_LIBS="$(call handoff_libs,frc_bank,slow)" \
+	    $(HANDOFF_TIMER) scripts/handoff_sdc.tcl > $(HANDOFF_BAD)/sdc/run.log 2>&1; then \
 	  echo "the writer passed budgets without a reference pin"; exit 1; fi
 	grep 'port delay without a reference pin' $(HANDOFF_BAD)/sdc/run.log
 	test ! -e $(HANDOFF_BAD)/sdc/frc_bank_func_slow.sdc

@@ -5,7 +5,6 @@ set level [setting HANDOFF_LEVEL]
 set mode [setting SIGNOFF_MODE]
 set project_sdc [input_file [setting HANDOFF_PROJECT_SDC]]
 set output [setting HANDOFF_SDC]
-set odb [input_file [setting HANDOFF_ODB]]
 set spef [input_file [setting HANDOFF_SPEF]]
 
 # The budgets are handed off as sign-off times them, with the clock driver on clk.
@@ -22,9 +21,13 @@ if {$corner ni {slow typical fast}} {
 foreach lib [setting HANDOFF_LIBS] {
   read_liberty [input_file $lib]
 }
-read_db $odb
+foreach lef [setting HANDOFF_LEFS] {
+  read_lef [input_file $lef]
+}
+set def [input_file [setting HANDOFF_DEF]]
+read_def $def
 if {[current_design] ne $level} {
-  error "handoff_sdc: $odb holds [current_design], not $level"
+  error "handoff_sdc: $def holds [current_design], not $level"
 }
 read_spef $spef
 
