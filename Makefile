@@ -223,7 +223,7 @@ project-checks: final-bank eco1-slice
 	$(ECO1_MAKE) -k $(PROJECT_CHECKS) reset-x
 
 handoff-release: final-bank eco1-slice
-	$(ECO1_MAKE) handoff-bank handoff-slice handoff-set
+	$(ECO1_MAKE) -j 3 handoff-bank handoff-slice handoff-set
 
 # the same checks on the frozen slice of release 1.1
 .PHONY: project-checks-frozen
