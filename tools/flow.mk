@@ -9,7 +9,9 @@ tools-present:
 	@for tool in $(GATESYN) $(EQCHECK) laypnr signoff verilator openroad sby yosys; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's targets on one command line run in order, never side by side,
+# even under a parallel make.
+ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # bank synthesis
