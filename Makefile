@@ -186,13 +186,13 @@ ci:
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites
 
 ci-mutants-slice:
-	$(MAKE) --no-print-directory signoff-mutants-slice MUTANT_CORES=5
+	$(MAKE) --no-print-directory -j 1 signoff-mutants-slice MUTANT_CORES=5
 
 ci-mutants-bank:
-	$(MAKE) --no-print-directory -k signoff-mutants-bank $(CI_ECO) MUTANT_CORES=2
+	$(MAKE) --no-print-directory -j 1 -k signoff-mutants-bank $(CI_ECO) MUTANT_CORES=2
 
 ci-suites:
-	$(MAKE) --no-print-directory -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
+	$(MAKE) --no-print-directory -j 1 -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
