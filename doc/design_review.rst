@@ -9,7 +9,8 @@ reading of the first signed-off design (RTL, constraints, flow and run
 records), rows R4-1 to R4-3 from a reading of release 1.0, and rows R5-1 to
 R5-10 from the review of the hold recovery and new outline of release 1.1,
 held on the requirements, the specification and a one-page description of
-the change, and row R5-11 from the recovery runs. Testbench runs are named as
+the change, and row R5-11 from the recovery runs. Rows R6-1 to R6-3 come
+from the review of release 1.1. Testbench runs are named as
 they are selected on the simulator's command line, and the Murphi models by
 their names under ``model/``. Results are kept in the run records.
 
@@ -401,3 +402,40 @@ their names under ``model/``. Results are kept in the run records.
      - Flat timing takes the reference over the top's registers, by the
        same rule as the constraints (+15.9 ps on that path).
      - flat timing (hold recovery 1) and its three bad cases
+   * - R6-1
+     - moderate
+     - A rebuild of release 1.0 on this machine gave 8,471 hold buffers at
+       the top against the 5,928 recorded, and the hold recovery record took
+       its before column's cells from it. The rebuild had built the bank up
+       to GDS without its views, and the slice's synthesis read the bank's
+       slow view only if it already existed, so the top was synthesized with
+       each bank as a box without timing (24,762 cells against 24,570).
+       Nothing recorded what a release contained.
+     - The slice is synthesized against the committed slow view of the bank,
+       which sign-off holds equal to the built one, so the order of the
+       targets cannot change the netlist (release 1.1's netlist is unchanged
+       by checksum). The hold recovery record takes its before column from
+       release 1.0's own records. A release record lists the checksums of
+       the hand-off netlists, parasitics, LEF and Liberty, and ECO 1 starts
+       only from layouts with the checksums of release 1.1.
+     - hold recovery 1, ECO 1, release run 4
+   * - R6-2
+     - minor
+     - The README had grown to about 17,000 characters, most of it the
+       history of runs and releases.
+     - The README keeps the design, the targets against results with their
+       runs, the releases by commit, open items, building and testing and
+       the contents; the history stays in the run records.
+     - README
+   * - R6-3
+     - minor
+     - The slice and flat timing bind on ``rst_n`` to ``u_header.hdr_ready``
+       through the 59 ps hold cell that the routed repair put on the trunk
+       of ``rst_n``. Only the branch to ``u_reset.reset_n`` needs it, by
+       about 21 ps at FF, and ``u_reset.ports_open`` clears the margin by
+       under 1 ps without it.
+     - None in release 1.2: the frozen slice keeps the cell, and ECO 1 made
+       no repair and did not touch the net. A cell on the branch to
+       ``u_reset.reset_n`` alone would free the header's path, estimated at
+       about 59 ps, in a later layout.
+     - rst_n hold 1, ECO 1

@@ -5,11 +5,12 @@ Release 1.0 carries 5,951 hold buffers in each bank and 5,928 at the top.
 The count of its layouts (project checks 2) put 58% of the bank's and 76% of
 the top's on scan links and 15% of the bank's behind its input ports, and
 most repaired paths ended 20 to 50 ps above the required hold time. The
-router's logs of a rebuild of release 1.0 on this machine show why. The
-repair after detailed routing found 14 ends under its 10 ps margin and still
-inserted 1,294 buffers, because it pads every end that meets hold narrowly.
-The repairs after the clock tree (3,393 buffers) and after global routing
-(1,264) did the same on estimated wires.
+router's logs of the bank in a rebuild of release 1.0 on this machine, whose
+bank held the release's 5,951 buffers, show why. The repair after detailed
+routing found 14 ends under its 10 ps margin and still inserted 1,294
+buffers, because it pads every end that meets hold narrowly. The repairs
+after the clock tree (3,393 buffers) and after global routing (1,264) did
+the same on estimated wires.
 
 Changes, in the order of the runs:
 
@@ -104,10 +105,25 @@ other           1,333       39           339         5
 total           5,951       544          5,928       749
 ==============  ==========  ===========  ==========  ===========
 
-The slice carries 4 x 544 + 749 = 2,925 hold buffers, against 29,732 in
-release 1.0. A rebuild of release 1.0 on this machine gave 8,471 at the top
-(6,412 on scan links, 1,254 at SRAM pins), with the bank exactly as
-released, so the top's count of release 1.0 was not reproduced here.
+The 1.0 columns are the count of project checks 2 on the release's layouts
+(bank hold buffers 1, section Final layouts). The slice carries
+4 x 544 + 749 = 2,925 hold buffers, against 29,732 in release 1.0.
+
+The rebuild of release 1.0 on this machine gave 8,471 at the top (6,412 on
+scan links, 1,254 at SRAM pins) with the bank as released (5,951 buffers in
+96,410 instances, as in project checks 2), but its top is another netlist.
+The bank had been built alone up to GDS, without its views, and the slice's
+synthesis takes the bank's slow view only if it exists already. The views
+were made after synthesis, as inputs of the floorplan, so the rebuild's log
+shows the top synthesized with each bank as a box without timing. It gave
+24,762 standard cells, and its estimate met the 943 ps clock by 16 ps.
+Release 1, whose bank sign-off and views come before the slice, synthesized
+24,570. Every stage of the rebuild's slice ran afresh from synthesis, on 8
+threads as in release 1. How many of the 2,543 extra buffers the other
+netlist accounts for was not traced, since the slice of release 1.0 was not
+rebuilt with the bank's views made first. The slice is now synthesized
+against the committed slow view of the bank (design review, row R6-1), so
+the order in which the levels are built no longer changes its netlist.
 
 =======================  ==============================  ==============================
 master                   bank run 11                     top run 11
@@ -171,22 +187,23 @@ figure                                 release 1.0          run 11
 =====================================  ===================  ===================
 bank outline (um)                      204.336 x 114.480    204.336 x 112.320
 bank die area (um2)                    23,392.4             22,951.0
-bank utilization, floorplan, routed    53.0%, 56.4%         54.0%, 55.6%
+bank utilization, floorplan, routed    not recorded, 56.4%  54.0%, 55.6%
 bank cells, routed                     33,437               28,257
 slice outline (um)                     477.900 x 238.950    469.260 x 234.630
 slice die area (um2)                   114,194.2            110,102.5
 spine, channels (um)                   69.228, 9.936        60.588, 9.984
-top cells, routed                      42,072               34,425
+top cells, routed                      not recorded         34,425
 bank setup at SS, hold at FF (ps)      +98.7, +12.0         +75.8, +3.2
 slice setup at SS, hold at FF (ps)     +27.3, +11.5         +19.1, +3.7
 bank, slice workload power (mW)        42.5, 206.7          42.2, 205.3
 bank, slice static drop                0.18%, 2.01%         0.18%, 2.01%
 =====================================  ===================  ===================
 
-The release 1.0 column for cells and the bank's floorplan utilization comes
-from the rebuild of release 1.0 on this machine, its slack, power and drop
-from release 1, and the run 11 column's slack, power and drop from bank
-sign-off 6 and slice sign-off 3.
+The release 1.0 column takes the bank's cells from bank sign-off 5 and its
+utilization, slack, power and drop from release 1. Release 1.0's records
+give neither the bank's utilization at the floorplan nor the top's routed
+cells. The run 11 column's slack, power and drop come from bank sign-off 6
+and slice sign-off 3.
 
 Worst paths
 -----------
