@@ -68,3 +68,14 @@ eco1-start-bad:
 views-eco1: eco1-views
 	mkdir -p views/frc_slice_eco1
 	cp $(addprefix $(ECO1_BUILD)/abstract/frc_slice_,slow.lib typical.lib fast.lib) views/frc_slice_eco1/
+
+# picture of the ECO's region, new cells and their nets highlighted; the
+# highlight needs the viewer's own session
+.PHONY: picture-eco1
+picture-eco1: eco1-slice flow/eco_image.tcl scripts/shrink_png.py
+	mkdir -p $(ECO1_BUILD)/report
+	echo 'gui::show "source flow/eco_image.tcl" false' > $(ECO1_BUILD)/report/eco_image_run.tcl
+	LAYOUT_LEFS="$(SLICE_LEFS)" LAYOUT_DEF=$(ECO1_RESULTS)/6_final.def LAYOUT_ECO_CELLS='eco1_*' LAYOUT_MARGIN=6 \
+	LAYOUT_RESOLUTION=0.02 LAYOUT_PNG=$(CURDIR)/$(ECO1_BUILD)/report/eco1.full.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit $(ECO1_BUILD)/report/eco_image_run.tcl > $(ECO1_BUILD)/report/eco1.log 2>&1
+	python3 scripts/shrink_png.py $(ECO1_BUILD)/report/eco1.full.png $(ECO1_BUILD)/report/eco1.png
