@@ -24,7 +24,43 @@ testbench runs that sign-off records (bench workload, bench bist), lookup
 rate 1, and the reset check of project checks 1. Figures read from the
 committed views name the commit that holds them, and bank sign-off 6 found
 the bank's committed views equal to those it built again from its layout.
-Figures that involve the SRAMs are estimates (see Known limits).
+Release 1.2 (release run 4) changes the slice by ECO 1, and the section
+Release 1.2 gives what that changed. Figures that involve the SRAMs are
+estimates (see Known limits).
+
+Release 1.2
+-----------
+
+Release 1.2 is the bank of release 1.1 with the slice after ECO 1, which
+makes the DNS filter reject ports 5353 and 5355 as well as 53 (interface
+specification, section Allocation filters). ECO 1 was made on the routed
+slice of release 1.1: no cell of it moved, and its pins, pin order, outline
+and clock tree are unchanged (ECO 1). Against the hand-off set of release
+1.1 (hand-off 3), the set of release 1.2 compares as follows by checksum.
+
+===============================================  ===============================================
+files                                            release 1.2 against release 1.1
+===============================================  ===============================================
+``frc_bank`` GDS, LEF, Liberty, netlist, SPEF    equal
+``frc_slice/frc_slice.lef``                      equal
+``frc_slice/frc_slice_CORNER.lib``               differ in the setup and hold constraints of
+                                                 ``test_scan_in[19]``, up to 3.5 ps at SS; every
+                                                 other value within 1%
+``frc_slice/frc_slice.v``, ``.spef``,            changed by the ECO: 34 cells added and 9
+``frc_slice.gds``                                removed in the spine, 112 nets rewired
+``LEVEL/LEVEL_MODE_CORNER.sdc``                  written again by the open timer, which refers
+                                                 the port delays to other registers near the
+                                                 mean clock arrival; budgets unchanged, and the
+                                                 comparison with the committed constraints is
+                                                 exact (0.00 ps)
+===============================================  ===============================================
+
+Integration that placed and timed the slice from the views of release 1.1
+needs the new slice Liberty views, netlist, SPEF and GDS, and the new
+constraint files. The LEF and the bank's files stay. Flat timing of release
+1.2 reads setup +15.5 ps at SS (func and bist, +15.9 and +15.8 ps in release
+1.1) and hold +5.1 ps at FF in every mode, as before. The 0.4 ps were lost
+on the port paths, though no clock net was rewired (ECO 1).
 
 Hand-off set
 ------------
@@ -72,12 +108,12 @@ cell of the slice's GDS equals the bank's own GDS.
 ==========================================  ============================  ==========
 check                                       result                        run
 ==========================================  ============================  ==========
-resolved against committed constraints      within 0.83 ps, equal         hand-off 3
-                                            endpoint counts
-flat timing, worst setup                    +15.8 ps (bist, SS)           hand-off 3
-flat timing, worst hold                     +5.1 ps (every mode, FF)      hand-off 3
-``frc_bank`` in the slice's GDS             equal to the bank's GDS       hand-off 3
-files in the manifest                       34                            hand-off 3
+resolved against committed constraints      0.00 ps, equal endpoint       release run 4
+                                            counts
+flat timing, worst setup                    +15.5 ps (func and bist, SS)  release run 4
+flat timing, worst hold                     +5.1 ps (every mode, FF)      release run 4
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       release run 4
+files in the manifest                       34                            release run 4
 ==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
@@ -92,8 +128,9 @@ that it builds again from the layout.
 The committed constraints take their port reference from a Tcl procedure
 that the sign-off command provides, and choose the mode from the environment
 variable ``SIGNOFF_MODE``. The constraints of one mode and corner are written
-out by the timer after it has read the committed ones on the routed layout
-with its clock tree, with only that corner's libraries loaded. Each port
+out by the open timer (OpenROAD) after it has read the committed ones on
+the routed DEF with its clock tree, with only that corner's libraries
+loaded. Each port
 delay then refers to the clock pin of the register nearest the mean clock
 arrival at that corner (``-reference_pin``), the register that the timer
 picks from the committed constraints at that corner alone. The register
@@ -102,8 +139,12 @@ differ by more than 1 ps in their late arrival, so a single file for all
 corners (hand-off 1 and 2, written in a session of three corners) timed the
 slice's port paths at SS up to 2.15 ps off the committed constraints (release
 run 2). These files serve for timing the level's netlist and parasitics at
-their corner, and the timer must accept a reference pin on a port delay. Only
-the open OpenROAD has read them (hand-off 1 to 3).
+their corner, and the timer must accept a reference pin on a port delay. Up
+to release 1.1 the router's timer wrote them, and its pick of the reference
+register differed from the open timer's at SS in func, so the slice's port
+paths compared up to 0.83 ps apart (hand-off 3) and 1.14 ps on the ECO's
+layout. Only the open OpenROAD has read them (hand-off 1 to 3, release run
+4).
 They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE_CORNER.sdc``, beside
 the other files of each level that ``make handoff-bank`` and ``make
 handoff-slice`` write there, and are then gathered into the set.
