@@ -100,6 +100,21 @@ foreach text $lines {
   lappend kept $text
 }
 
+# The writer gives the derates on library cells in an order that changes from
+# run to run, so each run of them is sorted.
+set sorted {}
+set group {}
+foreach text [concat $kept [list {}]] {
+  if {[regexp {^set_timing_derate .*\[get_lib_cells } $text]} {
+    lappend group $text
+    continue
+  }
+  lappend sorted {*}[lsort $group]
+  set group {}
+  lappend sorted $text
+}
+set kept [lrange $sorted 0 end-1]
+
 # every command of the project's constraints must be in the file
 set present {}
 foreach text $kept {
