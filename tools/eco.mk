@@ -22,7 +22,7 @@ $(ECO1_BUILD)/cone/cone.txt: $(ECO1_NETLIST) flow/eco_cone.tcl $(BANK_ABSTRACT)/
 
 # the run target of the flow drops the tool's exit status, so the result
 # is judged by its database and its closing line
-$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb $(ECO1_BUILD)/cone/cone.txt flow/eco_apply.tcl $(ECO1_START_SUMS)
+$(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb $(ECO1_BUILD)/cone/cone.txt flow/eco_apply.tcl tools/eco_wiring.tcl $(ECO1_START_SUMS)
 	sha256sum --check --strict $(ECO1_START_SUMS)
 	mkdir -p $(ECO1_RESULTS) $(ECO1_LOGS)
 	rm -f $@ $(ECO1_RESULTS)/6_final.*
@@ -36,6 +36,8 @@ $(ECO1_RESULTS)/6_1_fill.odb: $(ECO1_START)/6_final.odb $(ECO1_BUILD)/cone/cone.
 	grep -q '^eco apply: .* nets rerouted' $(ECO1_LOGS)/6_0_eco.log || { tail -20 $(ECO1_LOGS)/6_0_eco.log; exit 1; }
 	grep '^eco apply:' $(ECO1_LOGS)/6_0_eco.log
 	test -s $@
+	ECO_ODB=$@ $(LAYPNR) -exit tools/eco_wiring.tcl > $(ECO1_LOGS)/6_0_wiring.log 2>&1 || { tail -3 $(ECO1_LOGS)/6_0_wiring.log; exit 1; }
+	grep '^eco wiring:' $(ECO1_LOGS)/6_0_wiring.log
 	cp $(ECO1_RESULTS)/6_0_start.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 
 $(ECO1_RESULTS)/6_final.odb: $(ECO1_RESULTS)/6_1_fill.odb
