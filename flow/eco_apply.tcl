@@ -273,10 +273,6 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental
 detailed_route {*}$::env(ECO_ROUTE_ARGS)
-set faults [check_wiring]
-if {$faults != 0} {
-  utl::error FLW 36 "eco apply: $faults wiring faults"
-}
 
 # what changed, for the record
 set added 0

@@ -324,16 +324,13 @@ if {[dict size $references]} {
   line "port delays count from the clock edge itself"
 }
 
-# Warnings of the timer's first update are kept. A SPEF whose loads are not joined to their drivers does not match the netlist it was read for.
+# warnings of the timer's first update
 sta::worst_slack_cmd $delay
 set messages [utl::teeStringEnd]
 foreach message [split $messages \n] {
   if {[regexp {^\[(WARNING|ERROR)} $message]} {
     line "timer: $message"
   }
-}
-if {[regexp {STA-3192} $messages]} {
-  error "flat_timing: parasitics leave loads unjoined to their drivers"
 }
 
 # endpoints timed in each part

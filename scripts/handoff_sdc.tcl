@@ -83,13 +83,13 @@ set file [open $written]
 set lines [split [string trimright [read $file] \n] \n]
 close $file
 
-# The stamp names the libraries of the writing session and its date, and the
-# driving cells name the library of its corner, which is left to the timer.
+# The stamp gives the writing session's date, and the driving cells name the
+# library of its corner, which is left to the timer.
 # A line that the writer gives twice is kept once.
 set kept {}
 set seen {}
 foreach text $lines {
-  if {[regexp {^# (generated-by|libraries):} $text] || [regexp {^# \w{3} \w{3} +\d+ \d+:\d+:\d+ \d{4}$} $text]} {
+  if {[regexp {^# \w{3} \w{3} +\d+ \d+:\d+:\d+ \d{4}$} $text]} {
     continue
   }
   regsub { -library \S+} $text {} text

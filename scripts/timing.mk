@@ -58,6 +58,7 @@ $(FLAT_DIR)/$1_$2.rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl scripts/session.tc
 	FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEFS="$(FLAT_BANK_SPEFS)" \
 	FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) FLAT_SDC=$(FLAT_SDC) FLAT_BANK_SDC=$(FLAT_BANK_SDC) FLAT_REPORT=$$@ \
 	  $$(TIMING_TOOL) scripts/flat_timing.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
+	$$(call timing_log_check,$$@.log)
 	grep '^figures' $$@
 endef
 $(foreach mode,$(FLAT_MODES),$(eval $(call flat_session,$(mode),setup,slow,$(call flat_libs,slow))))
