@@ -85,24 +85,26 @@ $(BANK_RESULTS)/6_final.odb: $(BANK_RESULTS)/5_route.odb
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/6_final.odb
 	$(BANK_LATE_ORFS) do-gds
 
-# clocked bank stages, one session a corner as sign-off reads them
-define bank_clocked_report
-$(BANK_BUILD)/report/$1_$2$(if $5,_$5).rpt: $(BANK_RESULTS)/$1.odb flow/report_clocked.tcl
+# clocked stages, one session a corner as sign-off reads them; $1 level
+# (BANK or SLICE), $2 stage, $3 corner, $4 its libraries, $5 parasitics,
+# $6 mode other than func
+define clocked_report
+$$($1_BUILD)/report/$2_$3$(if $6,_$6).rpt: $$($1_RESULTS)/$2.odb flow/report_clocked.tcl
 	mkdir -p $$(dir $$@)
-	$(if $5,SIGNOFF_MODE=$5) REPORT_LIBS="$$(BANK_$3_LIBS)" REPORT_ODB=$$< REPORT_SDC=$(BANK_SDC) REPORT_CORNER=$2 \
-	REPORT_PARASITICS=$4 REPORT_GUIDES=$(BANK_RESULTS)/route.guide REPORT_FILE=$$@ \
+	$(if $6,SIGNOFF_MODE=$6) REPORT_LIBS="$$($1_$4_LIBS)" REPORT_ODB=$$< REPORT_SDC=$$($1_SDC) REPORT_CORNER=$3 \
+	REPORT_PARASITICS=$5 REPORT_GUIDES=$$($1_RESULTS)/route.guide REPORT_FILE=$$@ \
 	  $(LAYPNR) -threads $(THREADS) -exit flow/report_clocked.tcl > $$@.log 2>&1 || { tail -5 $$@.log; exit 1; }
 	head -6 $$@
 endef
-$(eval $(call bank_clocked_report,4_cts,slow,SLOW,placement))
-$(eval $(call bank_clocked_report,4_cts,fast,FAST,placement))
-$(eval $(call bank_clocked_report,5_1_grt,slow,SLOW,global_routing))
-$(eval $(call bank_clocked_report,5_1_grt,fast,FAST,global_routing))
-$(eval $(call bank_clocked_report,6_final,slow,SLOW,$(BANK_RESULTS)/6_final.spef))
-$(eval $(call bank_clocked_report,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef))
-$(eval $(call bank_clocked_report,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef))
-$(eval $(call bank_clocked_report,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef,shift))
-$(eval $(call bank_clocked_report,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef,shift))
+$(eval $(call clocked_report,BANK,4_cts,slow,SLOW,placement))
+$(eval $(call clocked_report,BANK,4_cts,fast,FAST,placement))
+$(eval $(call clocked_report,BANK,5_1_grt,slow,SLOW,global_routing))
+$(eval $(call clocked_report,BANK,5_1_grt,fast,FAST,global_routing))
+$(eval $(call clocked_report,BANK,6_final,slow,SLOW,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call clocked_report,BANK,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call clocked_report,BANK,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef))
+$(eval $(call clocked_report,BANK,6_final,fast,FAST,$(BANK_RESULTS)/6_final.spef,shift))
+$(eval $(call clocked_report,BANK,6_final,typical,TYPICAL,$(BANK_RESULTS)/6_final.spef,shift))
 
 # slice layout, with the placed bank's abstract and slow view
 SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_slice/config.mk \
@@ -143,6 +145,18 @@ $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.gds
 	$(SLICE_LATE_ORFS) ADDITIONAL_GDS=$(CURDIR)/$(BANK_RESULTS)/6_final.gds do-gds
+
+# clocked slice stages, with the bank's view of each corner
+SLICE_FAST_LIBS = $(FAST_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_bank_fast.lib
+SLICE_TYPICAL_LIBS = $(TYPICAL_LIBS) $(SLICE_MACRO_LIBS) $(BANK_ABSTRACT)/frc_bank_typical.lib
+$(eval $(call clocked_report,SLICE,4_cts,slow,SLOW,placement))
+$(eval $(call clocked_report,SLICE,4_cts,fast,FAST,placement))
+$(eval $(call clocked_report,SLICE,5_1_grt,slow,SLOW,global_routing))
+$(eval $(call clocked_report,SLICE,5_1_grt,fast,FAST,global_routing))
+$(eval $(call clocked_report,SLICE,6_final,slow,SLOW,$(SLICE_RESULTS)/6_final.spef))
+$(eval $(call clocked_report,SLICE,6_final,fast,FAST,$(SLICE_RESULTS)/6_final.spef))
+$(eval $(call clocked_report,SLICE,6_final,slow,SLOW,$(SLICE_RESULTS)/6_final.spef,bist))
+$(eval $(call clocked_report,SLICE,6_final,fast,FAST,$(SLICE_RESULTS)/6_final.spef,shift))
 
 # gates on the placed bank
 BANK_SLOW_LIBS = $(SLOW_LIBS) $(BANK_MACRO_LIBS)
