@@ -2,11 +2,19 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 comma := ,
+
+# Speed grade: 1060 is release 1.2's bin at 943 ps in LVT cells, 1200 the
+# bin at 833 ps with SLVT cells allowed. Constraints and layout settings
+# read FRC_GRADE.
+GRADE ?= 1060
+export FRC_GRADE = $(GRADE)
+SYNTH_VT ?= $(if $(filter 1200,$(GRADE)),LVT SLVT,LVT)
+
 KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SYNTH_VT ?= LVT
-SLOW_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_SS_nldm_2*))
-FAST_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_FF_nldm_2*))
-TYPICAL_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(SYNTH_VT)_TT_nldm_2*))
+kit_libs = $(foreach vt,$(SYNTH_VT),$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$1_nldm_2*)))
+SLOW_LIBS = $(call kit_libs,SS)
+FAST_LIBS = $(call kit_libs,FF)
+TYPICAL_LIBS = $(call kit_libs,TT)
 
 # bank
 BANK_BUILD = build/frc_bank
@@ -85,21 +93,35 @@ endef
 $(eval $(call handoff_level,frc_bank,$(BANK_BUILD),$(BANK_RESULTS),$(BANK_SDC)))
 $(eval $(call handoff_level,frc_slice,$(SLICE_BUILD),$(SLICE_RESULTS),$(SLICE_SDC)))
 
-views: abstract-bank abstract-slice
-	mkdir -p views/frc_bank views/frc_slice
+BANK_VIEWS_DIR ?= views/frc_bank
+SLICE_VIEWS_DIR ?= views/frc_slice
+.PHONY: views-bank views-slice
+views: views-bank views-slice
+
+views-bank: abstract-bank
+	mkdir -p $(BANK_VIEWS_DIR)
 	cp $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_slow.lib $(BANK_ABSTRACT)/frc_bank_typical.lib \
-	  $(BANK_ABSTRACT)/frc_bank_fast.lib views/frc_bank/
+	  $(BANK_ABSTRACT)/frc_bank_fast.lib $(BANK_VIEWS_DIR)/
+
+views-slice: abstract-slice
+	mkdir -p $(SLICE_VIEWS_DIR)
 	cp $(SLICE_ABSTRACT)/frc_slice.lef $(SLICE_ABSTRACT)/frc_slice_slow.lib $(SLICE_ABSTRACT)/frc_slice_typical.lib \
-	  $(SLICE_ABSTRACT)/frc_slice_fast.lib views/frc_slice/
+	  $(SLICE_ABSTRACT)/frc_slice_fast.lib $(SLICE_VIEWS_DIR)/
 report-slice: $(SLICE_BUILD)/report/slack.rpt
 review-slice: $(SLICE_BUILD)/report/review_paths.rpt
 picture-slice: $(SLICE_BUILD)/report/placed.png
 picture-slice-final: $(SLICE_BUILD)/report/routed.png
+.PHONY: report-slice-cts report-slice-grt report-slice-final
+report-slice-cts: $(SLICE_BUILD)/report/4_cts_slow.rpt $(SLICE_BUILD)/report/4_cts_fast.rpt
+report-slice-grt: $(SLICE_BUILD)/report/5_1_grt_slow.rpt $(SLICE_BUILD)/report/5_1_grt_fast.rpt
+report-slice-final: $(SLICE_BUILD)/report/6_final_slow.rpt $(SLICE_BUILD)/report/6_final_fast.rpt \
+  $(SLICE_BUILD)/report/6_final_slow_bist.rpt $(SLICE_BUILD)/report/6_final_fast_shift.rpt
 check-layout-slice: $(SLICE_BUILD)/check/layout.log $(SLICE_BUILD)/check/layout_bad.log
 
 # pictures from the open OpenROAD, which reads DEF
 KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-BANK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+KIT_CELL_LEFS = $(foreach vt,$(SYNTH_VT),$(KIT_LEF)/asap7sc7p5t_28_$(vt:VT=)_1x_220121a.lef)
+BANK_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) \
   $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram_256x64.lef
 
 $(BANK_BUILD)/report/placed.png: $(BANK_RESULTS)/3_6_place_repair_timing.def flow/image.tcl scripts/shrink_png.py
@@ -114,7 +136,7 @@ $(BANK_BUILD)/report/routed.png: $(BANK_RESULTS)/6_final.odb flow/image.tcl scri
 	  LAYOUT_CLOCK=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $@.log 2>&1
 	python3 scripts/shrink_png.py $@.full.png $@
 
-SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+SLICE_LEFS = $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_CELL_LEFS) \
   $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeram7_256x32.lef $(KIT_LEF)/fakeram7_64x28.lef \
   $(BANK_ABSTRACT)/frc_bank.lef
 

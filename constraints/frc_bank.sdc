@@ -6,8 +6,17 @@ if {$mode ni {func bist shift}} {
   error "frc_bank.sdc: unknown mode $mode"
 }
 
+# speed grade, 1060 unless the run names another
+set grade 1060
+if {[info exists ::env(FRC_GRADE)]} {
+  set grade $::env(FRC_GRADE)
+}
+if {$grade ni {1060 1200}} {
+  error "frc_bank.sdc: unknown grade $grade"
+}
+
 # clock
-set period [dict get {func 943 bist 943 shift 5000} $mode]
+set period [dict get {1060 {func 943 bist 943 shift 5000} 1200 {func 833 bist 833 shift 5000}} $grade $mode]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -42,7 +51,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [delete_from_list [all_input
 set_load 5 [all_outputs]
 
 # port budgets
-# Every port is registered at the pins, and the top takes 60 percent of the period outside the block (566 ps at speed).
+# Every port is registered at the pins, and the top takes 60 percent of the period outside the block (566 ps at 1.06 GHz, 500 ps at 1.2 GHz).
 # Shift keeps the fraction (3000 ps). A scan input fed straight from a slice pin arrives at 470 ps and would have under 100 ps to reach the bank.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

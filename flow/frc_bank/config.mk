@@ -7,6 +7,11 @@ FLOW_SCRIPTS := $(abspath $(BANK_DIR)..)
 
 # libraries: slow corner, LVT cells, and the two SRAMs
 export ASAP7_USE_VT = LVT
+# The 1.2 GHz grade adds SLVT cells. LVT stays first, so the tap and tie
+# cells that the platform picks by the first flavour stay LVT.
+ifeq ($(FRC_GRADE),1200)
+export ASAP7_USE_VT = LVT SLVT
+endif
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -8,6 +8,11 @@ BANK_VIEWS ?= $(abspath $(SLICE_DIR)../../build/frc_bank/abstract)
 
 # libraries: slow corner, LVT cells, the top's SRAMs and the placed bank
 export ASAP7_USE_VT = LVT
+# The 1.2 GHz grade adds SLVT cells. LVT stays first, so the tap and tie
+# cells that the platform picks by the first flavour stay LVT.
+ifeq ($(FRC_GRADE),1200)
+export ASAP7_USE_VT = LVT SLVT
+endif
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
