@@ -9,20 +9,23 @@ SCAN_ENV = POPPY=$(POPPY) SCAN_MAX_LENGTH=$(SCAN_MAX_LENGTH) SCAN_SEED=$(SCAN_SE
 
 .PHONY: scan-shift-bank scan-shift-slice scan-shift-bad
 
-# The kit has Verilog models of its RVT cells only. The LVT cells have the same
-# functions, so a run-time copy is renamed, and the project's clock gate model
-# replaces the kit's ICGx1. Scan flops get 20 ps from clock to QN, so that zero
-# delay clock buffers cannot race the shifted data.
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells have
+# the same functions, so a run-time copy is renamed for each flavour of the
+# grade, and the project's clock gate model replaces the kit's ICGx1. Scan
+# flops get 20 ps from clock to QN, so that zero delay clock buffers cannot
+# race the shifted data.
 SCAN_KIT_CELLS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
-SCAN_CELLS = $(SCAN_BUILD)/cells/asap7sc7p5t_L.v
+SCAN_FLAVOURS = $(SYNTH_VT:VT=)
+SCAN_CELLS = $(SCAN_BUILD)/cells/asap7sc7p5t_$(subst $(space),_,$(SCAN_FLAVOURS)).v
+space := $(subst ,, )
 
 $(SCAN_CELLS): $(SCAN_KIT_CELLS)
 	test $(words $^) -eq 5
 	mkdir -p $(dir $@)
-	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ \
+	for flavour in $(SCAN_FLAVOURS); do sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $^; done \
 	  | sed -E '/^module SDFH/,/^endmodule/ s/(\(posedge CLK => \(QN\+:.*\)\)\)) = 0;/\1 = 0.02;/' \
 	  | awk '/^module ICGx1_ASAP7_75t_L /{skip = 1} !skip {print} skip && /^endmodule/{skip = 0}' > $@.tmp
-	test $$(grep -c 'QN+:.* = 0.02;' $@.tmp) -eq 4
+	test $$(grep -c 'QN+:.* = 0.02;' $@.tmp) -eq $$((4 * $(words $(SCAN_FLAVOURS))))
 	! grep -q '^module ICGx1_ASAP7_75t_L ' $@.tmp
 	mv $@.tmp $@
 
