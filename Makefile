@@ -200,7 +200,7 @@ bist-fault:
 # ECO's sources, and every other suite in turn with the flow on eight threads.
 CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
   equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
-  mutant-proofs-bad mutant-counterexample-104
+  mutant-proofs-bad mutant-counterexample-104 signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 CI_ECO = eco1-design eco1-hand-mutants eco1-hand-mutants-bad
 .PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice
 
@@ -220,8 +220,9 @@ ci-suites:
 # command at each level (the bank first, since the slice's run reads the
 # bank's verdict), then the ECO made on the routed slice and its own
 # sign-off, the project's own checks and the hand-off set of the release,
-# which is the ECO's slice with the bank. The whole runs take most of the
-# machine's memory, so they never run side by side.
+# which is the ECO's slice with the bank, and last the 1.2 GHz grade. The
+# whole runs take most of the machine's memory, so they never run side by
+# side.
 .PHONY: signoff signoff-bank signoff-slice signoff-eco1 project-checks handoff-release
 # SIGNOFF_ARGS passes options to every run, for example --record, or
 # --release for a release.
@@ -229,7 +230,7 @@ SIGNOFF_ARGS ?=
 PROJECT_CHECKS = scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
   flat-timing flat-timing-bad clock-report capture-timing capture-timing-bad hold-buffers hold-buffers-bad
 
-signoff: signoff-bank signoff-slice signoff-eco1 project-checks handoff-release
+signoff: signoff-bank signoff-slice signoff-eco1 project-checks handoff-release signoff-1200
 
 signoff-bank: final-bank handoff-bank
 	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank $(SIGNOFF_ARGS)

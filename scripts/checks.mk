@@ -1,7 +1,7 @@
 FINAL_BANK_DEF ?= $(BANK_RESULTS)/6_final.def
 FINAL_SLICE_DEF ?= $(SLICE_RESULTS)/6_final.def
 FINAL_BUILD = build/checks
-FINAL_FLAVOUR_LEFS = $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+FINAL_FLAVOUR_LEFS = $(filter-out $(KIT_CELL_LEFS),$(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef)
 FINAL_BANK_LEFS = $(BANK_LEFS) $(FINAL_FLAVOUR_LEFS)
 FINAL_SLICE_LEFS = $(SLICE_LEFS) $(FINAL_FLAVOUR_LEFS)
 FINAL_OPENROAD = openroad -no_init -no_splash -threads 2 -exit

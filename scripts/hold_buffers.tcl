@@ -388,6 +388,9 @@ set failures {}
 if {!$total} {
   lappend failures "no instance is named ${prefix}<n>"
 }
+if {$total > $::env(HOLD_MAX)} {
+  lappend failures "$total hold buffers, above $::env(HOLD_MAX)"
+}
 foreach item $unclassified {
   lappend failures $item
 }

@@ -71,15 +71,16 @@ capture-timing-bad:
 # master; sample paths are timed in shift mode, where every flop is clocked
 HOLD_BUILD = $(REVIEW_BUILD)/hold
 HOLD_PREFIX = hold
+HOLD_MAX = 2000
 
 # $1 name, $2 database, $3 parasitics or nothing, $4 constraints or nothing,
-# $5 libraries, $6 lock or nothing
+# $5 libraries, $6 lock or nothing, $7 ceiling other than HOLD_MAX
 define hold_report
 $(HOLD_BUILD)/$1.rpt: $(if $3,$(patsubst %.spef,%.v,$3)) scripts/hold_buffers.tcl scripts/session.tcl $4
 	mkdir -p $(HOLD_BUILD)
 	rm -f $$@
 	test -s $2
-	HOLD_ODB=$2 HOLD_PREFIX=$(HOLD_PREFIX) HOLD_LIBS="$5" HOLD_REPORT=$$@.tmp HOLD_LIST=$(HOLD_BUILD)/$1.list \
+	HOLD_ODB=$2 HOLD_PREFIX=$(HOLD_PREFIX) HOLD_MAX=$(or $7,$(HOLD_MAX)) HOLD_LIBS="$5" HOLD_REPORT=$$@.tmp HOLD_LIST=$(HOLD_BUILD)/$1.list \
 	$(if $3,HOLD_SPEF=$3 HOLD_SDC=$4 HOLD_PATHS=$(HOLD_BUILD)/$1.paths SIGNOFF_MODE=shift) \
 	  $6 $$(TIMING_TOOL) scripts/hold_buffers.tcl > $(HOLD_BUILD)/$1.log 2>&1 || { tail -5 $(HOLD_BUILD)/$1.log; exit 1; }
 	mv $$@.tmp $$@
@@ -88,17 +89,23 @@ endef
 $(eval $(call hold_report,bank,$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/6_final.spef,$(BANK_SDC),$(BANK_FAST_LIBS),))
 $(eval $(call hold_report,slice,$(SLICE_RESULTS)/6_final.odb,$(SLICE_RESULTS)/6_final.spef,$(SLICE_SDC),$(CAPTURE_SLICE_FAST_LIBS),$(HEAVY_LOCK)))
 $(eval $(call hold_report,bad_placed,$(BANK_RESULTS)/3_place.odb,,,$(BANK_FAST_LIBS),))
+$(eval $(call hold_report,bad_ceiling,$(BANK_RESULTS)/6_final.odb,,,$(BANK_FAST_LIBS),,100))
 
 .PHONY: hold-buffers hold-buffers-bad
 hold-buffers: $(HOLD_BUILD)/bank.rpt $(HOLD_BUILD)/slice.rpt
 
-# The placed bank has no hold buffers yet, so the count must fail on it.
+# The placed bank has no hold buffers yet, and the routed bank has more than
+# 100, so the count must fail on both.
 hold-buffers-bad:
 	rm -f $(HOLD_BUILD)/bad_placed.rpt $(HOLD_BUILD)/bad_placed.rpt.tmp
 	if $(MAKE) --no-print-directory $(HOLD_BUILD)/bad_placed.rpt > $(HOLD_BUILD)/bad.log 2>&1; then \
 	  echo "hold buffers passed the placed bank"; exit 1; fi
 	grep '^FAIL no instance is named $(HOLD_PREFIX)<n>' $(HOLD_BUILD)/bad_placed.rpt.tmp
-	echo "hold buffers failed on the placed bank"
+	rm -f $(HOLD_BUILD)/bad_ceiling.rpt $(HOLD_BUILD)/bad_ceiling.rpt.tmp
+	if $(MAKE) --no-print-directory $(HOLD_BUILD)/bad_ceiling.rpt > $(HOLD_BUILD)/bad_ceiling.log 2>&1; then \
+	  echo "hold buffers passed the routed bank under a ceiling of 100"; exit 1; fi
+	grep -E '^FAIL [0-9]+ hold buffers, above 100' $(HOLD_BUILD)/bad_ceiling.rpt.tmp
+	echo "hold buffers failed on the placed bank and over the ceiling"
 
 # hold slack of a routed level end by end, in the flow's extraction and in
 # sign-off's, at FF in func; needs a finished sign-off of that level
@@ -117,5 +124,7 @@ $1: scripts/hold_spread.tcl scripts/hold_spread.py scripts/session.tcl
 	    $$(TIMING_TOOL) scripts/hold_spread.tcl > $6/$$$$source.log 2>&1 || { tail -5 $6/$$$$source.log; exit 1; }; done
 	python3 scripts/hold_spread.py $6/flow.txt $6/signoff.txt 20 | tee $6/summary.rpt
 endef
-$(eval $(call hold_spread,hold-spread,frc_bank,$(BANK_RESULTS),$(BANK_FAST_LIBS),$(BANK_SDC),$(SPREAD_BUILD)))
-$(eval $(call hold_spread,hold-spread-slice,frc_slice,$(SLICE_RESULTS),$(CAPTURE_SLICE_FAST_LIBS),$(SLICE_SDC),$(SPREAD_BUILD)/slice))
+BANK_SIGNOFF ?= frc_bank
+SLICE_SIGNOFF ?= frc_slice
+$(eval $(call hold_spread,hold-spread,$(BANK_SIGNOFF),$(BANK_RESULTS),$(BANK_FAST_LIBS),$(BANK_SDC),$(SPREAD_BUILD)))
+$(eval $(call hold_spread,hold-spread-slice,$(SLICE_SIGNOFF),$(SLICE_RESULTS),$(CAPTURE_SLICE_FAST_LIBS),$(SLICE_SDC),$(SPREAD_BUILD)/slice))

@@ -1,5 +1,5 @@
 include = "signoff/frc_bank_1200.limits.toml"
-design = "designs/frc_bank.json"
+design = "build/g1200/frc_bank.json"
 
 [files]
 synth = "build/g1200/frc_bank/synth/frc_bank.v"

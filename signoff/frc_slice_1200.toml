@@ -1,5 +1,5 @@
 include = "signoff/frc_slice_1200.limits.toml"
-design = "build/eco1/frc_slice.json"
+design = "build/g1200/frc_slice.json"
 
 [files]
 synth = "build/g1200/frc_slice/synth/frc_slice.v"
