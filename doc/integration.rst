@@ -55,6 +55,13 @@ files                                            release 1.2 against release 1.1
                                                  exact (0.00 ps)
 ===============================================  ===============================================
 
+The slice's Liberty views of release 1.2 differ in ``test_scan_in[19]``
+although no wire on that port's path changed. The net between its first two
+buffers lost 0.89 fF of its 9.21 fF, because two nets that the ECO rerouted
+no longer run on the tracks beside it, and the path became up to 3.5 ps
+faster at SS (ECO 1). Timing with release 1.1's views would be up to 3.5 ps
+pessimistic in setup and up to 3.2 ps optimistic in hold at that port.
+
 Integration that placed and timed the slice from the views of release 1.1
 needs the new slice Liberty views, netlist, SPEF and GDS, and the new
 constraint files. The LEF and the bank's files stay. Flat timing of release

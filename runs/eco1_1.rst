@@ -48,8 +48,9 @@ same checksum as the one of release 1.1 (a84a1a33550c8d53).
 Cone
 ----
 
-The patched RTL was synthesized by the slice's own rule (24,623 cells,
-against 24,657 for release 1.1). The cone of
+The patched RTL was synthesized by the slice's own rule (24,614 standard
+cells, against 24,648 for release 1.1, as sign-off counts them without the
+four banks and five SRAMs). The cone of
 ``u_miss_handler.u_filters.dns_d1`` in that netlist, written before the
 layout was touched, holds 34 cells (18 inverters, 14 AND3 to AND5, one
 AO32 and one AO331) and 34 nets inside, and reads 32 boundary nets, the
@@ -102,12 +103,27 @@ order, outline, clock tree and placement against the start DEF, with the
 nine swept gates under ``except``. Its first whole run, in the working
 checkout with ``--record``, passed 30 checks and failed ``rebuilt``: the
 slice's Liberty views differ from release 1.1's in the four constraint
-tables of ``test_scan_in[19]`` (182.68 against 185.85 ps at SS, the largest),
-over the 1% that the check allows. That port's buffers and nets were not
-rewired, but the net behind its first buffer reads 9.21 fF in release 1.1
-and 8.32 fF after the ECO. The views of release 1.2 are therefore committed
-under ``views/frc_slice_eco1``, and ``--only rebuilt`` then passed. The
-record holds that run's 17 main figures.
+tables of ``test_scan_in[19]`` (up to 3.51 ps at SS, from -96.42 to
+-99.93 ps in the setup table for a rising input; the hold table moves from
+182.68 to 185.85 ps), over the 1% that the check allows. The views of
+release 1.2 are therefore committed under ``views/frc_slice_eco1``, and
+``--only rebuilt`` then passed. The record holds that run's 17 main figures.
+
+That port's buffers and nets were not rewired. The net behind its first
+buffer, ``net1488``, keeps every wire, via and resistor, yet its capacitance
+falls from 9.21 to 8.32 fF. Its 35.8 um wire on M7 ran between two nets
+that the ECO rerouted, ``net3551`` for 8.7 um and ``net8363`` for 6.4 um on
+the adjacent tracks, which coupled 0.88 and 0.65 fF to it. Both lost a pin
+to the swept gates and now run elsewhere, and 0.64 fF of the 1.53 fF comes
+back as coupling to wires further out and as capacitance to ground. Release
+1.1's database with only those two nets taken out extracts 8.31 fF for
+``net1488``. A second extraction of each database gave the same capacitance
+for every net, and each of the 3,200 nets whose wires did not change but
+whose capacitance did has a wire within 0.33 um of a rewired, added or
+removed net, so the change comes from the layout and not from the
+extraction (design review R7-2). Seven fill cells in the ECO's window came
+back as plain fillers where they had been decap cells (28,703 decap cells
+against 28,717); their effect on the supply was not examined.
 
 =====================  ==============  ==============================
 frozen figure          ECO 1           bound and its reason

@@ -9,7 +9,8 @@ views, and then ran the project's own checks on those layouts:
    git clone ... && cd ... && ln -s <empty folder> build
    make -k signoff-bank signoff-slice project-checks
 
-Synthesis gave 23,979 cells with 5,329 registers in the bank, and 24,579
+Synthesis gave 23,979 cells with 5,329 registers in the bank (23,971
+standard cells and eight SRAMs), and 24,579
 cells with 6,948 registers at the top (24,570 standard cells, four banks and
 five SRAMs). The whole sign-off of each level did not run within the first
 two targets, since the sign-off command writes a release record only in a

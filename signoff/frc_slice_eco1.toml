@@ -59,7 +59,8 @@ built = "build/eco1/abstract/frc_slice.lef"
 # The LEF is release 1.1's. The Liberty views of release 1.2 differ from
 # release 1.1's in the four constraint tables of test_scan_in[19], by up to
 # 3.5 ps at SS. That port's path was not rerouted, but the net behind its
-# first buffer reads 0.9 fF less in the ECO's extraction.
+# first buffer reads 0.9 fF less, because two nets that the ECO rerouted no
+# longer run on the tracks beside it.
 [[rebuilt]]
 committed = "views/frc_slice_eco1/frc_slice_*.lib"
 built = "build/eco1/abstract/frc_slice_*.lib"
