@@ -112,7 +112,8 @@ SLICE_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/frc_slice/config.mk \
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(BANK_ABSTRACT)/frc_bank.lef $(BANK_ABSTRACT)/frc_bank_slow.lib \
     flow/frc_slice/config.mk flow/frc_slice/floorplan.tcl flow/keep_observe.tcl flow/frc_slice/macros.tcl \
-    flow/frc_bank/tapcell.tcl flow/frc_slice/pdn.tcl flow/frc_slice/pins.tcl flow/scan_swap.tcl
+    flow/frc_bank/tapcell.tcl flow/frc_slice/pdn.tcl flow/frc_slice/pins.tcl flow/frc_slice/pins_from_lef.tcl \
+    views/frc_slice/frc_slice.lef flow/scan_swap.tcl
 	mkdir -p $(SLICE_RESULTS)
 	cp $(SLICE_NETLIST) $(SLICE_RESULTS)/1_2_yosys.v
 	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
