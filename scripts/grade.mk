@@ -52,6 +52,23 @@ signoff-slice-1200: signoff-bank-1200
 
 project-checks-1200: $(ECO1_DESIGN)
 	$(G1200_MAKE) -k $(PROJECT_CHECKS) reset-x check-layout-bank check-layout-slice
+	$(MAKE) --no-print-directory pins-1200 pins-1200-bad
+
+# The grade's signal pins are release 1.2's, shape for shape; the check must
+# fail on a copy of that LEF with the clock pin moved.
+G1200_SLICE_LEF = $(G1200_BUILD)/frc_slice/abstract/frc_slice.lef
+.PHONY: pins-1200 pins-1200-bad
+pins-1200:
+	test -s $(G1200_SLICE_LEF)
+	python3 scripts/lef_pins.py views/frc_slice/frc_slice.lef $(G1200_SLICE_LEF)
+
+pins-1200-bad:
+	mkdir -p $(G1200_BUILD)/bad
+	sed -f tests/cases/lef_move_pin.sed views/frc_slice/frc_slice.lef > $(G1200_BUILD)/bad/frc_slice.lef
+	! cmp -s views/frc_slice/frc_slice.lef $(G1200_BUILD)/bad/frc_slice.lef
+	if python3 scripts/lef_pins.py views/frc_slice/frc_slice.lef $(G1200_BUILD)/bad/frc_slice.lef > $(G1200_BUILD)/bad/pins.log; then \
+	  echo "the pin comparison passed a moved clock pin"; exit 1; fi
+	grep '^FAIL clk: shapes differ' $(G1200_BUILD)/bad/pins.log
 
 handoff-1200: $(ECO1_DESIGN)
 	$(G1200_MAKE) -j 3 handoff-bank handoff-slice handoff-set

@@ -24,3 +24,7 @@ set_io_pin_constraint -pin_names [get_ports {hdr_*}] -region left:$channel
 set_io_pin_constraint -pin_names [get_ports {vrd_* rel_*}] -region right:$channel
 set_io_pin_constraint -pin_names [get_ports {mis_* res_*}] -region top:$spine
 set_io_pin_constraint -pin_names [get_ports {test_* clk rst_n}] -region bottom:$spine
+
+if {[info exists ::env(SLICE_PINS_LEF)]} {
+  source [file join [file dirname [info script]] pins_from_lef.tcl]
+}
