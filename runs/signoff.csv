@@ -16,6 +16,23 @@ frc_bank,setup_slack_ns,0.075819
 frc_bank,synth_cells,23971
 frc_bank,timed_endpoints,39346
 frc_bank,wire_length_um,368988
+frc_bank_1200,bench_bist_cycles,3603
+frc_bank_1200,bench_inserts_per_kcycle,251
+frc_bank_1200,bench_lookups_per_kcycle,1000
+frc_bank_1200,bench_misses_per_kcycle,246
+frc_bank_1200,bench_verdict_latency_cycles,11
+frc_bank_1200,cell_area_um2,4288.65
+frc_bank_1200,core_area_um2,22951
+frc_bank_1200,die_area_um2,22951
+frc_bank_1200,excepted_endpoints,0
+frc_bank_1200,exceptions,2
+frc_bank_1200,hold_slack_ns,0.001934
+frc_bank_1200,period_ns,0.833
+frc_bank_1200,power_mw,47.8849
+frc_bank_1200,setup_slack_ns,0.05322
+frc_bank_1200,synth_cells,24045
+frc_bank_1200,timed_endpoints,39340
+frc_bank_1200,wire_length_um,383078
 frc_slice,bench_bist_cycles,3603
 frc_slice,bench_inserts_per_kcycle,251
 frc_slice,bench_lookups_per_kcycle,1000
