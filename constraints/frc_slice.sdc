@@ -103,11 +103,12 @@ set_output_delay {*}$outside -min 0 $test_outputs
 
 # scan data
 # The tester samples scan data only in shift. At 1.2 GHz the functional and
-# BIST modes time the scan ports against the clock edge alone, with no
-# outside delay, so their paths stay bounded without an exception.
+# BIST modes give the scan ports a nominal 10% of the period outside, which
+# keeps their paths bounded without an exception and spends no SLVT cell on
+# a budget that no receiver needs at speed.
 set scan_budget [dict get $budget test]
 if {$grade ne "1060" && $mode ne "shift"} {
-  set scan_budget 0
+  set scan_budget [expr {round(0.1 * $period)}]
 }
 set scan_inputs [get_ports test_scan_in*]
 set scan_outputs [get_ports test_scan_out*]

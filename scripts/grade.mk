@@ -1,8 +1,9 @@
 # The 1.2 GHz grade: the bank from rtl/ and the slice from ECO 1's patched
 # copy, with the flow's own rules in folders of their own
 G1200_BUILD = build/g1200
+G1200_SLICE_BUILD ?= $(G1200_BUILD)/frc_slice
 G1200_MAKE = $(MAKE) --no-print-directory GRADE=1200 BANK_BUILD=$(G1200_BUILD)/frc_bank \
-  SLICE_BUILD=$(G1200_BUILD)/frc_slice SLICE_RTL="$(ECO1_RTL)" \
+  SLICE_BUILD=$(G1200_SLICE_BUILD) SLICE_RTL="$(ECO1_RTL)" \
   BANK_VIEWS_DIR=views/frc_bank_1200 SLICE_VIEWS_DIR=views/frc_slice_1200 \
   SLICE_BANK_VIEW=views/frc_bank_1200/frc_bank_slow.lib BANK_SIGNOFF=frc_bank_1200 SLICE_SIGNOFF=frc_slice_1200 \
   FINAL_BUILD=$(G1200_BUILD)/checks REVIEW_BUILD=$(G1200_BUILD)/review FLAT_BUILD=$(G1200_BUILD)/flat \
@@ -26,11 +27,13 @@ $(G1200_BUILD)/frc_slice.json: $(ECO1_DESIGN) scripts/grade_design.py
 	python3 scripts/grade_design.py $< 0.833 > $@
 
 # the grade's configurations against the locked limits, and each level's
-# constraints on its synthesized netlist, as CI runs them
+# constraints on its synthesized netlist, as CI runs them; the design check
+# goes with the lock, since a run that finds no lock to compare judges
+# nothing and fails
 .PHONY: signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 signoff-lock-1200: $(G1200_DESIGNS)
-	signoff run signoff/frc_bank_1200.toml --only lock --out build/signoff/frc_bank_1200-lock
-	signoff run signoff/frc_slice_1200.toml --only lock --out build/signoff/frc_slice_1200-lock
+	signoff run signoff/frc_bank_1200.toml --only lock,design --out build/signoff/frc_bank_1200-lock
+	signoff run signoff/frc_slice_1200.toml --only lock,design --out build/signoff/frc_slice_1200-lock
 
 signoff-early-bank-1200 signoff-early-slice-1200: signoff-early-%-1200: $(G1200_DESIGNS)
 	$(G1200_MAKE) synth-$*

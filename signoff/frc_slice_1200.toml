@@ -44,6 +44,18 @@ report = "build/signoff/frc_bank_1200/report.json"
 gds = "build/g1200/frc_bank/flow/results/asap7/frc_bank/base/6_final.gds"
 lib = { slow = "views/frc_bank_1200/frc_bank_slow.lib", typical = "views/frc_bank_1200/frc_bank_typical.lib", fast = "views/frc_bank_1200/frc_bank_fast.lib" }
 
+# Scan data moves only in shift, which the limits bind. In func and bist no
+# receiver samples it, and the scan ports keep a nominal 10% of the period
+# outside, so that their paths stay bounded without an exception (slice
+# specification, section Port budgets at 1.2 GHz).
+[[timing.port]]
+name = ["test_scan_in*", "test_scan_out*"]
+modes = ["func", "bist"]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
 [[allow]]
 what = "unread_input"
 names = ["hdr_data[40]", "hdr_data[41]", "hdr_data[42]", "hdr_data[43]", "hdr_data[44]", "hdr_data[45]", "hdr_data[46]", "hdr_data[47]", "hdr_data[48]", "hdr_data[49]", "hdr_data[50]", "hdr_data[51]", "hdr_data[52]", "hdr_data[53]", "hdr_data[54]", "hdr_data[55]"]
