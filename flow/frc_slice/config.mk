@@ -58,6 +58,14 @@ export TNS_END_PERCENT = 100
 # slew repair keeps 20% of each limit in hand, as in the bank
 export SLEW_MARGIN = 20
 
+# At 1.2 GHz timing-driven placement took out the buffer of rel_ready, and
+# sign-off fails a port that meets logic directly, so the ports are buffered
+# and their nets kept before placement.
+ifeq ($(FRC_GRADE),1200)
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/keep_port_buffers.tcl
+endif
+
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/frc_slice/pre_cts.tcl
