@@ -120,7 +120,8 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_SDC) $(BANK_ABSTRACT)
 	$(SLICE_ORFS) do-1_synth do-floorplan
 
 # the banks' chains take a segment of top flops each, sized by the bank's flops
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/keep_port_buffers.tcl $(BANK_RESULTS)/6_final.v
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/keep_port_buffers.tcl \
+    flow/place_port_buffers.tcl $(BANK_RESULTS)/6_final.v
 	$(SLICE_ORFS) SCAN_BANK_FLOPS=$$(grep -c '^ *SDFH' $(BANK_RESULTS)/6_final.v) do-place
 
 $(SLICE_RESULTS)/3_6_place_repair_timing.odb: $(SLICE_RESULTS)/3_place.odb
