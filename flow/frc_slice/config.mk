@@ -60,10 +60,12 @@ export SLEW_MARGIN = 20
 
 # At 1.2 GHz timing-driven placement took out the buffer of rel_ready, and
 # sign-off fails a port that meets logic directly, so the ports are buffered
-# and their nets kept before placement.
+# and their nets kept before placement, and the buffers go to their pins
+# after it.
 ifeq ($(FRC_GRADE),1200)
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/keep_port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_port_buffers.tcl
 endif
 
 # clock tree
@@ -87,6 +89,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_SRAM_LIBS) $(BANK_VIEWS)/fr
 # worse than the flow's, so the repair keeps 5 ps in hand.
 export HOLD_SLACK_MARGIN = -1000
 export ROUTED_HOLD_MARGIN = 5
+# At 1.2 GHz sign-off read the slice's hold ends up to 7.3 ps worse than the
+# flow's extraction (grade 1200 run 1).
+ifeq ($(FRC_GRADE),1200)
+export ROUTED_HOLD_MARGIN = 8
+endif
 export ROUTED_MODES = func bist shift
 export ROUTED_FREE_PORTS = test_mode test_bist_en
 
