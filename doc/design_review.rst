@@ -10,7 +10,9 @@ records), rows R4-1 to R4-3 from a reading of release 1.0, and rows R5-1 to
 R5-10 from the review of the hold recovery and new outline of release 1.1,
 held on the requirements, the specification and a one-page description of
 the change, and row R5-11 from the recovery runs. Rows R6-1 to R6-3 come
-from the review of release 1.1. Testbench runs are named as
+from the review of release 1.1, rows R7-1 to R7-3 from the review of
+release 1.2, and rows R7-4 to R7-7 from the review of the 1.2 GHz grade's
+limits and plan. Testbench runs are named as
 they are selected on the simulator's command line, and the Murphi models by
 their names under ``model/``. Results are kept in the run records.
 
@@ -439,3 +441,80 @@ their names under ``model/``. Results are kept in the run records.
        ``u_reset.reset_n`` alone would free the header's path, estimated at
        about 59 ps, in a later layout.
      - rst_n hold 1, ECO 1
+   * - R7-1
+     - minor
+     - ``flow/eco_apply.tcl`` called the router's ``check_wiring``, which the
+       open OpenROAD does not have, so a script outside the tool folder held
+       a command of one tool. A scan of every Tcl script outside it against
+       the command lists of both found two more traces: flat timing matched
+       one of the router's warning codes, and the hand-off writer dropped
+       stamp lines that only the router's ``write_sdc`` writes.
+     - The wiring check runs in a script of its own under ``tools/`` on the
+       database that the ECO wrote (it fails on a copy with one new net's
+       wire destroyed), the flat timing log is checked by the tool folder's
+       make include, and the hand-off writer drops only the date line. The
+       other scripts use OpenROAD's commands and the constraint helper of the
+       sign-off command. Two commit messages of the history name the
+       simulator by its product name, which cannot be changed without
+       rewriting the history.
+     - ECO 1's stage run again in the working checkout (grade 1200 run 1)
+   * - R7-2
+     - minor
+     - ECO 1's record said that the net behind the first buffer of
+       ``test_scan_in[19]`` was not rewired, yet it extracted 8.32 fF
+       against 9.21 fF and moved the slice's Liberty views by up to 3.5 ps.
+     - ``net1488`` kept every wire and via. Two nets that the ECO rerouted,
+       ``net3551`` and ``net8363``, had run on the tracks beside it for 8.7
+       and 6.4 um (0.88 and 0.65 fF of coupling). With only those two nets
+       taken out, release 1.1's database extracts 8.31 fF, and each
+       database extracts the same again, so the change comes from the
+       layout. The ECO record and the integration notes state the cause.
+     - ECO 1
+   * - R7-3
+     - minor
+     - The ECO record gave 24,623 and 24,657 synthesized cells, the release
+       record and the sign-off record 24,614 and 24,648.
+     - The larger figures are synthesis's count of every instance, the four
+       banks and five SRAMs included; sign-off's ``synth_cells`` counts
+       standard cells. The records use sign-off's figure.
+     - ECO 1, release run 4
+   * - R7-4
+     - serious
+     - Scaling the cores' 510 ps by 833/943 gives 451 ps. The 130 ps by which
+       it exceeds the parser's 380 ps is the crossing of the die, which does
+       not scale, so the cores need at least 336 + 130 = 466 ps, and 451 ps
+       would have left the slice 15 ps that it does not have.
+     - The grade's limits give ``mis_*`` and ``res_*`` 466 ps (slice
+       specification, section Port budgets at 1.2 GHz).
+     - sign-off of ``frc_slice_1200`` and flat timing of the grade on
+       ``mis_*`` and ``res_*`` (grade 1200 run 1)
+   * - R7-5
+     - moderate
+     - With all ``test_*`` ports held to 470 ps in every mode,
+       ``u_bank0/reset_n_q`` to ``test_scan_out[7]`` (flat +20.9 ps at
+       943 ps) would come to about -35 ps at 833 ps and spend SLVT cells on a
+       path that never runs at speed.
+     - The grade's limits bind scan data in shift only. In func and bist,
+       where no receiver samples it, the constraints give the scan ports a
+       nominal 10% of the period outside (83 ps), with the reason written
+       beside them, in the grade's configuration and in the slice
+       specification.
+     - the ``sdc`` and ``constrained`` checks of both grade configurations
+       (grade 1200 run 1, and CI's early runs)
+   * - R7-6
+     - moderate
+     - A branch hold cell on ``u_reset.reset_n`` alone, with the trunk cell
+       of R6-3 gone, would leave ``u_reset.ports_open`` at +5.7 ps at FF,
+       under the margin once sign-off's extraction spread is taken off, and
+       shorter still once SLVT speeds up the header's path.
+     - The trunk of ``rst_n`` carries no hold cell at 1.2 GHz, and the
+       routed hold repair gives each branch under the margin a cell of its
+       own, sized from the grade's own extraction spread.
+     - hold at FF of ``frc_slice_1200`` in sign-off and in flat timing, every
+       mode (grade 1200 run 1)
+   * - R7-7
+     - minor
+     - The specification aims CI at 20 minutes, and the last landing took
+       18.5 minutes.
+     - CI runs the grade's lock and early checks beside the other suites.
+     - the fresh-clone CI time in grade 1200 run 1

@@ -25,7 +25,8 @@ rate 1, and the reset check of project checks 1. Figures read from the
 committed views name the commit that holds them, and bank sign-off 6 found
 the bank's committed views equal to those it built again from its layout.
 Release 1.2 (release run 4) changes the slice by ECO 1, and the section
-Release 1.2 gives what that changed. Figures that involve the SRAMs are
+Release 1.2 gives what that changed. The section Speed grade 1.2 GHz gives
+what differs in the faster bin of the same slice. Figures that involve the SRAMs are
 estimates (see Known limits).
 
 Release 1.2
@@ -68,6 +69,52 @@ constraint files. The LEF and the bank's files stay. Flat timing of release
 1.2 reads setup +15.5 ps at SS (func and bist, +15.9 and +15.8 ps in release
 1.1) and hold +5.1 ps at FF in every mode, as before. The 0.4 ps were lost
 on the port paths, though no clock net was rewired (ECO 1).
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade (``frc_bank_1200`` and ``frc_slice_1200``) is the slice of
+release 1.2 laid out again for 833 ps, with SLVT cells beside the LVT ones.
+Its RTL is release 1.2's: the bank of release 1.1 and the slice with ECO 1.
+It keeps the footprint of release 1.2, that is the outline, every signal pin
+at the same place, layer and size (the grade's project checks compare the
+two LEFs pin by pin), and the M9 supply straps. Its LEF lists the SLVT
+implant layers among the obstructions, and four short M6 pieces of the
+supply grid at the outline, which need no connection, are missing from it.
+The bank's pins inside the slice sit elsewhere than in release 1.2's bank.
+The views are committed under ``views/frc_bank_1200`` and
+``views/frc_slice_1200``, and ``make handoff-1200`` builds the grade's
+hand-off set under ``build/g1200/handoff``, with the same files and checks
+as release 1.2's.
+
+=========================  =================================  =================================
+item                       release 1.2 (1.06 GHz)             1.2 GHz grade
+=========================  =================================  =================================
+``clk`` in func and bist   943 ps                             833 ps
+header and release ports   380 ps in, 420 ps out              336 ps in, 372 ps out
+core ports                 510 ps                             466 ps
+test control, ``rst_n``    470 ps                             470 ps
+scan data                  470 ps in every mode               470 ps in shift, 83 ps in func
+                                                              and bist
+bank ports                 566 ps outside the bank            500 ps outside the bank
+cell flavours              LVT                                LVT, SLVT (20.4% of the top's
+                                                              cells, 2.5% of the bank's)
+power on the workload      205.3 mW                           233.8 mW
+static drop (top)          2.01%                              2.27%
+slice setup, hold          +21.4 ps, +3.7 ps                  +24.7 ps, +3.1 ps
+flat setup, hold           +15.5 ps, +5.1 ps                  +16.2 ps, +5.1 ps
+=========================  =================================  =================================
+
+The release 1.2 figures are release run 4's, and the grade's are grade 1200
+run 1's. A chip that runs the grade must give each port the grade's budget,
+which its constraint files (``LEVEL_MODE_CORNER.sdc`` of the grade's
+hand-off set) carry, resolved per mode and corner as in release 1.2. In func
+and bist no receiver samples scan data, and the scan ports' 83 ps only keeps
+their paths bounded. The SRAM power that the drop assumes is 2.27 mW for a
+256x128 macro and 1.14 mW for a smaller one (slice specification, section
+Static IR drop at 1.2 GHz). At SS the mean latency of the top's registers is
+348.9 ps in the grade, measured by the clock report of the grade's project
+checks.
 
 Hand-off set
 ------------

@@ -11,7 +11,8 @@ returns and are then released with it. The caching and filter schemes follow
 "An Improved Cache Mechanism for a Cache-based Network Processor", sections 3
 and 4. Everything seen at the ports (messages, codes, registers, ordering
 rules and the outcome where requests meet) is defined in the interface
-specification, and is not repeated here.
+specification, and is not repeated here. A faster bin of the same slice at
+1.2 GHz is specified in section Speed grade 1.2 GHz.
 
 The design has two levels. The bank partition is hardened once and placed
 four times.
@@ -689,6 +690,102 @@ top    M2 to M7         M1 and M2 rails and M5 and M6 straps in the spine and ch
 =====  ===============  ============================================================================
 
 M8 and M9 carry power only.
+
+Speed grade 1.2 GHz
+-------------------
+
+The slice is also built as a faster bin at 833 ps (1.2 GHz). The bank is
+built from the same RTL as release 1.2 and the slice from the same RTL with
+ECO 1, on the same die, pins, layers, corners, OCV, uncertainty and modes.
+Only the period, the port budgets, the cell flavours and the SRAM power of
+the static drop differ from the 1.06 GHz grade, which is kept as released.
+The grade is a setting of the one flow (``GRADE=1200``), and its levels are
+signed off as ``frc_bank_1200`` and ``frc_slice_1200``.
+
+======  ==========  ==========
+mode    1.06 GHz    1.2 GHz
+======  ==========  ==========
+func    943 ps      833 ps
+bist    943 ps      833 ps
+shift   5 ns        5 ns
+======  ==========  ==========
+
+Port budgets at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser and the egress sit beside the slice and their logic runs from the
+same clock, so their share of the cycle scales with the period: 380 ps and
+420 ps become 380 x 833 / 943 = 335.7 ps and 420 x 833 / 943 = 371.0 ps,
+rounded up to 336 ps and 372 ps. The cores sit across the die. Their 510 ps
+is the parser's 380 ps plus 130 ps of crossing the die, which does not
+scale, so the grade gives them 336 + 130 = 466 ps. Scaled whole, 510 ps would
+have become 451 ps and left the slice 15 ps that it does not have. The reset
+and test controllers are not part of the functional clock's grade, and keep
+470 ps in every mode.
+
+=======================================================  ===  ==============  ==============  ==========
+ports                                                    dir  1.06 GHz        1.2 GHz         inside the
+                                                                                              slice
+=======================================================  ===  ==============  ==============  ==========
+``hdr_valid``, ``hdr_data``, ``rel_ready``               in   380 ps          336 ps          469 ps
+``hdr_ready``, ``vrd_*``, ``rel_valid``, ``rel_data``    out  420 ps          372 ps          433 ps
+``res_valid``, ``res_data``, ``mis_ready``               in   510 ps          466 ps          339 ps
+``mis_valid``, ``mis_data``, ``res_ready``               out  510 ps          466 ps          339 ps
+``test_mode``, ``test_scan_en``, ``test_bist_en``,       in   470 ps          470 ps          335 ps
+``rst_n``
+``test_bist_done``, ``test_bist_fail``                   out  470 ps          470 ps          335 ps
+``test_scan_in*``, ``test_scan_out*``                    both 470 ps          470 ps in       4,502 ps
+                                                                              shift, 83 ps    in shift
+                                                                              in func and
+                                                                              bist
+=======================================================  ===  ==============  ==============  ==========
+
+The last column is the period less the external delay and the 28 ps of setup
+uncertainty. Scan data moves only in shift, where the tester samples it at
+5 ns. In func and bist no receiver samples it, and the scan ports keep a
+nominal 10% of the period outside, 83 ps. Their paths (a functional
+register drives each scan output) then stay bounded without an exception,
+and no SLVT cell is spent on a budget that no receiver needs at speed. At
+1.06 GHz the scan ports keep 470 ps in every mode, as released.
+
+The bank keeps 60% of the period outside, 500 ps at 833 ps, and 833 - 500 -
+28 = 305 ps for each path between a pin and its register. The minimum input
+delay of 15 ps after the mean clock stays, since it rests on the top's
+earliest arrival at FF, which the period does not move.
+
+Flavours and hold
+~~~~~~~~~~~~~~~~~
+
+SLVT cells are the grade's lever. Synthesis and every repair may use them,
+up to 32% of each level's cells, with LVT listed first so that the tap and
+tie cells stay LVT. The final layout checks report each level's share.
+
+Hold is repaired as at 1.06 GHz, once on the extracted routes. The margin
+covers the difference between the router's extraction and sign-off's on the
+grade's own layouts, measured at FF in func on every end under 20 ps (grade
+1200 run 1). The bank's ends read between 4.43 ps worse and 6.93 ps better
+at sign-off, so its margin stays 5 ps. The slice's read between 7.29 ps
+worse and 9.80 ps better (0.1% of ends more than 4.89 ps worse), so its
+margin is 8 ps.
+
+The reset input ``rst_n`` has no hold cell on its trunk. A branch that needs
+hold gets its own cell from the routed repair, sized to the margin above,
+so that the header's path from ``rst_n`` to ``u_header.hdr_ready``, which
+keeps 470 ps outside, is not delayed by it.
+
+Static IR drop at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM figures scale with frequency and are rounded up: 2.27 mW per
+256x128 macro and 1.14 mW per smaller one. The shares of the drop stay.
+
+=====  =====  ============  ==================================================
+level  share  at 0.7 V      SRAM power
+=====  =====  ============  ==================================================
+top    2.4%   16.8 mV       2.27 + 3 x 1.14 + 1.14 = 6.83 mW
+bank   0.6%   4.2 mV        4 x 2.27 + 4 x 1.14 = 13.64 mW, 54.56 mW for four
+slice  3.0%   21.0 mV       61.39 mW
+=====  =====  ============  ==================================================
 
 Measured figures
 ----------------

@@ -46,6 +46,11 @@ recovery_9      frc_slice  6_final        -9.7       -72       +2.7       0 shor
 recovery_11     frc_bank   6_final        +75.8 s/o  0         +3.2 s/o   0 short         0    12,762
 recovery_11     frc_slice  6_final        +19.1 s/o  0         +3.7 s/o   0 short         0    110,103 die
 eco1_1          frc_slice  6_final        +21.4 s/o  0         +3.7 s/o   0 short         0    110,103 die
+g1200_1         frc_bank   6_final        +53.2 s/o  0         +1.9 s/o   0 short         0    22,951 die
+g1200_1         frc_slice  6_final        +11.2      0         +5.1       0 short         0    110,102 die
+g1200_2         frc_slice  6_final        +24.7 s/o  0         +3.3 s/o   0 short         0    110,102 die
+g1200_3         frc_slice  6_final        +13.1 s/o  0         -0.3 s/o   0 short         0    110,102 die
+g1200_4         frc_slice  6_final        +24.7 s/o  0         +3.1 s/o   0 short         0    110,102 die
 ==============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
@@ -65,4 +70,4 @@ bank_cts_1 was timed with the port budgets of the ideal clock, which bank
 clock tree 2 explains. Routing runs 1 to 3 are described in
 ``bank_route_1.rst`` and runs 4 to 8 in ``bank_route_4.rst``. From
 bank_route_4 on, hold is the worst of func and shift, and "s/o" marks the
-figures of a whole sign-off run. bank_route_6 repeated run 5 exactly.
+figures of a whole sign-off run. bank_route_6 repeated run 5 exactly. The g1200 rows are the 1.2 GHz grade at 833 ps (``grade_1200_1.rst``), whose sign-off passed on the bank of g1200_1 and the slice of g1200_4.

@@ -13,6 +13,11 @@ controller for all 37 SRAMs. The design is full scan. The current release,
 1.2, is the bank of release 1.1 with the slice after ECO 1, a change made on
 the routed slice that makes the DNS filter reject ports 5353 and 5355 as well
 as 53 (interface specification, section Allocation filters; `eco/eco1`).
+A faster bin of the same slice, the 1.2 GHz grade (`frc_bank_1200`,
+`frc_slice_1200`), is built from release 1.2's RTL at 833 ps with SLVT
+cells, on release 1.2's die and pins. Both grade levels pass sign-off in the
+working checkout (grade 1200 run 1). Release 1.3, which adds the grade to
+release 1.2, has not been made yet.
 
 ![Routed slice, four banks by their abstract, clock tree in colour](runs/frc_slice_routed.png)
 
@@ -48,6 +53,26 @@ equal release 1.1's, and the slice's are those of its sign-off after ECO 1.
 | mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 96.7% and 95% | release run 4 |
 | hold buffers | at most 2,000 in a bank and 2,000 at the top | 544 in a bank, 749 at the top | release run 4 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
+
+### 1.2 GHz grade
+
+The figures are those of grade 1200 run 1 (bank of run 1, slice of run 4),
+signed off with `--record` in the working checkout. The grade keeps the
+specification's limits except where the section Speed grade 1.2 GHz of the
+slice specification changes them.
+
+| target | specification | measured |
+|---|---|---|
+| clock, bank | 833 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +53.2 ps (SS), hold +1.9 ps (FF) |
+| clock, slice | as above, bank by its views | setup +24.7 ps (SS), hold +3.1 ps (FF), every mode |
+| clock, flat | as above, both netlists with parasitics | setup +16.2 ps (func and bist), hold +5.1 ps in every mode |
+| core ports | 466 ps outside (`mis_*`, `res_*`) | met in sign-off and flat timing |
+| pins | the footprint of release 1.2 | 788 of 788 signal pins equal to release 1.2's LEF |
+| SLVT share | at most 32% per level | bank 2.5%, slice 20.4% |
+| hold buffers | at most 2,000 a level | 711 in a bank, 915 at the top |
+| size | 50,000 and 34,000 cells at most | bank 24,045 synthesized, top 24,326 synthesized |
+| static drop | 0.6% in a bank, 2.4% at the top | bank 0.19%, slice 2.27% |
+| workload power | none specified | bank 47.9 mW, slice 233.8 mW with its banks |
 
 ## Releases
 
@@ -113,7 +138,10 @@ These are known and not failing:
   hold cell on the trunk of `rst_n`, whose minimum input delay is 0 ps. Only
   the branch to `u_reset.reset_n` needs it, and a cell there alone would
   free the header's path by about 59 ps, an estimate for a later layout
-  (rst_n hold 1). ECO 1 left the net as it was.
+  (rst_n hold 1). ECO 1 left the net as it was. The 1.2 GHz slice has no
+  cell on the trunk, one on each of the branches to `u_reset.reset_n` and
+  `u_reset.ports_open`, and its header path has +96.6 ps in the flow's
+  report (grade 1200 run 1).
 - The banks' views are written in func mode, so their `test_scan_en` and
   `test_scan_in[9]` pins are timed in shift by flat timing only.
 - The hand-off constraints were read by the open OpenROAD only and compared
@@ -134,6 +162,19 @@ These are known and not failing:
 - The hold repair margin of 5 ps rests on the extraction spread of one
   layout of each level at FF in func, 4.86 ps in the bank (hold recovery 1)
   and 4.10 ps at the slice (slice hold spread 1).
+- Release 1.3 is not made: the whole `make -k signoff SIGNOFF_ARGS=--release`
+  with the grade has not run from a fresh clone. In this checkout, release
+  1.2's bank and slice were rebuilt with the constraints that now carry the
+  grade, and their netlists, parasitics and DEF equal release 1.1's by the
+  checksums that ECO 1 starts from, but their sign-off and the ECO's were not
+  run again (grade 1200 run 1).
+- The 1.2 GHz slice drops 2.27% of the top's 2.4% share, and its hold repair
+  margin of 8 ps rests on the extraction spread of one layout (grade 1200
+  run 1). Its worst hold ends are the header inputs (`hdr_data[25]` +3.3 ps
+  at sign-off).
+- The 1.2 GHz slice keeps its port buffers only because a flow hook keeps
+  the nets between ports and buffers and moves the buffers to the pins;
+  timing-driven placement otherwise removes a buffer on a critical port.
 - Scan capture is timed statically (capture timing 2) but not simulated.
 - Figures that involve the SRAMs rest on their typical-only timing views
   with a 10% derate and are estimates.
@@ -155,7 +196,10 @@ coverage at both levels and the mutant proofs (`make mutant-proofs`,
 the patch to a copy (`make eco1-src`), runs `signoff run --only
 lock,design,bench` on `signoff/frc_slice_eco1.toml` (`make eco1-design`) and
 the hand mutants of the new compares (`make eco1-hand-mutants`,
-`eco1-hand-mutants-bad`). A fresh clone ran it in 20 minutes.
+`eco1-hand-mutants-bad`). For the 1.2 GHz grade it runs `signoff run
+--only lock,design` on both grade configurations and `signoff run --early`
+on each grade level's synthesized netlist (`make signoff-lock-1200`,
+`signoff-early-bank-1200`, `signoff-early-slice-1200`). CI_TIME
 
 `make -k signoff` rebuilds both levels and runs the whole `signoff run` of
 the bank, then of the slice of release 1.1, then makes ECO 1 on that slice
@@ -164,7 +208,12 @@ the bank, then of the slice of release 1.1, then makes ECO 1 on that slice
 (`make project-checks`) and the hand-off set (`make handoff-release`,
 described in the integration notes) on the release's layouts, which are the
 bank and the ECO's slice. `make project-checks-frozen` runs the same checks
-on the frozen slice. Each of the
+on the frozen slice. Last, `make signoff-1200` builds the 1.2 GHz grade
+under `build/g1200` and runs the whole sign-off of `frc_bank_1200` and
+`frc_slice_1200`, the project's checks on the grade's layouts
+(`project-checks-1200`) and its hand-off set (`handoff-1200`). Any rule of
+the flow runs for the grade as `make g1200-RULE`, for example
+`g1200-final-slice`. Each of the
 project's checks has a `-bad` target that passes only when the check fails
 on a bad input. Other targets are `make bench` (12 runs of 16 tests),
 `make model` (outside CI), `make views` and the stage targets `synth-`,
