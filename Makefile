@@ -195,17 +195,20 @@ BIST_MUTANT ?=
 bist-fault:
 	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
-# CI runs three groups side by side, each with its own build folders and a
+# CI runs four groups side by side, each with its own build folders and a
 # fixed share of the cores: the slice's mutants, the bank's mutants with the
-# ECO's sources, and every other suite in turn with the flow on eight threads.
+# ECO's sources, every other suite in turn with the flow on eight threads,
+# and the 1.2 GHz grade's lock and early checks.
 CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
   equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
-  mutant-proofs-bad mutant-counterexample-104 signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
+  mutant-proofs-bad mutant-counterexample-104
 CI_ECO = eco1-design eco1-hand-mutants eco1-hand-mutants-bad
-.PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice
+CI_GRADE = signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
+.PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice ci-grade
 
-ci:
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites
+# The ECO's patched copy is made first, since two groups read it.
+ci: eco1-src
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites ci-grade
 
 ci-mutants-slice:
 	$(MAKE) --no-print-directory -j 1 signoff-mutants-slice MUTANT_CORES=5
@@ -215,6 +218,9 @@ ci-mutants-bank:
 
 ci-suites:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
+
+ci-grade:
+	$(MAKE) --no-print-directory -j 1 -k $(CI_GRADE) THREADS=2
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
