@@ -180,3 +180,16 @@ the signal pins against release 1.2's LEF (788 equal), flat timing (setup
 case. The grade's hand-off set (``make handoff-1200``, 34 files and the
 manifest under ``build/g1200/handoff``) passed its constraint comparison
 exactly (0.00 ps at both levels, every mode, SS and FF).
+
+CI
+--
+
+A fresh clone of commit bfd09af ran ``.ci/run`` with an empty HOME in
+20.5 minutes (exit 0), with the grade's lock and early checks at the end of
+the other suites, which finished last. A clone of commit d9467c0, which
+runs them as a fourth group on two threads and makes the ECO's patched copy
+before the groups start, took 18.8 minutes (exit 0; the bank's mutants
+993 s, the slice's 1,117 s). An earlier rehearsal of commit c5f3a52 failed
+the grade's two new CI items: with no lock beside the clone, ``--only lock``
+judged nothing and failed, and the slice's early run found no budget for
+the scan ports in func and bist. Both were fixed before run 3.

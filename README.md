@@ -185,9 +185,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs three groups side by side, each on a fixed share of the cores: the
+It runs four groups side by side, each on a fixed share of the cores: the
 slice's mutants (5 cores), the bank's mutants (2 cores) followed by the
-ECO's sources, and the other suites in turn with the flow on 8 threads. The
+ECO's sources, the other suites in turn with the flow on 8 threads, and the
+1.2 GHz grade's checks. The
 suites are the unit tests, the BIST fault and reset checks, `signoff run
 --only lock,design,bench` and `signoff run --early` at both levels, the bank
 flow through global placement with its equivalence check, sign-off's
@@ -199,7 +200,9 @@ the hand mutants of the new compares (`make eco1-hand-mutants`,
 `eco1-hand-mutants-bad`). For the 1.2 GHz grade it runs `signoff run
 --only lock,design` on both grade configurations and `signoff run --early`
 on each grade level's synthesized netlist (`make signoff-lock-1200`,
-`signoff-early-bank-1200`, `signoff-early-slice-1200`). CI_TIME
+`signoff-early-bank-1200`, `signoff-early-slice-1200`) as a fourth group on
+two threads. A fresh clone of commit d9467c0 ran it in 18.8 minutes with an
+empty HOME (grade 1200 run 1).
 
 `make -k signoff` rebuilds both levels and runs the whole `signoff run` of
 the bank, then of the slice of release 1.1, then makes ECO 1 on that slice
