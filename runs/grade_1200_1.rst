@@ -193,3 +193,26 @@ before the groups start, took 18.8 minutes (exit 0; the bank's mutants
 the grade's two new CI items: with no lock beside the clone, ``--only lock``
 judged nothing and failed, and the slice's early run found no budget for
 the scan ports in func and bist. Both were fixed before run 3.
+
+Release 1.2 in this checkout
+----------------------------
+
+The grade changed files that release 1.2's levels also read: the
+constraints (which now take the period and budgets from the grade), the
+flow's configurations and make rules, and the ECO's wiring check, which
+moved into a script of its own (design review R7-1). ``write_sdc`` of both
+levels' constraints in every mode, on release 1.2's layouts, gave the same
+files before and after. The bank and the slice of release 1.1 were then
+rebuilt from synthesis with ``make final-bank final-slice`` and ECO 1 with
+``make eco1-slice`` at 8 threads. The netlists, parasitics and DEF equal
+those of release run 4 by checksum: the bank and slice pass
+``eco/eco1/start.sha256``, and the ECO's ``6_final.v``, ``.spef`` and
+``.def`` equal release run 4's. The ECO's stage read:
+
+.. code-block:: text
+
+   eco apply: 34 cells and 34 nets added, 9 cells swept, fill 292 out and 29 in, 87 nets rerouted
+   eco wiring: 0 faults
+   func: setup 108.0 -> 63.0 ps, hold 8.1 -> 18.6 ps
+
+Their whole sign-off was not run again in this session.

@@ -164,10 +164,9 @@ These are known and not failing:
   and 4.10 ps at the slice (slice hold spread 1).
 - Release 1.3 is not made: the whole `make -k signoff SIGNOFF_ARGS=--release`
   with the grade has not run from a fresh clone. In this checkout, release
-  1.2's bank and slice were rebuilt with the constraints that now carry the
-  grade, and their netlists, parasitics and DEF equal release 1.1's by the
-  checksums that ECO 1 starts from, but their sign-off and the ECO's were not
-  run again (grade 1200 run 1).
+  1.2's bank, slice and ECO were rebuilt with the constraints that now carry
+  the grade, and their netlists, parasitics and DEF equal release run 4's
+  by checksum, but their sign-off was not run again (grade 1200 run 1).
 - The 1.2 GHz slice drops 2.27% of the top's 2.4% share, and its hold repair
   margin of 8 ps rests on the extraction spread of one layout (grade 1200
   run 1). Its worst hold ends are the header inputs (`hdr_data[25]` +3.3 ps
