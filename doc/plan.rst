@@ -723,22 +723,22 @@ have become 451 ps and left the slice 15 ps that it does not have. The reset
 and test controllers are not part of the functional clock's grade, and keep
 470 ps in every mode.
 
-=======================================================  ===  ==============  ==============  ==========
-ports                                                    dir  1.06 GHz        1.2 GHz         inside the
-                                                                                              slice
-=======================================================  ===  ==============  ==============  ==========
-``hdr_valid``, ``hdr_data``, ``rel_ready``               in   380 ps          336 ps          469 ps
-``hdr_ready``, ``vrd_*``, ``rel_valid``, ``rel_data``    out  420 ps          372 ps          433 ps
-``res_valid``, ``res_data``, ``mis_ready``               in   510 ps          466 ps          339 ps
-``mis_valid``, ``mis_data``, ``res_ready``               out  510 ps          466 ps          339 ps
-``test_mode``, ``test_scan_en``, ``test_bist_en``,       in   470 ps          470 ps          335 ps
+=======================================================  ====  ==============  ==============  ==========
+ports                                                    dir   1.06 GHz        1.2 GHz         inside the
+                                                                                               slice
+=======================================================  ====  ==============  ==============  ==========
+``hdr_valid``, ``hdr_data``, ``rel_ready``               in    380 ps          336 ps          469 ps
+``hdr_ready``, ``vrd_*``, ``rel_valid``, ``rel_data``    out   420 ps          372 ps          433 ps
+``res_valid``, ``res_data``, ``mis_ready``               in    510 ps          466 ps          339 ps
+``mis_valid``, ``mis_data``, ``res_ready``               out   510 ps          466 ps          339 ps
+``test_mode``, ``test_scan_en``, ``test_bist_en``,       in    470 ps          470 ps          335 ps
 ``rst_n``
-``test_bist_done``, ``test_bist_fail``                   out  470 ps          470 ps          335 ps
-``test_scan_in*``, ``test_scan_out*``                    both 470 ps          470 ps in       4,502 ps
-                                                                              shift, 83 ps    in shift
-                                                                              in func and
-                                                                              bist
-=======================================================  ===  ==============  ==============  ==========
+``test_bist_done``, ``test_bist_fail``                   out   470 ps          470 ps          335 ps
+``test_scan_in*``, ``test_scan_out*``                    both  470 ps          470 ps in       4,502 ps
+                                                                               shift, 83 ps    in shift
+                                                                               in func and
+                                                                               bist
+=======================================================  ====  ==============  ==============  ==========
 
 The last column is the period less the external delay and the 28 ps of setup
 uncertainty. Scan data moves only in shift, where the tester samples it at
