@@ -15,9 +15,8 @@ the routed slice that makes the DNS filter reject ports 5353 and 5355 as well
 as 53 (interface specification, section Allocation filters; `eco/eco1`).
 A faster bin of the same slice, the 1.2 GHz grade (`frc_bank_1200`,
 `frc_slice_1200`), is built from release 1.2's RTL at 833 ps with SLVT
-cells, on release 1.2's die and pins. Both grade levels pass sign-off in the
-working checkout (grade 1200 run 1). Release 1.3, which adds the grade to
-release 1.2, has not been made yet.
+cells, on release 1.2's die and pins. Release 1.3 (commit 48b07ab) adds the grade
+to release 1.2, and release run 5 signed off both grades from a fresh clone.
 
 ![Routed slice, four banks by their abstract, clock tree in colour](runs/frc_slice_routed.png)
 
@@ -76,7 +75,7 @@ slice specification changes them.
 
 ## Releases
 
-The current release is 1.2. Releases are named by commit, and the repository
+The current release is 1.3. Releases are named by commit, and the repository
 carries no tags.
 
 | release | commit | run record in `runs/` |
@@ -84,6 +83,7 @@ carries no tags.
 | 1.0 | 24ee442 | Release 1 |
 | 1.1 | e5db735 | Release run 3 |
 | 1.2 | 7134102 | Release run 4, ECO 1 |
+| 1.3 | 48b07ab | Release run 5 |
 
 A release is built in a fresh clone of its commit, with `build` linked to an
 empty folder, and must end with exit 0 and SIGNOFF PASS at both levels, and
@@ -103,6 +103,18 @@ checksums of the hand-off netlists, parasitics, LEF and Liberty. `signoff/pendin
 pending or waived. The RTL has been frozen since commit c474135, and an RTL
 change needs a reason from a report, a review or a failing test, named in
 its commit.
+
+## Release 1.3
+
+Release 1.3 is commit 48b07ab: release 1.2 with the 1.2 GHz grade. Release
+run 5 built it from a fresh clone in 102 minutes (exit 0): SIGNOFF PASS with
+the release bars for `frc_bank` (30 checks), `frc_slice` (31),
+`frc_slice_eco1` (32), `frc_bank_1200` (30) and `frc_slice_1200` (31), the
+project's checks and both hand-off sets of 34 files. The grade's slack is
++53 ps setup and +2 ps hold in the bank, +25 and +3 ps at the slice, and
++16.2 and +5.1 ps flat; release 1.2's figures are those of release run 4.
+Release run 5 lists both grades side by side and the grade's hand-off
+checksums.
 
 ## Release 1.2
 
@@ -162,11 +174,9 @@ These are known and not failing:
 - The hold repair margin of 5 ps rests on the extraction spread of one
   layout of each level at FF in func, 4.86 ps in the bank (hold recovery 1)
   and 4.10 ps at the slice (slice hold spread 1).
-- Release 1.3 is not made: the whole `make -k signoff SIGNOFF_ARGS=--release`
-  with the grade has not run from a fresh clone. In this checkout, release
-  1.2's bank, slice and ECO were rebuilt with the constraints that now carry
-  the grade, and their netlists, parasitics and DEF equal release run 4's
-  by checksum, but their sign-off was not run again (grade 1200 run 1).
+- Release run 5 did not compare release 1.2's hand-off checksums with
+  release run 4's, nor read the grade's hold buffer counts and worst paths
+  again (they are grade 1200 run 1's).
 - The 1.2 GHz slice drops 2.27% of the top's 2.4% share, and its hold repair
   margin of 8 ps rests on the extraction spread of one layout (grade 1200
   run 1). Its worst hold ends are the header inputs (`hdr_data[25]` +3.3 ps
