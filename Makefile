@@ -3,7 +3,7 @@ export FLOW_HOME
 
 comma := ,
 
-# Speed grade: 1060 is release 1.2's bin at 943 ps in LVT cells, 1200 the
+# Speed grade: 1060 is the bin at 943 ps in LVT cells, 1200 the
 # bin at 833 ps with SLVT cells allowed. Constraints and layout settings
 # read FRC_GRADE.
 GRADE ?= 1060
@@ -196,25 +196,23 @@ bist-fault:
 	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
 # CI runs four groups side by side, each with its own build folders and a
-# fixed share of the cores: the slice's mutants, the bank's mutants with the
-# ECO's sources, every other suite in turn with the flow on eight threads,
+# fixed share of the cores: the slice's mutants, the bank's mutants, every
+# other suite in turn with the flow on eight threads,
 # and the 1.2 GHz grade's lock and early checks.
 CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
   equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
   mutant-proofs-bad mutant-counterexample-104
-CI_ECO = eco1-design eco1-hand-mutants eco1-hand-mutants-bad
 CI_GRADE = signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 .PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice ci-grade
 
-# The ECO's patched copy is made first, since two groups read it.
-ci: eco1-src
+ci:
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites ci-grade
 
 ci-mutants-slice:
 	$(MAKE) --no-print-directory -j 1 signoff-mutants-slice MUTANT_CORES=5
 
 ci-mutants-bank:
-	$(MAKE) --no-print-directory -j 1 -k signoff-mutants-bank $(CI_ECO) MUTANT_CORES=2
+	$(MAKE) --no-print-directory -j 1 -k signoff-mutants-bank MUTANT_CORES=2
 
 ci-suites:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
@@ -224,19 +222,17 @@ ci-grade:
 
 # Whole sign-off: both levels from the committed files to GDS and views, the
 # command at each level (the bank first, since the slice's run reads the
-# bank's verdict), then the ECO made on the routed slice and its own
-# sign-off, the project's own checks and the hand-off set of the release,
-# which is the ECO's slice with the bank, and last the 1.2 GHz grade. The
-# whole runs take most of the machine's memory, so they never run side by
-# side.
-.PHONY: signoff signoff-bank signoff-slice signoff-eco1 project-checks handoff-release
+# bank's verdict), the project's own checks and the hand-off set of the
+# release, and last the 1.2 GHz grade. The whole runs take most of the
+# machine's memory, so they never run side by side.
+.PHONY: signoff signoff-bank signoff-slice project-checks handoff-release
 # SIGNOFF_ARGS passes options to every run, for example --record, or
 # --release for a release.
 SIGNOFF_ARGS ?=
 PROJECT_CHECKS = scan-shift-bank scan-shift-slice scan-shift-bad check-final-bank check-final-slice check-final-bad \
   flat-timing flat-timing-bad clock-report capture-timing capture-timing-bad hold-buffers hold-buffers-bad
 
-signoff: signoff-bank signoff-slice signoff-eco1 project-checks handoff-release signoff-1200
+signoff: signoff-bank signoff-slice project-checks handoff-release signoff-1200
 
 signoff-bank: final-bank handoff-bank
 	signoff run signoff/frc_bank.toml --out build/signoff/frc_bank $(SIGNOFF_ARGS)
@@ -244,21 +240,13 @@ signoff-bank: final-bank handoff-bank
 signoff-slice: signoff-bank final-slice handoff-slice
 	signoff run signoff/frc_slice.toml --out build/signoff/frc_slice $(SIGNOFF_ARGS)
 
-signoff-eco1: signoff-slice eco1-slice eco1-views
-	signoff run signoff/frc_slice_eco1.toml --out build/signoff/frc_slice_eco1 $(SIGNOFF_ARGS)
+project-checks: final-bank final-slice
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) reset-x
 
-# the checks on the release's layouts, the reset check on the patched RTL
-project-checks: final-bank eco1-slice
-	$(ECO1_MAKE) -k $(PROJECT_CHECKS) reset-x
-
-handoff-release: final-bank eco1-slice
-	$(ECO1_MAKE) -j 3 handoff-bank handoff-slice handoff-set
-
-# the same checks on the frozen slice of release 1.1
-.PHONY: project-checks-frozen
-project-checks-frozen: final-bank final-slice
-	$(MAKE) -k $(PROJECT_CHECKS)
+handoff-release: final-bank final-slice
+	$(MAKE) --no-print-directory -j 3 handoff-bank handoff-slice handoff-set
 
 include tools/flow.mk
 -include model/model.mk
--include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk tools/eco.mk tools/eco_sim.mk)
+# ECO 1's rules (scripts/eco.mk and tools/eco*.mk) run at commit 48b07ab, before its change joined the RTL
+-include $(filter-out scripts/eco.mk,$(wildcard scripts/*.mk tests/*.mk)) tools/scan.mk tools/reset.mk tools/sim.mk
