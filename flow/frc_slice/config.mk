@@ -39,11 +39,10 @@ export MACRO_PLACE_HALO = 2 2
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
-# The 1.2 GHz grade keeps the pins of the 1.06 GHz slice, so that a chip can
-# take either grade on the same footprint.
-ifeq ($(FRC_GRADE),1200)
+# Both grades take their pins from the committed LEF, so that a new layout
+# keeps the footprint that chip integration placed and a chip can take either
+# grade on it.
 export SLICE_PINS_LEF = $(abspath $(SLICE_DIR)../../views/frc_slice/frc_slice.lef)
-endif
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
