@@ -62,10 +62,18 @@ module frc_front_counters (
     end
   end
 
+  // CNT_CONFIG counts one stage ahead of its clear, so an increment at the clear's edge is the next packet's and is
+  // kept. Every other counter counts at the stage of its clear, where an increment is the clearing packet's own.
+  logic [COUNTERS-1:0] kept;
+
+  assign kept = increment & (COUNTERS'(1) << 11);
+
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     always_ff @(posedge clk) begin
-      if (!reset_n || clear[index]) begin
+      if (!reset_n) begin
         count[index] <= 32'd0;
+      end else if (clear[index]) begin
+        count[index] <= {31'd0, kept[index]};
       end else if (increment[index]) begin
         count[index] <= count[index] + 32'd1;
       end

@@ -347,8 +347,9 @@ module frc_miss_result_path
   assign handle_ok = node_now ? node_word[31:8] == s2_handle : s2_handle_ok;
   assign filter_ready = s2_filter_done || done_for_s2;
   assign filter_status = done_for_s2 ? lookup_status : s2_status;
-  assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching
-                           && (!s2_match || ((node_now || s2_node_done) && filter_ready));
+  // every result waits for its own filter outcome, tracked or not, so that each outcome is credited to its result
+  assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching && filter_ready
+                           && (!s2_match || node_now || s2_node_done);
   assign tracked = s2_match && handle_ok && !closing_hit && !s2_left;
   assign duplicate = s2_match && (closing_duplicate || s2_repeat);
   assign pass = filter_status == STATUS_CACHED;
@@ -468,6 +469,7 @@ module frc_miss_result_path
       assert (!(s2_node_done && s2_node_request));
       assert (!(s2_waiting && (s2_node_request || read_is_result)));
       assert (!(handoff && !handoff_data));
+      assert (!(s2_done && !filter_ready));
     end
   end
 `endif

@@ -253,6 +253,182 @@ module frc_front_unit_tb;
     .verdict_value    (verdict_value)
   );
 
+  // a second configuration unit with the slot stages and counters, wired as in the top for configuration packets
+  logic         chain_valid = 1'b0;
+  logic [103:0] chain_tuple = '0;
+  logic [103:0] chain_store [1:9];
+  logic         chain_config;
+  logic         chain_error;
+  logic         chain_raw_read;
+  logic [1:0]   chain_raw_read_bank;
+  logic [7:0]   chain_raw_read_set;
+  logic [2:0]   chain_raw_read_way;
+  logic         chain_raw_read_kind;
+  logic [1:0]   chain_raw_read_slice;
+  logic         chain_access_valid;
+  logic         chain_access_error;
+  logic         chain_counter_read;
+  logic [3:0]   chain_counter_index;
+  logic         chain_clear;
+  logic [55:0]  chain_read_data;
+  logic [31:0]  chain_access_value;
+  logic [3:0]   chain_filter_enable;
+  logic [15:0]  chain_rare_window;
+  logic [11:0]  chain_rare_threshold;
+  logic [7:0]   chain_scan_threshold;
+  logic [8*18-1:0] chain_deny_list;
+  logic         chain_raw_valid;
+  logic [1:0]   chain_raw_bank;
+  logic [1:0]   chain_raw_op;
+  logic [7:0]   chain_raw_set;
+  logic [2:0]   chain_raw_way;
+  logic [127:0] chain_raw_data;
+  logic         chain_lookup_counted;
+  logic         chain_config_counted;
+  logic         chain_ecc_corr;
+  logic         chain_ecc_uncorr;
+  logic         chain_slot7_valid;
+  logic         chain_slot7_lookup;
+  logic         chain_slot7_hit;
+  logic [7:0]   chain_slot7_index;
+  logic         chain_slot10_valid;
+  logic         chain_slot10_lookup;
+  logic         chain_slot10_error;
+  logic         chain_slot10_counter_read;
+  logic [3:0]   chain_slot10_counter_index;
+  logic         chain_slot10_clear;
+  logic         chain_slot10_hit;
+  logic [55:0]  chain_slot10_result;
+  logic [7:0]   chain_slot10_class;
+  logic [31:0]  chain_verdict_value;
+
+  // the tuple of cycle 9 comes from the descriptor store in the top
+  always @(posedge clk) begin
+    chain_store[1] <= chain_tuple;
+    for (int stage = 2; stage <= 9; stage++) begin
+      chain_store[stage] <= chain_store[stage-1];
+    end
+  end
+
+  frc_front_config u_chain_config (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .bist_active   (bist_active),
+    .desc_valid    (chain_valid),
+    .desc_tuple    (chain_tuple),
+    .desc_type     (CONFIG_TYPE),
+    .desc_config   (chain_config),
+    .config_error  (chain_error),
+    .raw_read      (chain_raw_read),
+    .raw_read_bank (chain_raw_read_bank),
+    .raw_read_set  (chain_raw_read_set),
+    .raw_read_way  (chain_raw_read_way),
+    .raw_read_kind (chain_raw_read_kind),
+    .raw_read_slice(chain_raw_read_slice),
+    .access_valid  (chain_access_valid),
+    .access_error  (chain_access_error),
+    .access_tuple  (chain_store[9]),
+    .counter_read  (chain_counter_read),
+    .counter_index (chain_counter_index),
+    .counter_clear (chain_clear),
+    .read_data     (chain_read_data),
+    .walk_done     (walk_done),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail),
+    .bist_result   (status_result),
+    .free_nodes    (free_nodes),
+    .filter_enable (chain_filter_enable),
+    .rare_window   (chain_rare_window),
+    .rare_threshold(chain_rare_threshold),
+    .scan_threshold(chain_scan_threshold),
+    .deny_list     (chain_deny_list),
+    .raw_valid     (chain_raw_valid),
+    .raw_ready     (1'b1),
+    .raw_bank      (chain_raw_bank),
+    .raw_op        (chain_raw_op),
+    .raw_set       (chain_raw_set),
+    .raw_way       (chain_raw_way),
+    .raw_data      (chain_raw_data)
+  );
+
+  frc_front_slots u_chain_slots (
+    .clk                 (clk),
+    .reset_n             (reset_n),
+    .bist_active         (bist_active),
+    .ports_open          (ports_open),
+    .desc_valid          (chain_valid),
+    .desc_config         (chain_config),
+    .hash_bank           (2'd0),
+    .hash_index          (8'd0),
+    .raw_read            (chain_raw_read),
+    .raw_read_bank       (chain_raw_read_bank),
+    .config_error        (chain_error),
+    .rsp_valid           (4'b0000),
+    .rsp_hit             (4'b0000),
+    .rsp_result          ('0),
+    .rsp_class           ('0),
+    .rsp_ecc_corr        (4'b0000),
+    .rsp_ecc_uncorr      (4'b0000),
+    .slot7_valid         (chain_slot7_valid),
+    .slot7_lookup        (chain_slot7_lookup),
+    .slot7_hit           (chain_slot7_hit),
+    .slot7_index         (chain_slot7_index),
+    .access_valid        (chain_access_valid),
+    .access_error        (chain_access_error),
+    .lookup_counted      (chain_lookup_counted),
+    .config_counted      (chain_config_counted),
+    .ecc_corr            (chain_ecc_corr),
+    .ecc_uncorr          (chain_ecc_uncorr),
+    .access_data         (chain_read_data | {24'd0, chain_access_value}),
+    .access_counter_read (chain_counter_read),
+    .access_counter_index(chain_counter_index),
+    .access_clear        (chain_clear),
+    .slot10_valid        (chain_slot10_valid),
+    .slot10_lookup       (chain_slot10_lookup),
+    .slot10_error        (chain_slot10_error),
+    .slot10_counter_read (chain_slot10_counter_read),
+    .slot10_counter_index(chain_slot10_counter_index),
+    .slot10_clear        (chain_slot10_clear),
+    .slot10_hit          (chain_slot10_hit),
+    .slot10_result       (chain_slot10_result),
+    .slot10_class        (chain_slot10_class)
+  );
+
+  frc_front_counters u_chain_counters (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .lookup_counted   (chain_lookup_counted),
+    .config_counted   (chain_config_counted),
+    .ecc_corr         (chain_ecc_corr),
+    .ecc_uncorr       (chain_ecc_uncorr),
+    .access_clear     (chain_clear),
+    .verdict_hit      (1'b0),
+    .verdict_miss     (1'b0),
+    .verdict_parked   (1'b0),
+    .verdict_untracked(1'b0),
+    .verdict_clear    (chain_slot10_valid && chain_slot10_clear),
+    .ev_result        (1'b0),
+    .ev_insert        (1'b0),
+    .ev_reject        (1'b0),
+    .ev_duplicate     (1'b0),
+    .ev_filter_drop   (1'b0),
+    .access_read      (chain_access_valid && chain_counter_read),
+    .access_index     (chain_counter_index),
+    .access_value     (chain_access_value),
+    .verdict_read     (1'b0),
+    .verdict_index    (chain_slot10_counter_index),
+    .verdict_value    (chain_verdict_value)
+  );
+
+  // counter reads answered in cycle 10, in order
+  logic [31:0] chain_answers [$];
+
+  always @(posedge clk) begin
+    if (chain_slot10_valid && !chain_slot10_lookup && chain_slot10_counter_read) begin
+      chain_answers.push_back(chain_slot10_result[31:0]);
+    end
+  end
+
   // hdr_ready rules, checked at every edge
   logic hdr_ready_allowed;
 
@@ -783,10 +959,67 @@ module frc_front_unit_tb;
     end
   endtask
 
+  // CNT_CONFIG after a counter clear, through the slot stages
+  task automatic chain_packet(input logic [7:0] opcode, input logic [15:0] address);
+    chain_valid = 1'b1;
+    chain_tuple = config_fields(opcode, address, '0);
+    step();
+    chain_valid = 1'b0;
+    chain_tuple = '0;
+  endtask
+
+  task automatic expect_answers(input string name, input logic [31:0] expected [$]);
+    step(12);
+    check(chain_answers.size() == expected.size(),
+          $sformatf("%s: %0d counter reads answered, expected %0d", name, chain_answers.size(), expected.size()));
+    foreach (expected[i]) begin
+      if (i < chain_answers.size()) begin
+        check(chain_answers[i] == expected[i],
+              $sformatf("%s: read %0d gave %0d, expected %0d", name, i + 1, chain_answers[i], expected[i]));
+      end
+    end
+    chain_answers.delete();
+  endtask
+
+  task automatic test_config_count_after_clear();
+    chain_answers.delete();
+    chain_packet(8'h01, 16'h0000);
+    chain_packet(8'h01, 16'h001B);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG before a clear", '{32'd2, 32'd3});
+
+    chain_packet(8'h02, 16'h001F);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG one cycle after a clear", '{32'd1});
+
+    chain_packet(8'h02, 16'h001F);
+    chain_packet(8'h01, 16'h0010);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG two cycles after a clear", '{32'd0, 32'd2});
+
+    chain_packet(8'h02, 16'h001F);
+    chain_packet(8'h01, 16'h001B);
+    chain_packet(8'h01, 16'h001B);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG in the three cycles after a clear", '{32'd1, 32'd2, 32'd3});
+
+    chain_packet(8'h02, 16'h001F);
+    step();
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG two cycles after a clear, idle between", '{32'd1});
+
+    chain_packet(8'h02, 16'h001F);
+    step(5);
+    chain_packet(8'h01, 16'h001B);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_CONFIG six cycles after a clear", '{32'd1, 32'd2});
+  endtask
+
   initial begin
     test_reset_walk();
     test_config();
     test_counters();
+    test_config_count_after_clear();
     test_ready_rules();
     test_bist();
     if (errors != 0) begin

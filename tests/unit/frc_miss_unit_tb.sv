@@ -106,6 +106,10 @@ module frc_miss_unit_tb;
   // expected status of a tracked flow from the filters that the test enables
   logic [7:0] status_override [logic [103:0]];
 
+  function automatic logic name_resolution_port(input logic [15:0] port);
+    return port == 16'd53 || port == 16'd5353 || port == 16'd5355;
+  endfunction
+
   function automatic logic [7:0] expected_status(input logic [103:0] tuple);
     logic [15:0] source_port;
     logic [15:0] destination_port;
@@ -114,7 +118,7 @@ module frc_miss_unit_tb;
     if (status_override.exists(tuple)) begin
       return status_override[tuple];
     end
-    if (filter_enable[0] && (source_port == 16'd53 || destination_port == 16'd53)) begin
+    if (filter_enable[0] && (name_resolution_port(source_port) || name_resolution_port(destination_port))) begin
       return STATUS_REJECT_DNS;
     end
     for (int k = 0; k < 8; k++) begin
@@ -158,6 +162,7 @@ module frc_miss_unit_tb;
   logic [7:0]  code_of [logic [23:0]];
   int          accepted_at [logic [23:0]];
   int          result_edge [logic [23:0]];
+  logic [7:0]  released_status [logic [23:0]];
   logic        hdr_ready_now = 1'b0;
   logic        front_hold = 1'b0;
   logic        cores_auto = 1'b1;
@@ -437,6 +442,7 @@ module frc_miss_unit_tb;
     end
     p = outstanding[handle];
     outstanding.delete(handle);
+    released_status[handle] = status;
     if (result != result_of(p.tuple) || class_value != class_of(p.tuple)) begin
       fail($sformatf("release of handle %0d carries the wrong result", handle));
     end
@@ -770,6 +776,205 @@ module frc_miss_unit_tb;
     expect_code(h1, CODE_MISS, "deny");
     if (inserted.exists(flow)) begin
       fail("deny: flow inserted");
+    end
+  endtask
+
+  // multicast DNS and LLMNR in either port, and a neighbouring port that passes
+  task automatic test_name_resolution_ports();
+    logic [103:0] flow;
+    logic [23:0] handle;
+    logic [15:0] source_ports [5] = '{16'd5353, 16'd40011, 16'd5355, 16'd40013, 16'd5354};
+    logic [15:0] destination_ports [5] = '{16'd40010, 16'd5353, 16'd40012, 16'd5355, 16'd5354};
+    logic [7:0] expected;
+    for (int i = 0; i < 5; i++) begin
+      flow = make_tuple(32'h0D100001 + 32'(i), 32'h08080810, source_ports[i], destination_ports[i]);
+      expected = i < 4 ? STATUS_REJECT_DNS : STATUS_CACHED;
+      handle = send_lookup(flow);
+      wait_quiet(400, "name resolution ports");
+      expect_code(handle, CODE_MISS, "name resolution ports");
+      if (!released_status.exists(handle) || released_status[handle] != expected) begin
+        fail($sformatf("name resolution ports: ports %0d to %0d released %h, expected %h", source_ports[i],
+                       destination_ports[i], released_status.exists(handle) ? released_status[handle] : 8'hXX,
+                       expected));
+      end
+      if (inserted.exists(flow) != (expected == STATUS_CACHED)) begin
+        fail($sformatf("name resolution ports: ports %0d to %0d inserted %0b", source_ports[i], destination_ports[i],
+                       inserted.exists(flow)));
+      end
+    end
+  endtask
+
+  // New flows every other cycle, whose misses keep the filter update queue full. Each step ends just after the
+  // models at the falling edge, so that a job released here is offered at the next falling edge.
+  int background_flows = 0;
+
+  task automatic background(input int count);
+    repeat (count) begin
+      if (edge_count % 2 == 0) begin
+        background_flows++;
+        void'(send_lookup(make_tuple(32'h78000000 + 32'(background_flows), 32'h90000000 ^ 32'(background_flows * 7919),
+                                     16'(10000 + background_flows % 20000), 16'd443)));
+      end
+      @(negedge clk);
+      #1;
+    end
+  endtask
+
+  function automatic logic [103:0] colliding_with_ports(input logic [103:0] tuple, input int seed,
+                                                       input logic [15:0] source_port,
+                                                       input logic [15:0] destination_port);
+    logic [103:0] other;
+    for (int i = seed; i < seed + 200000; i++) begin
+      other = make_tuple(32'(i) ^ 32'h5B000000, tuple[71:40], source_port, destination_port);
+      if (other != tuple && crc_of(other)[17:10] == crc_of(tuple)[17:10]) begin
+        return other;
+      end
+    end
+    return '0;
+  endfunction
+
+  // Every result asks the filters for an outcome, tracked or not, and the outcomes return in order. An update write
+  // can hold back the lookup of an untracked result, and the results behind it must still get their own outcomes.
+  // The held flow keeps its pending entry, so that a result of a flow with the same index is untracked.
+  int  outcome_cases [int];
+  int  outcome_cases_held_back [int];
+  bit  lookup_held_back [int];
+  bit  watch_lookups = 1'b0;
+
+  // a result taken at edge e starts its lookup in the next cycle
+  always @(posedge clk) begin
+    if (watch_lookups && dut.u_filters.lookup_start && !dut.u_filters.lookup_grant) begin
+      lookup_held_back[edge_count] = 1'b1;
+    end
+  end
+
+  task automatic run_outcome_case(input logic [103:0] held, input logic [23:0] held_handle,
+                                  input logic untracked_rejected, input int target, input int phase, input int k);
+    logic [103:0] untracked_flow;
+    logic [103:0] tracked_flow;
+    logic [23:0] untracked_handle;
+    logic [23:0] tracked_handle;
+    logic [15:0] rejected_source [5] = '{16'd40100, 16'd53, 16'd40100, 16'd5355, 16'd6000};
+    logic [15:0] rejected_destination [5] = '{16'd1433, 16'd40101, 16'd5353, 16'd40101, 16'd40101};
+    logic [7:0] rejected_status [5] = '{STATUS_REJECT_DENY, STATUS_REJECT_DNS, STATUS_REJECT_DNS, STATUS_REJECT_DNS,
+                                        STATUS_REJECT_DENY};
+    logic [7:0] expected;
+    int gap;
+    string name;
+    name = $sformatf("filter outcome case %0d", k);
+
+    // quiet start, so that the tracked flow meets no pending entry of the background
+    while (request_queue.size() > 0 || in_flight.size() > 0 || outstanding.size() > 1 || jobs.size() > 1) begin
+      @(negedge clk);
+    end
+
+    if (untracked_rejected) begin
+      untracked_flow = colliding_with_ports(held, 1 + 1000 * k, rejected_source[k % 5], rejected_destination[k % 5]);
+      tracked_flow = make_tuple(32'h0E200000 + 32'(k), 32'h0A0A0C0C, 16'd60473, 16'd46065);
+    end else begin
+      untracked_flow = colliding_with_ports(held, 1 + 1000 * k, 16'd40200, 16'd8080);
+      tracked_flow = make_tuple(32'h0E200000 + 32'(k), 32'h0A0A0C0C, rejected_source[k % 5],
+                                rejected_destination[k % 5]);
+    end
+    while (crc_of(tracked_flow)[17:10] == crc_of(held)[17:10]) begin
+      tracked_flow[71:40] = tracked_flow[71:40] + 32'd1;
+    end
+    expected = untracked_rejected ? STATUS_CACHED : rejected_status[k % 5];
+
+    cores_auto = 1'b0;
+    untracked_handle = send_lookup(untracked_flow);
+    tracked_handle = send_lookup(tracked_flow);
+    wait_job(tracked_handle);
+    cores_auto = 1'b1;
+    background(16 + phase);
+
+    // background results wait while the two are taken, so that the gap between them is the one asked for
+    cores_auto = 1'b0;
+    foreach (jobs[i]) begin
+      if (jobs[i].handle != untracked_handle && jobs[i].handle != tracked_handle) begin
+        jobs[i].held = 1'b1;
+      end
+    end
+    release_job(untracked_handle);
+    while (!result_edge.exists(untracked_handle)) begin
+      background(1);
+    end
+    while (edge_count < result_edge[untracked_handle] + target - 2) begin
+      background(1);
+    end
+    release_job(tracked_handle);
+    while (!result_edge.exists(tracked_handle)) begin
+      background(1);
+    end
+    cores_auto = 1'b1;
+    foreach (jobs[i]) begin
+      if (jobs[i].handle != held_handle) begin
+        jobs[i].held = 1'b0;
+      end
+    end
+    background(8);
+    wait_quiet_for(untracked_handle);
+    wait_quiet_for(tracked_handle);
+
+    gap = result_edge[tracked_handle] - result_edge[untracked_handle];
+    outcome_cases[100 * untracked_rejected + gap]++;
+    if (lookup_held_back.exists(result_edge[untracked_handle])) begin
+      outcome_cases_held_back[100 * untracked_rejected + gap]++;
+    end
+
+    expect_code(untracked_handle, CODE_UNTRACKED, name);
+    expect_code(tracked_handle, CODE_MISS, name);
+    if (!released_status.exists(tracked_handle) || released_status[tracked_handle] != expected) begin
+      fail($sformatf("%s: tracked result taken %0d cycles after an untracked one released %h, expected %h", name, gap,
+                     released_status.exists(tracked_handle) ? released_status[tracked_handle] : 8'hXX, expected));
+    end
+    if (inserted.exists(tracked_flow) != (expected == STATUS_CACHED)) begin
+      fail($sformatf("%s: tracked result with status %h inserted %0b", name, expected, inserted.exists(tracked_flow)));
+    end
+  endtask
+
+  task automatic test_untracked_outcomes();
+    logic [103:0] held;
+    logic [23:0] held_handle;
+    string label;
+    int key;
+    int k;
+    held = make_tuple(32'h0E2F0001, 32'h0A0A0D0D, 16'd6300, 16'd6301);
+    core_delay_min = 5;
+    core_delay_max = 5;
+    cores_auto = 1'b0;
+    held_handle = send_lookup(held);
+    wait_job(held_handle);
+    watch_lookups = 1'b1;
+    k = 0;
+    for (int rejected = 1; rejected >= 0; rejected--) begin
+      for (int target = 1; target <= 5; target++) begin
+        for (int phase = 0; phase < 9; phase++) begin
+          run_outcome_case(held, held_handle, 1'(rejected), target, phase, k);
+          k++;
+        end
+      end
+    end
+    watch_lookups = 1'b0;
+    release_job(held_handle);
+    cores_auto = 1'b1;
+    wait_quiet(600, "filter outcomes");
+    core_delay_min = 4;
+    core_delay_max = 30;
+
+    // The fault needs the untracked result's lookup held back and the tracked result close behind it, so the sweep
+    // must have reached both gaps at which the outcome can go astray.
+    for (int rejected = 1; rejected >= 0; rejected--) begin
+      label = rejected ? "untracked result rejected" : "tracked result rejected";
+      for (int gap = 2; gap <= 5; gap++) begin
+        key = 100 * rejected + gap;
+        $display("filter outcomes, %s: %0d cases at a gap of %0d cycles, %0d with the untracked lookup held back",
+                 label, outcome_cases.exists(key) ? outcome_cases[key] : 0, gap,
+                 outcome_cases_held_back.exists(key) ? outcome_cases_held_back[key] : 0);
+        if ((gap == 3 || gap == 4) && !outcome_cases_held_back.exists(key)) begin
+          fail($sformatf("filter outcomes, %s: no case at a gap of %0d cycles with the lookup held back", label, gap));
+        end
+      end
     end
   endtask
 
@@ -1352,6 +1557,8 @@ module frc_miss_unit_tb;
     test_dns_release();
     $display("cycle %0d: deny", edge_count);
     test_deny();
+    $display("cycle %0d: name resolution ports", edge_count);
+    test_name_resolution_ports();
     $display("cycle %0d: decision cycle, inserted flow", edge_count);
     test_decision_cycle(1'b0);
     $display("cycle %0d: decision cycle, rejected flow", edge_count);
@@ -1373,6 +1580,8 @@ module frc_miss_unit_tb;
     test_bist();
     $display("cycle %0d: rare filter", edge_count);
     test_rare_filter();
+    $display("cycle %0d: filter outcomes of untracked results", edge_count);
+    test_untracked_outcomes();
     $display("cycle %0d: reset mid traffic", edge_count);
     test_reset_mid_traffic();
 
