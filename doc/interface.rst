@@ -81,8 +81,8 @@ Miss, 128 bits: tuple ``[127:24]``, ``handle`` ``[23:0]``.
 Result, 192 bits: tuple ``[191:88]``, result ``[87:32]`` (56 bits), class
 ``[31:24]``, ``handle`` ``[23:0]``. The handle is that of the packet whose miss
 the result answers. The cores return exactly one result for each miss
-message; what the slice does with a second result for the same miss is not
-defined.
+message. A second result for the same miss is released alone, untracked, and
+is a duplicate in the cases that section Results and release defines.
 
 Verdict, 96 bits: ``handle`` ``[95:72]``, result ``[71:16]``, class
 ``[15:8]``, code ``[7:0]``. Result and class are zero unless the code is hit
@@ -139,10 +139,11 @@ Each bank holds ``WAYS`` ways (4) of 256 sets. A lookup hits when an
 undamaged way of the set, or a queued insert of the bank, holds the tuple. A
 way whose tag or result word has an uncorrectable error never matches, and a
 write that clears it is queued. A correctable error is corrected in the
-lookup and the corrected word is written back. Neither write is queued when
-the bank holds a queued write to the same set, has written the set since the
-lookup read it, or has no room left in its queue; the next lookup of the set
-then detects the error again.
+lookup and the corrected word is written back. A lookup queues at most one
+such write, for the lowest-numbered way with an error. Neither write is queued
+when the bank holds a queued write to the same set, has written the set since
+the lookup read it, or has no room left in its queue; the next lookup of the
+set then detects the error again.
 A write that reaches the queue in the same cycle is queued behind it.
 
 A lookup that misses reads the pending table at its index:
@@ -162,10 +163,15 @@ Replacement
 ~~~~~~~~~~~
 
 Each set has a tree pseudo-LRU of ``WAYS-1`` bits. The root bit chooses
-between the lower half of the ways and the upper half, where with four ways
-the lower half is ways 0 and 1 and the upper half ways 2 and 3; bit 1 then
-chooses between ways 0 and 1 and bit 2 between ways 2 and 3. A bit of 1 points
-to the upper half. An insert takes the way that the bits point to, and both an
+between the lower half of the ways and the upper half. With four ways the
+lower half is ways 0 and 1 and the upper half ways 2 and 3, and bit 1 then
+chooses between ways 0 and 1 and bit 2 between ways 2 and 3. With other values
+of ``WAYS``, each bit splits its *n* ways into a lower part of ceil(*n*/2)
+ways and an upper part of the rest, and the bits are numbered depth first, a
+bit's lower part before its upper part (with six ways, bit 0 splits ways 0 to
+2 from 3 to 5, bit 1 splits 0 and 1 from 2, bit 2 splits 0 from 1, bit 3
+splits 3 and 4 from 5, and bit 4 splits 3 from 4). A bit of 1 points to the
+upper part. An insert takes the way that the bits point to, and both an
 insert and a hit (in an SRAM way or in a queued insert) set every bit on the
 way's path to point away from it. A hit updates the bits at edge 7 of its
 lookup, and an insert that chooses its way in that same cycle already sees
@@ -251,14 +257,15 @@ result echoing a handle other than the head  released alone, untracked; the pend
 two results of one flow                      only the first one echoing the head handle is tracked; a later one
                                              with the same tuple and handle is a duplicate, released alone
                                              untracked and counted, until the flow leaves the closing table
-configuration write among traffic            takes effect for descriptors accepted after the configuration packet;
-                                             for results in the result path at that time the order is free
-configuration read of a counter              counts every event of descriptors accepted before the packet; events
-                                             of results in flight may or may not be counted
+configuration write among traffic            takes effect for descriptors accepted after the configuration packet
+                                             and for results accepted 10 or more cycles after it; an earlier result
+                                             may see either setting
+configuration read of a counter              counts exactly the events of descriptors accepted before the packet;
+                                             events of results in flight may or may not be counted
 filter update and filter read on one word    the order is free; an update that finds its queue full is dropped and
                                              counted
 pending-table write buffer and miss read     a miss read sees every pending-table write decided before it
-raw write among traffic                      posted; order with lookups of the same set is free
+raw write among traffic                      posted; order with lookups and inserts of the same set is free
 BIST entry (``test_bist_en`` rises)          traffic ends: see BIST
 reset                                        traffic ends: see Reset
 ===========================================  ======================================================================
@@ -273,17 +280,19 @@ Ready and throughput
 * while ``test_bist_en`` is high, and during the walk that follows BIST;
 * when a reserve runs short: every descriptor holds an entry of the
   descriptor store (its tuple and handle) from acceptance until its verdict,
-  or for a miss or untracked packet until its miss has left on ``mis_`` and its
-  pending-table write is done, and two free nodes until its lookup is known to
-  hit or its decision;
+  or for a miss or untracked packet until its miss is loaded into the ``mis_``
+  register and its pending-table write is done, and two free nodes until its
+  lookup is known to hit or its decision;
 * for one cycle when a bank's oldest queued write has waited 8 cycles, so
   that every bank gets a cycle without a read.
 
-With ``mis_ready`` and ``rel_ready`` high and the lookups spread over the
-banks by the hash, the slice takes a descriptor every cycle while no 4
-consecutive descriptors hold more than one lookup that misses in its bank
-(verdict miss, parked or untracked) and no 4 consecutive cycles bring more
-than one result. This holds in any phase of the results against the misses,
+With ``mis_ready`` and ``rel_ready`` high, the slice takes a descriptor every
+cycle while no 4 consecutive descriptors hold more than one lookup that misses
+in its bank (verdict miss, parked or untracked), no 4 consecutive cycles bring
+more than one result, and no bank takes 8 lookups in a row while it holds a
+queued write. Such a run lowers ``hdr_ready`` for one cycle, unless one of its
+lookups repeats the set of the one before it and the queued write is to
+another set. The rate holds in any phase of the results against the misses,
 and the pending table's port is then busy 3 cycles in 4. The limit applies to
 every window of 4 and not only to the average, because a miss takes the port
 for its read and again for its write, and a write that waits for the port
@@ -334,7 +343,7 @@ address       name                  use   contents and reset value
 ============  ====================  ====  =============================================================
 ``16'h0000``  ``ID``                R     ``56'h00000046524301``
 ``16'h0001``  ``STATUS``            R     bit 0 walk done, bit 1 BIST done, bit 2 BIST fail, bits 24:16
-                                          free nodes not reserved
+                                          free nodes not reserved (256 when idle)
 ``16'h0002``  ``BIST_RESULT``       R     bit *i* is 1 when SRAM *i* failed; bit 37 done; reset 0
 ``16'h0003``  ``FILTER_CTRL``       RW    bit 0 DNS (ports 53, 5353, 5355), bit 1 deny list, bit 2 rare port, bit 3 scan
                                           detector enable; reset ``4'b0011``
@@ -357,27 +366,31 @@ to ``000F``   ``DENY_7``                  bits 15:0 port; reset: destination 143
 ``16'h001A``  ``CNT_ECC_UNCORR``    R     lookups that found an uncorrectable error
 ``16'h001B``  ``CNT_CONFIG``        R     configuration packets accepted, this one included
 ``16'h001C``  ``CNT_DUPLICATES``    R     duplicate results, released untracked
-``16'h001F``  ``CNT_CLEAR``         W     any write clears every counter
+``16'h001F``  ``CNT_CLEAR``         W     any write clears every counter; the clearing packet itself is
+                                          not counted
 ``16'h0020``  ``RAW_ADDR``          RW    bits 7:0 set, bits 10:8 way, bit 11 kind (0 tag, 1 result),
-                                          bits 13:12 bank
+                                          bits 13:12 bank; the way must be below ``WAYS``
 ``16'h0021``  ``RAW_DATA0``         RW    raw word bits 55:0
 ``16'h0022``  ``RAW_DATA1``         RW    raw word bits 111:56
 ``16'h0023``  ``RAW_DATA2``         RW    raw word bits 127:112, in bits 15:0
 ``16'h0024``  ``RAW_WRITE``         W     writes ``RAW_DATA`` (128 bits for a tag word, the low 64 for a
-                                          result word) to the word ``RAW_ADDR`` names; while a raw write
-                                          is pending, a write to ``RAW_ADDR``, ``RAW_DATA0`` to
-                                          ``RAW_DATA2`` or ``RAW_WRITE`` is answered config error and
-                                          dropped
+                                          result word) to the word ``RAW_ADDR`` names; a raw write is
+                                          pending from the acceptance of the ``RAW_WRITE`` packet until
+                                          the bank's queue takes the write, and meanwhile a write to
+                                          ``RAW_ADDR``, ``RAW_DATA0`` to ``RAW_DATA2`` or ``RAW_WRITE``
+                                          is answered config error and dropped
 ``16'h0028``  ``RAW_READ0``         R     raw word bits 55:0 of the word ``RAW_ADDR`` names
 ``16'h0029``  ``RAW_READ1``         R     raw word bits 111:56
 ``16'h002A``  ``RAW_READ2``         R     raw word bits 127:112
 ============  ====================  ====  =============================================================
 
+Bits outside the listed fields read as zero, and writes to them are ignored.
 Counters are 32 bits, wrap, and are cleared by reset. A raw write is posted:
 it reaches the SRAM within 64 cycles when the bank's insert queue is not
 backed up. A raw read returns the word as read in the packet's own lookup
-slot, check bits included and uncorrected. Raw access reaches the 32 bank
-SRAMs only; the top's SRAMs are reached by BIST.
+slot, check bits included. A raw read neither corrects, writes back nor
+counts an error. A result word reads as zero above bit 63. Raw access reaches
+the 32 bank SRAMs only; the top's SRAMs are reached by BIST.
 
 SRAM numbering, for ``BIST_RESULT``: bank *b* tag way *w* is ``2*WAYS*b + w``,
 its result way *w* is ``2*WAYS*b + WAYS + w``, then the pending table, node
@@ -427,9 +440,12 @@ unchanged.
 
 The rare-port and scan-detector state is updated for each verdict miss or
 untracked, through a queue of 4 updates; an update that finds the queue full
-is dropped and counted. A window is ``RARE_CFG`` window length such updates,
-dropped ones included, and both filters share it. The window number ``E`` is
-8 bits, starts at zero, and wraps.
+is dropped and counted. At or below the rates stated in section Ready and
+throughput, no update is dropped. A window is ``RARE_CFG`` window length such
+updates, dropped ones included, and both filters share it. A new window length
+applies from the next update, counting the updates already in the window. A
+window length of 0 acts as 1. The window number ``E`` is 8 bits, starts at
+zero after every initialization walk, and wraps.
 
 Rare-port counters (256 words of 32 bits), indexed by ``dst_port[15:8] ^
 dst_port[7:0]``: window ``[31:24]``, current count ``[23:12]``, previous
@@ -458,14 +474,16 @@ Reset
 reset; each bank registers it again. Both ready flops are cleared from
 ``rst_n`` itself: if edge *e* first samples ``rst_n`` low, ``hdr_ready`` and
 ``res_ready`` are low after edge *e*, and they stay low while ``rst_n`` or a
-stage of the pipeline is low and until the initialization walk ends. A
-transfer at edge *e* itself is dropped with the rest of the traffic.
-Reset ends all traffic: packets in flight, parked packets and pending results
-are dropped, counters and BIST results are cleared, and configuration
-registers take their reset values. After the pipeline releases, the
-initialization walk runs for 256 cycles: it clears every tag word, zeroes the
-filter SRAMs and fills the free list. ``hdr_ready`` and ``res_ready`` rise
+stage of the pipeline is low and until the initialization walk ends.
+``mis_valid`` and ``rel_valid`` are low after edge *e*, and ``vrd_valid``
+after edge *e+1*. A transfer at edge *e* itself is dropped with the rest of
+the traffic. Reset ends all traffic: packets in flight, parked packets and
+pending results are dropped, counters and BIST results are cleared, and
+configuration registers take their reset values. After the pipeline releases,
+the initialization walk runs for 256 cycles: it clears every tag word, zeroes
+the filter SRAMs and fills the free list. ``hdr_ready`` and ``res_ready`` rise
 when it ends. A reset of one cycle has the same effect as a longer one.
+``test_bist_en`` must be low when ``rst_n`` rises.
 
 BIST
 ----
@@ -474,6 +492,7 @@ Raising ``test_bist_en`` ends all traffic. The port is registered, so if an
 edge *e* first samples it high, ``hdr_ready`` and ``res_ready`` are low after
 edge *e+1* and no transfer happens from edge *e+2* on. The pending state, closing table, miss FIFO, release engine, reserves
 and the banks' insert queues are cleared, and packets in flight are dropped.
+Counters and configuration registers keep their values.
 Verdicts of descriptors already accepted, up to edge *e+1*, may or may not
 appear, and results taken up to edge *e+1* are dropped. The BIST
 controller then tests all SRAMs at once on raw words, check bits included:
@@ -499,6 +518,8 @@ bit. ``test_bist_done`` rises at the end, about 3,600 cycles after
 ``test_bist_en``, and ``test_bist_fail`` shows the OR of the fail bits; both
 hold until the next BIST or reset. Lowering ``test_bist_en`` starts the
 initialization walk, which keeps the BIST results; traffic resumes after it.
+Lowering ``test_bist_en`` before ``test_bist_done`` rises abandons the test,
+and ``test_bist_done``, ``test_bist_fail`` and ``BIST_RESULT`` read zero.
 
 Bank partition ports
 --------------------
@@ -552,10 +573,11 @@ port                       dir    function
 The top drives ``lkp_valid`` for one bank per cycle. ``ins_valid`` is not a
 handshake: every cycle in which it is high carries one write, and the top
 raises it only in the cycle after one in which ``ins_ready`` was high. The
-bank keeps room for that write. An insert chooses its way
-when it enters the queue, from the pseudo-LRU state including a touch written
-in the same cycle, and touches that way. A write registered at the pins at
-edge *I* is seen by every lookup registered at the pins at edge *I+1* or
-later. ``bist_check`` and ``bist_expect`` come with the read that they check;
-the bank delays them to its capture flops. ``clr_valid`` is driven only while
+bank keeps room for that write. An insert chooses its way when it enters the
+queue, from the pseudo-LRU state including a touch written in the same cycle,
+and touches that way. An insert registered at the pins at edge *I* is seen by
+every lookup registered at the pins at edge *I+1* or later. A raw write is
+seen by lookups that read the SRAMs after it has left the queue.
+``bist_check`` and ``bist_expect`` come with the read that they check; the
+bank delays them to its capture flops. ``clr_valid`` is driven only while
 no lookup or write is in flight.

@@ -144,9 +144,9 @@ pending-table write-buffer entry (index, head and tail); the tuple of every
 pending-table write is that of the descriptor that caused it. A slot that
 hits or carries a configuration packet gives its entry back at edge 8, once
 its handle has been taken for the verdict. A miss or untracked slot keeps it
-until its message has left on ``mis_`` and its pending-table write has
-drained. Each descriptor also holds two free nodes until its lookup is known
-to hit or is decided. ``hdr_ready`` falls when the free entries or nodes
+until its miss is loaded into the ``mis_`` register and its pending-table
+write has drained. Each descriptor also holds two free nodes until its lookup
+is known to hit or is decided. ``hdr_ready`` falls when the free entries or nodes
 cannot cover the descriptors already accepted and the two acceptances that
 the reserve has not yet counted. ``STATUS`` bits 24:16 show the free nodes
 that are not reserved.
