@@ -201,7 +201,7 @@ bist-fault:
 # and the 1.2 GHz grade's lock and early checks.
 CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
   equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
-  mutant-proofs-bad mutant-counterexample-104
+  mutant-proofs-bad mutant-counterexample-104 lookup-rate lookup-rate-bad
 CI_GRADE = signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 .PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice ci-grade
 
