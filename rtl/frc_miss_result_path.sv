@@ -149,12 +149,17 @@ module frc_miss_result_path
   assign handoff_data = s1_valid && (s1_looked || s1_in_flight || search_in_s1 || pending_request) && filter_issued
                         && s2_free;
 
-  // filter verdicts return in the order of the lookups, so an open lookup of stage 2 is always the older one
-  logic done_for_s1;
-  logic done_for_s2;
+  // Filter verdicts return in the order of the lookups. A result that leaves stage 2 untracked before its verdict
+  // is back leaves it owed, and owed verdicts are dropped before any goes to stage 2 or stage 1.
+  logic       done_for_s1;
+  logic       done_for_s2;
+  logic       done_owed;
+  logic       owe;
+  logic [2:0] owed;
 
-  assign done_for_s2 = lookup_done && s2_valid && !s2_filter_done;
-  assign done_for_s1 = lookup_done && !done_for_s2;
+  assign done_owed = lookup_done && owed != 3'd0;
+  assign done_for_s2 = lookup_done && !done_owed && s2_valid && !s2_filter_done;
+  assign done_for_s1 = lookup_done && !done_owed && !done_for_s2;
 
   // a word captured while stage 1 still holds the result is searched here
   assign search_in_s1 = s1_valid && read_is_result && !s2_searching;
@@ -347,9 +352,8 @@ module frc_miss_result_path
   assign handle_ok = node_now ? node_word[31:8] == s2_handle : s2_handle_ok;
   assign filter_ready = s2_filter_done || done_for_s2;
   assign filter_status = done_for_s2 ? lookup_status : s2_status;
-  // every result waits for its own filter outcome, tracked or not, so that each outcome is credited to its result
-  assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching && filter_ready
-                           && (!s2_match || node_now || s2_node_done);
+  assign ready_to_decide = s2_valid && !s2_waiting && !s2_searching
+                           && (!s2_match || ((node_now || s2_node_done) && filter_ready));
   assign tracked = s2_match && handle_ok && !closing_hit && !s2_left;
   assign duplicate = s2_match && (closing_duplicate || s2_repeat);
   assign pass = filter_status == STATUS_CACHED;
@@ -358,6 +362,17 @@ module frc_miss_result_path
   assign closing_allocate = insert_load || (ready_to_decide && tracked && !pass && !closing_full);
   assign s2_done = closing_allocate || (send_alone && untracked_taken);
   assign s2_free = !s2_valid || s2_done;
+  assign owe = s2_done && !filter_ready;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      owed <= 3'd0;
+    end else if (owe && !done_owed) begin
+      owed <= owed + 3'd1;
+    end else if (done_owed && !owe) begin
+      owed <= owed - 3'd1;
+    end
+  end
 
   assign untracked_valid = send_alone;
   assign untracked_packet = {s2_handle, s2_result, s2_class, STATUS_UNTRACKED};
@@ -469,7 +484,7 @@ module frc_miss_result_path
       assert (!(s2_node_done && s2_node_request));
       assert (!(s2_waiting && (s2_node_request || read_is_result)));
       assert (!(handoff && !handoff_data));
-      assert (!(s2_done && !filter_ready));
+      assert (!(owe && !done_owed && owed == 3'd7));
     end
   end
 `endif
