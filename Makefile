@@ -53,7 +53,11 @@ picture-bank-final: $(BANK_BUILD)/report/routed.png
 
 # slice
 SLICE_BUILD = build/frc_slice
-SLICE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/frc_slice.json"))["files"]))')
+# The slice is built from a copy of rtl/ with ECO 1's patch (scripts/eco.mk),
+# which also carries the bench's reference model and name-resolution test,
+# since tb/ is held as released. The bank's bench runs on rtl/ itself.
+SLICE_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/frc_slice.json"))["files"]))')
+SLICE_RTL ?= $(addprefix build/eco1/src/,$(SLICE_SOURCES))
 SLICE_SDC ?= constraints/frc_slice.sdc
 SLICE_MACRO_LIBS = $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeram7_256x32.lib $(KIT_LIB)/fakeram7_64x28.lib
 SLICE_NETLIST = $(SLICE_BUILD)/synth/frc_slice.v
@@ -184,10 +188,10 @@ signoff-early-slice: $(SLICE_NETLIST)
 bench:
 	bash tests/run_bench.sh
 
-unit:
+unit: eco1-src
 	bash tests/unit/run_bank.sh
-	bash tests/unit/run_front.sh
-	bash tests/unit/run_miss.sh
+	bash tests/unit/run_front.sh build/eco1/src/rtl
+	bash tests/unit/run_miss.sh build/eco1/src/rtl
 
 # BIST_MUTANT names a bank mutant of tests/cases/mutants to run on the way 0 result SRAM case
 BIST_MUTANT ?=
@@ -196,23 +200,26 @@ bist-fault:
 	bash tests/run_bist_fault.sh $(BIST_MUTANT)
 
 # CI runs four groups side by side, each with its own build folders and a
-# fixed share of the cores: the slice's mutants, the bank's mutants, every
-# other suite in turn with the flow on eight threads,
+# fixed share of the cores: the slice's mutants, the bank's mutants with the
+# hand mutants of the name-resolution ports, every other suite in turn with
+# the flow on eight threads,
 # and the 1.2 GHz grade's lock and early checks.
 CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
   equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
   mutant-proofs-bad mutant-counterexample-104 lookup-rate lookup-rate-bad
+CI_ECO = eco1-hand-mutants eco1-hand-mutants-bad
 CI_GRADE = signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 .PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice ci-grade
 
-ci:
+# The patched copy is made first, since every group reads it.
+ci: eco1-src
 	$(MAKE) --no-print-directory -k -j 4 --output-sync=target ci-mutants-slice ci-mutants-bank ci-suites ci-grade
 
 ci-mutants-slice:
 	$(MAKE) --no-print-directory -j 1 signoff-mutants-slice MUTANT_CORES=5
 
 ci-mutants-bank:
-	$(MAKE) --no-print-directory -j 1 -k signoff-mutants-bank MUTANT_CORES=2
+	$(MAKE) --no-print-directory -j 1 -k signoff-mutants-bank $(CI_ECO) MUTANT_CORES=2
 
 ci-suites:
 	$(MAKE) --no-print-directory -j 1 -k $(CI_SUITES) THREADS=8 COVERAGE_CORES=2
@@ -248,5 +255,5 @@ handoff-release: final-bank final-slice
 
 include tools/flow.mk
 -include model/model.mk
-# ECO 1's rules (scripts/eco.mk and tools/eco*.mk) run at commit 48b07ab, before its change joined the RTL
--include $(filter-out scripts/eco.mk,$(wildcard scripts/*.mk tests/*.mk)) tools/scan.mk tools/reset.mk tools/sim.mk
+# ECO 1's stage on the routed slice (tools/eco.mk) runs at commit 48b07ab
+-include $(wildcard scripts/*.mk tests/*.mk tools/scan.mk tools/reset.mk tools/sim.mk tools/eco_sim.mk)

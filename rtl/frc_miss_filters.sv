@@ -293,8 +293,6 @@ module frc_miss_filters
   // the port filters are decided at the read, because the tuple may change before the capture
   logic [15:0] source_port;
   logic [15:0] destination_port;
-  logic        source_name_resolution;
-  logic        destination_name_resolution;
   logic        dns_match;
   logic        deny_match;
   logic        dns_d1;
@@ -307,12 +305,7 @@ module frc_miss_filters
 
   assign source_port = lookup_tuple[39:24];
   assign destination_port = lookup_tuple[23:8];
-
-  // DNS, multicast DNS and LLMNR
-  assign source_name_resolution = source_port == 16'd53 || source_port == 16'd5353 || source_port == 16'd5355;
-  assign destination_name_resolution = destination_port == 16'd53 || destination_port == 16'd5353
-                                       || destination_port == 16'd5355;
-  assign dns_match = source_name_resolution || destination_name_resolution;
+  assign dns_match = source_port == 16'd53 || destination_port == 16'd53;
 
   always_comb begin
     deny_match = 1'b0;

@@ -1,12 +1,13 @@
-# ECO 1 on release 1.1: the patched sources, their synthesis, and the
-# layout made from the routed release 1.1 slice. The patch applies to a copy
-# of rtl/, tb/ and designs/, which stay as released. The copy is refreshed
-# by content, so a change to the bench alone does not redo synthesis.
+# ECO 1: the patched sources, from which both grades' slices are built, and
+# the rules of the ECO made on the routed release 1.1 slice, whose stage
+# (tools/eco.mk) runs at commit 48b07ab. The patch applies to a copy of
+# rtl/, tb/ and designs/, which stay as released. The copy is refreshed by
+# content, so a change to the bench alone does not redo synthesis.
 ECO1_BUILD = build/eco1
 ECO1_SRC = $(ECO1_BUILD)/src
 ECO1_PATCH = eco/eco1/eco1.patch
 ECO1_DESIGN = $(ECO1_BUILD)/frc_slice.json
-ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(SLICE_RTL))
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(SLICE_SOURCES))
 ECO1_NETLIST = $(ECO1_BUILD)/synth/frc_slice.v
 ECO1_START = build/frc_slice/flow/results/asap7/frc_slice/base
 ECO1_RESULTS = $(ECO1_BUILD)/flow/results/asap7/frc_slice/base
@@ -22,7 +23,7 @@ ECO1_MAKE = $(MAKE) --no-print-directory SLICE_BUILD=$(ECO1_BUILD) SLICE_RTL="$(
 .PHONY: eco1-src eco1-synth eco1-slice eco1-views eco1-design eco1-start eco1-start-bad
 eco1-src: $(ECO1_DESIGN)
 
-$(ECO1_DESIGN): $(ECO1_PATCH) $(SLICE_RTL) $(wildcard tb/*) designs/frc_slice.json scripts/eco_design.py
+$(ECO1_DESIGN): $(ECO1_PATCH) $(SLICE_SOURCES) $(wildcard tb/*) designs/frc_slice.json scripts/eco_design.py
 	rm -rf $(ECO1_BUILD)/src.new
 	mkdir -p $(ECO1_BUILD)/src.new $(ECO1_SRC)
 	cp -r rtl tb designs $(ECO1_BUILD)/src.new/
@@ -30,6 +31,10 @@ $(ECO1_DESIGN): $(ECO1_PATCH) $(SLICE_RTL) $(wildcard tb/*) designs/frc_slice.js
 	rsync -rc --delete $(ECO1_BUILD)/src.new/ $(ECO1_SRC)/
 	rm -rf $(ECO1_BUILD)/src.new
 	python3 scripts/eco_design.py $(ECO1_SRC) > $@
+
+# the copy's files come with its design description
+$(ECO1_RTL): $(ECO1_DESIGN)
+	@test -f $@
 
 eco1-synth: $(ECO1_NETLIST)
 

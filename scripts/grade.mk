@@ -1,9 +1,9 @@
-# The 1.2 GHz grade: both levels from rtl/, with the flow's own rules in
-# folders of their own
+# The 1.2 GHz grade: the bank from rtl/ and the slice from ECO 1's patched
+# copy, with the flow's own rules in folders of their own
 G1200_BUILD = build/g1200
 G1200_SLICE_BUILD ?= $(G1200_BUILD)/frc_slice
 G1200_MAKE = $(MAKE) --no-print-directory GRADE=1200 BANK_BUILD=$(G1200_BUILD)/frc_bank \
-  SLICE_BUILD=$(G1200_SLICE_BUILD) \
+  SLICE_BUILD=$(G1200_SLICE_BUILD) SLICE_RTL="$(ECO1_RTL)" \
   BANK_VIEWS_DIR=views/frc_bank_1200 SLICE_VIEWS_DIR=views/frc_slice_1200 \
   SLICE_BANK_VIEW=views/frc_bank_1200/frc_bank_slow.lib BANK_SIGNOFF=frc_bank_1200 SLICE_SIGNOFF=frc_slice_1200 \
   FINAL_BUILD=$(G1200_BUILD)/checks REVIEW_BUILD=$(G1200_BUILD)/review FLAT_BUILD=$(G1200_BUILD)/flat \
@@ -11,7 +11,7 @@ G1200_MAKE = $(MAKE) --no-print-directory GRADE=1200 BANK_BUILD=$(G1200_BUILD)/f
   HANDOFF_WORK=$(G1200_BUILD)/handoff_work
 
 # any rule of the flow, run for the grade: make g1200-place-bank
-g1200-%:
+g1200-%: $(ECO1_DESIGN)
 	$(G1200_MAKE) $*
 
 # the levels' design descriptions at the grade's period, which the bench
@@ -22,7 +22,7 @@ $(G1200_BUILD)/frc_bank.json: designs/frc_bank.json scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< 0.833 > $@
 
-$(G1200_BUILD)/frc_slice.json: designs/frc_slice.json scripts/grade_design.py
+$(G1200_BUILD)/frc_slice.json: $(ECO1_DESIGN) scripts/grade_design.py
 	mkdir -p $(dir $@)
 	python3 scripts/grade_design.py $< 0.833 > $@
 
@@ -53,7 +53,7 @@ signoff-slice-1200: signoff-bank-1200
 	$(G1200_MAKE) final-slice handoff-slice
 	signoff run signoff/frc_slice_1200.toml --out build/signoff/frc_slice_1200 $(SIGNOFF_ARGS)
 
-project-checks-1200:
+project-checks-1200: $(ECO1_DESIGN)
 	$(G1200_MAKE) -k $(PROJECT_CHECKS) reset-x check-layout-bank check-layout-slice
 	$(MAKE) --no-print-directory pins-1200 pins-1200-bad
 
@@ -73,5 +73,5 @@ pins-1200-bad:
 	  echo "the pin comparison passed a moved clock pin"; exit 1; fi
 	grep '^FAIL clk: shapes differ' $(G1200_BUILD)/bad/pins.log
 
-handoff-1200:
+handoff-1200: $(ECO1_DESIGN)
 	$(G1200_MAKE) -j 3 handoff-bank handoff-slice handoff-set

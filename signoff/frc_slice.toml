@@ -1,5 +1,5 @@
 include = "signoff/frc_slice.limits.toml"
-design = "designs/frc_slice.json"
+design = "build/eco1/frc_slice.json"
 
 [files]
 synth = "build/frc_slice/synth/frc_slice.v"

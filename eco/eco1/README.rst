@@ -23,14 +23,15 @@ file              contents
                   starts from, as release run 3 built them
 ================  ===========================================================
 
-The change has since joined ``rtl/``, and the slice is laid out again from
-it, so the patch, the stage and the ECO's sign-off configuration
-``signoff/frc_slice_eco1.toml`` are outside the build and CI. They run at
-commit 48b07ab (release 1.3), whose ``rtl/``, ``tb/`` and ``designs/`` keep
-the sources of release 1.1, from which ``make`` rebuilds the start. ``make eco1-src`` writes the patched copy
-to ``build/eco1/src`` and its design description to
-``build/eco1/frc_slice.json``, which the ECO's sign-off configuration
-``signoff/frc_slice_eco1.toml`` names as its design and bench.
+``rtl/``, ``tb/`` and ``designs/`` keep the sources of release 1.1 and the
+repairs made since. ``make eco1-src`` writes the patched copy to
+``build/eco1/src`` and its design description to
+``build/eco1/frc_slice.json``, from which both grades' slices are laid out
+and signed off (``signoff/frc_slice.toml`` and ``frc_slice_1200.toml``).
+The stage on the routed slice below and the ECO's own sign-off
+configuration ``signoff/frc_slice_eco1.toml`` are outside the build and CI.
+They run at commit 48b07ab (release 1.3), from which ``make`` rebuilds the
+start.
 
 Stage
 -----
