@@ -384,6 +384,7 @@ module capture_miter (
       assume (mutant_result.s2_handle_ok == original_result.s2_handle_ok);
       assume (mutant_result.s2_left == original_result.s2_left);
       assume (mutant_result.s2_repeat == original_result.s2_repeat);
+      assume (mutant_result.owed == original_result.owed);
       assume (mutant_result.s2_tail == original_result.s2_tail);
       assume (mutant_release.rel_data == original_release.rel_data);
       assume (mutant_release.rel_valid == original_release.rel_valid);
@@ -513,6 +514,7 @@ module capture_miter (
       assert (mutant_result.s2_handle_ok == original_result.s2_handle_ok);
       assert (mutant_result.s2_left == original_result.s2_left);
       assert (mutant_result.s2_repeat == original_result.s2_repeat);
+      assert (mutant_result.owed == original_result.owed);
       assert (mutant_result.s2_tail == original_result.s2_tail);
       assert (mutant_release.rel_data == original_release.rel_data);
       assert (mutant_release.rel_valid == original_release.rel_valid);

@@ -236,6 +236,7 @@ module result_path_miter (
       assume (mutant.s2_handle_ok == original.s2_handle_ok);
       assume (mutant.s2_left == original.s2_left);
       assume (mutant.s2_repeat == original.s2_repeat);
+      assume (mutant.owed == original.owed);
       assume (mutant.s2_tail == original.s2_tail);
     end
   end
