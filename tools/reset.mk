@@ -3,7 +3,7 @@ RESET_BUILD = build/reset
 RESET_BENCH ?= tests/reset/frc_reset_x_tb.sv
 RESET_MODELS = models/ICGx1_ASAP7_75t_L.sv models/fakeram_256x128.sv models/fakeram_256x64.sv \
   models/fakeram7_256x32.sv models/fakeram7_64x28.sv
-RESET_BAD_SOURCE = rtl/frc_front_verdict.sv
+RESET_BAD_SOURCE = $(filter %/frc_front_verdict.sv,$(SLICE_RTL))
 RESET_BAD_PATCH = tests/cases/frc_front_verdict_no_reset.patch
 RESET_BAD_COPY = $(RESET_BUILD)/bad/frc_front_verdict.sv
 RESET_BAD_RTL = $(patsubst $(RESET_BAD_SOURCE),$(RESET_BAD_COPY),$(SLICE_RTL))
