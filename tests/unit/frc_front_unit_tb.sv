@@ -253,8 +253,10 @@ module frc_front_unit_tb;
     .verdict_value    (verdict_value)
   );
 
-  // a second configuration unit with the slot stages and counters, wired as in the top for configuration packets
+  // A second configuration unit with the slot stages and counters, wired as in the top. Lookups go to bank 0, which
+  // answers in cycle 7 with the ECC flags taken from bits 1:0 of the lookup tuple. The chain sends no raw reads.
   logic         chain_valid = 1'b0;
+  logic [15:0]  chain_type = CONFIG_TYPE;
   logic [103:0] chain_tuple = '0;
   logic [103:0] chain_store [1:9];
   logic         chain_config;
@@ -316,7 +318,7 @@ module frc_front_unit_tb;
     .bist_active   (bist_active),
     .desc_valid    (chain_valid),
     .desc_tuple    (chain_tuple),
-    .desc_type     (CONFIG_TYPE),
+    .desc_type     (chain_type),
     .desc_config   (chain_config),
     .config_error  (chain_error),
     .raw_read      (chain_raw_read),
@@ -363,12 +365,12 @@ module frc_front_unit_tb;
     .raw_read            (chain_raw_read),
     .raw_read_bank       (chain_raw_read_bank),
     .config_error        (chain_error),
-    .rsp_valid           (4'b0000),
+    .rsp_valid           ({3'b000, chain_slot7_valid && chain_slot7_lookup}),
     .rsp_hit             (4'b0000),
     .rsp_result          ('0),
     .rsp_class           ('0),
-    .rsp_ecc_corr        (4'b0000),
-    .rsp_ecc_uncorr      (4'b0000),
+    .rsp_ecc_corr        ({3'b000, chain_store[7][0]}),
+    .rsp_ecc_uncorr      ({3'b000, chain_store[7][1]}),
     .slot7_valid         (chain_slot7_valid),
     .slot7_lookup        (chain_slot7_lookup),
     .slot7_hit           (chain_slot7_hit),
@@ -981,6 +983,16 @@ module frc_front_unit_tb;
     chain_answers.delete();
   endtask
 
+  task automatic chain_lookup(input logic corrected, input logic uncorrected);
+    chain_valid = 1'b1;
+    chain_type = 16'h0800;
+    chain_tuple = {102'h5A5A, uncorrected, corrected};
+    step();
+    chain_valid = 1'b0;
+    chain_type = CONFIG_TYPE;
+    chain_tuple = '0;
+  endtask
+
   task automatic test_config_count_after_clear();
     chain_answers.delete();
     chain_packet(8'h01, 16'h0000);
@@ -1015,6 +1027,49 @@ module frc_front_unit_tb;
     expect_answers("CNT_CONFIG six cycles after a clear", '{32'd1, 32'd2});
   endtask
 
+  // counters after traffic, then after a one-cycle reset
+  task automatic test_counter_reset();
+    for (int count = 0; count < 2; count++) begin
+      events = 16'h1FFF;
+      step();
+    end
+    events = '0;
+    for (int index = 0; index < 13; index++) begin
+      read_index = 4'(index);
+      #1;
+      check(read_value == 32'd2, $sformatf("counter %0d reads %0d before the reset", index, read_value));
+    end
+
+    chain_answers.delete();
+    chain_packet(8'h02, 16'h001F);
+    step();
+    chain_lookup(1'b1, 1'b0);
+    chain_lookup(1'b0, 1'b1);
+    chain_lookup(1'b1, 1'b0);
+    chain_packet(8'h01, 16'h0010);
+    chain_packet(8'h01, 16'h0019);
+    chain_packet(8'h01, 16'h001A);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_LOOKUPS, ECC and CNT_CONFIG before the reset", '{32'd3, 32'd2, 32'd1, 32'd4});
+
+    rst_n = 1'b0;
+    step();
+    rst_n = 1'b1;
+    step();
+    expect_walk(cycle + 1, "walk after the reset that clears the counters");
+
+    for (int index = 0; index < 16; index++) begin
+      read_index = 4'(index);
+      #1;
+      check(read_value == 32'd0, $sformatf("counter %0d reads %0d after the reset", index, read_value));
+    end
+    chain_packet(8'h01, 16'h0010);
+    chain_packet(8'h01, 16'h0019);
+    chain_packet(8'h01, 16'h001A);
+    chain_packet(8'h01, 16'h001B);
+    expect_answers("CNT_LOOKUPS, ECC and CNT_CONFIG after the reset", '{32'd0, 32'd0, 32'd0, 32'd4});
+  endtask
+
   initial begin
     test_reset_walk();
     test_config();
@@ -1022,6 +1077,7 @@ module frc_front_unit_tb;
     test_config_count_after_clear();
     test_ready_rules();
     test_bist();
+    test_counter_reset();
     if (errors != 0) begin
       $fatal(1, "front unit test FAILED with %0d errors", errors);
     end

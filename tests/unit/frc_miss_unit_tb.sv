@@ -807,13 +807,18 @@ module frc_miss_unit_tb;
   // New flows every other cycle, whose misses keep the filter update queue full. Each step ends just after the
   // models at the falling edge, so that a job released here is offered at the next falling edge.
   int background_flows = 0;
+  bit background_paused = 1'b0;
+
+  function automatic logic [103:0] next_background_flow();
+    background_flows++;
+    return make_tuple(32'h78000000 + 32'(background_flows), 32'h90000000 ^ 32'(background_flows * 7919),
+                      16'(10000 + background_flows % 20000), 16'd443);
+  endfunction
 
   task automatic background(input int count);
     repeat (count) begin
-      if (edge_count % 2 == 0) begin
-        background_flows++;
-        void'(send_lookup(make_tuple(32'h78000000 + 32'(background_flows), 32'h90000000 ^ 32'(background_flows * 7919),
-                                     16'(10000 + background_flows % 20000), 16'd443)));
+      if (edge_count % 2 == 0 && !background_paused) begin
+        void'(send_lookup(next_background_flow()));
       end
       @(negedge clk);
       #1;
@@ -838,8 +843,11 @@ module frc_miss_unit_tb;
   // The held flow keeps its pending entry, so that a result of a flow with the same index is untracked.
   int  outcome_cases [int];
   int  outcome_cases_held_back [int];
+  int  outcome_cases_owed [int];
   bit  lookup_held_back [int];
   bit  watch_lookups = 1'b0;
+  bit  owed_met_tracked;
+  logic [23:0] watched_handle;
 
   // a result taken at edge e starts its lookup in the next cycle
   always @(posedge clk) begin
@@ -848,8 +856,17 @@ module frc_miss_unit_tb;
     end
   end
 
+  // the untracked result's outcome returns while the tracked result waits in stage 2 for its own
+  always @(posedge clk) begin
+    if (watch_lookups && dut.u_result_path.done_owed && dut.u_result_path.s2_valid
+        && !dut.u_result_path.s2_filter_done && dut.u_result_path.s2_handle == watched_handle) begin
+      owed_met_tracked = 1'b1;
+    end
+  end
+
   task automatic run_outcome_case(input logic [103:0] held, input logic [23:0] held_handle,
-                                  input logic untracked_rejected, input int target, input int phase, input int k);
+                                  input logic untracked_rejected, input int target, input int phase, input int k,
+                                  input int burst = 0);
     logic [103:0] untracked_flow;
     logic [103:0] tracked_flow;
     logic [23:0] untracked_handle;
@@ -885,8 +902,20 @@ module frc_miss_unit_tb;
     untracked_handle = send_lookup(untracked_flow);
     tracked_handle = send_lookup(tracked_flow);
     wait_job(tracked_handle);
-    cores_auto = 1'b1;
-    background(16 + phase);
+    watched_handle = tracked_handle;
+    owed_met_tracked = 1'b0;
+    if (burst == 0) begin
+      cores_auto = 1'b1;
+      background(16 + phase);
+    end else begin
+      // New flows back to back, then no lookups. Their updates keep the filters writing after the last miss read, so
+      // that a write can hold back the untracked lookup while the pending table grants every result read.
+      background_paused = 1'b1;
+      repeat (burst) begin
+        void'(send_lookup(next_background_flow()));
+      end
+      background(burst + phase);
+    end
 
     // background results wait while the two are taken, so that the gap between them is the one asked for
     cores_auto = 1'b0;
@@ -913,6 +942,7 @@ module frc_miss_unit_tb;
       end
     end
     background(8);
+    background_paused = 1'b0;
     wait_quiet_for(untracked_handle);
     wait_quiet_for(tracked_handle);
 
@@ -920,6 +950,9 @@ module frc_miss_unit_tb;
     outcome_cases[100 * untracked_rejected + gap]++;
     if (lookup_held_back.exists(result_edge[untracked_handle])) begin
       outcome_cases_held_back[100 * untracked_rejected + gap]++;
+    end
+    if (owed_met_tracked) begin
+      outcome_cases_owed[untracked_rejected]++;
     end
 
     expect_code(untracked_handle, CODE_UNTRACKED, name);
@@ -955,6 +988,14 @@ module frc_miss_unit_tb;
         end
       end
     end
+
+    // tracked result three cycles behind, in stage 2 when the held-back outcome returns
+    for (int rejected = 1; rejected >= 0; rejected--) begin
+      for (int phase = 0; phase < 18; phase++) begin
+        run_outcome_case(held, held_handle, 1'(rejected), 3, phase, k, 6);
+        k++;
+      end
+    end
     watch_lookups = 1'b0;
     release_job(held_handle);
     cores_auto = 1'b1;
@@ -974,6 +1015,13 @@ module frc_miss_unit_tb;
         if ((gap == 3 || gap == 4) && !outcome_cases_held_back.exists(key)) begin
           fail($sformatf("filter outcomes, %s: no case at a gap of %0d cycles with the lookup held back", label, gap));
         end
+      end
+
+      // an owed outcome must also have returned while the tracked result waited in stage 2 for its own
+      $display("filter outcomes, %s: %0d cases with an owed outcome back while the tracked result waited in stage 2",
+               label, outcome_cases_owed.exists(rejected) ? outcome_cases_owed[rejected] : 0);
+      if (!outcome_cases_owed.exists(rejected)) begin
+        fail($sformatf("filter outcomes, %s: no owed outcome back while the tracked result waited in stage 2", label));
       end
     end
   endtask
