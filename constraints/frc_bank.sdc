@@ -57,9 +57,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.6 * $period)}]
 
-# The earliest input comes from a top register at FF, 28 ps or more after
-# the bank's mean clock. Each group's minimum delay keeps 13 ps of that in
-# hand for the top's clock and placement to move.
+# At FF the earliest input reaches the bank 38.8 ps after its mean clock
+# at 1.06 GHz and 46.5 ps at 1.2 GHz, so each group's minimum delay keeps
+# 23.8 ps or more of that in hand for the top's clock and placement to
+# move.
 set min_input {lookup 15 insert 15 clear 15 bist 15 test 15 reset 15}
 
 # lookup and response

@@ -480,26 +480,25 @@ Every input group of the bank has a minimum input delay of 15 ps from the
 mean clock arrival at the bank's registers, in every mode. The bank's hold
 repair therefore assumes that an input changes no earlier than 15 ps after
 that mean arrival, and the top must deliver it no earlier. Flat timing of
-release 1.0 at FF gave the earliest arrival of each group at the bank pins:
+release 1.4 at FF in func gave the earliest arrival of each group at the
+pins of the four banks (release run 6):
 
-==========  ========  ===========================================
-group       earliest  path
-==========  ========  ===========================================
-bist        27.7 ps   top BIST register, inverter, bank input buffer
-lookup      28.2 ps   pair lookup register, inverter, bank input buffer
-test        31.7 ps   scan enable buffer tree
-insert      32.6 ps   top insert register
-clear       39.4 ps   top initialization register
-reset       84.9 ps   top reset pipeline
-==========  ========  ===========================================
+==========  ========  =============
+group       1.06 GHz  1.2 GHz grade
+==========  ========  =============
+bist        38.8 ps   58.0 ps
+lookup      42.8 ps   46.5 ps
+insert      46.6 ps   53.1 ps
+clear       55.1 ps   48.4 ps
+test        58.7 ps   74.3 ps
+reset       92.6 ps   73.4 ps
+==========  ========  =============
 
-The earliest of these paths holds no hold buffer at the top. Its launching
-register is clocked about 14 ps before the bank's mean, its clock to output is
-about 34 ps at FF and an inverter and the wire add about 8 ps. The budget of
-15 ps keeps 12.7 ps of that earliest arrival in hand for the top's clock
-tree and placement to move. Flat timing reports the earliest arrival of each
-group at each bank in every hold session and fails where one comes before
-15 ps.
+The earliest input arrives 38.8 ps after the bank's mean clock at 1.06 GHz
+and 46.5 ps at 1.2 GHz, so the budget of 15 ps keeps at least 23.8 ps of it
+in hand for the top's clock tree and placement to move. Flat timing reports the earliest
+arrival of each group at each bank in every hold session and fails where
+one comes before 15 ps.
 
 One path runs from a bank register straight to an SRAM pin at the top. The
 response of cycle 7 enables the pending-table read sampled at edge 8, so the
@@ -750,8 +749,8 @@ and no SLVT cell is spent on a budget that no receiver needs at speed. At
 
 The bank keeps 60% of the period outside, 500 ps at 833 ps, and 833 - 500 -
 28 = 305 ps for each path between a pin and its register. The minimum input
-delay of 15 ps after the mean clock stays, since it rests on the top's
-earliest arrival at FF, which the period does not move.
+delay of 15 ps after the mean clock stays. The grade's earliest arrivals at
+FF are given in section Bank budgets.
 
 Flavours and hold
 ~~~~~~~~~~~~~~~~~
