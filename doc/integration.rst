@@ -11,84 +11,66 @@ specification. These notes give what chip integration needs to place,
 power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
-records name them. The layouts described here are those of hold recovery 1
-(commit f9ec860), whose flat timing and clock report give the figures across
-the bank boundary, and bank sign-off 6 and slice sign-off 3 signed off the two levels on them,
-which also gave the project's checks (scan shift, capture timing, final
-layout checks) of hold recovery 1. Release 1 (the release run of commit
-24ee442), the project's checks on a clean build of commit 76ab576 (project
-checks 2) and hand-off 2 read the layouts of release 1.0. Hand-off 3 and
-release run 3 (commit e5db735, which made release 1.1) read the layouts of
-hold recovery 1 again, built anew in release run 3 with equal figures. The other runs cited are the
-testbench runs that sign-off records (bench workload, bench bist), lookup
-rate 1, and the reset check of project checks 1. Figures read from the
-committed views name the commit that holds them, and bank sign-off 6 found
-the bank's committed views equal to those it built again from its layout.
-Release 1.2 (release run 4) changes the slice by ECO 1, and the section
-Release 1.2 gives what that changed. The section Speed grade 1.2 GHz gives
-what differs in the faster bin of the same slice. Figures that involve the SRAMs are
-estimates (see Known limits).
+records name them. The layouts described here are those of release 1.4,
+which release run 6 built from a fresh clone and signed off, and whose
+project checks (scan shift, flat timing, clock report, capture timing,
+final layout checks) and hand-off sets it also ran. The bank is that of
+release 1.1 (hold recovery 1 and bank sign-off 6), built again with equal
+files. The slice is laid out again from the RTL of slice repair 1, and the
+section Release 1.4 gives what changed for integration. The section Speed
+grade 1.2 GHz gives what differs in the faster bin of the same slice. The
+other runs cited are the testbench runs that sign-off records (bench
+workload, bench bist), lookup rate 1 and 2, and the reset check of project
+checks 1. Figures that involve the SRAMs are estimates (see Known limits).
 
-Release 1.2
+Release 1.4
 -----------
 
-Release 1.2 is the bank of release 1.1 with the slice after ECO 1, which
-makes the DNS filter reject ports 5353 and 5355 as well as 53 (interface
-specification, section Allocation filters). ECO 1 was made on the routed
-slice of release 1.1: no cell of it moved, and its pins, pin order, outline
-and clock tree are unchanged (ECO 1). Against the hand-off set of release
-1.1 (hand-off 3), the set of release 1.2 compares as follows by checksum.
+Release 1.4 repairs two faults of the slice's RTL (slice repair 1): each
+tracked result is now checked with its own filter verdict, and
+``CNT_CONFIG`` counts a configuration packet accepted right after a counter
+clear. The slice was laid out again from synthesis for both grades, on the
+die and with the signal pins of release 1.1, and the bank did not change.
+Against the hand-off set of release 1.2 and 1.3 (release run 4), the set of
+release 1.4 compares as follows.
 
 ===============================================  ===============================================
-files                                            release 1.2 against release 1.1
+files                                            release 1.4 against release 1.3
 ===============================================  ===============================================
-``frc_bank`` GDS, LEF, Liberty, netlist, SPEF    equal
-``frc_slice/frc_slice.lef``                      equal
-``frc_slice/frc_slice_CORNER.lib``               differ in the setup and hold constraints of
-                                                 ``test_scan_in[19]``, up to 3.5 ps at SS; every
-                                                 other value within 1%
-``frc_slice/frc_slice.v``, ``.spef``,            changed by the ECO: 34 cells added and 9
-``frc_slice.gds``                                removed in the spine, 112 nets rewired
-``LEVEL/LEVEL_MODE_CORNER.sdc``                  written again by the open timer, which refers
-                                                 the port delays to other registers near the
-                                                 mean clock arrival; budgets unchanged, and the
-                                                 comparison with the committed constraints is
-                                                 exact (0.00 ps)
+``frc_bank`` GDS, LEF, Liberty, netlist, SPEF    equal by checksum
+``frc_slice/frc_slice.lef``                      all 788 signal pins equal; four M6 supply
+                                                 pieces at the outline, which need no
+                                                 connection, are gone
+``frc_slice/frc_slice_CORNER.lib``               new layout: every timing arc changed
+``frc_slice/frc_slice.v``, ``.spef``,            new layout
+``frc_slice.gds``
+``LEVEL/LEVEL_MODE_CORNER.sdc``                  same budgets; the slice's port delays refer
+                                                 to other registers near the new mean clock
+                                                 arrival
 ===============================================  ===============================================
 
-The slice's Liberty views of release 1.2 differ in ``test_scan_in[19]``
-although no wire on that port's path changed. The net between its first two
-buffers lost 0.89 fF of its 9.21 fF, because two nets that the ECO rerouted
-no longer run on the tracks beside it, and the path became up to 3.5 ps
-faster at SS (ECO 1). Timing with release 1.1's views would be up to 3.5 ps
-pessimistic in setup and up to 3.2 ps optimistic in hold at that port.
-
-Integration that placed and timed the slice from the views of release 1.1
-needs the new slice Liberty views, netlist, SPEF and GDS, and the new
-constraint files. The LEF and the bank's files stay. Flat timing of release
-1.2 reads setup +15.5 ps at SS (func and bist, +15.9 and +15.8 ps in release
-1.1) and hold +5.1 ps at FF in every mode, as before. The 0.4 ps were lost
-on the port paths, though no clock net was rewired (ECO 1).
+Integration that placed and timed the slice from the views of release 1.2
+or 1.3 needs the new slice Liberty views, netlist, SPEF, GDS and constraint
+files, and may keep the LEF's signal pins and the bank's files. The slice's
+own timing and flat timing are given in the section Timing figures.
 
 Speed grade 1.2 GHz
 -------------------
 
-The 1.2 GHz grade (``frc_bank_1200`` and ``frc_slice_1200``) is the slice of
-release 1.2 laid out again for 833 ps, with SLVT cells beside the LVT ones.
-Its RTL is release 1.2's: the bank of release 1.1 and the slice with ECO 1.
-It keeps the footprint of release 1.2, that is the outline, every signal pin
-at the same place, layer and size (the grade's project checks compare the
-two LEFs pin by pin), and the M9 supply straps. Its LEF lists the SLVT
-implant layers among the obstructions, and four short M6 pieces of the
-supply grid at the outline, which need no connection, are missing from it.
-The bank's pins inside the slice sit elsewhere than in release 1.2's bank.
-The views are committed under ``views/frc_bank_1200`` and
-``views/frc_slice_1200``, and ``make handoff-1200`` builds the grade's
-hand-off set under ``build/g1200/handoff``, with the same files and checks
-as release 1.2's.
+The 1.2 GHz grade (``frc_bank_1200`` and ``frc_slice_1200``) is the same
+RTL laid out for 833 ps, with SLVT cells beside the LVT ones. It keeps the
+footprint of the 1.06 GHz slice, that is the outline, every signal pin at
+the same place, layer and size (the grade's project checks compare the two
+LEFs pin by pin), and the supply pins. Its LEF differs only by the SLVT
+implant layers among the obstructions. The bank's pins inside the slice sit
+elsewhere than in the 1.06 GHz bank. The views are committed under
+``views/frc_bank_1200`` and ``views/frc_slice_1200``, and ``make
+handoff-1200`` builds the grade's hand-off set under
+``build/g1200/handoff``, with the same files and checks as the 1.06 GHz
+set.
 
 =========================  =================================  =================================
-item                       release 1.2 (1.06 GHz)             1.2 GHz grade
+item                       1.06 GHz                           1.2 GHz grade
 =========================  =================================  =================================
 ``clk`` in func and bist   943 ps                             833 ps
 header and release ports   380 ps in, 420 ps out              336 ps in, 372 ps out
@@ -97,23 +79,23 @@ test control, ``rst_n``    470 ps                             470 ps
 scan data                  470 ps in every mode               470 ps in shift, 83 ps in func
                                                               and bist
 bank ports                 566 ps outside the bank            500 ps outside the bank
-cell flavours              LVT                                LVT, SLVT (20.4% of the top's
+cell flavours              LVT                                LVT, SLVT (25.3% of the top's
                                                               cells, 2.5% of the bank's)
-power on the workload      205.3 mW                           233.8 mW
+power on the workload      205.6 mW                           234.0 mW
 static drop (top)          2.01%                              2.27%
-slice setup, hold          +21.4 ps, +3.7 ps                  +24.7 ps, +3.1 ps
-flat setup, hold           +15.5 ps, +5.1 ps                  +16.2 ps, +5.1 ps
+slice setup, hold          +30.9 ps, +1.2 ps                  +11.8 ps, +5.6 ps
+flat setup, hold           +11.3 ps, +5.1 ps                  +1.0 ps, +5.1 ps
 =========================  =================================  =================================
 
-The release 1.2 figures are release run 4's, and the grade's are grade 1200
-run 1's. A chip that runs the grade must give each port the grade's budget,
-which its constraint files (``LEVEL_MODE_CORNER.sdc`` of the grade's
-hand-off set) carry, resolved per mode and corner as in release 1.2. In func
+All figures are release run 6's. A chip that runs the grade must give each
+port the grade's budget, which its constraint files
+(``LEVEL_MODE_CORNER.sdc`` of the grade's hand-off set) carry, resolved per
+mode and corner as in the 1.06 GHz set. In func
 and bist no receiver samples scan data, and the scan ports' 83 ps only keeps
 their paths bounded. The SRAM power that the drop assumes is 2.27 mW for a
 256x128 macro and 1.14 mW for a smaller one (slice specification, section
 Static IR drop at 1.2 GHz). At SS the mean latency of the top's registers is
-348.9 ps in the grade, measured by the clock report of the grade's project
+381.7 ps in the grade, measured by the clock report of the grade's project
 checks.
 
 Hand-off set
@@ -162,12 +144,13 @@ cell of the slice's GDS equals the bank's own GDS.
 ==========================================  ============================  ==========
 check                                       result                        run
 ==========================================  ============================  ==========
-resolved against committed constraints      0.00 ps, equal endpoint       release run 4
+resolved against committed constraints      0.00 ps, equal endpoint       release run 6
                                             counts
-flat timing, worst setup                    +15.5 ps (func and bist, SS)  release run 4
-flat timing, worst hold                     +5.1 ps (every mode, FF)      release run 4
-``frc_bank`` in the slice's GDS             equal to the bank's GDS       release run 4
-files in the manifest                       34                            release run 4
+flat timing, worst setup                    +16.4 ps (func), +11.3 ps     release run 6
+                                            (bist), SS
+flat timing, worst hold                     +5.1 ps (every mode, FF)      release run 6
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       release run 6
+files in the manifest                       34                            release run 6
 ==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
@@ -196,9 +179,8 @@ run 2). These files serve for timing the level's netlist and parasitics at
 their corner, and the timer must accept a reference pin on a port delay. Up
 to release 1.1 the router's timer wrote them, and its pick of the reference
 register differed from the open timer's at SS in func, so the slice's port
-paths compared up to 0.83 ps apart (hand-off 3) and 1.14 ps on the ECO's
-layout. Only the open OpenROAD has read them (hand-off 1 to 3, release run
-4).
+paths compared up to 0.83 ps apart (hand-off 3). Only the open OpenROAD has
+read them (hand-off 1 to 3, release runs 4 to 6).
 They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE_CORNER.sdc``, beside
 the other files of each level that ``make handoff-bank`` and ``make
 handoff-slice`` write there, and are then gathered into the set.
@@ -238,8 +220,8 @@ Slice pins
 Each interface has a window on one edge. Pins on the west and east edges
 sit at the mouths of the channels, and pins on the north and south edges over
 the spine, at least 1 um from the banks. Positions are pin centres, measured
-from the slice's lower left corner in R0, as the slice's LEF view committed
-at commit 5b22d31 places them.
+from the slice's lower left corner in R0, as the slice's LEF view places
+them.
 
 =================================  =====  =====  ======  =====================
 interface                          pins   edge   layers  span (um)
@@ -295,7 +277,7 @@ Power
 The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply
 pins are the M9 straps, and the bank's are its M6 straps, which the slice's
 M7 straps join. The pins below and the M8 straps are those of the LEF views
-committed at commit 5b22d31.
+of release 1.4.
 
 =====  ======  =====  ==================================================================
 level  net     layer  pins
@@ -343,8 +325,8 @@ straps and need no connection.
 =====  ============================  ============  =======  ================
 level  power on the workload         static drop   limit    run
 =====  ============================  ============  =======  ================
-bank   42.2 mW                       0.18%         0.6%     bank sign-off 6
-slice  205.3 mW, of which 189.8 mW   2.01% (VDD)   2.4%     slice sign-off 3
+bank   42.2 mW                       0.18%         0.6%     release run 6
+slice  205.6 mW, of which 189.7 mW   2.01% (VDD)   2.4%     release run 6
        in the banks and SRAMs
 =====  ============================  ============  =======  ================
 
@@ -360,20 +342,20 @@ Clock
 delay are given by the Liberty views, which tabulate the insertion delay as a
 minimum and a maximum clock tree path against the input transition at the
 pin. The values below are those of a rising edge with an input transition of
-20 ps, from the Liberty views committed at commit 5b22d31.
+20 ps, from the Liberty views of release 1.4.
 
 =====  ======  ========  ===================  ===================
 level  corner  pin load  min clock tree path  max clock tree path
 =====  ======  ========  ===================  ===================
-slice  SS      2.35 fF   312.2 ps             397.5 ps
-slice  TT      2.53 fF   235.7 ps             296.6 ps
-slice  FF      2.81 fF   190.7 ps             238.6 ps
+slice  SS      2.35 fF   328.9 ps             417.5 ps
+slice  TT      2.53 fF   246.4 ps             313.7 ps
+slice  FF      2.80 fF   196.5 ps             254.5 ps
 bank   SS      7.12 fF   216.5 ps             255.0 ps
 bank   TT      7.21 fF   157.4 ps             189.8 ps
 bank   FF      7.35 fF   123.5 ps             153.5 ps
 =====  ======  ========  ===================  ===================
 
-The clock report of hold recovery 1 gives the arrival at the slice's
+The clock report of release run 6 gives the arrival at the slice's
 registers from the ``clk`` pin, late at SS and early at FF, with derates and
 the slice's parasitics. The port registers are the top registers on paths
 from input ports or to output ports, and they are the reference of the port
@@ -383,22 +365,22 @@ and are not counted.
 =================================  ======  =========  ======  ======  ======  ======
 registers                          corner  count      min     mean    max     skew
 =================================  ======  =========  ======  ======  ======  ======
-port registers                     SS      829        347.4   359.2   373.3   25.9
-port registers                     FF      829        180.9   187.4   194.4   13.5
-all top registers                  SS      6,820      347.4   359.0   376.3   29.0
-all top registers                  FF      6,820      180.9   187.9   202.6   21.7
-bank registers, flat, four banks   SS      4 x 5,121  363.4           403.5
-bank registers, flat, four banks   FF      4 x 5,121  188.8           212.4
+port registers                     SS      832        365.3   374.7   388.1   22.8
+port registers                     FF      832        192.4   199.7   208.9   16.4
+all top registers                  SS      6,823      362.7   373.3   388.8   26.1
+all top registers                  FF      6,823      192.0   198.3   208.9   16.8
+bank registers, flat, four banks   SS      4 x 5,121  364.5           399.9
+bank registers, flat, four banks   FF      4 x 5,121  186.0           213.2
 =================================  ======  =========  ======  ======  ======  ======
 
 All values are in ps. Across the bank boundary the skew from a top register
-to the bank register that it sends to ranged from +3.4 to +46.9 ps at SS
-and from +2.2 to +26.6 ps at FF, and from a bank register to the top
-register from -45.0 to -5.6 ps at SS and from -21.9 to -3.2 ps at FF, over
-the four banks (hold recovery 1). Slice sign-off 3 read a port register
-skew of 17.3 ps with a mean latency of 336.7 ps at SS, and a clock slew of
-28.2 ps at TT. Bank sign-off 6 read a port register skew of 15.2 ps with a
-mean latency of 247.8 ps at SS, and a clock slew of 27.9 ps at TT.
+to the bank register that it sends to ranged from -5.7 to +31.2 ps at SS
+and from -9.9 to +16.9 ps at FF, and from a bank register to the top
+register from -22.8 to +8.5 ps at SS and from -9.6 to +11.0 ps at FF, over
+the four banks. Sign-off of the slice in release run 6 read a port register
+skew of 15.7 ps with a mean latency of 349.4 ps at SS, and a clock slew of
+27.0 ps at TT. Sign-off of the bank read a port register skew of 15.2 ps
+with a mean latency of 247.8 ps at SS, and a clock slew of 27.9 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
 sink with the insertion delay of its Liberty view, so that the slice's port
@@ -423,9 +405,9 @@ included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
 For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
 may change right after it. The reference register's clock arrives at the
-mean of the registers, 333.7 ps after the ``clk`` pin at SS and 202.5 ps at
-FF in func in the layouts of hand-off 3 (the constraint writer's log; 375.0
-and 226.5 ps in release 1.0's layouts, hand-off 2). A chip register that drives an input must
+mean of the registers, 347.9 ps after the ``clk`` pin at SS and 213.1 ps at
+FF in func (the constraint writer's log, release run 6). A chip register
+that drives an input must
 therefore launch late enough that its clock arrival, clock-to-output delay
 and wire delay add up to no less than the clock arrival at the slice's
 ``clk`` pin plus the slice's mean internal latency to its registers. The
@@ -486,20 +468,20 @@ scan, ``test_*`` inputs               in   566 ps      15 ps
 
 Flat timing checks the minimum input delay at each bank in every hold
 session. The table gives the earliest arrival of each input group after the
-bank's mean register clock, over the four banks at FF in func mode (hold
-recovery 1). Bist mode gave the same arrivals, and shift mode each one
-0.2 ps later.
+bank's mean register clock, over the four banks at FF in func mode, for
+both grades (release run 6). Bist mode gave the same arrivals, and shift
+mode each one 0.1 to 0.2 ps later.
 
-==============================  ================
-inputs                          earliest arrival
-==============================  ================
-lookup, ``lkp_*``               25.0 ps
-insert queue, ``ins_*``         40.3 ps
-initialization walk, ``clr_*``  48.9 ps
-BIST, ``bist_*``                28.4 ps
-scan, ``test_*``                20.0 ps
-``rst_n``                       88.4 ps
-==============================  ================
+==============================  ========  =============
+inputs                          1.06 GHz  1.2 GHz grade
+==============================  ========  =============
+lookup, ``lkp_*``               42.8 ps   46.5 ps
+insert queue, ``ins_*``         46.6 ps   53.1 ps
+initialization walk, ``clr_*``  55.1 ps   48.4 ps
+BIST, ``bist_*``                38.8 ps   58.0 ps
+scan, ``test_*``                58.7 ps   74.3 ps
+``rst_n``                       92.6 ps   73.4 ps
+==============================  ========  =============
 
 Timing figures
 ~~~~~~~~~~~~~~
@@ -513,25 +495,23 @@ figures cover shift, capture and the scan enable's own paths.
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
 ==========================  ===============  =============  ======================
-setup, bank                 func, bist       +75.8 ps       bank sign-off 6
-hold, bank                  all modes        +3.2 ps        bank sign-off 6
-setup, slice                func, bist       +19.1 ps       slice sign-off 3
-hold, slice                 all modes        +3.7 ps        slice sign-off 3
-setup, flat                 func             +15.9 ps       hold recovery 1
-setup, flat                 bist             +15.8 ps       hold recovery 1
-setup, flat                 shift            +2,751.4 ps    hold recovery 1
-hold, flat                  all modes        +5.1 ps        hold recovery 1
-setup, bank                 shift            +902.2 ps      hold recovery 1
-hold, bank                  shift            +5.1 ps        hold recovery 1
-setup, slice                shift            +3,317.8 ps    hold recovery 1
-hold, slice                 shift            +5.1 ps        hold recovery 1
+setup, bank                 func, bist       +75.8 ps       release run 6
+hold, bank                  all modes        +3.2 ps        release run 6
+setup, slice                func, bist       +30.9 ps       release run 6
+hold, slice                 all modes        +1.2 ps        release run 6
+setup, flat                 func             +16.3 ps       release run 6
+setup, flat                 bist             +11.3 ps       release run 6
+setup, flat                 shift            +2,915.1 ps    release run 6
+hold, flat                  all modes        +5.1 ps        release run 6
+setup, bank                 shift            +912.5 ps      release run 6
+setup, slice                shift            +3,295.4 ps    release run 6
 ==========================  ===============  =============  ======================
 
 The flow repairs hold once, on the extracted routes after detailed routing,
 in one round for each mode, so the shift round has ``test_scan_en`` free
-(hold recovery 1). Capture timing 2 found no endpoint missing setup or hold
-in any mode at either level, among them the scan enable pins, the scan links
-and the collars' observe flops.
+(hold recovery 1). The capture timing check of release run 6 found no
+endpoint missing setup or hold in any mode at either level, among them the
+scan enable pins, the scan links and the collars' observe flops.
 
 Reset
 -----
@@ -606,7 +586,7 @@ flops have ``QN`` only, and each flop inverts the shifted data once. Chain
 (*b* 0 to 3, *j* 0 to 9) starts with a segment of top flops and then runs
 through chain *j* of bank *b*. Chains 40 to 49 hold top flops only. The
 segment size follows from the flop counts when the chains are stitched, and
-was 32 flops in hold recovery 1.
+is 32 flops in release 1.4.
 
 ===========  ======================  ======================  ==========================
 chains       inputs, x (um)          outputs, x (um)         contents
@@ -618,22 +598,22 @@ chains       inputs, x (um)          outputs, x (um)         contents
 40 to 49     216.336 to 263.916      217.232 to 253.072      top only
 ===========  ======================  ======================  ==========================
 
-The pin positions are those of the LEF view committed at commit 5b22d31. The
-chain lengths below are those of the scan shift of hold recovery 1, which
-shifted a random sequence through each chain of the final netlists and found
-all 50 chains passing. No chain may hold more than 600 flops.
+The pin positions are those of the slice's LEF view. The chain lengths
+below are those of the scan shift of release run 6, which shifted a random
+sequence through each chain of the final netlists and found all 50 chains
+passing. No chain may hold more than 600 flops.
 
 ===========  =================================  ==========  ================
 chains       flops                              total       run
 ===========  =================================  ==========  ================
-0 to 39      564 (chains 0, 10, 20 and 30)      22,596      hold recovery 1
+0 to 39      564 (chains 0, 10, 20 and 30)      22,596      release run 6
              or 565
-40 to 49     566 (chains 40 and 45) or 567      5,668       hold recovery 1
-all 50       564 to 567                         28,264      hold recovery 1
+40 to 49     567, or 568 (chain 49)             5,671       release run 6
+all 50       564 to 568                         28,267      release run 6
 ===========  =================================  ==========  ================
 
 Each bank alone has 10 chains of 532 or 533 flops on its
-``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (hold recovery 1).
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (release run 6).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -646,7 +626,7 @@ interface specification, section BIST. A BIST run goes as follows:
    need.
 #. Raise ``test_bist_en``. Traffic ends, as the interface specification
    describes in section BIST.
-#. Wait for ``test_bist_done``. The bench bist run of slice sign-off 3 saw it
+#. Wait for ``test_bist_done``. The bench bist run of release run 6 saw it
    rise 3,603 cycles after ``test_bist_en`` rose.
 #. Read ``test_bist_fail``, the OR of all fail bits. Both outputs hold until
    the next BIST or reset.
@@ -697,44 +677,61 @@ that involve an SRAM, and the Liberty arcs that pass one, are estimates. The
 SRAMs are cells without layout in the GDS files, because the kit's SRAM
 macros have none.
 
-The lookup rate has little margin. The slice takes a descriptor every cycle
-only while no 4 consecutive descriptors hold more than one lookup that misses
-in its bank and no 4 consecutive cycles bring more than one result, as the
-interface specification states in section Ready and throughput. The pending
-table's port is then busy 3 cycles in 4, the 75% limit that the slice
-specification sets in section Occupancy. Misses grouped more closely at the
-same average lower ``hdr_ready``, and nothing is lost.
+The lookup rate falls short of the requirement for random traffic. The
+slice takes a descriptor every cycle while no 4 consecutive descriptors hold
+more than one lookup that misses in its bank, no 4 consecutive cycles bring
+more than one result, and no bank takes 8 lookups in a row while it holds a
+queued write, as the interface specification states in section Ready and
+throughput. The pending table's port is then busy 3 cycles in 4, the 75%
+limit that the slice specification sets in section Occupancy. Misses at a
+quarter on average but at random, as the hash and the traffic place them,
+break these bounds now and then and lower ``hdr_ready``. Nothing is lost.
+The requirement of one lookup per cycle with misses and inserts at up to a
+quarter is therefore not met for such traffic.
 
-==================================================  ======================  ================
-traffic, misses and results at a quarter            lookups per 1000        run
+==================================================  =====================  ================
+traffic, misses at a quarter                        lookups per 1000       run
                                                     cycles
-==================================================  ======================  ================
-misses spaced evenly, results in any phase          1000                    lookup rate 1
-misses at random (bench workload, seeds 1 to 10)    999 (seeds 5, 6) or     lookup rate 1
-                                                    1000
-misses in groups of up to 5                         1000                    lookup rate 1
-misses in groups of 6                               915                     lookup rate 1
-misses in groups of 8                               861                     lookup rate 1
-bench workload                                      1000                    slice sign-off 3
-==================================================  ======================  ================
+==================================================  =====================  ================
+misses spaced evenly, hits rotated over the banks   1000                   lookup rate 1
+misses spaced evenly, banks as hashed (100 seeds)   worst 999.9, mean      lookup rate 2
+                                                    999.99
+misses at random, results 30 to 60 cycles later,    worst 996.2, mean      lookup rate 2
+at most one in 4 cycles (100 seeds, 10,000 cycles)  999.66
+as above over 100,000 cycles (40 seeds)             worst 976.5, mean      lookup rate 2
+                                                    986.53
+as above, results up to one in 3 cycles             worst 999.2, mean      lookup rate 2
+                                                    999.45
+misses in groups of up to 5                         1000                   lookup rate 1
+misses in groups of 6                               915                    lookup rate 1
+misses in groups of 8                               861                    lookup rate 1
+bench workload                                      1000                   release run 6
+==================================================  =====================  ================
+
+With random misses the cores, which answer at most once in 4 cycles, fall
+behind whenever a window holds more than a quarter of misses, and the
+pending table and node reserve fill. Over long windows that backlog keeps
+growing, which gives the 976.5.
 
 These items are known and do not fail any check:
 
-* The top holds 6,948 flops of its 24,648 synthesized cells (slice sign-off
-  3), more than its ten chains of 600 take, so each bank chain starts with 32
-  top flops. The longest chain holds 567 (hold recovery 1).
+* The top holds 6,951 flops of its 24,575 synthesized cells (release run
+  6), more than its ten chains of 600 take, so each bank chain starts with 32
+  top flops. The longest chain holds 568 (release run 6).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
 * The bank's Liberty views are written in functional mode, so the
   ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
   check in them. Across the bank boundary these pins are timed only by flat
-  timing, which passes shift mode at FF with +5.1 ps (hold recovery 1).
+  timing, which passes shift mode at FF with +5.1 ps (release run 6).
 * The spine is 60.6 um wide against the 40 um estimate of the slice
   specification, since the 2:1 outline fixes the slice's width from the
   bank, which came out taller than estimated.
-* Release 1 caught 28 of the bank's 30 mutants and 18 of its 20 mutants in
-  control logic, and 29 of 30 and 19 of 20 at the top. The slice's two
-  survivors, the release engine's clear and the node store's capture
-  enable, are proved equivalent where their outputs are read (mutant
-  proofs 1). At the slice, sign-off's own analysis of the survivors did not
-  finish, so it lists them without a verdict.
+* Release run 6 caught 28 of the bank's 30 mutants and 18 of its 20 mutants
+  in control logic, and as many at the slice of each grade. Of the slice's
+  four survivors, the release engine's clear and the node store's capture
+  enable are proved equivalent where their outputs are read (mutant proofs
+  1), and the counters' reset and the owed filter verdict are caught by the
+  unit tests, which sign-off does not run. At the slice, sign-off's own
+  analysis of the survivors did not finish, so it lists them without a
+  verdict.
