@@ -1367,6 +1367,201 @@ module frc_miss_unit_tb;
     rare_threshold = 12'd2;
   endtask
 
+  // Flow F opens a window with a miss to port 443, and the window's last update is an untracked packet to the same
+  // word. F's result is taken at each offset from that packet's acceptance, so that some filter reads fall between
+  // the update's entry to the queue, which moves the window on, and its write to the word.
+  logic [103:0] edge_flows [16];
+  logic [23:0]  edge_handles [16];
+  logic [103:0] edge_flow;
+  bit           watch_window_edge = 1'b0;
+  int           edge_entries;
+  int           edge_writes;
+  int           edge_entry_cycle;
+  int           edge_write_cycle;
+  int           edge_read_cycle;
+  int           edge_decision_cycle;
+
+  // cycles of the last update's entry and write, and of F's read and decision
+  always @(posedge clk) begin
+    if (watch_window_edge) begin
+      if (dut.u_filters.queue_accept) begin
+        edge_entries++;
+        if (edge_entries == 16) begin
+          edge_entry_cycle = edge_count;
+        end
+      end
+      if (dut.u_filters.update_write) begin
+        edge_writes++;
+        if (edge_writes == 16) begin
+          edge_write_cycle = edge_count;
+        end
+      end
+      if (dut.u_filters.lookup_d2 && edge_read_cycle >= 0 && edge_decision_cycle < 0) begin
+        edge_decision_cycle = edge_count;
+      end
+      if (dut.u_filters.lookup_read && dut.u_filters.lookup_tuple == edge_flow && edge_read_cycle < 0) begin
+        edge_read_cycle = edge_count;
+      end
+    end
+  end
+
+  function automatic int accepted_edge(input logic [23:0] handle);
+    foreach (in_flight[e]) begin
+      if (in_flight[e].handle == handle) begin
+        return e;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic run_rare_window_case(input int offset, inout int edge_cases, inout string edge_offsets);
+    logic [103:0] flow;
+    logic [23:0] probe;
+    int accept_edge;
+    int last_edge;
+    int hits_start;
+    string name;
+    name = $sformatf("rare window edge, result %0d cycles after the last update", offset);
+
+    reset_slice(1);
+    edge_flow = edge_flows[8];
+    edge_entries = 0;
+    edge_writes = 0;
+    edge_entry_cycle = -1;
+    edge_write_cycle = -1;
+    edge_read_cycle = -1;
+    edge_decision_cycle = -1;
+    watch_window_edge = 1'b1;
+    cycles(4);
+    #1;
+
+    // two windows of updates 5 cycles apart, every result held
+    cores_auto = 1'b0;
+    accept_edge = edge_count + 2;
+    for (int i = 0; i < 16; i++) begin
+      while (edge_count < accept_edge - 2) begin
+        @(negedge clk);
+        #1;
+      end
+      edge_handles[i] = send_lookup(edge_flows[i]);
+      @(negedge clk);
+      #1;
+      if (accepted_edge(edge_handles[i]) != accept_edge) begin
+        fail($sformatf("%s: update %0d accepted at %0d, expected %0d", name, i, accepted_edge(edge_handles[i]),
+                       accept_edge));
+      end
+      accept_edge += 5;
+    end
+    last_edge = accepted_edge(edge_handles[15]);
+
+    // F's result at the offset asked for
+    while (edge_count < last_edge + offset - 2) begin
+      @(negedge clk);
+      #1;
+    end
+    wait_job(edge_handles[8]);
+    release_job(edge_handles[8]);
+    while (!result_edge.exists(edge_handles[8]) && edge_count < last_edge + offset + 40) begin
+      @(negedge clk);
+      #1;
+    end
+    if (!result_edge.exists(edge_handles[8]) || result_edge[edge_handles[8]] != last_edge + offset) begin
+      fail($sformatf("%s: result not taken at edge %0d", name, last_edge + offset));
+    end
+
+    // The other results wait for the last update's write. Taken earlier, the results of the other flows to port
+    // 443 would meet the same edge and their status would depend on the order.
+    wait_quiet_for(edge_handles[8]);
+    for (int t = 0; t < 100 && edge_writes < 16; t++) begin
+      @(negedge clk);
+    end
+    if (edge_writes < 16) begin
+      fail($sformatf("%s: %0d updates written, expected 16", name, edge_writes));
+    end
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(600, name);
+    watch_window_edge = 1'b0;
+
+    // verdicts and F's release
+    for (int i = 0; i < 16; i++) begin
+      expect_code(edge_handles[i], i == 15 ? CODE_UNTRACKED : CODE_MISS, name);
+    end
+    flow = edge_flows[8];
+    if (!released_status.exists(edge_handles[8]) || released_status[edge_handles[8]] != STATUS_CACHED) begin
+      fail($sformatf("%s: released %h, expected %h", name,
+                     released_status.exists(edge_handles[8]) ? released_status[edge_handles[8]] : 8'hXX,
+                     STATUS_CACHED));
+    end
+    if (!inserted.exists(flow)) begin
+      fail($sformatf("%s: flow not inserted", name));
+    end else begin
+      hits_start = hits;
+      probe = send_lookup(flow);
+      wait_quiet(100, name);
+      if (code_of.exists(probe) || hits != hits_start + 1) begin
+        fail($sformatf("%s: lookup after the insert did not hit", name));
+      end
+    end
+
+    // read before the write, decided after the entry
+    if (edge_read_cycle >= 0 && edge_read_cycle < edge_write_cycle && edge_decision_cycle > edge_entry_cycle) begin
+      edge_cases++;
+      edge_offsets = $sformatf("%s %0d", edge_offsets, offset);
+    end
+  endtask
+
+  task automatic test_rare_window_edge();
+    int edge_cases;
+    string edge_offsets;
+    logic [15:0] destination_port;
+    logic unique_index;
+    filter_enable = 4'b0100;
+    rare_window = 16'd8;
+    rare_threshold = 12'd2;
+    core_delay_min = 4;
+    core_delay_max = 4;
+
+    // Window 0 holds two updates of port 443, window 1 opens with F and closes with an untracked packet to port
+    // 443. The other ports take one word each, so their flows are rejected in any order.
+    for (int i = 0; i < 15; i++) begin
+      destination_port = (i == 2 || i == 5 || i == 8) ? 16'd443 : 16'h1000 + 16'(i);
+      edge_flows[i] = make_tuple(32'h0F310000 + 32'(i), 32'h0A0A0E0E, 16'd6400 + 16'(i), destination_port);
+      do begin
+        unique_index = 1'b1;
+        for (int j = 0; j < i; j++) begin
+          if (crc_of(edge_flows[i])[17:10] == crc_of(edge_flows[j])[17:10]) begin
+            unique_index = 1'b0;
+          end
+        end
+        if (!unique_index) begin
+          edge_flows[i][71:40] = edge_flows[i][71:40] + 32'd1;
+        end
+      end while (!unique_index);
+      status_override[edge_flows[i]] = destination_port == 16'd443 ? STATUS_CACHED : STATUS_REJECT_RARE;
+    end
+
+    // the last packet lands on the pending entry of the first flow, which stays held
+    edge_flows[15] = colliding_with_ports(edge_flows[0], 1, 16'd6415, 16'd443);
+
+    edge_cases = 0;
+    edge_offsets = "";
+    for (int offset = 6; offset <= 18; offset++) begin
+      run_rare_window_case(offset, edge_cases, edge_offsets);
+    end
+    $display("rare window edge: %0d cases read before the last update's write and decided after its entry, at offsets%s",
+             edge_cases, edge_offsets);
+    if (edge_cases == 0) begin
+      fail("rare window edge: no case read the word before the last update's write and decided after its entry");
+    end
+
+    filter_enable = 4'b0011;
+    rare_window = 16'd512;
+    rare_threshold = 12'd2;
+    core_delay_min = 4;
+    core_delay_max = 30;
+  endtask
+
   task automatic test_bist();
     logic [103:0] flow;
     // traffic with parked packets, then BIST entry
@@ -1628,6 +1823,8 @@ module frc_miss_unit_tb;
     test_bist();
     $display("cycle %0d: rare filter", edge_count);
     test_rare_filter();
+    $display("cycle %0d: rare window edge", edge_count);
+    test_rare_window_edge();
     $display("cycle %0d: filter outcomes of untracked results", edge_count);
     test_untracked_outcomes();
     $display("cycle %0d: reset mid traffic", edge_count);
