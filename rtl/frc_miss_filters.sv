@@ -316,23 +316,33 @@ module frc_miss_filters
     end
   end
 
+  // The words read hold every update older than the queue's head, so the read is judged in the head's window,
+  // or in the current one when the queue is empty. The window number moves on as updates enter the queue.
+  logic [7:0]  read_window;
+  logic [7:0]  read_window_d1;
+  logic [7:0]  read_window_d2;
+
+  assign read_window = queue_count != 3'd0 ? queue_window[queue_head] : window_number;
+
   always_ff @(posedge clk) begin
     dns_d1 <= dns_match;
     deny_d1 <= deny_match;
+    read_window_d1 <= read_window;
     dns_d2 <= dns_d1;
     deny_d2 <= deny_d1;
+    read_window_d2 <= read_window_d1;
   end
 
   always_comb begin
-    if (rare_old_window == window_number) begin
+    if (rare_old_window == read_window_d2) begin
       rare_last_count = rare_previous;
-    end else if (rare_old_window == window_number - 8'd1) begin
+    end else if (rare_old_window == read_window_d2 - 8'd1) begin
       rare_last_count = rare_current;
     end else begin
       rare_last_count = '0;
     end
     rare_match = rare_last_count < rare_threshold;
-    scan_match = scan_old_window == window_number && scan_count >= scan_threshold;
+    scan_match = scan_old_window == read_window_d2 && scan_count >= scan_threshold;
   end
 
   always_ff @(posedge clk) begin
