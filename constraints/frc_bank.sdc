@@ -57,10 +57,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {round(0.6 * $period)}]
 
-# At FF the earliest input reaches the bank 38.8 ps after its mean clock
-# at 1.06 GHz and 46.5 ps at 1.2 GHz, so each group's minimum delay keeps
-# 23.8 ps or more of that in hand for the top's clock and placement to
-# move.
+# At FF the earliest input reaches the bank later than its mean clock by
+# more than this minimum delay at both grades, which keeps the difference in
+# hand for the top's clock and placement to move (slice specification,
+# section Bank budgets).
 set min_input {lookup 15 insert 15 clear 15 bist 15 test 15 reset 15}
 
 # lookup and response

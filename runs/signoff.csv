@@ -38,35 +38,35 @@ frc_slice,bench_inserts_per_kcycle,251
 frc_slice,bench_lookups_per_kcycle,1000
 frc_slice,bench_misses_per_kcycle,246
 frc_slice,bench_verdict_latency_cycles,11
-frc_slice,cell_area_um2,5449.35
+frc_slice,cell_area_um2,5511.24
 frc_slice,core_area_um2,110102
 frc_slice,die_area_um2,110102
 frc_slice,excepted_endpoints,0
 frc_slice,exceptions,3
-frc_slice,hold_slack_ns,0.00117
+frc_slice,hold_slack_ns,0.002897
 frc_slice,period_ns,0.943
-frc_slice,power_mw,205.572
-frc_slice,setup_slack_ns,0.030897
-frc_slice,synth_cells,24575
-frc_slice,timed_endpoints,54360
-frc_slice,wire_length_um,498622
+frc_slice,power_mw,205.686
+frc_slice,setup_slack_ns,0.055082
+frc_slice,synth_cells,24555
+frc_slice,timed_endpoints,54474
+frc_slice,wire_length_um,494421
 frc_slice_1200,bench_bist_cycles,3603
 frc_slice_1200,bench_inserts_per_kcycle,251
 frc_slice_1200,bench_lookups_per_kcycle,1000
 frc_slice_1200,bench_misses_per_kcycle,246
 frc_slice_1200,bench_verdict_latency_cycles,11
-frc_slice_1200,cell_area_um2,5582.03
+frc_slice_1200,cell_area_um2,5543.08
 frc_slice_1200,core_area_um2,110102
 frc_slice_1200,die_area_um2,110102
 frc_slice_1200,excepted_endpoints,0
 frc_slice_1200,exceptions,3
-frc_slice_1200,hold_slack_ns,0.005578
+frc_slice_1200,hold_slack_ns,0.00368
 frc_slice_1200,period_ns,0.833
-frc_slice_1200,power_mw,233.995
-frc_slice_1200,setup_slack_ns,0.011849
-frc_slice_1200,synth_cells,24412
-frc_slice_1200,timed_endpoints,54366
-frc_slice_1200,wire_length_um,510228
+frc_slice_1200,power_mw,233.84
+frc_slice_1200,setup_slack_ns,0.034482
+frc_slice_1200,synth_cells,24293
+frc_slice_1200,timed_endpoints,54476
+frc_slice_1200,wire_length_um,500233
 frc_slice_eco1,bench_bist_cycles,3603
 frc_slice_eco1,bench_inserts_per_kcycle,251
 frc_slice_eco1,bench_lookups_per_kcycle,1000
