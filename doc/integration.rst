@@ -11,37 +11,38 @@ specification. These notes give what chip integration needs to place,
 power, clock, time and test the slice.
 
 Each measured figure names the run that produced it, as the project's run
-records name them. The layouts described here are those of release 1.4,
-which release run 6 built from a fresh clone and signed off, and whose
+records name them. The layouts described here are those of release 1.5,
+which release run 7 built from a fresh clone and signed off, and whose
 project checks (scan shift, flat timing, clock report, capture timing,
 final layout checks) and hand-off sets it also ran. The bank is that of
 release 1.1 (hold recovery 1 and bank sign-off 6), built again with equal
-files. The slice is laid out again from the RTL of slice repair 1, and the
-section Release 1.4 gives what changed for integration. The section Speed
+files. The slice is laid out again from the RTL of slice repair 2, and the
+section Release 1.5 gives what changed for integration. The section Speed
 grade 1.2 GHz gives what differs in the faster bin of the same slice. The
 other runs cited are the testbench runs that sign-off records (bench
 workload, bench bist), lookup rate 1 and 2, and the reset check of project
 checks 1. Figures that involve the SRAMs are estimates (see Known limits).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 repairs two faults of the slice's RTL (slice repair 1): each
-tracked result is now checked with its own filter verdict, and
-``CNT_CONFIG`` counts a configuration packet accepted right after a counter
-clear. The slice was laid out again from synthesis for both grades, on the
-die and with the signal pins of release 1.1, and the bank did not change.
-Against the hand-off set of release 1.2 and 1.3 (release run 4), the set of
-release 1.4 compares as follows.
+Release 1.5 repairs a fault of the slice's RTL (slice repair 2): the
+rare-port filter and the scan detector now judge a read in the window of
+the words that it read, so a window's last updates can no longer be missing
+from a count that the filter takes as complete. The slice was laid out
+again from synthesis for both grades, on the die and with the signal pins
+of release 1.1, and the bank did not change. Against the hand-off set of
+release 1.4 (release run 6), the set of release 1.5 compares as follows.
 
 ===============================================  ===============================================
-files                                            release 1.4 against release 1.3
+files                                            release 1.5 against release 1.4
 ===============================================  ===============================================
-``frc_bank`` GDS, LEF, Liberty, netlist, SPEF    equal by checksum
-``frc_slice/frc_slice.lef``                      all 788 signal pins equal; four M6 supply
-                                                 pieces at the outline, which need no
-                                                 connection, are gone
-``frc_slice/frc_slice_CORNER.lib``               new layout: every timing arc changed
+``frc_bank`` LEF, Liberty, netlist, SPEF         equal by checksum
+``frc_bank/frc_bank.gds``                        the same layout, written again
+``frc_slice/frc_slice.lef``                      equal by checksum
+``frc_slice/frc_slice_CORNER.lib``               new layout: every timing arc changed, and the
+                                                 ``clk`` pin's load at 1.06 GHz rose from 2.35 fF
+                                                 to 10.0 fF (section Clock)
 ``frc_slice/frc_slice.v``, ``.spef``,            new layout
 ``frc_slice.gds``
 ``LEVEL/LEVEL_MODE_CORNER.sdc``                  same budgets; the slice's port delays refer
@@ -49,10 +50,10 @@ files                                            release 1.4 against release 1.3
                                                  arrival
 ===============================================  ===============================================
 
-Integration that placed and timed the slice from the views of release 1.2
-or 1.3 needs the new slice Liberty views, netlist, SPEF, GDS and constraint
-files, and may keep the LEF's signal pins and the bank's files. The slice's
-own timing and flat timing are given in the section Timing figures.
+Integration that placed and timed the slice from the views of release 1.4
+needs the new slice Liberty views, netlist, SPEF, GDS and constraint files,
+and may keep the LEF and the bank's files. The slice's own timing and flat
+timing are given in the section Timing figures.
 
 Speed grade 1.2 GHz
 -------------------
@@ -79,15 +80,15 @@ test control, ``rst_n``    470 ps                             470 ps
 scan data                  470 ps in every mode               470 ps in shift, 83 ps in func
                                                               and bist
 bank ports                 566 ps outside the bank            500 ps outside the bank
-cell flavours              LVT                                LVT, SLVT (25.3% of the top's
+cell flavours              LVT                                LVT, SLVT (24.5% of the top's
                                                               cells, 2.5% of the bank's)
-power on the workload      205.6 mW                           234.0 mW
+power on the workload      205.7 mW                           233.8 mW
 static drop (top)          2.01%                              2.27%
-slice setup, hold          +30.9 ps, +1.2 ps                  +11.8 ps, +5.6 ps
-flat setup, hold           +11.3 ps, +5.1 ps                  +1.0 ps, +5.1 ps
+slice setup, hold          +55.1 ps, +2.9 ps                  +34.5 ps, +3.7 ps
+flat setup, hold           +40.5 ps, +5.1 ps                  +2.3 ps, +5.1 ps
 =========================  =================================  =================================
 
-All figures are release run 6's. A chip that runs the grade must give each
+All figures are release run 7's. A chip that runs the grade must give each
 port the grade's budget, which its constraint files
 (``LEVEL_MODE_CORNER.sdc`` of the grade's hand-off set) carry, resolved per
 mode and corner as in the 1.06 GHz set. In func
@@ -95,8 +96,13 @@ and bist no receiver samples scan data, and the scan ports' 83 ps only keeps
 their paths bounded. The SRAM power that the drop assumes is 2.27 mW for a
 256x128 macro and 1.14 mW for a smaller one (slice specification, section
 Static IR drop at 1.2 GHz). At SS the mean latency of the top's registers is
-381.7 ps in the grade, measured by the clock report of the grade's project
-checks.
+367.8 ps in the grade, measured by the clock report of the grade's project
+checks. Flat timing of the grade reads its worst setup at the output ports
+``mis_data[19]`` and ``mis_data[17]`` (+2.3 and +3.2 ps), where the slice's
+sign-off reads +35.9 ps at ``mis_data[19]``. Flat timing counts an output
+delay from the early clock arrival at its reference register, sign-off from
+the late one, and the two differ by 52.3 ps at that register (slice repair
+2).
 
 Hand-off set
 ------------
@@ -144,13 +150,13 @@ cell of the slice's GDS equals the bank's own GDS.
 ==========================================  ============================  ==========
 check                                       result                        run
 ==========================================  ============================  ==========
-resolved against committed constraints      0.00 ps, equal endpoint       release run 6
+resolved against committed constraints      0.00 ps, equal endpoint       release run 7
                                             counts
-flat timing, worst setup                    +16.4 ps (func), +11.3 ps     release run 6
+flat timing, worst setup                    +40.5 ps (func), +40.5 ps     release run 7
                                             (bist), SS
-flat timing, worst hold                     +5.1 ps (every mode, FF)      release run 6
-``frc_bank`` in the slice's GDS             equal to the bank's GDS       release run 6
-files in the manifest                       34                            release run 6
+flat timing, worst hold                     +5.1 ps (every mode, FF)      release run 7
+``frc_bank`` in the slice's GDS             equal to the bank's GDS       release run 7
+files in the manifest                       34                            release run 7
 ==========================================  ============================  ==========
 
 The Liberty views are written from the routed layout and its parasitics with
@@ -180,7 +186,7 @@ their corner, and the timer must accept a reference pin on a port delay. Up
 to release 1.1 the router's timer wrote them, and its pick of the reference
 register differed from the open timer's at SS in func, so the slice's port
 paths compared up to 0.83 ps apart (hand-off 3). Only the open OpenROAD has
-read them (hand-off 1 to 3, release runs 4 to 6).
+read them (hand-off 1 to 3, release runs 4 to 7).
 They are written first as ``build/frc_LEVEL/views/frc_LEVEL_MODE_CORNER.sdc``, beside
 the other files of each level that ``make handoff-bank`` and ``make
 handoff-slice`` write there, and are then gathered into the set.
@@ -277,7 +283,7 @@ Power
 The slice has one supply, ``VDD`` and ``VSS`` at 0.7 V nominal. Its supply
 pins are the M9 straps, and the bank's are its M6 straps, which the slice's
 M7 straps join. The pins below and the M8 straps are those of the LEF views
-of release 1.4.
+of release 1.5.
 
 =====  ======  =====  ==================================================================
 level  net     layer  pins
@@ -325,8 +331,8 @@ straps and need no connection.
 =====  ============================  ============  =======  ================
 level  power on the workload         static drop   limit    run
 =====  ============================  ============  =======  ================
-bank   42.2 mW                       0.18%         0.6%     release run 6
-slice  205.6 mW, of which 189.7 mW   2.01% (VDD)   2.4%     release run 6
+bank   42.2 mW                       0.18%         0.6%     release run 7
+slice  205.7 mW, of which 189.7 mW   2.01% (VDD)   2.4%     release run 7
        in the banks and SRAMs
 =====  ============================  ============  =======  ================
 
@@ -342,20 +348,25 @@ Clock
 delay are given by the Liberty views, which tabulate the insertion delay as a
 minimum and a maximum clock tree path against the input transition at the
 pin. The values below are those of a rising edge with an input transition of
-20 ps, from the Liberty views of release 1.4.
+20 ps, from the Liberty views of release 1.5.
 
 =====  ======  ========  ===================  ===================
 level  corner  pin load  min clock tree path  max clock tree path
 =====  ======  ========  ===================  ===================
-slice  SS      2.35 fF   328.9 ps             417.5 ps
-slice  TT      2.53 fF   246.4 ps             313.7 ps
-slice  FF      2.80 fF   196.5 ps             254.5 ps
+slice  SS      10.02 fF  329.8 ps             421.3 ps
+slice  TT      10.20 fF  246.8 ps             313.9 ps
+slice  FF      10.47 fF  197.9 ps             252.6 ps
 bank   SS      7.12 fF   216.5 ps             255.0 ps
 bank   TT      7.21 fF   157.4 ps             189.8 ps
 bank   FF      7.35 fF   123.5 ps             153.5 ps
 =====  ======  ========  ===================  ===================
 
-The clock report of release run 6 gives the arrival at the slice's
+The slice's tree root buffer (``clkbuf_0_clk``) sits 53 um north of the
+``clk`` pin in release 1.5, so the pin also sees that wire, 7.8 fF of the
+10.0 fF at SS. In the 1.2 GHz grade the buffer sits at the pin (2.35 fF),
+as the load of release 1.4's view (2.35 fF) shows it did there.
+
+The clock report of release run 7 gives the arrival at the slice's
 registers from the ``clk`` pin, late at SS and early at FF, with derates and
 the slice's parasitics. The port registers are the top registers on paths
 from input ports or to output ports, and they are the reference of the port
@@ -365,21 +376,21 @@ and are not counted.
 =================================  ======  =========  ======  ======  ======  ======
 registers                          corner  count      min     mean    max     skew
 =================================  ======  =========  ======  ======  ======  ======
-port registers                     SS      832        365.3   374.7   388.1   22.8
-port registers                     FF      832        192.4   199.7   208.9   16.4
-all top registers                  SS      6,823      362.7   373.3   388.8   26.1
-all top registers                  FF      6,823      192.0   198.3   208.9   16.8
-bank registers, flat, four banks   SS      4 x 5,121  364.5           399.9
-bank registers, flat, four banks   FF      4 x 5,121  186.0           213.2
+port registers                     SS      832        384.1   393.0   406.7   22.6
+port registers                     FF      832        199.5   204.3   212.7   13.2
+all top registers                  SS      6,839      381.2   392.4   406.7   25.5
+all top registers                  FF      6,839      196.4   204.2   213.6   17.2
+bank registers, flat, four banks   SS      4 x 5,121  379.3           417.5
+bank registers, flat, four banks   FF      4 x 5,121  193.6           219.2
 =================================  ======  =========  ======  ======  ======  ======
 
 All values are in ps. Across the bank boundary the skew from a top register
-to the bank register that it sends to ranged from -5.7 to +31.2 ps at SS
-and from -9.9 to +16.9 ps at FF, and from a bank register to the top
-register from -22.8 to +8.5 ps at SS and from -9.6 to +11.0 ps at FF, over
-the four banks. Sign-off of the slice in release run 6 read a port register
-skew of 15.7 ps with a mean latency of 349.4 ps at SS, and a clock slew of
-27.0 ps at TT. Sign-off of the bank read a port register skew of 15.2 ps
+to the bank register that it sends to ranged from -9.5 to +25.6 ps at SS
+and from -7.6 to +14.6 ps at FF, and from a bank register to the top
+register from -18.6 to +11.2 ps at SS and from -8.2 to +7.7 ps at FF, over
+the four banks. Sign-off of the slice in release run 7 read a port register
+skew of 14.0 ps with a mean latency of 367.9 ps at SS, and a clock slew of
+28.1 ps at TT. Sign-off of the bank read a port register skew of 15.2 ps
 with a mean latency of 247.8 ps at SS, and a clock slew of 27.9 ps at TT.
 
 Chip clock tree synthesis should take the slice's ``clk`` pin as a macro
@@ -405,8 +416,8 @@ included, is driven by ``BUFx4_ASAP7_75t_L``, and each output drives 5 fF.
 For hold, each input delay and each output delay has a minimum of 0 ps, so an
 input is assumed to change no earlier than the reference edge, and an output
 may change right after it. The reference register's clock arrives at the
-mean of the registers, 347.9 ps after the ``clk`` pin at SS and 213.1 ps at
-FF in func (the constraint writer's log, release run 6). A chip register
+mean of the registers, 365.5 ps after the ``clk`` pin at SS and 219.5 ps at
+FF in func (the constraint writer's log, release run 7). A chip register
 that drives an input must
 therefore launch late enough that its clock arrival, clock-to-output delay
 and wire delay add up to no less than the clock arrival at the slice's
@@ -469,18 +480,18 @@ scan, ``test_*`` inputs               in   566 ps      15 ps
 Flat timing checks the minimum input delay at each bank in every hold
 session. The table gives the earliest arrival of each input group after the
 bank's mean register clock, over the four banks at FF in func mode, for
-both grades (release run 6). Bist mode gave the same arrivals, and shift
+both grades (release run 7). Bist mode gave the same arrivals, and shift
 mode each one 0.1 to 0.2 ps later.
 
 ==============================  ========  =============
 inputs                          1.06 GHz  1.2 GHz grade
 ==============================  ========  =============
-lookup, ``lkp_*``               42.8 ps   46.5 ps
-insert queue, ``ins_*``         46.6 ps   53.1 ps
-initialization walk, ``clr_*``  55.1 ps   48.4 ps
-BIST, ``bist_*``                38.8 ps   58.0 ps
-scan, ``test_*``                58.7 ps   74.3 ps
-``rst_n``                       92.6 ps   73.4 ps
+lookup, ``lkp_*``               40.4 ps   27.5 ps
+insert queue, ``ins_*``         46.0 ps   46.2 ps
+initialization walk, ``clr_*``  56.1 ps   68.8 ps
+BIST, ``bist_*``                35.8 ps   38.3 ps
+scan, ``test_*``                49.5 ps   60.4 ps
+``rst_n``                       129.1 ps  58.3 ps
 ==============================  ========  =============
 
 Timing figures
@@ -495,21 +506,21 @@ figures cover shift, capture and the scan enable's own paths.
 ==========================  ===============  =============  ======================
 check                       mode             worst slack    run
 ==========================  ===============  =============  ======================
-setup, bank                 func, bist       +75.8 ps       release run 6
-hold, bank                  all modes        +3.2 ps        release run 6
-setup, slice                func, bist       +30.9 ps       release run 6
-hold, slice                 all modes        +1.2 ps        release run 6
-setup, flat                 func             +16.3 ps       release run 6
-setup, flat                 bist             +11.3 ps       release run 6
-setup, flat                 shift            +2,915.1 ps    release run 6
-hold, flat                  all modes        +5.1 ps        release run 6
-setup, bank                 shift            +912.5 ps      release run 6
-setup, slice                shift            +3,295.4 ps    release run 6
+setup, bank                 func, bist       +75.8 ps       release run 7
+hold, bank                  all modes        +3.2 ps        release run 7
+setup, slice                func, bist       +55.1 ps       release run 7
+hold, slice                 all modes        +2.9 ps        release run 7
+setup, flat                 func             +40.5 ps       release run 7
+setup, flat                 bist             +40.5 ps       release run 7
+setup, flat                 shift            +2,496.7 ps    release run 7
+hold, flat                  all modes        +5.1 ps        release run 7
+setup, bank                 shift            +912.5 ps      release run 7
+setup, slice                shift            +3,401.3 ps    release run 7
 ==========================  ===============  =============  ======================
 
 The flow repairs hold once, on the extracted routes after detailed routing,
 in one round for each mode, so the shift round has ``test_scan_en`` free
-(hold recovery 1). The capture timing check of release run 6 found no
+(hold recovery 1). The capture timing check of release run 7 found no
 endpoint missing setup or hold in any mode at either level, among them the
 scan enable pins, the scan links and the collars' observe flops.
 
@@ -586,7 +597,7 @@ flops have ``QN`` only, and each flop inverts the shifted data once. Chain
 (*b* 0 to 3, *j* 0 to 9) starts with a segment of top flops and then runs
 through chain *j* of bank *b*. Chains 40 to 49 hold top flops only. The
 segment size follows from the flop counts when the chains are stitched, and
-is 32 flops in release 1.4.
+is 33 flops in release 1.5.
 
 ===========  ======================  ======================  ==========================
 chains       inputs, x (um)          outputs, x (um)         contents
@@ -599,21 +610,21 @@ chains       inputs, x (um)          outputs, x (um)         contents
 ===========  ======================  ======================  ==========================
 
 The pin positions are those of the slice's LEF view. The chain lengths
-below are those of the scan shift of release run 6, which shifted a random
+below are those of the scan shift of release run 7, which shifted a random
 sequence through each chain of the final netlists and found all 50 chains
 passing. No chain may hold more than 600 flops.
 
 ===========  =================================  ==========  ================
 chains       flops                              total       run
 ===========  =================================  ==========  ================
-0 to 39      564 (chains 0, 10, 20 and 30)      22,596      release run 6
-             or 565
-40 to 49     567, or 568 (chain 49)             5,671       release run 6
-all 50       564 to 568                         28,267      release run 6
+0 to 39      565 (chains 0, 10, 20 and 30)      22,636      release run 7
+             or 566
+40 to 49     564 (chains 40, 43 and 46) or 565  5,647       release run 7
+all 50       564 to 566                         28,283      release run 7
 ===========  =================================  ==========  ================
 
 Each bank alone has 10 chains of 532 or 533 flops on its
-``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (release run 6).
+``test_scan_in[9:0]`` and ``test_scan_out[9:0]`` (release run 7).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -626,7 +637,7 @@ interface specification, section BIST. A BIST run goes as follows:
    need.
 #. Raise ``test_bist_en``. Traffic ends, as the interface specification
    describes in section BIST.
-#. Wait for ``test_bist_done``. The bench bist run of release run 6 saw it
+#. Wait for ``test_bist_done``. The bench bist run of release run 7 saw it
    rise 3,603 cycles after ``test_bist_en`` rose.
 #. Read ``test_bist_fail``, the OR of all fail bits. Both outputs hold until
    the next BIST or reset.
@@ -705,7 +716,7 @@ as above, results up to one in 3 cycles             worst 999.2, mean      looku
 misses in groups of up to 5                         1000                   lookup rate 1
 misses in groups of 6                               915                    lookup rate 1
 misses in groups of 8                               861                    lookup rate 1
-bench workload                                      1000                   release run 6
+bench workload                                      1000                   release run 7
 ==================================================  =====================  ================
 
 With random misses the cores, which answer at most once in 4 cycles, fall
@@ -715,23 +726,25 @@ growing, which gives the 976.5.
 
 These items are known and do not fail any check:
 
-* The top holds 6,951 flops of its 24,575 synthesized cells (release run
-  6), more than its ten chains of 600 take, so each bank chain starts with 32
-  top flops. The longest chain holds 568 (release run 6).
+* The top holds 6,967 flops of its 24,555 synthesized cells (release run
+  7), more than its ten chains of 600 take, so each bank chain starts with 33
+  top flops. The longest chain holds 566 (release run 7).
 * Scan capture and shift are covered by the static timing of shift mode
   alone, not by simulation.
 * The bank's Liberty views are written in functional mode, so the
   ``test_scan_in[9]`` and ``test_scan_en`` pins of the four banks carry no
   check in them. Across the bank boundary these pins are timed only by flat
-  timing, which passes shift mode at FF with +5.1 ps (release run 6).
+  timing, which passes shift mode at FF with +5.1 ps (release run 7).
 * The spine is 60.6 um wide against the 40 um estimate of the slice
   specification, since the 2:1 outline fixes the slice's width from the
   bank, which came out taller than estimated.
-* Release run 6 caught 28 of the bank's 30 mutants and 18 of its 20 mutants
-  in control logic, and as many at the slice of each grade. Of the slice's
-  four survivors, the release engine's clear and the node store's capture
-  enable are proved equivalent where their outputs are read (mutant proofs
-  1), and the counters' reset and the owed filter verdict are caught by the
-  unit tests, which sign-off does not run. At the slice, sign-off's own
-  analysis of the survivors did not finish, so it lists them without a
-  verdict.
+* Release run 7 caught 28 of the bank's 30 mutants and 18 of its 20 mutants
+  in control logic. At the 1.06 GHz slice sign-off's own analysis judged
+  the counters' reset (mutant 21), a walk request (31) and the release
+  engine's clear (103) equivalent, set the node store's capture enable (28)
+  aside, and left the owed filter verdict (94) surviving, 19 of 20 control
+  mutants caught. At the 1.2 GHz slice it caught 28 of 30 and 18 of 20 and
+  left 21, 28, 94 and 103 without a verdict. The release engine's clear and
+  the node store's capture enable are proved equivalent where their outputs
+  are read (mutant proofs 1), and the counters' reset and the owed filter
+  verdict are caught by the unit tests, which sign-off does not run.

@@ -480,22 +480,22 @@ Every input group of the bank has a minimum input delay of 15 ps from the
 mean clock arrival at the bank's registers, in every mode. The bank's hold
 repair therefore assumes that an input changes no earlier than 15 ps after
 that mean arrival, and the top must deliver it no earlier. Flat timing of
-release 1.4 at FF in func gave the earliest arrival of each group at the
-pins of the four banks (release run 6):
+release 1.5 at FF in func gave the earliest arrival of each group at the
+pins of the four banks (release run 7):
 
 ==========  ========  =============
 group       1.06 GHz  1.2 GHz grade
 ==========  ========  =============
-bist        38.8 ps   58.0 ps
-lookup      42.8 ps   46.5 ps
-insert      46.6 ps   53.1 ps
-clear       55.1 ps   48.4 ps
-test        58.7 ps   74.3 ps
-reset       92.6 ps   73.4 ps
+lookup      40.4 ps   27.5 ps
+bist        35.8 ps   38.3 ps
+insert      46.0 ps   46.2 ps
+test        49.5 ps   60.4 ps
+clear       56.1 ps   68.8 ps
+reset       129.1 ps  58.3 ps
 ==========  ========  =============
 
-The earliest input arrives 38.8 ps after the bank's mean clock at 1.06 GHz
-and 46.5 ps at 1.2 GHz, so the budget of 15 ps keeps at least 23.8 ps of it
+The earliest input arrives 35.8 ps after the bank's mean clock at 1.06 GHz
+and 27.5 ps at 1.2 GHz, so the budget of 15 ps keeps at least 12.5 ps of it
 in hand for the top's clock tree and placement to move. Flat timing reports the earliest
 arrival of each group at each bank in every hold session and fails where
 one comes before 15 ps.

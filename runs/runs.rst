@@ -53,6 +53,8 @@ g1200_3         frc_slice  6_final        +13.1 s/o  0         -0.3 s/o   0 shor
 g1200_4         frc_slice  6_final        +24.7 s/o  0         +3.1 s/o   0 short         0    110,102 die
 repair_1        frc_slice  6_final        +30.9 s/o  0         +1.2 s/o   0 short         0    110,102 die
 repair_1_1200   frc_slice  6_final        +11.8 s/o  0         +5.6 s/o   0 short         0    110,102 die
+repair_2        frc_slice  6_final        +55.1 s/o  0         +2.9 s/o   0 short         0    110,102 die
+repair_2_1200   frc_slice  6_final        +34.5 s/o  0         +3.7 s/o   0 short         0    110,102 die
 ==============  =========  =============  =========  ========  =========  ============  ===  ============================
 
 The overflow column gives the gcell edges or entries that the global router
@@ -66,7 +68,7 @@ A second run of the bank floorplan, placement and repair at 8 threads from the
 same netlist wrote byte-identical databases (``2_floorplan.odb``,
 ``3_place.odb`` and ``3_6_place_repair_timing.odb``).
 
-"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, slice_route_9 that of the slice sign-off that passed (``slice_signoff_1.rst``), and their area column gives the die. bank_route_10 and slice_route_10 are the layouts of the closure review, built from a clean clone of commit 76ab576 and signed off in bank sign-off 5 and slice sign-off 2 (``signoff_2.rst``); the bank's area there is its cells and SRAMs as sign-off counts them. The closure runs' other records are ``capture_timing_1.rst`` and ``capture_timing_2.rst`` (scan capture and the scan enable in shift), ``bank_hold_buffers_1.rst``, ``lookup_rate_1.rst``, ``project_checks_2.rst``, ``handoff_1.rst`` and ``handoff_2.rst``. Release 1 (``release_1.rst``) built the same two layouts again from a fresh clone of commit 24ee442, with equal slack, power and wire length, and ``mutant_proofs_1.rst`` holds the model-checked proofs for the slice's surviving mutants. BIST faults 1 plants a short in one macro of each SRAM type, each run expecting that macro's fail bit, and runs bank mutant 103 on the faulty way 0 result SRAM. The recovery runs (``hold_recovery_1.rst``) repair hold once on the extracted routes and move both levels to the outline of release 1.1: recovery_2 on the old bank outline, the others on the new ones, where the slice's area column gives its die. recovery_9's bank is that of bank sign-off 6's first run (hold +0.47 ps with a margin of 3 ps), and recovery_11's bank and slice are those of bank sign-off 6 and slice sign-off 3, both run at commit 5b22d31. Release run 2 (``release_2.rst``) built them again from a fresh clone of commit c5d8af5 with equal figures, and its hand-off set failed the constraint comparison at the slice. Hand-off 3 (``handoff_3.rst``) wrote the hand-off constraints one file a level, mode and corner on the same layouts, and the comparison passed within 0.83 ps. Release run 3 (``release_3.rst``) built the layouts again from a fresh clone of commit e5db735 with equal figures, passed both levels' sign-off with the release bars, the project's checks and the hand-off set, and made release 1.1. Slice hold spread 1 (``slice_hold_spread_1.rst``) compares the slice's hold ends of run 11 between the flow's extraction and sign-off's. ECO 1 (``eco1_1.rst``) is the first functional change after hand-off, made on the routed slice of release 1.1 that make rebuilds: eco1_1 is its layout, signed off by its own configuration with the frozen check. Release run 4 (``release_4.rst``) built both levels and the ECO from a fresh clone of commit 7134102 and made release 1.2. Rst_n hold 1 (``rst_n_hold_1.rst``) traces the hold cell on ``rst_n`` in the slice of release 1.1. A fresh clone of commit ba50d32, whose later commits change documents only up to release 1.2, ran ``.ci/run`` with an empty HOME in 20 minutes, the three groups of ``make ci`` side by side (the bank's mutants took 1,077 s and the slice's 1,091 s); an earlier try of the groups failed because the bank's flow stages ran side by side under the parallel make. Release run 5 (``release_5.rst``) built release 1.2 and the 1.2 GHz grade from a fresh clone of commit 48b07ab, signed off all five configurations with the release bars and made release 1.3. Slice repair 1 (``slice_repair_1.rst``) repairs two faults of the top's RTL and lays both grades' slices out again from synthesis: repair_1 is the 1.06 GHz slice and repair_1_1200 the 1.2 GHz one, both signed off with ``--record`` in the working checkout on the banks of release 1.3, built again. Release run 6 (``release_6.rst``) built them again from a fresh clone and made release 1.4. Lookup rate 2 (``lookup_rate_2.rst``) measures the lookup rate with random misses at a quarter over many seeds.
+"e." marks figures of bank_route_1 that rest on estimated wires. bank_route_9 is described in ``bank_route_9.rst`` and the slice's routings in ``slice_route_1.rst``; slice_route_3 is the layout of the first slice sign-off, slice_route_9 that of the slice sign-off that passed (``slice_signoff_1.rst``), and their area column gives the die. bank_route_10 and slice_route_10 are the layouts of the closure review, built from a clean clone of commit 76ab576 and signed off in bank sign-off 5 and slice sign-off 2 (``signoff_2.rst``); the bank's area there is its cells and SRAMs as sign-off counts them. The closure runs' other records are ``capture_timing_1.rst`` and ``capture_timing_2.rst`` (scan capture and the scan enable in shift), ``bank_hold_buffers_1.rst``, ``lookup_rate_1.rst``, ``project_checks_2.rst``, ``handoff_1.rst`` and ``handoff_2.rst``. Release 1 (``release_1.rst``) built the same two layouts again from a fresh clone of commit 24ee442, with equal slack, power and wire length, and ``mutant_proofs_1.rst`` holds the model-checked proofs for the slice's surviving mutants. BIST faults 1 plants a short in one macro of each SRAM type, each run expecting that macro's fail bit, and runs bank mutant 103 on the faulty way 0 result SRAM. The recovery runs (``hold_recovery_1.rst``) repair hold once on the extracted routes and move both levels to the outline of release 1.1: recovery_2 on the old bank outline, the others on the new ones, where the slice's area column gives its die. recovery_9's bank is that of bank sign-off 6's first run (hold +0.47 ps with a margin of 3 ps), and recovery_11's bank and slice are those of bank sign-off 6 and slice sign-off 3, both run at commit 5b22d31. Release run 2 (``release_2.rst``) built them again from a fresh clone of commit c5d8af5 with equal figures, and its hand-off set failed the constraint comparison at the slice. Hand-off 3 (``handoff_3.rst``) wrote the hand-off constraints one file a level, mode and corner on the same layouts, and the comparison passed within 0.83 ps. Release run 3 (``release_3.rst``) built the layouts again from a fresh clone of commit e5db735 with equal figures, passed both levels' sign-off with the release bars, the project's checks and the hand-off set, and made release 1.1. Slice hold spread 1 (``slice_hold_spread_1.rst``) compares the slice's hold ends of run 11 between the flow's extraction and sign-off's. ECO 1 (``eco1_1.rst``) is the first functional change after hand-off, made on the routed slice of release 1.1 that make rebuilds: eco1_1 is its layout, signed off by its own configuration with the frozen check. Release run 4 (``release_4.rst``) built both levels and the ECO from a fresh clone of commit 7134102 and made release 1.2. Rst_n hold 1 (``rst_n_hold_1.rst``) traces the hold cell on ``rst_n`` in the slice of release 1.1. A fresh clone of commit ba50d32, whose later commits change documents only up to release 1.2, ran ``.ci/run`` with an empty HOME in 20 minutes, the three groups of ``make ci`` side by side (the bank's mutants took 1,077 s and the slice's 1,091 s); an earlier try of the groups failed because the bank's flow stages ran side by side under the parallel make. Release run 5 (``release_5.rst``) built release 1.2 and the 1.2 GHz grade from a fresh clone of commit 48b07ab, signed off all five configurations with the release bars and made release 1.3. Slice repair 1 (``slice_repair_1.rst``) repairs two faults of the top's RTL and lays both grades' slices out again from synthesis: repair_1 is the 1.06 GHz slice and repair_1_1200 the 1.2 GHz one, both signed off with ``--record`` in the working checkout on the banks of release 1.3, built again. Release run 6 (``release_6.rst``) built them again from a fresh clone and made release 1.4. Lookup rate 2 (``lookup_rate_2.rst``) measures the lookup rate with random misses at a quarter over many seeds. Slice repair 2 (``slice_repair_2.rst``) repairs the filters' window at a read and lays both grades' slices out again from synthesis: repair_2 is the 1.06 GHz slice and repair_2_1200 the 1.2 GHz one, both signed off with ``--record`` in the working checkout on the banks of release 1.4, built again. Release run 7 (``release_7.rst``) built them again from a fresh clone and made release 1.5.
 
 bank_cts_1 was timed with the port budgets of the ideal clock, which bank
 clock tree 2 explains. Routing runs 1 to 3 are described in
