@@ -10,10 +10,11 @@ the flow are parked until the result returns. The bank partition `frc_bank`
 and placed four times in the top level `frc_slice`, which holds the hash,
 the miss handler, the result path, configuration, five SRAMs and the BIST
 controller for all 37 SRAMs. The design is full scan. The current release,
-1.4, is the bank of release 1.1 with a slice laid out again from the RTL of
-release 1.2 and two repairs: each tracked result is checked with its own
-filter verdict, and `CNT_CONFIG` counts the packet accepted right after a
-counter clear. Its DNS filter rejects ports 53, 5353 and 5355 (interface
+1.5, is the bank of release 1.1 with a slice laid out again from the RTL of
+release 1.2 and three repairs: each tracked result is checked with its own
+filter verdict, `CNT_CONFIG` counts the packet accepted right after a
+counter clear, and the rare-port filter and scan detector judge each read
+in the window of the words that it read. Its DNS filter rejects ports 53, 5353 and 5355 (interface
 specification, section Allocation filters). A faster bin of the same slice,
 the 1.2 GHz grade (`frc_bank_1200`, `frc_slice_1200`), is built from the
 same RTL at 833 ps with SLVT cells. Both slices keep the die and signal pins
@@ -23,59 +24,60 @@ of release 1.1.
 
 ## Targets and results
 
-The figures are those of release 1.4, and the last column names the run that
-made each. Release run 6 built them from a fresh clone.
+The figures are those of release 1.5, and the last column names the run that
+made each. Release run 7 built them from a fresh clone.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +75.8 ps (SS), hold +3.2 ps (FF) | release run 6 |
-| clock, slice | as above, bank by its views | setup +30.9 ps (SS), hold +1.2 ps (FF), every mode | release run 6 |
-| clock, flat | as above, both netlists with parasitics | setup +16.3 ps (func), +11.3 ps (bist), hold +5.1 ps in every mode | release run 6 |
+| clock, bank | 943 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +75.8 ps (SS), hold +3.2 ps (FF) | release run 7 |
+| clock, slice | as above, bank by its views | setup +55.1 ps (SS), hold +2.9 ps (FF), every mode | release run 7 |
+| clock, flat | as above, both netlists with parasitics | setup +40.5 ps (func and bist), hold +5.1 ps in every mode | release run 7 |
 | filter verdicts | a tracked result is checked with its own verdict | `test_untracked_outcomes` passes its 126 cases; on release 1.3's RTL 7 of its first 90 failed | slice repair 1 |
+| rare-port window | a rare-port decision is that of the state before or after a pending update | `test_rare_window_edge` passes at all 13 offsets; on release 1.4's RTL 5 of them failed | slice repair 2 |
 | `CNT_CONFIG` | counts configuration packets accepted, the reading one included | `test_config_count_after_clear` passes and fails on release 1.3's RTL | slice repair 1 |
 | name-resolution filter | ports 53, 5353 and 5355 rejected with status `8'h11` | `name_resolution` and `test_name_resolution_ports` pass; 4 of 4 hand mutants caught | CI |
-| bank input budgets | no input earlier than 15 ps after the bank's mean clock | earliest 38.8 ps (BIST), 42.8 ps (lookup) at FF | release run 6 |
-| scan capture | shift timed with `test_scan_en` free | no miss, shift hold +5.1 ps flat | release run 6 |
+| bank input budgets | no input earlier than 15 ps after the bank's mean clock | earliest 35.8 ps (BIST), 40.4 ps (lookup) at FF | release run 7 |
+| scan capture | shift timed with `test_scan_en` free | no miss, shift hold +5.1 ps flat | release run 7 |
 | verdict latency | 14 cycles at most | 11 | bench workload |
 | lookups | one per cycle while misses and inserts each run at up to a quarter | 1000 per 1000 cycles with misses spaced evenly (workload, max_rate); with random misses at a quarter, worst 996.2 and mean 999.66 over 100 seeds of 10,000 cycles: **not met** | bench workload, bench max_rate, lookup rate 2 |
 | misses, parked included | at least 240 per 1000 cycles | 246 (workload), 250 (max_rate) | bench workload, bench max_rate |
 | inserts | at least 240 per 1000 cycles | 251 (workload), 250 (max_rate) | bench workload, bench max_rate |
 | BIST | under 5,000 cycles, 37 SRAMs | 3,603 cycles | bench bist |
-| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 28,257 placed | release run 6 |
-| top size | 17,000 cells planned, 34,000 ceiling | 24,575 synthesized, 6,951 of them registers | release run 6 |
-| scan chains | at most 600 flops | 50 chains, all shift, longest 568 | release run 6 |
-| bank utilization | 56% | 55.6% routed | release run 6 |
+| bank size | 25,000 cells planned, 50,000 ceiling | 23,971 synthesized, 28,257 placed | release run 7 |
+| top size | 17,000 cells planned, 34,000 ceiling | 24,555 synthesized, 6,967 of them registers | release run 7 |
+| scan chains | at most 600 flops | 50 chains, all shift, longest 566 | release run 7 |
+| bank utilization | 56% | 55.6% routed | release run 7 |
 | channels | at most 10 um | 9.984 um | hold recovery 1 |
-| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | release run 6 |
-| workload power | none specified | bank 42.2 mW, slice 205.6 mW with its banks | release run 6 |
-| SLVT share | at most 32% per level | 0% at both (LVT only) | release run 6 |
-| coverage | 90% of lines and branches | bank 98.8% and 100%, slice 100% and 100% | release run 6 |
-| mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 93.3% and 90% | release run 6 |
-| hold buffers | at most 2,000 in a bank and 2,000 at the top | 544 in a bank, 761 at the top | release run 6 |
+| static drop | 0.6% in a bank, 2.4% at the top | bank 0.18%, slice 2.01% | release run 7 |
+| workload power | none specified | bank 42.2 mW, slice 205.7 mW with its banks | release run 7 |
+| SLVT share | at most 32% per level | 0% at both (LVT only) | release run 7 |
+| coverage | 90% of lines and branches | bank 98.8% and 100%, slice 100% and 100% | release run 7 |
+| mutants | 85% caught, 70% in control logic | bank 93.3% and 90%, slice 100% and 95% | release run 7 |
+| hold buffers | at most 2,000 in a bank and 2,000 at the top | 544 in a bank, 649 at the top | release run 7 |
 | reset | no control output unknown after reset | known from the second edge of reset at the slice, the third at the banks | reset check |
 
 ### 1.2 GHz grade
 
-The figures are those of release run 6. The grade keeps the specification's
+The figures are those of release run 7. The grade keeps the specification's
 limits except where the section Speed grade 1.2 GHz of the slice
 specification changes them.
 
 | target | specification | measured |
 |---|---|---|
 | clock, bank | 833 ps at SS, 5% OCV, 28/8 ps uncertainty, every mode | setup +53.2 ps (SS), hold +1.9 ps (FF) |
-| clock, slice | as above, bank by its views | setup +11.8 ps (SS), hold +5.6 ps (FF), every mode |
-| clock, flat | as above, both netlists with parasitics | setup +2.7 ps (func), +1.0 ps (bist), hold +5.1 ps in every mode |
+| clock, slice | as above, bank by its views | setup +34.5 ps (SS), hold +3.7 ps (FF), every mode |
+| clock, flat | as above, both netlists with parasitics | setup +2.3 ps (func and bist), hold +5.1 ps in every mode |
 | core ports | 466 ps outside (`mis_*`, `res_*`) | met in sign-off and flat timing |
 | pins | the footprint of the 1.06 GHz slice | 788 of 788 signal pins equal to its LEF |
-| SLVT share | at most 32% per level | bank 2.5%, slice 25.3% |
-| hold buffers | at most 2,000 a level | 711 in a bank, 1,129 at the top |
-| size | 50,000 and 34,000 cells at most | bank 24,045 synthesized, top 24,412 synthesized |
+| SLVT share | at most 32% per level | bank 2.5%, slice 24.5% |
+| hold buffers | at most 2,000 a level | 711 in a bank, 913 at the top |
+| size | 50,000 and 34,000 cells at most | bank 24,045 synthesized, top 24,293 synthesized |
 | static drop | 0.6% in a bank, 2.4% at the top | bank 0.19%, slice 2.27% |
-| workload power | none specified | bank 47.9 mW, slice 234.0 mW with its banks |
+| workload power | none specified | bank 47.9 mW, slice 233.8 mW with its banks |
 
 ## Releases
 
-The current release is 1.4. Releases are named by commit, and the repository
+The current release is 1.5. Releases are named by commit, and the repository
 carries no tags.
 
 | release | commit | run record in `runs/` |
@@ -85,6 +87,7 @@ carries no tags.
 | 1.2 | 7134102 | Release run 4, ECO 1 |
 | 1.3 | 48b07ab | Release run 5 |
 | 1.4 | 505e496 | Release run 6, slice repair 1 |
+| 1.5 | a882c10 | Release run 7, slice repair 2 |
 
 A release is built in a fresh clone of its commit, with `build` linked to an
 empty folder, and must end with exit 0 and SIGNOFF PASS for each
@@ -105,16 +108,17 @@ checksums of the hand-off netlists, parasitics, LEF and Liberty.
 been frozen since commit c474135, and an RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 505e496. Release run 6 built it from a fresh clone in
-89 minutes (exit 0): SIGNOFF PASS with the release bars for `frc_bank`
+Release 1.5 is commit a882c10. Release run 7 built it from a fresh clone in
+86 minutes (exit 0): SIGNOFF PASS with the release bars for `frc_bank`
 (30 checks), `frc_slice` (31), `frc_bank_1200` (30) and
 `frc_slice_1200` (31), the project's checks and both hand-off sets of 34
-files. The banks are release 1.3's, with equal hand-off files. Both slices
-were laid out again from synthesis on the same die and signal pins, so
-every slice file of the hand-off sets changed except the LEF's signal pins
-(integration notes, section Release 1.4).
+files. The banks are release 1.4's, with equal netlists, parasitics, LEF
+and Liberty views. Both slices
+were laid out again from synthesis on the same die and signal pins, and
+their LEFs equal release 1.4's, so every other slice file of the hand-off
+sets changed (integration notes, section Release 1.5).
 
 ## Open items
 
@@ -141,19 +145,23 @@ These are known and not failing, except the lookup rate, which is a miss:
   equivalent, but mutant proofs 1 assumes conditions on neighbouring modules
   that were read from the RTL and not proved, and four bank survivors are
   equivalent only by reasoning (design review, row R3-2). One of them,
-  mutant 103, also survives the BIST fault check (BIST faults 1). Sign-off's
-  follow-up on the slice's survivors did not finish and states none of them
-  equivalent. Its draw at the slice of release 1.4 also left mutants 21 (the
-  counters' reset) and 94 (the owed filter verdict), which the unit tests
-  catch and sign-off does not run.
-- Each bank chain starts with 32 top flops, because the top has more flops
+  mutant 103, also survives the BIST fault check (BIST faults 1). At the
+  1.06 GHz slice of release 1.5, sign-off's own analysis judged mutants 21
+  (the counters' reset), 31 and 103 equivalent, set 28 aside and left 94
+  (the owed filter verdict) surviving. At the 1.2 GHz slice it left 21, 28,
+  94 and 103 without a verdict. The unit tests catch 21 and 94, and
+  sign-off does not run them. Sign-off drew no mutant in the lines of the
+  rare-port window repair.
+- Each bank chain starts with 33 top flops, because the top has more flops
   than its own ten chains of 600 take (the interface specification, section
   Ports).
-- Of the 1.06 GHz top's 761 hold buffers, 335 sit at SRAM inputs, whose
-  typical-only view asks about 50 ps of hold at FF. Its `rst_n`, whose
-  minimum input delay is 0 ps, again has a hold cell on the trunk
-  (`hold25768`), where only the branches to the reset pipeline need one
-  (rst_n hold 1). The 1.2 GHz slice has one there too (`hold22429`).
+- Of the 1.06 GHz top's 649 hold buffers, 327 sit at SRAM inputs, whose
+  typical-only view asks about 50 ps of hold at FF.
+- The 1.06 GHz slice's clock root buffer sits 53 um from the `clk` pin, so
+  the pin's load in its Liberty views is 10.0 fF at SS against 2.35 fF in
+  release 1.4 and in the 1.2 GHz grade. Sign-off's clock checks pass, and
+  the views carry the insertion delay with that wire. Why the tree builder
+  placed it there was not traced.
 - The banks' views are written in func mode, so their `test_scan_en` and
   `test_scan_in[9]` pins are timed in shift by flat timing only.
 - The hand-off constraints were read by the open OpenROAD only and compared
@@ -165,12 +173,18 @@ These are known and not failing, except the lookup rate, which is a miss:
 - The hold repair margin of 5 ps rests on the extraction spread of one
   layout of each level at FF in func, 4.86 ps in the bank (hold recovery 1)
   and 4.10 ps at the slice (slice hold spread 1), both before release 1.4.
-  The 1.06 GHz slice's worst hold end reads +1.2 ps at sign-off
-  (`hdr_data[38]`).
-- Flat timing of the 1.2 GHz grade reads +2.7 ps (func) and +1.0 ps (bist)
-  of setup, at the enable of a pending-table entry's clock gate, where the
-  slice's own sign-off reads +11.8 ps at worst. The difference was not
-  traced.
+  The 1.06 GHz slice's worst hold end reads +2.9 ps at sign-off (the scan
+  detector SRAM's address).
+- Flat timing of the 1.2 GHz grade reads +2.3 ps of setup at the output
+  `mis_data[19]`, where the slice's own sign-off reads +35.9 ps. Flat
+  timing counts an output delay from the early clock arrival at its
+  reference register and sign-off from the late one, 52.3 ps apart there
+  (slice repair 2). This was read on that port only.
+- The random traffic in which the rare-port window fault was first seen
+  (thresholds of 1 or 2, windows of 16 to 63 updates) was not run after the
+  repair. No test exercises the scan detector's comparison at a window's
+  end, because the old rule gave an outcome that the order of a read and an
+  update allows in every case that was worked through.
 - The 1.2 GHz slice drops 2.27% of the top's 2.4% share, and its hold
   repair margin of 8 ps rests on the extraction spread of the grade's first
   layout (grade 1200 run 1).
