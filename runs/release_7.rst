@@ -93,8 +93,9 @@ The sha256 columns give the first 16 digits. Both slice LEFs equal release
 CI
 --
 
-A fresh clone of the documents' commit after this run ran ``.ci/run``
-with an empty HOME on the same machine; its result is given in the README.
+A fresh clone of commit a2a2d5a, whose later commits change documents only,
+ran ``.ci/run`` with an empty HOME on the same machine in 21.2 minutes
+(exit 0), after this run.
 
 Not checked
 -----------
