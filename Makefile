@@ -204,9 +204,9 @@ bist-fault:
 # hand mutants of the name-resolution ports, every other suite in turn with
 # the flow on eight threads,
 # and the 1.2 GHz grade's lock and early checks.
-CI_SUITES = tools-present unit bist-fault sim-bist-fault reset-x reset-x-bad signoff-design check-flow-bank \
-  equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank coverage-bank coverage-slice mutant-proofs \
-  mutant-proofs-bad mutant-counterexample-104 lookup-rate lookup-rate-bad
+CI_SUITES = tools-present unit unit-hand-mutants unit-hand-mutants-bad bist-fault sim-bist-fault reset-x reset-x-bad \
+  signoff-design check-flow-bank equivalence-bank signoff-early-bank signoff-early-slice check-layout-bank \
+  coverage-bank coverage-slice mutant-proofs mutant-proofs-bad mutant-counterexample-104 lookup-rate lookup-rate-bad
 CI_ECO = eco1-hand-mutants eco1-hand-mutants-bad
 CI_GRADE = signoff-lock-1200 signoff-early-bank-1200 signoff-early-slice-1200
 .PHONY: ci ci-suites ci-mutants-bank ci-mutants-slice ci-grade

@@ -1405,6 +1405,44 @@ module frc_miss_unit_tb;
     end
   end
 
+  // the filter configuration and core delays that the other tests run with
+  function automatic void filter_defaults();
+    filter_enable = 4'b0011;
+    rare_window = 16'd512;
+    rare_threshold = 12'd2;
+    core_delay_min = 4;
+    core_delay_max = 30;
+  endfunction
+
+  // the tuple, or one with its destination address moved on, whose pending index no tuple in taken holds
+  function automatic logic [103:0] own_pending_index(input logic [103:0] tuple, ref bit taken [logic [7:0]]);
+    while (taken.exists(crc_of(tuple)[17:10])) begin
+      tuple[71:40] = tuple[71:40] + 32'd1;
+    end
+    taken[crc_of(tuple)[17:10]] = 1'b1;
+    return tuple;
+  endfunction
+
+  // a cached flow's release status, its insert, and a later lookup that hits
+  task automatic expect_cached(input logic [23:0] handle, input logic [103:0] flow, input string name);
+    logic [23:0] probe;
+    int hits_start;
+    if (!released_status.exists(handle) || released_status[handle] != STATUS_CACHED) begin
+      fail($sformatf("%s: released %h, expected %h", name,
+                     released_status.exists(handle) ? released_status[handle] : 8'hXX, STATUS_CACHED));
+    end
+    if (!inserted.exists(flow)) begin
+      fail($sformatf("%s: flow not inserted", name));
+    end else begin
+      hits_start = hits;
+      probe = send_lookup(flow);
+      wait_quiet(100, name);
+      if (code_of.exists(probe) || hits != hits_start + 1) begin
+        fail($sformatf("%s: lookup after the insert did not hit", name));
+      end
+    end
+  endtask
+
   function automatic int accepted_edge(input logic [23:0] handle);
     foreach (in_flight[e]) begin
       if (in_flight[e].handle == handle) begin
@@ -1415,11 +1453,8 @@ module frc_miss_unit_tb;
   endfunction
 
   task automatic run_rare_window_case(input int offset, inout int edge_cases, inout string edge_offsets);
-    logic [103:0] flow;
-    logic [23:0] probe;
     int accept_edge;
     int last_edge;
-    int hits_start;
     string name;
     name = $sformatf("rare window edge, result %0d cycles after the last update", offset);
 
@@ -1487,22 +1522,7 @@ module frc_miss_unit_tb;
     for (int i = 0; i < 16; i++) begin
       expect_code(edge_handles[i], i == 15 ? CODE_UNTRACKED : CODE_MISS, name);
     end
-    flow = edge_flows[8];
-    if (!released_status.exists(edge_handles[8]) || released_status[edge_handles[8]] != STATUS_CACHED) begin
-      fail($sformatf("%s: released %h, expected %h", name,
-                     released_status.exists(edge_handles[8]) ? released_status[edge_handles[8]] : 8'hXX,
-                     STATUS_CACHED));
-    end
-    if (!inserted.exists(flow)) begin
-      fail($sformatf("%s: flow not inserted", name));
-    end else begin
-      hits_start = hits;
-      probe = send_lookup(flow);
-      wait_quiet(100, name);
-      if (code_of.exists(probe) || hits != hits_start + 1) begin
-        fail($sformatf("%s: lookup after the insert did not hit", name));
-      end
-    end
+    expect_cached(edge_handles[8], edge_flows[8], name);
 
     // read before the write, decided after the entry
     if (edge_read_cycle >= 0 && edge_read_cycle < edge_write_cycle && edge_decision_cycle > edge_entry_cycle) begin
@@ -1515,7 +1535,7 @@ module frc_miss_unit_tb;
     int edge_cases;
     string edge_offsets;
     logic [15:0] destination_port;
-    logic unique_index;
+    bit taken [logic [7:0]];
     filter_enable = 4'b0100;
     rare_window = 16'd8;
     rare_threshold = 12'd2;
@@ -1526,18 +1546,8 @@ module frc_miss_unit_tb;
     // 443. The other ports take one word each, so their flows are rejected in any order.
     for (int i = 0; i < 15; i++) begin
       destination_port = (i == 2 || i == 5 || i == 8) ? 16'd443 : 16'h1000 + 16'(i);
-      edge_flows[i] = make_tuple(32'h0F310000 + 32'(i), 32'h0A0A0E0E, 16'd6400 + 16'(i), destination_port);
-      do begin
-        unique_index = 1'b1;
-        for (int j = 0; j < i; j++) begin
-          if (crc_of(edge_flows[i])[17:10] == crc_of(edge_flows[j])[17:10]) begin
-            unique_index = 1'b0;
-          end
-        end
-        if (!unique_index) begin
-          edge_flows[i][71:40] = edge_flows[i][71:40] + 32'd1;
-        end
-      end while (!unique_index);
+      edge_flows[i] = own_pending_index(make_tuple(32'h0F310000 + 32'(i), 32'h0A0A0E0E, 16'd6400 + 16'(i),
+                                                   destination_port), taken);
       status_override[edge_flows[i]] = destination_port == 16'd443 ? STATUS_CACHED : STATUS_REJECT_RARE;
     end
 
@@ -1555,11 +1565,127 @@ module frc_miss_unit_tb;
       fail("rare window edge: no case read the word before the last update's write and decided after its entry");
     end
 
-    filter_enable = 4'b0011;
-    rare_window = 16'd512;
+    filter_defaults();
+  endtask
+
+  // Rare-port words two or more windows old, which an update sets to a current count of 1 and a previous count of 0
+  // (interface specification, section Allocation filters). Window length 4, threshold 2. Port Q's word counts two
+  // misses in window 0 and none in window 1; port P's word keeps window 0 from the initialization walk. In window 2,
+  // flows F1 and F2 miss to P and G misses to Q. G's result, taken in window 2 when every update is written, is
+  // judged on Q's previous count, 0, and is rejected. F1's and F2's results, taken in window 3, are judged on P's
+  // count of window 2, which is 2, and both are inserted; a lookup of each then hits.
+  int stale_writes;
+  int stale_updates;
+  bit watch_stale = 1'b0;
+
+  // updates written and, of those, updates that found a word of window E-2 or older
+  always @(posedge clk) begin
+    if (watch_stale && dut.u_filters.update_write) begin
+      stale_writes++;
+      if (dut.u_filters.rare_old_window != dut.u_filters.update_window
+          && dut.u_filters.rare_old_window != dut.u_filters.update_window - 8'd1) begin
+        stale_updates++;
+      end
+    end
+  end
+
+  task automatic wait_stale_writes(input int count, input string name);
+    for (int t = 0; t < 100 && stale_writes < count; t++) begin
+      @(negedge clk);
+    end
+    if (stale_writes != count) begin
+      fail($sformatf("%s: %0d updates written, expected %0d", name, stale_writes, count));
+    end
+  endtask
+
+  task automatic test_rare_stale_word();
+    localparam int FLOWS = 12;
+    localparam int F1 = 8;
+    localparam int F2 = 9;
+    localparam int G = 10;
+    logic [103:0] flows [FLOWS];
+    logic [23:0]  handles [FLOWS];
+    logic [15:0]  destination_port;
+    bit           taken [logic [7:0]];
+    int           drops_start;
+    string        name;
+    name = "rare stale word";
+
+    reset_slice(1);
+    filter_enable = 4'b0100;
+    rare_window = 16'd4;
     rare_threshold = 12'd2;
     core_delay_min = 4;
-    core_delay_max = 30;
+    core_delay_max = 4;
+    cores_auto = 1'b0;
+
+    // Q = 2049 (word 8'h09) for flows 0, 1 and G, P = 8080 (word 8'h8F) for F1 and F2, and one word each for the
+    // others (8'h12 to 8'h17, 8'h1B); each flow takes its own pending index
+    for (int i = 0; i < FLOWS; i++) begin
+      if (i == 0 || i == 1 || i == G) begin
+        destination_port = 16'd2049;
+      end else if (i == F1 || i == F2) begin
+        destination_port = 16'd8080;
+      end else begin
+        destination_port = 16'h1000 + 16'(i);
+      end
+      flows[i] = own_pending_index(make_tuple(32'h0F3A0000 + 32'(i), 32'h0A0A0F0F, 16'd6500 + 16'(i),
+                                              destination_port), taken);
+      status_override[flows[i]] = (i == F1 || i == F2) ? STATUS_CACHED : STATUS_REJECT_RARE;
+    end
+
+    // windows 0 and 1, then F1, F2 and G in window 2, each update written before the next miss
+    stale_writes = 0;
+    stale_updates = 0;
+    watch_stale = 1'b1;
+    drops_start = ev_drop_count;
+    for (int i = 0; i <= G; i++) begin
+      handles[i] = send_lookup(flows[i]);
+      wait_job(handles[i]);
+      wait_stale_writes(i + 1, name);
+    end
+    if (dut.u_filters.window_number != 8'd2) begin
+      fail($sformatf("%s: window %0d after %0d updates, expected 2", name, dut.u_filters.window_number, G + 1));
+    end
+    if (stale_updates != 2) begin
+      fail($sformatf("%s: %0d updates found a word two or more windows old, expected 2 (F1 and G)", name,
+                     stale_updates));
+    end
+
+    // G's result in window 2
+    release_job(handles[G]);
+    for (int t = 0; t < 100 && !released_status.exists(handles[G]); t++) begin
+      @(negedge clk);
+    end
+    if (!released_status.exists(handles[G]) || released_status[handles[G]] != STATUS_REJECT_RARE) begin
+      fail($sformatf("%s: G released %h, expected %h", name,
+                     released_status.exists(handles[G]) ? released_status[handles[G]] : 8'hXX,
+                     STATUS_REJECT_RARE));
+    end
+
+    // the last update of window 2, then every other result in window 3
+    handles[FLOWS - 1] = send_lookup(flows[FLOWS - 1]);
+    wait_job(handles[FLOWS - 1]);
+    wait_stale_writes(FLOWS, name);
+    if (dut.u_filters.window_number != 8'd3) begin
+      fail($sformatf("%s: window %0d after %0d updates, expected 3", name, dut.u_filters.window_number, FLOWS));
+    end
+    release_jobs();
+    cores_auto = 1'b1;
+    wait_quiet(600, name);
+    watch_stale = 1'b0;
+    if (ev_drop_count != drops_start) begin
+      fail($sformatf("%s: %0d updates dropped", name, ev_drop_count - drops_start));
+    end
+
+    // verdicts, F1's and F2's status, inserts and hits
+    for (int i = 0; i < FLOWS; i++) begin
+      expect_code(handles[i], CODE_MISS, name);
+    end
+    expect_cached(handles[F1], flows[F1], $sformatf("%s, F1", name));
+    expect_cached(handles[F2], flows[F2], $sformatf("%s, F2", name));
+
+    filter_defaults();
   endtask
 
   task automatic test_bist();
@@ -1825,6 +1951,8 @@ module frc_miss_unit_tb;
     test_rare_filter();
     $display("cycle %0d: rare window edge", edge_count);
     test_rare_window_edge();
+    $display("cycle %0d: rare stale word", edge_count);
+    test_rare_stale_word();
     $display("cycle %0d: filter outcomes of untracked results", edge_count);
     test_untracked_outcomes();
     $display("cycle %0d: reset mid traffic", edge_count);

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Usage: tests/unit/run_miss.sh [RTL_DIR [PLUSARGS...]]
+# MISS_UNIT_BUILD names the build folder (default build/miss/unit).
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${1:-$root/rtl}
 [ $# -gt 0 ] && shift
-build=$root/build/miss/unit
+build=${MISS_UNIT_BUILD:-$root/build/miss/unit}
 mkdir -p "$build"
 
 verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \

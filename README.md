@@ -34,6 +34,7 @@ made each. Release run 7 built them from a fresh clone.
 | clock, flat | as above, both netlists with parasitics | setup +40.5 ps (func and bist), hold +5.1 ps in every mode | release run 7 |
 | filter verdicts | a tracked result is checked with its own verdict | `test_untracked_outcomes` passes its 126 cases; on release 1.3's RTL 7 of its first 90 failed | slice repair 1 |
 | rare-port window | a rare-port decision is that of the state before or after a pending update | `test_rare_window_edge` passes at all 13 offsets; on release 1.4's RTL 5 of them failed | slice repair 2 |
+| rare-port counters | an update to a word two or more windows old sets the current count to 1 and the previous to 0 | `test_rare_stale_word` passes; its hand mutant (current count 0) makes it fail | CI |
 | `CNT_CONFIG` | counts configuration packets accepted, the reading one included | `test_config_count_after_clear` passes and fails on release 1.3's RTL | slice repair 1 |
 | name-resolution filter | ports 53, 5353 and 5355 rejected with status `8'h11` | `name_resolution` and `test_name_resolution_ports` pass; 4 of 4 hand mutants caught | CI |
 | bank input budgets | no input earlier than 15 ps after the bank's mean clock | earliest 35.8 ps (BIST), 40.4 ps (lookup) at FF | release run 7 |
@@ -207,7 +208,10 @@ mutants (5 cores), the bank's mutants (2 cores) followed by the hand mutants
 of the name-resolution ports (`make eco1-hand-mutants`,
 `eco1-hand-mutants-bad`), the other suites in turn with the flow on 8
 threads, and the 1.2 GHz grade's checks on two threads. The suites are the
-unit tests, the BIST fault and reset checks, `signoff run --only
+unit tests, the hand mutants of the miss handler (`make unit-hand-mutants`,
+`unit-hand-mutants-bad`: each one-line fault in
+`tests/cases/mutants/unit_*.sed` must make the miss unit test fail), the
+BIST fault and reset checks, `signoff run --only
 lock,design,bench` and `signoff run --early` at both levels, the bank flow
 through global placement with its equivalence check, sign-off's coverage at
 both levels, the mutant proofs (`make mutant-proofs`, `mutant-proofs-bad`,
