@@ -220,7 +220,7 @@ both levels, the mutant proofs (`make mutant-proofs`, `mutant-proofs-bad`,
 on both grade configurations and `signoff run --early` on each grade
 level's synthesized netlist (`make signoff-lock-1200`,
 `signoff-early-bank-1200`, `signoff-early-slice-1200`). A fresh clone of
-commit a2a2d5a ran it in 21.2 minutes with an empty HOME (release run 7).
+commit 49cbad1 ran it in 18.7 minutes with an empty HOME (exit 0).
 
 The slice is built from a copy of `rtl/` with ECO 1's patch
 (`eco/eco1/eco1.patch`), which `make eco1-src` writes to `build/eco1/src`
